@@ -4,6 +4,8 @@ Hogback-DSP core interface
 This document describes what you see at the ports and registers of
 ``dsp_core``: the signals, the AHB-Lite map, the registers of the fabric
 domain, and the outcome wherever two requests meet on one address or resource.
+The instruction set, the core registers and the pipeline are defined in the
+specification.
 
 Ports
 -----
@@ -38,55 +40,302 @@ Port                   Dir   Clock     Edge   Function
 ``scan_out[7:0]``      out   both      south  scan chain outputs
 ====================== ===== ========= ====== ===============================================
 
+Every output is driven by a flop next to its pin. The table below gives, for each
+group of ports, the cell assumed to drive each input, the load on each output,
+and the part of the clock period taken outside the block. Delays are given as
+minimum and maximum, against the mean arrival of the named clock at the block's
+registers. What remains inside the block is derived in the specification.
+
+=============================== ===================== ================== =========== ============== ==============
+Ports                           Clock                 Input driver       Output load Input delay    Output delay
+=============================== ===================== ================== =========== ============== ==============
+``core_clk``, ``fabric_clk``    (clock ports)         ``sg13g2_buf_4``
+``core_rst_n``                  asynchronous          ``sg13g2_buf_4``               8.70 ns max
+``mic_*``, ``rcv_*``            ``core_clk``          ``sg13g2_buf_4``   15 fF       0 to 3.5 ns    0 to 3.5 ns
+``fabric_rst_n``                ``fabric_clk``        ``sg13g2_buf_4``               0 to 10 ns
+AHB-Lite (``h*``)               ``fabric_clk``        ``sg13g2_buf_4``   50 fF       0 to 10 ns     0 to 10 ns
+``irq``                         ``fabric_clk``                           50 fF                      0 to 10 ns
+``scan_in``, ``scan_out``       chain clock           ``sg13g2_buf_4``   15 fF       see below      see below
+``scan_en``, ``test_mode``      none                  ``sg13g2_buf_4``               constant
+=============================== ===================== ================== =========== ============== ==============
+
+The audio neighbours (the decimator and the receiver driver) sit beside the west
+edge. Their load of 15 fF is one cell input (an ``sg13g2_buf_4`` input is
+3.5 fF at the slow corner) and about 65 um of wire at the signal wire
+capacitance of about 0.17 fF/um that the OpenROAD flow scripts use for SG13G2.
+The bus fabric lies across the die, and the 50 fF of the AHB-Lite outputs and
+``irq`` is the first repeater of its route with about 270 um of wire. The test
+ports take the 15 fF of a nearby test multiplexer. Chains 0 to 6 run on
+``core_clk`` and chain 7 on ``fabric_clk``. In ``shift`` their ports have
+10 ns outside the block, and in ``func`` the budget of their clock's
+interface (3.5 ns for chains 0 to 6, 10 ns for chain 7), both with a minimum of
+0 ns. ``scan_en`` and ``test_mode`` are constant within each mode.
+``core_rst_n`` has no clock and is bounded by a maximum delay alone.
+
 AHB-Lite map
 ------------
 
 The slave decodes ``haddr[15:0]``. Transfers of 8, 16 and 32 bits are accepted
-in the memories, and 32-bit transfers alone in the registers. Any other size, a
-narrower transfer to a register, and an unmapped address end with ERROR.
-``BUSY`` transfers are treated as ``IDLE``. Bursts are accepted as a sequence of
-single transfers.
+in the memories, and 32-bit transfers alone in the register windows. Any other
+size, a narrower transfer to a register window, and an unmapped address end with
+ERROR. ``BUSY`` transfers are treated as ``IDLE``. Bursts are accepted as a
+sequence of single transfers.
 
-=================== ======================= ===================================================
+=================== ======================= ==========================================================
 Address             Contents                Condition
-=================== ======================= ===================================================
-0x0000 to 0x1FFF    Instruction memory      core halted, else ERROR
+=================== ======================= ==========================================================
+0x0000 to 0x1FFF    Instruction memory      core halted with the pipeline empty, else ERROR
 0x2000 to 0x3FFF    Data memory             any time
-0x4000 to 0x40FF    Fabric registers        any time
+0x4000 to 0x40FF    Fabric registers        any time, also while the core domain is in reset
 0x4100 to 0x41FF    Core registers          any time (see the specification)
-0x4200 to 0x423F    Scalar registers        core halted, else ERROR; ``x0`` reads zero
-0x4400 to 0x449F    SIMD registers          core halted, else ERROR; low word at ``0x4400 + 8n``
-=================== ======================= ===================================================
+0x4200 to 0x423F    Scalar registers        core halted with the pipeline empty, else ERROR
+0x4400 to 0x449F    SIMD registers          core halted with the pipeline empty, else ERROR
+other               unmapped                always ERROR
+=================== ======================= ==========================================================
 
-A SIMD register address at or above ``NUM_SIMD_REGS`` ends with ERROR. Every
-access to the core domain (all rows but the fabric registers) ends with ERROR
-while the core domain is in reset.
+Every access to the core domain (all rows but the fabric registers) ends with
+ERROR while ``BRIDGE`` bit 0 is 0, which it is while the core domain is in reset
+and for a few cycles after (see `Resets`_).
+
+Addresses within the windows:
+
+- Bundle ``n`` lies at ``8n``, with its scalar slot (bits 31:0) at ``8n`` and its
+  SIMD slot at ``8n + 4``.
+- Data memory word ``w`` lies at ``0x2000 + 8w``, with bits 31:0 at the lower
+  address.
+- ``x_n`` lies at ``0x4200 + 4n``. ``x0`` reads as zero, and writes to it are
+  ignored.
+- ``v_n`` lies at ``0x4400 + 8n`` (bits 31:0) and ``0x4404 + 8n`` (bits 63:32).
+  An address of ``v_n`` with ``n`` at or above ``NUM_SIMD_REGS`` ends with ERROR.
+- In the fabric and core register windows, offsets not listed read as zero and
+  ignore writes, and writes to read-only registers are ignored. These accesses
+  end with OKAY.
+
+Byte lanes follow the little-endian AHB-Lite convention. The byte at address
+``A`` travels on bits ``8*(A mod 4) + 7`` to ``8*(A mod 4)`` of ``hwdata`` and
+``hrdata``, and a halfword on bits ``16*A[1] + 15`` to ``16*A[1]``. Address bits
+below the transfer size are ignored. A read returns the whole aligned 32-bit
+word on ``hrdata``. A write changes only the bytes of its transfer, in the
+memories too: a 32-bit host write to data memory changes four bytes of the
+64-bit word and leaves the other four as they are.
 
 Fabric registers
 ~~~~~~~~~~~~~~~~
 
-====== ================ ====== ==================================================================
-Offset Name             Access Contents
-====== ================ ====== ==================================================================
-0x4000 ``ID``           R      0x48420100
-0x4004 ``IRQ_STATUS``   R/W1C  bit 0 halted by ``EBREAK``, bit 1 halted by an illegal instruction,
-                               bit 2 program interrupt request
-0x4008 ``IRQ_ENABLE``   RW     one enable bit for each status bit
-0x400C ``BRIDGE``       R      bit 0 core domain out of reset
-====== ================ ====== ==================================================================
+====== ================ ====== =========== ==========================================================
+Offset Name             Access Reset       Contents
+====== ================ ====== =========== ==========================================================
+0x4000 ``ID``           R      0x48420100  identification, constant
+0x4004 ``IRQ_STATUS``   R/W1C  0           bit 0 halted by ``EBREAK``, bit 1 halted by an illegal
+                                           instruction, bit 2 program interrupt request
+0x4008 ``IRQ_ENABLE``   RW     0           one enable bit for each status bit
+0x400C ``BRIDGE``       R      see text    bit 0 core domain out of reset
+====== ================ ====== =========== ==========================================================
 
-``fabric_rst_n`` clears ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+``fabric_rst_n`` clears ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``BRIDGE`` bit 0 is
+not reset by ``fabric_rst_n``. It is 0 from the moment ``core_rst_n`` falls and
+rises again after the core domain has left reset, as described under
+`Resets`_.
+
+A status bit is set by the rising edge of its condition in the core domain, at
+most four ``fabric_clk`` cycles after the condition rises there. Writing 1 to a
+status bit clears it. When a rising edge and a clearing write meet on one bit in
+the same cycle, the bit is set. ``irq`` is a flop, high while any status bit and
+its enable bit are both set. It follows a change of either register one
+``fabric_clk`` cycle later. Only a rising edge seen after ``fabric_rst_n`` is
+released sets a status bit, so a condition that is already true at the release
+is not recorded again.
 
 Transfers
 ---------
 
-Every selected non-idle transfer has at least one wait state: ``hreadyout`` is
-low in the first cycle of its data phase. Idle transfers and cycles in which the
-slave is not selected see ``hreadyout`` high and an OKAY response with no wait.
-A fabric register access ends in the second cycle of its data phase. A
-core-domain access is passed across the clock-domain crossing by a four-phase
-request and acknowledge, and ends once the acknowledge returns, usually in 6 to
-8 fabric cycles plus 2 to 3 core cycles, more while a data bank is busy.
+An address phase is taken when ``hsel``, ``htrans[1]`` and ``hready`` are all
+high at a rising edge of ``fabric_clk``. Every such transfer has at least one
+wait state: ``hreadyout`` is low in the first cycle of its data phase. Idle
+transfers and cycles in which the slave is not selected see ``hreadyout`` high
+and an OKAY response with no wait. ``hrdata`` is valid in the last cycle of an OKAY read and carries no
+meaning otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Transfer
+     - Data phase
+   * - Fabric register
+     - OKAY in the second cycle
+   * - Refused by decode (size, address, register index, or ``BRIDGE`` bit 0
+       at 0)
+     - ERROR in the second and third cycles
+   * - Core domain
+     - ``hreadyout`` low until the core side responds, then OKAY in one cycle
+       or ERROR in two
 
 An ERROR response takes two cycles, both with ``hresp`` high, the first with
-``hreadyout`` low.
+``hreadyout`` low. A core-domain access is passed to the core side by a
+four-phase request and acknowledge, and ends once the acknowledge returns,
+usually in 6 to 8 fabric cycles plus 2 to 3 core cycles. It takes longer while
+a data bank is busy, by up to the bound of the arbiter below. ``core_clk`` must
+run for a core-domain access to end, unless ``core_rst_n`` is asserted, which
+ends it with ERROR.
+
+The core side checks the condition of the region when it performs the access.
+If the condition does not hold, the access is not performed and ends with ERROR.
+An access that arrives while the pipeline still drains after a halt is refused
+in the same way. Once a read of ``CORE_STATUS`` has returned the running bit
+clear, every later access to the instruction memory and the register windows
+meets its condition until ``START`` is written. A read of ``CORE_PC`` while
+the core runs returns no defined value.
+
+Where requests meet
+-------------------
+
+Data banks
+~~~~~~~~~~
+
+Three requesters share each data bank: the program (a load, store, ``VLD`` or
+``VST`` in its execute cycle), the host (one access at a time through the
+crossing) and the DMA (the microphone channel writes, the receiver channel
+reads). Each bank is arbitrated on its own in every cycle, so two requesters at
+different banks are served in the same cycle.
+
+- The program has priority. A waiting host or DMA request is granted in a cycle
+  in which the program does not use that bank.
+- When the host and the DMA wait for the same bank, the host goes first, unless
+  the DMA alone has reached the bound below.
+- The host and the DMA each count the cycles they have waited. A request that
+  has waited 256 cycles takes the bank in the next cycle, even against the
+  program, and the whole pipeline holds for that one cycle. In that cycle no
+  stage moves, no program access or register write takes place, the CORDIC unit
+  does not advance and ``SIMD_COUNT`` does not count. ``CYCLE_COUNT`` counts it
+  if enabled.
+- A host request is therefore granted at the latest in its 257th cycle, and a
+  DMA request in its 258th (when the host takes the same bank in the cycle
+  before).
+
+Every access is one SRAM cycle on one 64-bit word. The host and the program
+write only the bytes of their access, and the DMA writes the whole word. When
+two requesters touch the same word, each access sees the word entirely before or
+entirely after the other, and the order between them is free. A program that
+shares a buffer with the host must synchronize through its own flag words. The
+microphone channel's count steps in the cycle in which its word is written to
+data memory, and the receiver channel's count once its word has been read from
+data memory and written to the buffer. After the program has read a count that
+has stepped past a word, a load of that word sees the data of the microphone
+channel, and a store to it no longer affects what the receiver channel took.
+
+Audio buffers
+~~~~~~~~~~~~~
+
+At each audio buffer the stream port has priority, and the DMA takes the buffer
+in a cycle in which the port does not use it. The stream never waits for the
+DMA. The DMA can wait while the port uses the buffer in consecutive cycles.
+Back-pressure ends such a run, because the microphone port stops once the buffer
+is full and the receiver port once it is empty. At audio rates the port uses its buffer
+in far fewer than one cycle in a thousand.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Meeting
+     - Outcome
+   * - ``VLD`` data and a SIMD result write one SIMD register in the same cycle
+     - The SIMD result of the younger bundle wins, and every bypass follows the
+       same order.
+   * - A host access and a program store to the core registers in the same
+       ``core_clk`` cycle
+     - The program's store takes effect first, and the host's access follows
+       in the next cycle without a program store.
+   * - A store and the channel's own step meet on ``*_DMA_ADDR`` or
+       ``*_DMA_COUNT`` in the same cycle
+     - The store wins, and a word already being moved completes at its old
+       address.
+   * - Host ``HALT`` and an ``EBREAK`` or illegal instruction in the same cycle
+     - The core halts once, as for the ``EBREAK`` or the illegal instruction,
+       and only that cause bit is set.
+   * - A status bit is set and cleared in the same cycle
+     - The bit is set.
+
+A store of 0 to ``*_DMA_COUNT`` stops a channel after the word it is moving, if
+any. Write ``*_DMA_ADDR`` before ``*_DMA_COUNT`` when you start a channel.
+
+Streams
+-------
+
+The microphone port accepts a sample at a rising edge of ``core_clk`` at which
+``mic_valid`` and ``mic_ready`` are both high. ``mic_ready`` falls once the
+buffer holds 512 samples, counting one accepted at the last edge, and rises one
+cycle after ``MIC_LEVEL`` has fallen below 512. No sample is ever dropped or
+overwritten. The
+microphone channel moves a word once four samples are waiting and never moves a
+partial word. With the channel idle, samples collect until the buffer is full,
+and ``mic_ready`` then stays low until the program starts the channel.
+
+The receiver port holds ``rcv_data`` and ``rcv_valid`` until ``rcv_ready`` is
+high at a rising edge, and presents the next waiting sample in the following
+cycle. ``rcv_valid`` is low while no sample is waiting. The receiver channel
+moves a word once four places are free. The time from the channel's word write
+to the first sample on the port is not fixed.
+
+``MIC_LEVEL`` counts the samples accepted at the port, from the cycle after
+their acceptance, until their word has been written to data memory.
+``RCV_LEVEL`` counts the samples that the channel has written to the buffer and
+the port has not yet fetched. The receiver port fetches ahead and holds up to
+nine samples (a queue of four words and its output register) that no level
+counts.
+
+Resets
+------
+
+Each reset acts on its own domain alone. The table gives what you see.
+
+================= ================================================= ================================================
+Part              ``core_rst_n`` alone                              ``fabric_rst_n`` alone
+================= ================================================= ================================================
+AHB-Lite port     fabric registers work, core-domain accesses end   idle during reset (``hreadyout`` high, ``hresp``
+                  with ERROR until ``BRIDGE`` bit 0 rises           low), an address phase in the first cycle after
+                                                                    release is accepted
+Interrupts        conditions fall, status bits stay                 status and enable bits cleared, ``irq`` low
+Program           halted, ``pc`` at 0, core registers at reset,     continues
+                  memories kept, register files unchanged
+Streams           both buffers emptied, ``mic_ready`` and           continue
+                  ``rcv_valid`` low while the reset is asserted
+DMA               both channels idle, a word is moved whole or      continues
+                  not at all
+Bridge            core side idle, a request already high when the   fabric side idle, holding registers and
+                  reset ends is ignored until it falls              acknowledge synchronizer kept
+================= ================================================= ================================================
+
+The internal core reset follows ``core_rst_n`` by two ``core_clk`` edges in each
+direction, as the specification describes, and ``mic_ready`` can rise at the
+edge after its release. Stores in flight when it asserts are either performed
+whole or not at all, in program order. Data memory then holds the result of a
+prefix of the program's stores, and no other word changes apart from those that
+the DMA or the host wrote.
+
+``BRIDGE`` bit 0 falls as soon as ``core_rst_n`` falls, because its
+synchronizer is cleared asynchronously. It rises three ``core_clk`` edges plus
+two to three ``fabric_clk`` edges after ``core_rst_n`` rises. An access whose
+address phase comes before that, including one in the first cycle after
+``core_rst_n`` rises, ends with ERROR and is not performed. Poll ``BRIDGE``
+before the first core-domain access after a core reset. A pulse on
+``core_rst_n`` too short to reset the core domain still clears ``BRIDGE`` bit 0
+for a few cycles.
+
+ERROR means that the access was not performed, with one exception. A write can
+end with ERROR although it took effect when the core domain performed it fewer
+than two ``core_clk`` cycles before its internal reset asserted, or when its
+acknowledge had not yet crossed to the fabric domain (three ``fabric_clk``
+cycles) when ``core_rst_n`` fell. Outside this window every access to the core
+domain ends with OKAY and is performed exactly once, or ends with ERROR and is
+not performed. Inside it a write is performed at most once. After an ERROR
+around a core reset, read back or repeat a write whose effect matters.
+
+When ``fabric_rst_n`` is asserted while a core-domain access is pending, the
+access is performed at most once and gets no response, since the master is reset
+too. The first core-domain access after the release waits until the acknowledge
+of the earlier one has fallen, and then proceeds normally.

@@ -29,7 +29,7 @@ State                        Contents
 ============================ ========================================================
 ``pc``                       Byte address of the next bundle, 8-byte aligned, 13 bits
 ``x1`` to ``x15``            Scalar registers, 32 bits (``x0`` reads as zero)
-``v0`` to ``v15``            SIMD registers, 64 bits (``NUM_SIMD_REGS`` entries, 12 to 20)
+``v0`` and up                SIMD registers, 64 bits (``NUM_SIMD_REGS`` entries, 12 to 20)
 ``acc0``, ``acc1``           Multiply accumulators, 32 bits, signed
 ``mask0``, ``mask1``         Circular-addressing masks, 16 bits
 Instruction memory           1,024 bundles of 64 bits
@@ -53,12 +53,17 @@ slot is at the lower word address. The canonical RISC-V NOP (``0x00000013``,
 ``0x00000013_00000013``.
 
 Sequential fetch steps ``pc`` by 8. ``JAL`` and ``JALR`` link ``pc + 8`` and
-``AUIPC`` adds to the bundle address. Branch and jump offsets are byte offsets
+``AUIPC`` adds to the bundle address. ``JALR`` clears bit 0 of its target, as
+RV32E does, before the alignment check. Branch and jump offsets are byte offsets
 as in RV32E, so a target with bits 2:0 not zero is possible to encode. Such a
-branch or jump, when taken, is an illegal instruction.
+branch or jump, when taken, is an illegal instruction. Its bundle has no
+effect at all (no link, no SIMD result, no counter or CORDIC step), and the core
+halts with ``pc`` pointing to it.
 
-Both slots of a bundle read their operands before either writes, and the two
-slots never write the same register file. A bundle is executed as a whole or not
+Both slots of a bundle read their operands before either writes. A bundle must
+not name one SIMD register as both the ``VLD`` destination and the SIMD
+destination. The result of such a bundle is undefined, and the assembler
+rejects it. A bundle is executed as a whole or not
 at all.
 
 Scalar slot
@@ -249,8 +254,10 @@ Offset Name              Access Contents
 0x4100 ``CORE_CTRL``     W      bit 0 ``START``, bit 1 ``HALT`` (host only, write 1)
 0x4104 ``CORE_STATUS``   R      bit 0 running, bit 1 halted by ``EBREAK``, bit 2 halted
                                 by an illegal instruction, bit 3 halted by the host
-0x4108 ``CORE_PC``       RW     ``pc`` (bits 12:3). The host writes it while halted.
-0x410C ``COUNT_CTRL``    RW     bit 0 counters enabled, bit 1 clear (write 1, reads 0)
+0x4108 ``CORE_PC``       RW     ``pc`` in bits 12:3, other bits zero. The host writes it
+                                while halted.
+0x410C ``COUNT_CTRL``    RW     bit 0 counters enabled, bit 1 clear both counters (write 1,
+                                reads 0, wins over a count in the same cycle)
 0x4110 ``CYCLE_COUNT``   R      cycles counted while enabled
 0x4114 ``SIMD_COUNT``    R      SIMD operations counted while enabled
 0x4118 ``MASK0``         RW     bits 15:0 ``mask0``
@@ -296,7 +303,7 @@ and the digit-recurrence form for the square root. It produces one result bit
 per iteration, most significant first, and runs 16 iterations.
 
 A division starts with the store to ``CORDIC_DEN`` and uses the last value
-stored to ``CORDIC_NUM``. The result is the unsigned Q0.16 quotient
+stored to ``CORDIC_NUM`` before it, which the unit copies at the start. The result is the unsigned Q0.16 quotient
 ``floor(N * 2^16 / D)``. When ``N >= D``, including ``D = 0``, the result is
 ``0xFFFF`` from the start, and the iteration count still advances.
 
@@ -362,7 +369,9 @@ W         load alignment, scalar write-back         load write-back
 ========= ========================================= ================================= ========================================
 
 A bundle issues when it moves from D to E. Results reach later bundles as
-follows, where the distance is counted in issued bundles:
+follows. The distance is counted in execute cycles, so a bubble that is
+already between the producer and the consumer (after a taken branch or an
+earlier stall) counts towards it:
 
 ======================================== ============= ===========================================
 Producer                                 Distance 1    Distance 2 and more
@@ -410,3 +419,426 @@ Interrupts
 ``IRQ_ENABLE`` is set (see the interface description). The status bits record
 the rising edges of three core-domain conditions: halted by ``EBREAK``, halted
 by an illegal instruction, and ``PROG_IRQ`` bit 0.
+
+Clocks, modes and resets
+------------------------
+
+The block has two clocks, and they are asynchronous to each other in every
+mode. Both are used on their rising edge only.
+
+============== ============ ============== ============ ================== ================
+Clock          Domain       Func period    Shift period Setup uncertainty  Hold uncertainty
+============== ============ ============== ============ ================== ================
+``core_clk``   core         8.70 ns        40 ns        0.26 ns            0.05 ns
+``fabric_clk`` fabric       20 ns          40 ns        0.6 ns             0.05 ns
+============== ============ ============== ============ ================== ================
+
+``core_clk`` comes from a divider outside the block and is slowed in the field,
+so the design must work at any period of 8.70 ns or longer. Nothing inside the
+block divides either clock, and no logic depends on the ratio of the two
+periods. Every signal that passes between the domains does so through the
+crossing described below.
+
+There are two modes:
+
+=========== ============= =============== ============================================
+Mode        ``scan_en``   ``test_mode``   Use
+=========== ============= =============== ============================================
+``func``    0             0               normal operation, and the timing of capture
+``shift``   1             1               scan shift, both clocks driven by the tester
+=========== ============= =============== ============================================
+
+Scan capture runs with ``test_mode`` at 1 and ``scan_en`` at 0 on the functional
+clocks and is timed in ``func``. While ``test_mode`` is 1, every clock gate is
+open and the core reset synchronizer is bypassed, so the tester drives the
+core-domain reset directly from ``core_rst_n``.
+
+Core reset
+~~~~~~~~~~
+
+``core_rst_n`` passes a two-flop synchronizer on ``core_clk`` for both assertion
+and release. The two flops have no asynchronous clear. Their output is the
+internal core reset, which clears the core-domain flops asynchronously but
+changes only just after a rising edge of ``core_clk``. It asserts at the second
+rising edge after ``core_rst_n`` falls and releases at the second rising edge
+after ``core_rst_n`` rises. A low pulse is seen when it lasts at least one
+``core_clk`` period plus 1 ns with the clock running, which makes it span one
+rising edge with the setup and hold of the first flop. A shorter pulse may or
+may not reset the core domain.
+
+The core reset halts the core with ``pc`` at 0, makes every core register read
+as zero (``MIC_DMA_ADDR`` and ``RCV_DMA_ADDR`` read 0x2000), stops both DMA channels, empties both audio buffers and drives
+``mic_ready`` and ``rcv_valid`` low. Instruction and data memory keep their
+contents, apart from the stores described in the interface description. The
+register files have no reset, so their contents are undefined after power-up and
+unchanged by a reset. The SRAM address, data and mask flops have no reset either,
+so the memory inputs never change between clock edges. The memory enables are
+reset. The fabric domain keeps running, and the bridge reports the core domain
+as being in reset (see the interface description).
+
+Fabric reset
+~~~~~~~~~~~~
+
+``fabric_rst_n`` is the bus reset (HRESETn). The system asserts it at any time
+and releases it on a ``fabric_clk`` edge, as AMBA specifies, so the block uses
+it without a synchronizer as the asynchronous reset of the fabric flops, and its
+release is timed against ``fabric_clk``. An address phase in the first cycle
+after the release is accepted. The bridge's holding registers (address, write
+data, size, write flag and region) and its acknowledge synchronizer are not
+reset, to keep the crossing aligned. The fabric reset clears ``IRQ_STATUS`` and
+``IRQ_ENABLE`` and returns the bus interface to idle. The program, the audio
+streams and the DMA continue.
+
+Clock-domain crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+An AHB-Lite access to the core domain is captured in the bridge's holding
+registers and passed to the core side by a four-phase handshake. The request
+level ``bridge_request`` and the acknowledge level ``agent_ack`` each pass a
+two-flop synchronizer. The address and data are qualified by the handshake and
+are stable while the request is high. The core side performs the access, holds
+the response (32 bits of read data and an error bit) in core-domain registers,
+and keeps it stable while the acknowledge is high.
+
+The handshake stays aligned through a reset of either side alone because of
+these rules:
+
+- After its own reset, each side acts on the other side's handshake signal only
+  once it has seen that signal low.
+- The bridge raises a request only while the synchronized acknowledge is low.
+- The core side ignores a request that is already high when its reset ends.
+- A core-domain flop that is 0 in reset and 1 from the first ``core_clk`` edge
+  after the internal reset releases is passed to the fabric domain as the
+  core-alive flag. Its synchronizer is cleared asynchronously by ``core_rst_n``
+  itself, so the fabric side sees even the shortest core reset at once.
+
+The three interrupt sources of the core domain (halted by ``EBREAK``, halted by an
+illegal instruction, ``PROG_IRQ`` bit 0) each pass a two-flop synchronizer into
+the fabric domain.
+
+Timing budgets
+--------------
+
+The block is one level, so sign-off timing is flat timing of the routed block.
+Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and fast
+corners, with 5% on-chip variation and the uncertainties above. The budgets
+below are derived from the PDK's views. Figures that depend on placement come
+from the placement, clock-tree and routing runs and are not given here.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The Liberty views of the two macros give these values, read at a clock
+transition of 0.107 ns, a data transition of 0.107 ns and, for the output, a load
+of 10 fF. The worse of rise and fall is quoted.
+
+================================= ==================== ==================== ==================== ====================
+Figure                            512x64 slow          512x64 fast          256x32 slow          256x32 fast
+================================= ==================== ==================== ==================== ====================
+Clock to ``A_DOUT`` at 10 fF      6.48 ns              2.37 ns              5.19 ns              1.90 ns
+Clock to ``A_DOUT`` at 34 fF      6.53 ns              2.39 ns              5.25 ns              1.92 ns
+Setup ``A_MEN``, ``A_WEN``        0.45 ns              0.21 ns              0.45 ns              0.21 ns
+Setup ``A_ADDR``                  -0.60 ns             -0.18 ns             -0.60 ns             -0.18 ns
+Setup ``A_DIN``, ``A_BM``         -0.77 ns             -0.22 ns             -0.68 ns             -0.19 ns
+Hold ``A_ADDR``                   0.85 ns              0.34 ns              0.85 ns              0.34 ns
+Hold ``A_DIN``, ``A_BM``          0.99 ns              0.37 ns              0.85 ns              0.32 ns
+Hold ``A_MEN``, ``A_WEN``         0.38 ns              0.18 ns              0.38 ns              0.18 ns
+================================= ==================== ==================== ==================== ====================
+
+The hold figures grow as the clock transition slows and the data transition
+sharpens. At a data transition of 0.029 ns the data and mask hold of the 512x64
+macro is 1.06 ns at the slow corner, and the largest value of its table (clock
+0.60 ns, data 0.008 ns) is 1.22 ns. A negative setup means that the macro
+samples the pin after its clock edge.
+
+A read of a 512x64 bank starts at the macro clock edge and ends at the capture
+flop (bundle register or load register) one period later. With the 5% late
+derate the clock-to-output becomes 6.81 ns. The setup uncertainty of 0.26 ns
+leaves 8.70 - 0.26 - 6.81 = 1.63 ns for the bank mux, its wires and the setup
+of the capture flop. A load of 34 fF instead of 10 fF at the output pins costs a
+further 0.05 ns. The bank mux and the capture flops must therefore sit in the
+channel within about 100 um of both banks' output pins. The 256x32 buffers
+leave 8.70 - 0.26 - 5.45 = 2.99 ns.
+
+Early macro clock
+~~~~~~~~~~~~~~~~~
+
+The six macros are clocked about 0.7 ns ahead of the flops, from a branch of the
+``core_clk`` tree of their own. This has three effects:
+
+- The read margin grows by the same amount, to 2.33 ns for the 512x64 banks and
+  3.69 ns for the audio buffers.
+- The macro inputs lose 0.7 ns of setup. The enables still have
+  8.70 - 0.7 - 0.26 - 0.45 = 7.29 ns for the launching flop, the logic and the
+  wire, and the address and data pins have more.
+- The input hold gains 0.7 ns. A scan flop (``sg13g2_sdfrbpq_1``) launches at
+  the slow corner in 0.32 ns at 1 fF and 0.44 ns at 23 fF (clock transition
+  0.10 ns). With a balanced clock, every data and mask pin of a 512x64 macro
+  would miss hold by 0.6 to 0.7 ns. With the early branch, the slow-corner hold
+  slack at those pins lies between about -0.05 ns and +0.07 ns before derating,
+  the address pins keep about 0.2 ns and the 256x32 data pins about 0.15 ns. At
+  the fast corner every macro input keeps about 0.4 ns.
+
+Because the slack at the 512x64 data and mask pins is this small, the clock-tree
+run reports the macro clock arrival against the flops, and the sign-off timing
+reports the hold slack at every macro pin at both corners. Whatever hold repair
+remains at those pins is added by the router and is small against the 0.6 ns
+that a balanced clock would need.
+
+Core paths
+~~~~~~~~~~
+
+Every other path in the core domain has 8.70 - 0.26 = 8.44 ns between launch and
+capture, or about 8.0 ns of delay before the 5% derate, including the launching
+flop and the capture setup. The multiply array splits each multiply across E
+and M with the products in carry-save form, so the accumulate loop holds one
+carry-save compression, one 32-bit carry-propagate add and the saturation.
+
+Ports
+~~~~~
+
+The outside part of each port budget, the driving cell and the load are given in
+the interface description. Both parts count from the mean arrival of the clock
+at the block's registers, so the clock insertion delay is charged to neither
+side, and the registers on port paths are kept close to that mean. The inside
+part is the period less the outside budget and the setup uncertainty.
+
+==================================== =========== ================= ================ ==============
+Interface                            Period      Outside budget    Uncertainty      Inside
+==================================== =========== ================= ================ ==============
+Audio streams (``mic_*``, ``rcv_*``) 8.70 ns     3.5 ns            0.26 ns          4.94 ns
+AHB-Lite and ``irq``                 20 ns       10 ns             0.6 ns           9.4 ns
+Scan chains 0 to 6 (``shift``)       40 ns       10 ns             0.26 ns          29.74 ns
+Scan chain 7 (``shift``)             40 ns       10 ns             0.6 ns           29.4 ns
+==================================== =========== ================= ================ ==============
+
+Every output is driven by a flop next to its pin, and every input is captured by
+a flop next to its pin. The minimum input and output delays are zero, so each
+input path must be longer than the hold time of its capture flop, the hold
+uncertainty and that flop's clock offset from the mean. The router's hold repair
+adds delay on the input side where it is short.
+
+Two inputs must act in the cycle in which they arrive, because the protocols
+require it:
+
+- ``rcv_ready`` enables the ``rcv_valid`` and ``rcv_data`` registers directly
+  (they load when ``rcv_valid`` is low or ``rcv_ready`` is high).
+- ``hsel``, ``htrans[1]`` and ``hready`` form the next value of ``hreadyout``,
+  which is low for one cycle after every selected non-idle address phase.
+
+Each of these paths is one or two gates beside the pin and its register, well
+inside the budget of its interface.
+
+Crossings
+~~~~~~~~~
+
+Every path from a register of one clock domain to a register of the other is
+bounded by a maximum delay of 8.70 ns, counted on the data path alone, and has no
+hold check. This covers the holding registers of the bridge, the request, the
+acknowledge, the response registers, the core-alive flag and the interrupt
+sources. The bound keeps each qualified bus stable at its destination before the
+synchronized request or acknowledge that qualifies it arrives. ``core_rst_n``
+has the same bound, without a hold check, into the first flop of the core reset
+synchronizer, the asynchronous clear of the core-alive synchronizer and, in test
+mode, the clears of the core flops. No clock launches it, and the core-alive
+synchronizer releases while the flag is still 0, so the flops that it clears do
+not change at its release. ``fabric_rst_n`` is timed like the AHB-Lite inputs,
+and its release is checked for recovery and removal against ``fabric_clk``.
+
+Area and outline
+----------------
+
+Starting utilization is the standard-cell area of the scan-inserted netlist at
+the floorplan, without taps and fill, divided by the placeable area, which is the
+core less the macro footprints and their keep-out halos. The outline is a
+rectangle 1.4 times as tall as it is wide.
+
+========================================== ===========================================
+Item                                       Value
+========================================== ===========================================
+512x64 macro (LEF size)                    784.48 x 191.34 um, 150,102 um2, four placed
+256x32 macro (LEF size)                    416.64 x 118.78 um, 49,489 um2, two placed
+Six macro footprints                       699,387 um2
+Keep-out halo around every macro           15 um
+Halo area, counted in full                 154,600 um2
+Standard-cell area, estimated              560,000 um2
+Starting utilization                       56%
+Placeable area                             1.00 mm2
+Core area                                  about 1.85 mm2
+Core outline                               about 1,150 um wide and 1,610 um tall
+Growth by clock tree and timing repair     15 to 20% of cell area, ending near 66%
+========================================== ===========================================
+
+The halos are counted in full here. Where a stack stands at the core edge, part
+of its halo lies outside the core (about 29,000 um2 in the floorplan below),
+which lowers the starting utilization of this outline to about 55% by the
+definition above. The outline is recomputed from the first scan-inserted
+netlist, with its measured standard-cell area and the halos as placed, and is
+then frozen. Until then every figure in this table is an estimate.
+
+Floorplan
+---------
+
+No two 512x64 macros fit side by side in the core width, so each pair of banks is
+stacked face to face. The macro pins all lie on one long edge, on Metal2 and
+Metal3. The upper bank of a stack is placed R0 with its pins facing down and the
+lower bank MX with its pins facing up, across a channel. Bit i of both banks
+then lies at the same x, and the bank mux, the capture registers and the address
+drivers are placed in the channel beside the pins. The macros block Metal1 to
+Metal4, and Metal5 runs east to west, so signals leave a channel only through
+its ends.
+
+==================================== =============================== ===================================================
+Region                               Place                           Contents
+==================================== =============================== ===================================================
+Instruction stack                    centered on the north edge      ``u_imem_bank0`` and ``u_imem_bank1``, with fetch
+                                                                     and next-PC logic in the channel
+Data stack                           centered on the south edge      ``u_dmem_bank0`` and ``u_dmem_bank1``, with the
+                                                                     load register, store data and address drivers in
+                                                                     the channel
+Strips beside the instruction stack  east and west of the stack      decode and the scalar slot
+Strips beside the data stack         east and west of the stack      the CORDIC unit, the DMA engine and load alignment
+Band                                 between the stacks              the rest of the logic, as below
+Audio stack                          west edge, in the band          ``u_mic_buffer`` and ``u_rcv_buffer``, with the
+                                                                     stream ports and the DMA buffer interface in the
+                                                                     channel
+Slice column                         in the band, from x = 450 um    SIMD register file, bypass and accumulator slices
+Datapath                             east of the slice column        subword ALU beside the slices, multiply array east
+Bus side                             east edge, in the band          AHB-Lite bridge and control registers
+==================================== =============================== ===================================================
+
+The sizes follow from the outline and the macros:
+
+========================================== ===========================================
+Item                                       Value
+========================================== ===========================================
+Channel between 512x64 banks               60 um, of which 30 um (seven rows) lie outside
+                                           the halos
+Channel between the audio buffers          40 um, of which 10 um (two rows) lie outside
+                                           the halos
+Height of each 512x64 stack                442.68 um
+Band height                                about 695 um
+Strip width beside each 512x64 stack       about 168 um
+East end of the audio stack with its halo  431.64 um from the west edge
+Row height                                 3.78 um
+Slice height (two rows)                    7.56 um
+Slice column height (64 slices)            483.84 um
+Scripted row of one slice                  336 um at 16 entries, 403 um at 20
+Slot tolerance in the routed database      5 um
+Soft blockage at each channel mouth        the first 20 um inside the channel
+Starting density of each region            65% or less
+========================================== ===========================================
+
+The register file, bypass and accumulator flops are placed by script in 64
+slices. Bit i of every such register lies in slice i, and the slices are in bit
+order from bit 0 at the south. Each slice holds its scripted flops in its lower
+row, one scan flop (16.8 um wide in the PDK) for each of the ``NUM_SIMD_REGS``
+entries, the three bypass registers and one accumulator bit. The scripted
+registers are ``u_regfile.entry_q[k]``, ``alu_result_em_q``, ``result_mw_q``,
+``load_copy_w_q``, ``u_multiply.acc0_q`` and ``u_multiply.acc1_q`` inside the
+SIMD slot. The placer puts the read muxes and the rest of the logic around
+them, and every scripted flop must lie within the slot tolerance of its slot in
+the routed database. The M-stage load register stays in the data channel and is
+not scripted. Its W-stage copy in the slices is the load bypass register.
+
+The slice column starts east of the audio stack and its halo, so it does not
+overlap the buffers at any entry count. The soft blockages keep the standard
+cells from crowding the channel mouths, which every signal of a channel must
+pass. Region densities are checked at the first placement.
+
+Pins are placed on the edges given in the port table of the interface
+description: the core clock, core reset and audio streams on the west edge, the
+fabric clock, fabric reset, AHB-Lite port and ``irq`` on the east edge, and the
+test ports on the south edge beside the data stack.
+
+Power grid
+----------
+
+The grid has three layers:
+
+- Metal1 rails along the standard-cell rows.
+- Metal5 stripes running east to west across the whole block. Over each macro
+  they cross its Metal4 supply stripes (2.81 um wide, running north to south
+  over the macro's full height) and connect to them. ``VDDARRAY!`` is joined to
+  ``VDD!``.
+- TopMetal1 stripes running north to south across the whole block. They are the
+  block's supply pins (``VDD`` and ``VSS``).
+
+TopMetal2 is not used and is left to the chip. The static IR drop must stay
+within 3% of the supply on each rail. The sources of the IR analysis are the
+points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes, at
+the strap pitch that the integration notes assume, and not the whole TopMetal1
+stripes. The pitch of the Metal5 and TopMetal1 stripes is set in the power-grid
+script, and the IR-drop run shows whether it holds the limit.
+
+Clock tree, scan and test
+-------------------------
+
+Each clock is one tree from its port. The six macros take their clock from an
+early branch of the ``core_clk`` tree, as derived under the timing budgets.
+Registers with a common enable share an ``sg13g2_slgcp_1`` clock gate, and every
+SIMD register file entry has its own. Groups of fewer than eight flops are not
+gated. The test enable of every clock gate is driven by ``scan_en`` or
+``test_mode``. The fanout limit of 8 applies to the tree.
+
+Every flop is a scan flop. Each chain holds the flops of one clock, so no lockup
+latch is needed. The chains are stitched by location after the first global
+placement and are balanced within each clock.
+
+========= ============== ===============================================
+Chain     Clock          Contents
+========= ============== ===============================================
+0 to 6    ``core_clk``   the core-domain flops, lengths within one flop
+7         ``fabric_clk`` the fabric-domain flops
+========= ============== ===============================================
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain ends on the first
+stage of a synchronizer, so that stage drives only its second stage and the next
+scan input, and never a port. ``scan_en`` reaches every scan flop through a
+buffer tree of its own. ``scan_en`` and ``test_mode`` are static in each mode,
+so they are set as constants in the timing of both modes and their tree is held
+to the slew, capacitance and fanout limits alone. ``scan_in`` and ``scan_out``
+are timed in ``shift`` against the clock of their chain, with the budgets given
+under the timing budgets.
+
+Verification
+------------
+
+A Python reference model executes bundles with the same architectural state as
+the RTL, and an assembler builds the test programs. Both come before the RTL,
+and the model reproduces every cycle count given in this specification. Test
+programs, their data and the expected results are kept as cases in
+``tests/cases``.
+
+The self-checking top-level testbench is written from this specification and
+the interface description, not from the RTL. It loads
+programs over AHB-Lite, streams microphone samples, takes receiver samples, and
+checks memories and registers, read back over AHB-Lite, against the model's
+results. It is selected with ``+test=NAME``:
+
+=================== ============================================================================
+Run                 Contents
+=================== ============================================================================
+``workload``        audio blocks through the filter bank and noise reduction, with the
+                    throughput figure
+``directed``        one case for each instruction and rule of this specification
+``random``          random bundles checked against the model
+``ahb``             every region, size and response of the AHB-Lite port, back-to-back
+                    transfers and transfers after idle cycles
+``core_reset``      core resets during traffic, at several phases and at a divided core clock
+``fabric_reset``    fabric resets during traffic, and transfers in the first cycle after release
+``streams``         random ``mic_valid`` and ``rcv_ready`` patterns, back-pressure on both
+                    streams
+``arbitration``     a bank held busy while the DMA and the host wait, and the 256-cycle bound
+``hazards``         every distance of the bypass and stall table, and two writes to one
+                    register in one cycle
+=================== ============================================================================
+
+In its steady window the workload carries a SIMD operation in every bundle and a
+64-bit load or store in every other one. The program enables the performance
+counters in the first bundle of the window and disables them in its last. The
+testbench reads the held counters over AHB-Lite afterwards and prints
+``FIGURE simd_ops_per_cycle``, which is ``SIMD_COUNT`` divided by
+``CYCLE_COUNT``. It must be at least 1.0, which needs a window with no stall.
+The same testbench runs on the RTL and on the netlists, and the workload run
+gives the switching activity for the power analysis.

@@ -1,0 +1,179 @@
+Hogback-DSP design review
+=========================
+
+The plan of the core was reviewed against the requirements before any design
+work. Each finding below is a concrete case that failed in the plan as first
+written, with the fix that the specification now carries, or the reason why
+nothing was changed. The last column names the testbench run (``+test=NAME``)
+or the flow run that covers the finding and its status. A status stays
+*planned* until that run has been made and has passed. Later changes to the
+architecture are reviewed in the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - ``VLD v1`` in bundle 0, loads in bundles 1 and 2, and a MAC that reads
+       ``v1`` in bundle 3. Bundle 3 reads the file in the cycle in which
+       ``v1`` is written, no bypass register still holds it, and the MAC uses
+       the old ``v1``. Scalar loads had the same gap.
+     - high
+     - Both register files are write-through, and the W-stage copy of the load
+       data is a bypass register.
+     - ``hazards``: a load and its use at distances 1 to 4 with a load in every
+       bundle between, SIMD and scalar (planned)
+   * - DR-2
+     - The read budget puts the load register within 100 um of the bank pins,
+       but as a bypass register it had to lie in its slice within 5 um. Bit 32
+       is 1.1 mm of routing from its slice.
+     - high
+     - The M-stage load register stays in the data channel and is not placed by
+       script. Its W-stage copy in the slices is the bypass register, and the
+       load-to-use distance stays at three bundles.
+     - Slice check on the routed database, and the timing of the data-bank
+       read path in the placement run (planned)
+   * - DR-3
+     - The testbench read free-running counters through the crossing about 20
+       core cycles apart, so a 256-bundle window with no bubble gave
+       254/256 = 0.992, below the goal of 1.0. The testbench could not see
+       where the window began.
+     - high
+     - The program starts and stops both counters with core-register stores at
+       the window's edges, only SIMD operations other than the NOP count, and
+       the testbench reads the held counters.
+     - ``workload`` printing ``FIGURE simd_ops_per_cycle``, and ``directed``
+       with one injected stall that must lower the figure (planned)
+   * - DR-4
+     - With a byte ``pc``, a bank select of ``pc`` bit 9 fetched bundle 64 from
+       bank 1, and ``JAL`` linked ``pc + 4``, the middle of a bundle, so a
+       return executed the call again for ever.
+     - medium
+     - ``pc`` is a byte address with the bank in bit 12 and the row in bits
+       11:3. Sequential fetch, the link and ``AUIPC`` use the bundle address
+       with a step of 8, and a target with bits 2:0 not zero is illegal.
+     - ``directed``: a program longer than 512 bundles that crosses the bank
+       boundary with nested calls and returns, and an illegal target (planned)
+   * - DR-5
+     - With ``rcv_ready`` only captured by a flop, the block learned of a
+       transfer a cycle late and sent a sample twice or dropped it. With a
+       purely registered ``hreadyout``, a read after an idle bus completed at
+       once with stale data, or idle transfers got wait states.
+     - high
+     - ``rcv_ready`` enables the ``rcv_valid`` and ``rcv_data`` registers
+       directly, and ``hsel``, ``htrans[1]`` and ``hready`` form the next
+       ``hreadyout``.
+     - ``streams`` with random ``rcv_ready`` patterns, every sample once and
+       in order, and ``ahb`` with back-to-back transfers and transfers after
+       idle cycles (planned)
+   * - DR-6
+     - A pass over FFT bins 0 to 15 reads bank 0 for 16 cycles in a row. With
+       a bound of 16 cycles, a DMA request at its start won and stalled the
+       core, giving 16 operations in 17 cycles.
+     - medium
+     - The bound is 256 cycles. Audio needs one data-bank access in several
+       thousand cycles, and each buffer holds 32 ms of samples.
+     - ``arbitration`` with one bank held busy while the DMA and the host wait,
+       checking the bound, and ``workload`` with no stall in its window
+       (planned)
+   * - DR-7
+     - ``VLD v1`` in bundle 0 and an ALU operation that writes ``v1`` in bundle
+       1 write ``v1`` at the end of the same cycle through different ports.
+       Without a rule the older load could win.
+     - medium
+     - The SIMD result of the younger bundle wins, and the bypass selection
+       follows the same order.
+     - ``hazards``: a load followed by an operation that writes the same
+       register at distances 1 and 2 (planned)
+   * - DR-8
+     - A: with the core clock divided by 16, a one-cycle fabric reset dropped
+       and raised the request between two core edges, and a stale acknowledge
+       completed the next write with OKAY without performing it. B: a 5 ns core
+       reset was seen late, a write ended with ERROR although it was performed,
+       and a stale acknowledge completed the next read with stale data.
+     - high
+     - After its own reset each side acts on the other's handshake signal only
+       once it has seen it low. The bridge's holding registers and acknowledge
+       synchronizer are not reset by ``fabric_rst_n``, the core-alive
+       synchronizer is cleared asynchronously by ``core_rst_n``, and ERROR
+       means not performed outside the window of DR-14.
+     - ``core_reset`` and ``fabric_reset``: each reset alone during a pending
+       read and a pending write, at several phases and at a divided core
+       clock, each access performed once with OKAY or not at all with ERROR
+       (planned)
+   * - DR-9
+     - A master released by ``fabric_rst_n`` issued an address phase in the
+       first cycle. The bridge's reset synchronizer still held it in reset, so
+       the address phase was lost and the write completed with OKAY without
+       effect.
+     - high
+     - ``fabric_rst_n`` is the bus reset, released synchronously by the
+       system, and is used without an internal synchronizer. Its release is
+       timed against ``fabric_clk``.
+     - ``fabric_reset``: a write and a read in the first cycle after release,
+       and the recovery and removal checks of the sign-off timing (planned)
+   * - DR-10
+     - ``core_rst_n`` fell 0.3 ns after the edge that launched a store. The
+       address flops cleared inside the macro's hold window of 0.85 ns, and the
+       store landed in another word, such as a coefficient table loaded by the
+       host.
+     - medium
+     - The core reset is asserted and released through the synchronizer, so
+       core flops change only on clock edges, and the SRAM address, data and
+       mask flops have no reset. The specification states the shortest pulse
+       that is seen.
+     - ``core_reset``: a reset during a stream of stores, after which data
+       memory holds a prefix of the program's stores and no other word
+       differs, and the recovery and removal checks of the sign-off timing
+       (planned)
+   * - DR-11
+     - The halos take about 126,000 um2 of the core, so 560,000 um2 of cells filled
+       64% of the placeable area and the band alone reached 78% before the
+       clock tree. The 484 um slice column, centered, fell 34 um into the audio
+       buffer at 16 entries and 67 um at 20.
+     - high
+     - Utilization is defined over the core less the macros and their halos,
+       which grows the core to about 1.85 mm2. The strips beside the data stack
+       take the CORDIC unit, the DMA and load alignment, soft blockages cover
+       only the channel mouths, regions are planned at 65% or less, and the
+       slice column starts east of the audio stack at about x = 450 um.
+     - Floorplan check in CI (utilization by the stated definition, keep-outs,
+       macro places), and the density and congestion maps of the first
+       placement run (planned)
+   * - DR-12
+     - The 512x64 data and mask pins need about 1.0 ns of hold at the slow
+       corner. With a balanced clock a channel flop gives about 0.41 ns, so
+       about 540 delay cells were needed and the data channel reached 92%
+       density.
+     - medium
+     - The macros are clocked about 0.7 ns early from a branch of their own,
+       which brings the hold near zero slack and widens the read margin to
+       about 2.3 ns.
+     - Macro clock arrivals in the clock-tree run, and the hold slack at the
+       macro pins in the sign-off timing at both corners (planned)
+   * - DR-13
+     - The chip's straps and pads add their own drop to the block's 3%.
+     - medium
+     - No change. The block is one level, and 3% per rail is its own figure.
+       The chip's drop is the chip's budget. The sources of the analysis must
+       be the crossing points of the chip's TopMetal2 straps at a stated pitch,
+       not the whole TopMetal1 stripes.
+     - The IR-drop check of the sign-off with those sources, and the strap
+       pitch stated in the integration notes (planned)
+   * - DR-14
+     - Residual limit of the crossing. A write that the core domain performed
+       fewer than two core cycles before its internal reset asserted, or whose
+       acknowledge had not crossed (three fabric cycles) when ``core_rst_n``
+       fell, ends with ERROR although it took effect.
+     - low
+     - No change to the design, because the fabric side cannot learn of a
+       write whose acknowledge the reset cut off. The window is stated in the
+       interface description, and the host reads back or repeats a write that
+       ended with ERROR around a core reset.
+     - ``core_reset``: accesses outside the window performed exactly once,
+       accesses inside it at most once (planned)
