@@ -14,7 +14,7 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all cases lint sim synth layout clean FORCE
+.PHONY: all cases lint sim synth clean FORCE
 
 all: synth
 
@@ -77,33 +77,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@cat $(SYNTH_DIR)/summary.txt
 
 # Layout stages
-# Each stage runs flow/STAGE.tcl on the database of the stage before it and
-# leaves STAGE.odb and STAGE.def in the build folder.
-LAYOUT_ORDER := floorplan macros pins power_grid
-LAYOUT_STAGES := $(foreach stage,$(LAYOUT_ORDER),$(if $(wildcard flow/$(stage).tcl),$(stage)))
-LAYOUT_ENV = RESULTS_DIR=$(BUILD) PNR_THREADS=$(PNR_THREADS) \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(KIT)/sg13g2_sram \
-	NETLIST=$(SYNTH_NETLIST) NUM_SIMD_REGS=$(NUM_SIMD_REGS) TOP=$(TOP)
-
-layout: $(BUILD)/$(lastword $(LAYOUT_STAGES)).odb
-
-define layout_stage
-$(1): $(BUILD)/$(1).odb
-
-$(STAMPS)/$(1).sha: $(2) FORCE
-	$$(call write_stamp,$(2) $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc) tools/tools.mk,)
-
-$(BUILD)/$(1).odb: $(STAMPS)/$(1).sha
-	@echo "$(1): log in $(BUILD)/$(1).log"
-	@env $(LAYOUT_ENV) STAGE=$(1) STAGE_INPUT=$(2) $(PNR_CMD) -log $(BUILD)/$(1).log flow/$(1).tcl > /dev/null || \
-		{ tail -20 $(BUILD)/$(1).log; exit 1; }
-endef
-
-$(eval $(call layout_stage,$(firstword $(LAYOUT_STAGES)),$(SYNTH_NETLIST)))
-$(foreach index,$(wordlist 2,$(words $(LAYOUT_STAGES)),$(shell seq $(words $(LAYOUT_STAGES)))), \
-	$(eval $(call layout_stage,$(word $(index),$(LAYOUT_STAGES)),$(BUILD)/$(word $(shell expr $(index) - 1),$(LAYOUT_STAGES)).odb)))
-
-.PHONY: $(LAYOUT_STAGES)
+include flow/stages.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,63 @@
+# Layout settings
+
+# Libraries
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+    lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+
+# Floorplan
+set start_utilization 0.56
+set aspect_ratio 1.4
+set core_margin_x 7.68
+set core_margin_y 7.56
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Macros
+set macro_halo 15.0
+set instruction_channel 60.0
+set data_channel 60.0
+set audio_channel 40.0
+set mouth_blockage_depth 20.0
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set audio_ports {mic_* rcv_*}
+set core_control_ports {core_clk core_rst_n}
+set bus_ports {fabric_clk fabric_rst_n h* irq}
+set test_ports {scan_en test_mode scan_in* scan_out*}
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set macro_stripe_width 2.0
+set macro_stripe_pitch 24.0
+set top_stripe_width 4.0
+set top_stripe_pitch 100.8
+set top_stripe_offset 20.16
+
+# Scan
+set core_chain_count 7
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set synchronizer_first_stage {[./]stage1($|\$)}
+
+# Slices
+set slice_count 64
+set slice_x 450.0
+set slice_rows 2
+set slice_flop_pitch 16.8
+
+# Placement
+set signal_layers Metal2-Metal5
+set place_density 0.62

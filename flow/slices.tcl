@@ -1,0 +1,88 @@
+# Register file slices
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] macro_plan.tcl]
+read_db $results/power_grid.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Collect the sliced registers by name, as {column register bit slice} for every flop
+# Brackets in the names may be escaped.
+# Within a slice the entries come first from the west, then the bypass registers and the accumulator bit
+# beside the subword ALU and the multiply array.
+set sliced {}
+set entries 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {u_simd[./]} $name] || [$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    if {[regexp {[./]u_regfile[./]entry_q\\?\[(\d+)\\?\]\\?\[(\d+)\\?\]($|\$)} $name -> entry bit]} {
+        dict set sliced $name [list $entry entry_q\[$entry\] $bit $bit]
+        set entries [expr {max($entries, $entry + 1)}]
+    } elseif {[regexp {[./](load_copy_w_q|result_mw_q|alu_result_em_q)\\?\[(\d+)\\?\]($|\$)} $name -> register bit]} {
+        dict set sliced $name [list $register $register $bit $bit]
+    } elseif {[regexp {[./]u_multiply[./]acc([01])_q\\?\[(\d+)\\?\]($|\$)} $name -> accumulator bit]} {
+        dict set sliced $name [list accumulator acc${accumulator}_q $bit [expr {32 * $accumulator + $bit}]]
+    }
+}
+set order {}
+for {set entry 0} {$entry < $entries} {incr entry} {
+    lappend order $entry
+}
+lappend order load_copy_w_q result_mw_q alu_result_em_q accumulator
+set per_slice [llength $order]
+if {[dict size $sliced] != $slice_count * $per_slice} {
+    error "slices: found [dict size $sliced] sliced flops, expected $slice_count x $per_slice"
+}
+puts "slices: $entries register file entries, $per_slice flops in each of $slice_count slices"
+
+# Start the column east of the audio stack and centre it in the band between the SRAM stacks
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set audio_east [expr {[[[sram {u_mic_buffer[./]}] getBBox] xMax] / double($dbu) + $macro_halo}]
+set band_bottom [expr {[[[sram {u_dmem_bank1[./]}] getBBox] yMax] / double($dbu) + $macro_halo}]
+set band_top [expr {[[[sram {u_imem_bank1[./]}] getBBox] yMin] / double($dbu) - $macro_halo}]
+set column_height [expr {$slice_count * $slice_rows * $row_height}]
+set column_x [expr {$core_x + ceil((max($slice_x, $audio_east) - $core_x) / $site_width) * $site_width}]
+set slice_height [expr {$slice_rows * $row_height}]
+set column_y [expr {$core_y + floor((($band_bottom + $band_top - $column_height) / 2.0 - $core_y) / $slice_height) * $slice_height}]
+if {$column_y < $band_bottom || $column_y + $column_height > $band_top} {
+    error "slices: the column does not fit into the band from $band_bottom to $band_top"
+}
+puts [format "slices: column at x %.2f to %.2f, y %.2f to %.2f um" $column_x \
+    [expr {$column_x + $per_slice * $slice_flop_pitch}] $column_y [expr {$column_y + $column_height}]]
+
+# Return the orientation of the row at a height in microns
+proc row_orientation {y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach row [[ord::get_db_block] getRows] {
+        if {[lindex [$row getOrigin] 1] == round($y * $dbu)} {
+            return [$row getOrient]
+        }
+    }
+    error "slices: no row at y $y"
+}
+
+# Fix every sliced flop in the lower row of its slice and write the slot table
+set table [open $results/slices.tsv w]
+puts $table "instance\tregister\tbit\tslice\tx_um\ty_um"
+dict for {name slot} $sliced {
+    lassign $slot column register bit slice
+    set x [expr {$column_x + [lsearch -exact $order $column] * $slice_flop_pitch}]
+    set y [expr {$column_y + $slice * $slice_height}]
+    set inst [$block findInst $name]
+    $inst setOrient [row_orientation $y]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts $table [format "%s\t%s\t%d\t%d\t%.3f\t%.3f" $name $register $bit $slice $x $y]
+}
+close $table
+puts "slices: [dict size $sliced] flops fixed, slot table $results/slices.tsv"
+
+write_db $results/slices.odb
+write_def $results/slices.def

@@ -1,0 +1,53 @@
+# Layout stages from floorplan to placement
+
+PNR_THREADS ?= 8
+LAYOUT_DIR := build/dsp_core
+LAYOUT_NETLIST := $(LAYOUT_DIR)/synth/dsp_core.v
+LAYOUT_SDC := constraints/dsp_core_func.sdc
+LAYOUT_SDC_FILES := $(wildcard constraints/*.sdc)
+LAYOUT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	RESULTS_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(LAYOUT_SDC) PNR_THREADS=$(PNR_THREADS)
+LAYOUT_COMMON := flow/load.tcl flow/settings.tcl
+
+# Inputs of each stage, the previous stage's database among them
+floorplan_INPUTS := $(LAYOUT_NETLIST) flow/scan_swap.tcl flow/macro_plan.tcl
+macros_INPUTS := $(LAYOUT_DIR)/floorplan.odb flow/macro_plan.tcl
+pins_INPUTS := $(LAYOUT_DIR)/macros.odb flow/macro_plan.tcl
+power_grid_INPUTS := $(LAYOUT_DIR)/pins.odb
+slices_INPUTS := $(LAYOUT_DIR)/power_grid.odb flow/macro_plan.tcl
+scan_stitch_INPUTS := $(LAYOUT_DIR)/slices.odb
+global_place_INPUTS := $(LAYOUT_DIR)/scan_stitch.odb flow/timing.tcl $(LAYOUT_SDC_FILES)
+detail_place_INPUTS := $(LAYOUT_DIR)/global_place.odb flow/timing.tcl $(LAYOUT_SDC_FILES)
+LAYOUT_STAGES := floorplan macros pins power_grid slices scan_stitch global_place detail_place
+
+# Rerun a stage only when the content of its inputs changes
+define layout_stage
+$(LAYOUT_DIR)/stamps/$(1).sha: layout_inputs $$($(1)_INPUTS) flow/$(1).tcl $(LAYOUT_COMMON)
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out layout_inputs,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/stamps/$(1).sha
+	@echo "layout: $(1)"
+	@$(LAYOUT_ENV) $(PNR_CMD) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || (tail -30 $(LAYOUT_DIR)/$(1).log; exit 1)
+	@grep -h "^$(1):\|^scan \|^slices:\|^macros:\|^floorplan:\|^worst slack\|^tns\|^Design area" $(LAYOUT_DIR)/$(1).log || true
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+.PHONY: layout_inputs floorplan place check-floorplan check-slices layout-picture
+layout_inputs:
+
+floorplan: $(LAYOUT_DIR)/power_grid.odb
+place: $(LAYOUT_DIR)/detail_place.odb
+
+# Project checks on the placed design
+check-floorplan: $(LAYOUT_DIR)/detail_place.odb
+	$(LAYOUT_ENV) FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def CHECKED_DEF=$(LAYOUT_DIR)/detail_place.def \
+		$(PNR_CMD) scripts/check_floorplan.tcl
+
+check-slices: $(LAYOUT_DIR)/detail_place.odb
+	python3 scripts/check_slices.py $(LAYOUT_DIR)/slices.tsv $(LAYOUT_DIR)/detail_place.def
+
+layout-picture: $(LAYOUT_DIR)/detail_place.odb
+	$(LAYOUT_ENV) $(PYTHON_EXE) scripts/layout_picture.py $(LAYOUT_DIR)/detail_place.def $(LAYOUT_DIR)/detail_place.png

@@ -1,0 +1,392 @@
+# Floorplan and scan check
+
+source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] .. flow macro_plan.tcl]
+read_def $::env(CHECKED_DEF)
+puts "check floorplan: $::env(CHECKED_DEF)"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc result {item passed detail} {
+    global failures
+    if {$passed} {
+        puts "check floorplan: pass  $item: $detail"
+    } else {
+        puts "check floorplan: FAIL  $item: $detail"
+        incr failures
+    }
+}
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc overlap {a b} {
+    return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+
+set core [$block getCoreArea]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $inst
+    }
+}
+
+# Measure the area of the core less the SRAMs and their halos
+set halo [expr {round($macro_halo * $dbu)}]
+set cuts {}
+foreach inst $srams {
+    set box [$inst getBBox]
+    lappend cuts [list [expr {max([$core xMin], [$box xMin] - $halo)}] [expr {max([$core yMin], [$box yMin] - $halo)}] \
+                       [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]]
+}
+set xs {}
+foreach cut $cuts {
+    lappend xs [lindex $cut 0] [lindex $cut 2]
+}
+set xs [lsort -integer -unique $xs]
+set blocked 0.0
+foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+    set spans {}
+    foreach cut $cuts {
+        if {[lindex $cut 0] <= $left && [lindex $cut 2] >= $right} {
+            lappend spans [list [lindex $cut 1] [lindex $cut 3]]
+        }
+    }
+    set top -1
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span bottom upper
+        if {$upper > $top} {
+            set blocked [expr {$blocked + double($upper - max($bottom, $top)) * ($right - $left)}]
+            set top $upper
+        }
+    }
+}
+set placeable [expr {[microns [microns [expr {double([$core dx]) * [$core dy] - $blocked}]]]}]
+
+# Sum the standard-cell area of a DEF's components, without fill
+proc cell_area {def_file} {
+    set db [ord::get_db]
+    set area 0.0
+    set inside 0
+    set file [open $def_file]
+    while {[gets $file line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} {
+            set inside 1
+        } elseif {[string match "END COMPONENTS*" $line]} {
+            break
+        } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+            set master [$db findMaster $name]
+            if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+                set area [expr {$area + [microns [microns [expr {double([$master getWidth]) * [$master getHeight]}]]]}]
+            }
+        }
+    }
+    close $file
+    return $area
+}
+
+# Check the outline and the utilization by the plan's definition
+set ratio [expr {double([$core dy]) / [$core dx]}]
+result outline [expr {abs($ratio - $aspect_ratio) < 0.01}] \
+    [format "core %.2f x %.2f um, height over width %.3f" [microns [$core dx]] [microns [$core dy]] $ratio]
+set start [expr {[cell_area $::env(FLOORPLAN_DEF)] / $placeable}]
+result start_utilization [expr {abs($start - $start_utilization) <= 0.005}] \
+    [format "%.2f %% of %.0f um2 at the floorplan, target %.0f %%" [expr {100 * $start}] $placeable [expr {100 * $start_utilization}]]
+puts [format "check floorplan: utilization %.2f %% in the checked layout" [expr {100 * [cell_area $::env(CHECKED_DEF)] / $placeable}]]
+
+# Check every SRAM is fixed on the manufacturing grid inside the core
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst $srams {
+    set box [$inst getBBox]
+    set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    result "placed [$inst getName]" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && $on_grid && $inside}] \
+        "[$inst getPlacementStatus] [$inst getOrient] at ([microns [$box xMin]] [microns [$box yMin]])"
+}
+result "SRAM count" [expr {[llength $srams] == 6}] "[llength $srams] SRAMs"
+
+# Return the mean height of an instance's signal pins as placed
+proc pin_height {inst} {
+    set sum 0.0
+    set count 0
+    foreach pin [$inst getITerms] {
+        if {[$pin getSigType] eq "SIGNAL"} {
+            set box [$pin getBBox]
+            set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+# Check each stack: both SRAMs face each other across their channel, on the edge of the plan
+foreach {upper_pattern lower_pattern channel edge} [list \
+        {u_imem_bank0[./]} {u_imem_bank1[./]} $instruction_channel north \
+        {u_dmem_bank1[./]} {u_dmem_bank0[./]} $data_channel south \
+        {u_mic_buffer[./]} {u_rcv_buffer[./]} $audio_channel west] {
+    set upper [sram $upper_pattern]
+    set lower [sram $lower_pattern]
+    set high [$upper getBBox]
+    set low [$lower getBBox]
+    set facing [expr {[pin_height $upper] < ([$high yMin] + [$high yMax]) / 2.0 && [pin_height $lower] > ([$low yMin] + [$low yMax]) / 2.0}]
+    result "orientation $edge stack" $facing \
+        "upper [$upper getOrient], lower [$lower getOrient], signal pins [expr {$facing ? "face" : "do not face"}] the channel"
+    set gap [microns [expr {[$high yMin] - [$low yMax]}]]
+    result "channel $edge stack" [expr {abs($gap - $channel) < 0.01 && [$high xMin] == [$low xMin]}] \
+        [format "%.2f um, planned %.2f um" $gap $channel]
+    set middle [microns [expr {([$low xMin] + [$low xMax] - [$core xMin] - [$core xMax]) / 2.0}]]
+    switch $edge {
+        north {set at_edge [expr {[$core yMax] - [$high yMax] < 4 * $dbu && abs($middle) < 1.0}]}
+        south {set at_edge [expr {[$low yMin] == [$core yMin] && abs($middle) < 1.0}]}
+        west {set at_edge [expr {[$low xMin] == [$core xMin]}]}
+    }
+    result "edge $edge stack" $at_edge [format "centre %.2f um from the core's" $middle]
+}
+
+# Check the halos: a hard blockage over each, and no cell inside
+set hard 0
+set soft 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        set box [$blockage getBBox]
+        incr soft
+        result "channel mouth blockage" [expr {abs([microns [$box getDX]] - $mouth_blockage_depth) < 0.01}] \
+            [format "%.2f x %.2f um at (%.2f %.2f)" [microns [$box getDX]] [microns [$box getDY]] [microns [$box xMin]] [microns [$box yMin]]]
+    } else {
+        incr hard
+    }
+}
+result "channel mouths" [expr {$soft == 5}] "$soft soft blockages"
+foreach inst $srams {
+    set box [$inst getBBox]
+    set keep_out [odb::Rect x [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {![$blockage isSoft] && [$area xMin] <= max([$core xMin], [$keep_out xMin]) && [$area yMin] <= max([$core yMin], [$keep_out yMin])
+            && [$area xMax] >= min([$core xMax], [$keep_out xMax]) && [$area yMax] >= min([$core yMax], [$keep_out yMax])} {
+            set covered 1
+        }
+    }
+    set intruders 0
+    foreach cell [$block getInsts] {
+        if {![[$cell getMaster] isBlock] && [overlap [$cell getBBox] $keep_out]} {
+            incr intruders
+        }
+    }
+    result "halo [$inst getName]" [expr {$covered && $intruders == 0}] "blockage [expr {$covered ? "present" : "missing"}], $intruders cells inside"
+}
+
+# Check every port's edge and layer
+set die [$block getDieArea]
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    set edge none
+    foreach {side patterns layer_name test} [list \
+            west [concat $audio_ports $core_control_ports] $pin_layer_horizontal {[$box xMin] == [$die xMin]} \
+            east $bus_ports $pin_layer_horizontal {[$box xMax] == [$die xMax]} \
+            south $test_ports $pin_layer_vertical {[$box yMin] == [$die yMin]}] {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set edge $side
+                set wanted $layer_name
+                set on_edge [expr $test]
+            }
+        }
+    }
+    if {$edge eq "none" || !$on_edge || [$layer getName] ne $wanted} {
+        lappend misplaced "$name ([$layer getName])"
+    }
+}
+result "port edges and layers" [expr {[llength $misplaced] == 0}] \
+    "[llength [$block getBTerms]] ports, misplaced: [lrange $misplaced 0 9]"
+
+# Check the supply pins and grid layers
+set grid_layers {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                continue
+            }
+            dict incr grid_layers [[$wire getTechLayer] getName]
+        }
+    }
+}
+set grid_layer_names [lsort [dict keys $grid_layers]]
+result "grid layers" [expr {$grid_layer_names eq [lsort {Metal1 Metal5 TopMetal1}]}] "shapes on $grid_layer_names"
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend supply_layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+}
+result "supply pins" [expr {[lsort -unique $supply_layers] eq "TopMetal1"}] "[llength $supply_layers] pins on [lsort -unique $supply_layers]"
+set high_wires 0
+set inside 0
+set file [open $::env(CHECKED_DEF)]
+while {[gets $file line] >= 0} {
+    if {[string match "NETS *" $line]} {
+        set inside 1
+    } elseif {[string match "END NETS*" $line]} {
+        break
+    } elseif {$inside && [regexp {(ROUTED|NEW) TopMetal} $line]} {
+        incr high_wires
+    }
+}
+close $file
+result "signal layers" [expr {[lindex [split $signal_layers -] end] eq "Metal5" && $high_wires == 0}] \
+    "routing $signal_layers, $high_wires signal wires above Metal5"
+
+# Return the clock port behind a clock net, through buffers, inverters and clock gates
+proc clock_port {net} {
+    global clock_of_net
+    if {[info exists clock_of_net($net)]} {
+        return $clock_of_net($net)
+    }
+    set port ""
+    foreach bterm [$net getBTerms] {
+        set port [$bterm getName]
+    }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set inst [$pin getInst]
+            set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                set port [clock_port [$input getNet]]
+            }
+        }
+    }
+    set clock_of_net($net) $port
+    return $port
+}
+
+# Return the output net of a buffer or inverter, or nothing for other cells
+proc repeater_output {inst} {
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getNet]
+        }
+    }
+    return ""
+}
+
+# Return the scan inputs and output ports that a net reaches, through buffers and inverters
+proc scan_loads {net} {
+    set loads {}
+    foreach bterm [$net getBTerms] {
+        if {[string match "$::scan_out_port*" [$bterm getName]]} {
+            lappend loads [$bterm getName]
+        }
+    }
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[[$pin getMTerm] getName] eq "SCD"} {
+            lappend loads $inst
+        } elseif {[$pin isInputSignal] && [repeater_output $inst] ne ""} {
+            lappend loads {*}[scan_loads [repeater_output $inst]]
+        }
+    }
+    return $loads
+}
+
+# Trace every chain from its scan input to its scan output
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        incr scan_flops
+    }
+}
+set chained 0
+set lengths {}
+for {set chain 0} {$chain <= $core_chain_count} {incr chain} {
+    set expected_clock [expr {$chain < $core_chain_count ? "core_clk" : "fabric_clk"}]
+    set loads [scan_loads [[$block findBTerm $scan_in_port\[$chain\]] getNet]]
+    set length 0
+    set clocks {}
+    set last ""
+    while {[llength $loads] == 1 && [lindex $loads 0] ne "$scan_out_port\[$chain\]"} {
+        set last [lindex $loads 0]
+        if {[string match "scan_out*" $last]} {
+            break
+        }
+        incr length
+        lappend clocks [clock_port [[$last findITerm CLK] getNet]]
+        set loads [scan_loads [[$last findITerm Q] getNet]]
+    }
+    set complete [expr {[llength $loads] == 1 && [lindex $loads 0] eq "$scan_out_port\[$chain\]"}]
+    set clocks [lsort -unique $clocks]
+    set last_name [expr {$last eq "" ? "none" : [$last getName]}]
+    set clean_end [expr {![regexp $synchronizer_first_stage $last_name]}]
+    result "chain $chain" [expr {$complete && $clocks eq $expected_clock && $clean_end}] \
+        "$length flops on [join $clocks ,], [expr {$complete ? "reaches" : "does not reach"}] $scan_out_port\[$chain\], ends on $last_name"
+    incr chained $length
+    if {$chain < $core_chain_count} {
+        lappend lengths $length
+    }
+}
+result "chain coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains"
+set lengths [lsort -integer $lengths]
+result "chain balance" [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1}] "core chains of [lindex $lengths 0] to [lindex $lengths end] flops"
+
+# Check the scan enable tree and the clock gates' test enable
+set enable_sinks 0
+set widest 0
+set pending [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        incr loads
+        set inst [$pin getInst]
+        if {[[$pin getMTerm] getName] eq "SCE" && [$inst findITerm SCD] ne "NULL"} {
+            incr enable_sinks
+        } elseif {[repeater_output $inst] ne ""} {
+            lappend pending [repeater_output $inst]
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+result "scan enable tree" [expr {$enable_sinks == $scan_flops && $widest <= 8}] \
+    "$enable_sinks of $scan_flops scan enables reached, largest fanout $widest"
+set gates 0
+set tied 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        incr gates
+        set net [[$inst findITerm SCE] getNet]
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal] && [string match *tie* [[[$pin getInst] getMaster] getName]]} {
+                incr tied
+            }
+        }
+    }
+}
+result "clock gate test enables" [expr {$tied == 0}] "$gates clock gates, $tied with a tied test enable"
+
+puts "check floorplan: [expr {$failures ? "FAILED, $failures items" : "passed"}]"
+exit [expr {$failures ? 1 : 0}]

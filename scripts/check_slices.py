@@ -1,0 +1,54 @@
+# Slice placement check
+
+import re
+import sys
+
+slots_file, def_file = sys.argv[1], sys.argv[2]
+tolerance = float(sys.argv[3]) if len(sys.argv) > 3 else 5.0
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# Read the slots
+slots = {}
+with open(slots_file) as table:
+    header = table.readline().rstrip("\n").split("\t")
+    for line in table:
+        row = dict(zip(header, line.rstrip("\n").split("\t")))
+        slots[plain(row["instance"])] = (row["register"], int(row["bit"]), int(row["slice"]),
+                                         float(row["x_um"]), float(row["y_um"]))
+print(f"check slices: {len(slots)} slots from {slots_file}")
+
+# Read the placed components
+with open(def_file) as layout:
+    text = layout.read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+places = {}
+for entry in components.split(";"):
+    match = re.search(r"-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+    if match:
+        places[plain(match.group(1))] = (int(match.group(2)) / units, int(match.group(3)) / units)
+print(f"check slices: {len(places)} placed components in {def_file}")
+
+# Compare every flop with its slot
+misses = []
+worst = 0.0
+for name, (register, bit, slice_index, x, y) in sorted(slots.items(), key=lambda item: item[1][2]):
+    if name not in places:
+        misses.append(f"{name} ({register}[{bit}], slice {slice_index}) is not placed")
+        continue
+    distance = ((places[name][0] - x) ** 2 + (places[name][1] - y) ** 2) ** 0.5
+    worst = max(worst, distance)
+    if distance > tolerance:
+        misses.append(f"{name} ({register}[{bit}], slice {slice_index}) lies {distance:.2f} um from its slot")
+
+for miss in misses[:20]:
+    print(f"check slices: FAIL  {miss}")
+print(f"check slices: worst distance {worst:.2f} um, limit {tolerance:.2f} um")
+if not slots or misses:
+    print(f"check slices: FAILED, {len(misses)} of {len(slots)} flops")
+    sys.exit(1)
+print(f"check slices: passed, {len(slots)} flops")
