@@ -484,8 +484,11 @@ and releases it on a ``fabric_clk`` edge, as AMBA specifies, so the block uses
 it without a synchronizer as the asynchronous reset of the fabric flops, and its
 release is timed against ``fabric_clk``. An address phase in the first cycle
 after the release is accepted. The bridge's holding registers (address, write
-data, size, write flag and region) and its acknowledge synchronizer are not
-reset, to keep the crossing aligned. The fabric reset clears ``IRQ_STATUS`` and
+data, size, write flag and region), its request flop and its acknowledge
+synchronizer are not reset, to keep the crossing aligned. The request falls
+only when the acknowledge arrives or the core domain is in reset, so an access
+that was pending at a bus reset completes its handshake, and the next one waits
+for it. The fabric reset clears ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` and returns the bus interface to idle. The program, the audio
 streams and the DMA continue.
 
