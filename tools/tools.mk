@@ -15,3 +15,6 @@ PNR_CMD = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 
 # Equivalence of a netlist with the RTL
 EQUIV_CMD = eqcheck --config
+
+# Version commands of the installed tools
+TOOL_VERSION_CMDS := "gatesyn --version" "laypnr -version" "poppy --version" "eqcheck --version"
