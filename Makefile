@@ -81,3 +81,107 @@ include flow/stages.mk
 
 clean:
 	rm -rf $(BUILD)
+
+# Continuous integration
+# Each step leaves its result and time in build/ci/steps. The steps run in a
+# make of their own with -k, so a failed step stops only the steps that need
+# its results, and the summary counts the rest.
+CI_DIR := build/ci
+CI_STEPS := signoff model cases synth place flow equivalence early floorplan slices
+SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_THREADS ?= 4
+TEST_PYTHON ?= python3
+FLOW_CHECK_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+
+include tools/equivalence.mk
+
+.PHONY: ci check-tools check-cases check-flow $(addprefix ci-,$(CI_STEPS))
+
+check-tools:
+	@for command in $(TOOL_VERSION_CMDS); do \
+		tool=$${command%% *}; \
+		command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+		echo "tools: $$($$command 2>&1 | head -1)"; \
+	done
+	@command -v signoff > /dev/null || { echo "tools: signoff is not installed"; exit 1; }
+	@echo "tools: $$(signoff --version 2>&1 | head -1)"
+
+ci:
+	@rm -rf $(CI_DIR)/steps
+	@$(MAKE) --no-print-directory -k -j1 $(addprefix ci-,$(CI_STEPS)) || true
+	@echo "ci: summary"
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if [ -f $(CI_DIR)/steps/$$step ]; then read -r result seconds < $(CI_DIR)/steps/$$step; \
+		else result="not run"; seconds=0; fi; \
+		printf "ci:   %-12s %-8s %5d s\n" $$step "$$result" $$seconds; \
+		if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Run one step, keeping its result and time
+define ci_step
+	@mkdir -p $(CI_DIR)/steps
+	@echo "ci: $(1)"
+	@start=$$(date +%s); \
+	if $(2); then result=passed; else result=FAILED; fi; \
+	seconds=$$(($$(date +%s) - start)); \
+	echo "$$result $$seconds" > $(CI_DIR)/steps/$(1); \
+	echo "ci: $(1) $$result in $$seconds s"; \
+	test $$result = passed
+endef
+
+ci-signoff:
+	$(call ci_step,signoff,signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CHECKS) --out $(CI_DIR)/signoff)
+
+ci-model:
+	$(call ci_step,model,$(TEST_PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py)
+
+ci-cases:
+	$(call ci_step,cases,$(MAKE) --no-print-directory check-cases)
+
+ci-synth:
+	$(call ci_step,synth,$(MAKE) --no-print-directory synth)
+
+ci-place: ci-synth
+	$(call ci_step,place,$(MAKE) --no-print-directory place)
+
+ci-flow: ci-place
+	$(call ci_step,flow,$(MAKE) --no-print-directory check-flow)
+
+ci-equivalence: ci-place
+	$(call ci_step,equivalence,$(MAKE) --no-print-directory check-equivalence)
+
+ci-early: ci-place
+	$(call ci_step,early,signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --early $(LAYOUT_DIR)/detail_place.def --out $(CI_DIR)/early)
+
+ci-floorplan: ci-place
+	$(call ci_step,floorplan,$(MAKE) --no-print-directory check-floorplan)
+
+ci-slices: ci-place
+	$(call ci_step,slices,$(MAKE) --no-print-directory check-slices)
+
+# Test cases as the generator writes them
+# The generator rewrites tests/cases in place, so it runs on a copy and the
+# copy is compared with the committed cases.
+check-cases:
+	@rm -rf $(CI_DIR)/cases
+	@mkdir -p $(CI_DIR)/cases/tests
+	@cp -r model rtl $(CI_DIR)/cases/
+	@cp -r tests/gen_cases.py tests/cases $(CI_DIR)/cases/tests/
+	@echo "cases: regenerating tests/cases in $(CI_DIR)/cases"
+	@cd $(CI_DIR)/cases && $(TEST_PYTHON) tests/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
+	@diff -r tests/cases $(CI_DIR)/cases/tests/cases || { echo "cases: tests/cases differs from the generator's output"; exit 1; }
+	@echo "cases: tests/cases is as generated"
+
+# Flow checks on the placed design, once for each mode
+check-flow: $(LAYOUT_DIR)/detail_place.odb
+	@failed=0; \
+	for sdc in $(FLOW_CHECK_SDC); do \
+		log=$(LAYOUT_DIR)/check_flow_$$(basename $$sdc .sdc).log; \
+		$(LAYOUT_ENV) CHECKED_ODB=$(LAYOUT_DIR)/detail_place.odb CHECKED_SDC=$$sdc \
+			$(PNR_CMD) scripts/check_flow.tcl > $$log 2>&1 || failed=1; \
+		grep "^check flow:\|^\[ERROR\|^Error" $$log; \
+	done; \
+	test $$failed -eq 0
