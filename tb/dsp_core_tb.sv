@@ -185,6 +185,39 @@ module dsp_core_tb;
   always @(negedge core_rst_n)
     core_reset_count++;
 
+  // Check when the outputs change
+  // Every output is driven by a flop, so it changes only at a rising edge
+  // of its own clock. The asynchronous resets are exempt, which are
+  // fabric_rst_n for the bus outputs and core_rst_n for the stream outputs
+  // while test_mode bypasses the core reset synchronizer.
+  realtime fabric_edge_time = -1.0;
+  realtime core_edge_time = -1.0;
+  realtime fabric_reset_time = -1.0;
+  realtime core_bypass_time = -1.0;
+
+  always @(posedge fabric_clk)
+    fabric_edge_time = $realtime;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  always @(negedge fabric_rst_n)
+    fabric_reset_time = $realtime;
+
+  always @(core_rst_n)
+    if (test_mode === 1'b1)
+      core_bypass_time = $realtime;
+
+  always @(hrdata or hreadyout or hresp or irq)
+    if (outputs_checked && $realtime != fabric_edge_time && $realtime != fabric_reset_time)
+      fail($sformatf("a bus output changed %0.3f ns after the last rising edge of fabric_clk",
+                     $realtime - fabric_edge_time));
+
+  always @(mic_ready or rcv_valid or rcv_data)
+    if (outputs_checked && $realtime != core_edge_time && $realtime != core_bypass_time)
+      fail($sformatf("a stream output changed %0.3f ns after the last rising edge of core_clk",
+                     $realtime - core_edge_time));
+
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -840,7 +873,8 @@ module dsp_core_tb;
   // Loads from bank 0 in every bundle of a counted window of `length`
   // bundles, each with a SIMD add; with `dma_at` >= 0 that bundle instead
   // starts one microphone DMA word to 0x2100, which lies in bank 0 too.
-  task automatic build_bank_hammer(input int length, input int dma_at);
+  // With `dma_first` the channel starts before the window instead.
+  task automatic build_bank_hammer(input int length, input int dma_at, input bit dma_first);
     own_length = 0;
     emit(lui(5, 4), NOP);
     emit(lui(2, 2), NOP);
@@ -848,6 +882,8 @@ module dsp_core_tb;
     emit(addi(7, 0, 1), NOP);
     emit(addi(8, 2, 'h100), NOP);
     emit(sw(8, 5, 'h160), NOP);
+    if (dma_first)
+      emit(sw(7, 5, 'h164), NOP);
     emit(sw(3, 5, 'h10C), NOP);
     for (int i = 0; i < length; i++) begin
       if (i == dma_at)

@@ -460,6 +460,287 @@
     write_word(IRQ_ENABLE, 32'h0);
   endtask
 
+  // Run a counted loop twice, the second time with STARTs written while it
+  // runs. START while running is ignored, so both runs end alike.
+  task automatic check_start_while_running();
+    logic [31:0] reference [4];
+    logic [31:0] value [4];
+    realtime     started;
+    realtime     run_time;
+    int          starts;
+    bit          halted;
+
+    own_length = 0;
+    emit(lui(5, 4), NOP);
+    emit(addi(1, 0, 0), NOP);
+    emit(addi(2, 0, 200), NOP);
+    emit(addi(4, 0, 0), NOP);
+    emit(addi(3, 0, 2), NOP);
+    emit(sw(3, 5, 'h10C), NOP);
+    emit(addi(3, 0, 1), NOP);
+    emit(sw(3, 5, 'h10C), NOP);
+    emit(addi(1, 1, 1), vadd16(3, 1, 2));
+    emit(addi(4, 4, 3), NOP);
+    emit(bne(1, 2, -16), NOP);
+    emit(sw(0, 5, 'h10C), NOP);
+    emit(EBREAK, NOP);
+    load_own_program();
+    run_time = 0.0;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      write_word(CORE_PC, 32'h0);
+      write_word(IRQ_ENABLE, 32'h3);
+      start_core();
+      started = $realtime;
+
+      // Write START during the first half of the loop in the second pass
+      starts = 0;
+      while (pass == 1 && $realtime < started + 0.5 * run_time) begin
+        write_word(CORE_CTRL, 32'h1);
+        starts++;
+      end
+      wait_halt(4000, halted);
+      if (!halted)
+        fail($sformatf("START while running: no halt in pass %0d", pass));
+      if (pass == 0)
+        run_time = $realtime - started;
+
+      expect_status(32'h2, "START while running");
+      expect_pc(13, "START while running");
+      read_word(XREG_BASE + 16'h4, value[0]);
+      read_word(XREG_BASE + 16'h10, value[1]);
+      read_word(CYCLE_COUNT, value[2]);
+      read_word(SIMD_COUNT, value[3]);
+      // Expect 600 bundles and 199 taken branches of two cycles, then the disabling store
+      if (value[0] !== 32'd200 || value[1] !== 32'd600 || value[2] !== 32'd999 || value[3] !== 32'd200)
+        fail($sformatf("START while running: x1 %0d, x4 %0d, CYCLE_COUNT %0d, SIMD_COUNT %0d after %0d STARTs, expected 200, 600, 999, 200",
+                       value[0], value[1], value[2], value[3], starts));
+      if (pass == 0) begin
+        reference = value;
+        note($sformatf("counted loop: %0d cycles, %0d SIMD operations", value[2], value[3]));
+      end else begin
+        if (value[2] !== reference[2])
+          fail($sformatf("START while running: CYCLE_COUNT %0d after %0d STARTs, %0d without", value[2], starts, reference[2]));
+        note($sformatf("counted loop with %0d STARTs while running: %0d cycles", starts, value[2]));
+      end
+    end
+    write_word(IRQ_STATUS, 32'h7);
+    write_word(IRQ_ENABLE, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Illegal instructions
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] illegal_scalar [$];
+  logic [31:0] illegal_simd [$];
+
+  function automatic logic [31:0] op_r(input logic [6:0] opcode, input int rd, input logic [2:0] funct3,
+                                       input int rs1, input int rs2, input logic [6:0] funct7);
+    return {funct7, rs2[4:0], rs1[4:0], funct3, rd[4:0], opcode};
+  endfunction
+
+  function automatic bit legal_opcode(input logic [6:0] opcode);
+    case (opcode)
+      7'b0000011, 7'b0001011, 7'b0001111, 7'b0010011, 7'b0010111, 7'b0100011,
+      7'b0110011, 7'b0110111, 7'b1100011, 7'b1100111, 7'b1101111, 7'b1110011: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Words that the specification makes illegal in each slot
+  function automatic void collect_illegal_words();
+    localparam logic [6:0] LOAD    = 7'b0000011;
+    localparam logic [6:0] VMEM    = 7'b0001011;
+    localparam logic [6:0] OP_IMM  = 7'b0010011;
+    localparam logic [6:0] STORE   = 7'b0100011;
+    localparam logic [6:0] OP      = 7'b0110011;
+    localparam logic [6:0] SYSTEM  = 7'b1110011;
+    localparam logic [6:0] CUSTOM1 = 7'b0101011;
+    localparam logic [6:0] CUSTOM2 = 7'b1011011;
+    int top;
+
+    illegal_scalar.delete();
+    illegal_simd.delete();
+    top = simd_registers;
+
+    // Add the unused major opcodes and each legal one with a low bit cleared
+    for (int op = 0; op < 128; op++) begin
+      if (legal_opcode(7'(op)))
+        continue;
+      if (op % 4 == 3 || (op % 4 != 0 && legal_opcode(7'(op | 3))))
+        illegal_scalar.push_back(op_i(7'(op), 1, 3'b000, 0, 0));
+    end
+    illegal_scalar.push_back(32'h0000_0000);
+    illegal_scalar.push_back(32'hFFFF_FFFF);
+
+    // Add the unused functions of used opcodes
+    for (int f3 = 2; f3 < 8; f3++)
+      illegal_scalar.push_back(op_i(7'b0001111, 0, 3'(f3), 0, 0));
+    for (int f3 = 1; f3 < 8; f3++) begin
+      illegal_scalar.push_back(op_i(SYSTEM, 1, 3'(f3), 0, 0));
+      illegal_scalar.push_back(op_i(7'b1100111, 0, 3'(f3), 0, 0));
+    end
+
+    // Add WFI, MRET and EBREAK with other fields set
+    illegal_scalar.push_back(32'h1050_0073);
+    illegal_scalar.push_back(32'h3020_0073);
+    illegal_scalar.push_back(32'h0010_00F3);
+    illegal_scalar.push_back(32'h0010_8073);
+
+    // Add the unused funct3 and funct7 of branches, memory and ALU operations
+    for (int f3 = 2; f3 < 4; f3++)
+      illegal_scalar.push_back(op_b(3'(f3), 0, 0, 8));
+    illegal_scalar.push_back(op_i(LOAD, 1, 3'b011, 0, 0));
+    illegal_scalar.push_back(op_i(LOAD, 1, 3'b110, 0, 0));
+    illegal_scalar.push_back(op_i(LOAD, 1, 3'b111, 0, 0));
+    for (int f3 = 3; f3 < 8; f3++)
+      illegal_scalar.push_back(op_s(STORE, 3'(f3), 0, 1, 0));
+    illegal_scalar.push_back(op_s(VMEM, 3'b111, 0, 1, 0));
+    illegal_scalar.push_back(op_i(VMEM, 1, 3'b011, 0, 0));
+    illegal_scalar.push_back(op_r(OP_IMM, 1, 3'b001, 1, 1, 7'b0100000));
+    illegal_scalar.push_back(op_r(OP_IMM, 1, 3'b001, 1, 1, 7'b0000001));
+    illegal_scalar.push_back(op_r(OP_IMM, 1, 3'b101, 1, 1, 7'b0000001));
+    illegal_scalar.push_back(op_r(OP_IMM, 1, 3'b101, 1, 1, 7'b0100001));
+    illegal_scalar.push_back(op_r(OP_IMM, 1, 3'b101, 1, 1, 7'b1000000));
+    for (int f3 = 0; f3 < 8; f3++) begin
+      illegal_scalar.push_back(op_r(OP, 1, 3'(f3), 1, 1, 7'b0000001));
+      if (f3 != 0 && f3 != 5)
+        illegal_scalar.push_back(op_r(OP, 1, 3'(f3), 1, 1, 7'b0100000));
+    end
+    illegal_scalar.push_back(op_r(OP, 1, 3'b000, 1, 1, 7'b1000000));
+
+    // Add scalar register specifiers above 15
+    illegal_scalar.push_back(addi(16, 0, 1));
+    illegal_scalar.push_back(addi(1, 16, 1));
+    illegal_scalar.push_back(op_r(OP, 1, 3'b000, 0, 16, 7'b0000000));
+    illegal_scalar.push_back(lui(31, 1));
+    illegal_scalar.push_back({20'h00001, 5'd16, 7'b0010111});
+    illegal_scalar.push_back(jal(16, 8));
+    illegal_scalar.push_back(op_i(7'b1100111, 0, 3'b000, 16, 0));
+    illegal_scalar.push_back(op_b(3'b000, 16, 0, 8));
+    illegal_scalar.push_back(op_i(LOAD, 16, 3'b010, 0, 0));
+    illegal_scalar.push_back(op_i(LOAD, 1, 3'b010, 16, 0));
+    illegal_scalar.push_back(op_s(STORE, 3'b010, 0, 16, 0));
+    illegal_scalar.push_back(op_i(VMEM, 1, 3'b000, 16, 0));
+    illegal_scalar.push_back(op_s(VMEM, 3'b100, 16, 1, 0));
+
+    // Add SIMD register specifiers at NUM_SIMD_REGS in VLD and VST
+    if (top < 32) begin
+      illegal_scalar.push_back(op_i(VMEM, top, 3'b000, 0, 0));
+      illegal_scalar.push_back(op_s(VMEM, 3'b100, 0, top, 0));
+    end
+
+    // Add the unused funct3, operation codes and widths of the subword ALU
+    for (int f3 = 2; f3 < 8; f3++)
+      illegal_simd.push_back(op_r(CUSTOM1, 1, 3'(f3), 3, 2, 7'b0000001));
+    for (int code = 15; code < 32; code++)
+      illegal_simd.push_back(op_r(CUSTOM1, 1, 3'b000, 3, 2, {5'(code), 2'b01}));
+    for (int code = 5; code < 32; code++)
+      illegal_simd.push_back(op_r(CUSTOM1, 1, 3'b001, 3, 3, {5'(code), 2'b01}));
+    illegal_simd.push_back(op_r(CUSTOM1, 1, 3'b000, 3, 2, {5'd0, 2'b11}));
+    illegal_simd.push_back(op_r(CUSTOM1, 1, 3'b000, 3, 2, {5'd9, 2'b11}));
+    illegal_simd.push_back(op_r(CUSTOM1, 1, 3'b001, 3, 3, {5'd0, 2'b11}));
+    illegal_simd.push_back(op_r(CUSTOM1, 1, 3'b001, 3, 0, {5'd4, 2'b11}));
+    illegal_simd.push_back(op_r(CUSTOM1, 1, 3'b000, 3, 2, {5'd12, 2'b10}));
+    illegal_simd.push_back(op_r(CUSTOM1, 1, 3'b000, 3, 2, {5'd13, 2'b00}));
+    illegal_simd.push_back(op_r(CUSTOM1, 1, 3'b000, 3, 2, {5'd14, 2'b00}));
+
+    // Add the multiply array with funct7 not zero and the unused funct3
+    for (int b = 0; b < 7; b++)
+      illegal_simd.push_back(op_r(CUSTOM2, 1, 3'b000, 3, 2, 7'(1 << b)));
+    illegal_simd.push_back(op_r(CUSTOM2, 1, 3'b110, 3, 2, 7'b0));
+    illegal_simd.push_back(op_r(CUSTOM2, 1, 3'b111, 3, 2, 7'b0));
+
+    // Add the NOP and both SIMD opcodes with one bit flipped, and other major opcodes
+    for (int b = 0; b < 32; b++)
+      illegal_simd.push_back(NOP ^ (32'h1 << b));
+    for (int b = 0; b < 7; b++) begin
+      illegal_simd.push_back(op_r(CUSTOM1 ^ 7'(1 << b), 1, 3'b000, 3, 2, 7'b0000001));
+      illegal_simd.push_back(op_r(CUSTOM2 ^ 7'(1 << b), 1, 3'b000, 3, 2, 7'b0));
+    end
+    illegal_simd.push_back(32'h0000_0000);
+    illegal_simd.push_back(32'hFFFF_FFFF);
+    illegal_simd.push_back(addi(1, 1, 1));
+    illegal_simd.push_back(EBREAK);
+    illegal_simd.push_back(op_i(7'b0001111, 0, 3'b000, 0, 0));
+    illegal_simd.push_back(op_i(VMEM, 1, 3'b000, 0, 0));
+
+    // Add SIMD register specifiers at NUM_SIMD_REGS where the operation uses them
+    if (top < 32) begin
+      illegal_simd.push_back(op_r(CUSTOM1, top, 3'b000, 3, 2, 7'b0000001));
+      illegal_simd.push_back(op_r(CUSTOM1, 1, 3'b000, top, 2, 7'b0000001));
+      illegal_simd.push_back(op_r(CUSTOM1, 1, 3'b000, 3, top, 7'b0000001));
+      illegal_simd.push_back(op_r(CUSTOM1, 1, 3'b001, top, 3, 7'b0000001));
+      illegal_simd.push_back(op_r(CUSTOM2, 1, 3'b000, top, 2, 7'b0));
+      illegal_simd.push_back(op_r(CUSTOM2, 1, 3'b000, 3, top, 7'b0));
+      illegal_simd.push_back(op_r(CUSTOM2, top, 3'b010, 3, 2, 7'b0));
+      illegal_simd.push_back(op_r(CUSTOM2, top, 3'b100, 0, 0, 7'b0));
+      illegal_simd.push_back(op_r(CUSTOM2, 0, 3'b101, top, 0, 7'b0));
+    end
+  endfunction
+
+  // Place one bundle at bundle 2, after a bundle that sets x1 to 5, and
+  // expect the illegal halt with pc at it and x1 unchanged
+  task automatic expect_illegal_bundle(input logic [63:0] bundle, input string slot);
+    logic [31:0] value;
+    int waited;
+
+    write_word(16'h0010, bundle[31:0]);
+    write_word(16'h0014, bundle[63:32]);
+    imem_shadow[2] = bundle;
+    write_word(CORE_PC, 32'h0);
+    start_core();
+    waited = 0;
+    while (irq !== 1'b1 && waited < 400) begin
+      @(posedge fabric_clk);
+      waited++;
+    end
+
+    read_word(CORE_STATUS, value);
+    if (value !== 32'h4) begin
+      fail($sformatf("%s word 0x%08h: CORE_STATUS 0x%08h, expected the illegal halt",
+                     slot, slot == "scalar" ? bundle[31:0] : bundle[63:32], value));
+      if (value[0])
+        halt_core();
+    end
+    read_word(CORE_PC, value);
+    if (value !== 32'h10)
+      fail($sformatf("%s word 0x%08h: CORE_PC 0x%08h, expected bundle 2", slot,
+                     slot == "scalar" ? bundle[31:0] : bundle[63:32], value));
+    read_word(XREG_BASE + 16'h4, value);
+    if (value !== 32'd5)
+      fail($sformatf("%s word 0x%08h: x1 is %0d, the bundle took effect", slot,
+                     slot == "scalar" ? bundle[31:0] : bundle[63:32], value));
+  endtask
+
+  task automatic check_illegal_instructions();
+    int errors_before;
+
+    collect_illegal_words();
+    own_length = 0;
+    emit(addi(1, 0, 5), NOP);
+    emit(NOP, NOP);
+    emit(NOP, NOP);
+    emit(EBREAK, NOP);
+    emit(EBREAK, NOP);
+    load_own_program();
+    write_word(IRQ_ENABLE, 32'h3);
+
+    errors_before = error_count;
+    foreach (illegal_scalar[i])
+      expect_illegal_bundle({NOP, illegal_scalar[i]}, "scalar");
+    note($sformatf("%0d illegal scalar words: %0d mismatches", illegal_scalar.size(), error_count - errors_before));
+
+    errors_before = error_count;
+    foreach (illegal_simd[i])
+      expect_illegal_bundle({illegal_simd[i], addi(1, 1, 1)}, "SIMD");
+    note($sformatf("%0d illegal SIMD words: %0d mismatches", illegal_simd.size(), error_count - errors_before));
+
+    write_word(IRQ_STATUS, 32'h7);
+    write_word(IRQ_ENABLE, 32'h0);
+  endtask
+
   task automatic test_bus();
     logic [63:0] image [1024];
 
@@ -502,6 +783,12 @@
 
     note("register windows while running");
     check_running_windows();
+
+    note("START while running");
+    check_start_while_running();
+
+    note("illegal instructions in each slot");
+    check_illegal_instructions();
 
     note("fabric reset with transfers in its first cycle, again");
     check_first_cycle_after_fabric_reset(2);
@@ -703,6 +990,45 @@
                    result_error[tag_read] ? "ERROR" : "OKAY"));
   endtask
 
+  // Halt the store loop, then pulse core_rst_n for about 2 ns with
+  // test_mode high, inside the high phase of core_clk and away from any
+  // rising edge of either clock. The synchronizer cannot see such a
+  // pulse, so only the test-mode bypass resets the core domain.
+  task automatic test_mode_reset_trial(input int trial);
+    realtime width;
+    string label;
+
+    label = $sformatf("test-mode core reset %0d", trial);
+    write_word(CORE_PC, 32'h0);
+    start_core();
+    wait_core(30 + random_below(3, 40));
+    halt_core();
+    expect_status(32'h8, {label, ": HALT before the pulse"});
+    write_word(MASK0, 32'h0000_BEEF);
+
+    // Pick a core edge with no fabric edge in the next 5 ns
+    do
+      @(posedge core_clk);
+    while (fabric_edge_time + 2.0 * FABRIC_HALF < $realtime + 5.0);
+    width = 1.5 + random_below(3, 1000) / 1000.0;
+    #0.5;
+    test_mode = 1'b1;
+    #0.5;
+    core_rst_n = 1'b0;
+    #(width);
+    core_rst_n = 1'b1;
+    core_release_time = $realtime;
+    #0.5;
+    test_mode = 1'b0;
+
+    wait_core(4);
+    wait_core_alive();
+    expect_status(32'h0, label);
+    expect_pc(0, label);
+    expect_word(MASK0, 32'h0, {label, ": MASK0"});
+    note($sformatf("%s: %0.3f ns pulse", label, width));
+  endtask
+
   task automatic test_core_reset();
     logic [63:0] image [1024];
     int          bad;
@@ -743,6 +1069,12 @@
                    changed, bad));
     if (changed == 0)
       fail("the store loop wrote nothing");
+
+    // Check the reset bypass in test mode after the memory check, because
+    // the store loop runs again
+    note("core resets in test mode");
+    for (int trial = 0; trial < 4; trial++)
+      test_mode_reset_trial(trial);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -978,7 +1310,7 @@
     int          expected;
 
     reset_core_quietly();
-    build_bank_hammer(length, dma_at);
+    build_bank_hammer(length, dma_at, 1'b0);
     load_own_program();
     clear_registers();
     if (dma_at >= 0) begin
@@ -1028,9 +1360,62 @@
     write_word(IRQ_STATUS, 32'h7);
   endtask
 
+  // The host and the microphone DMA start to wait for bank 0 `offset`
+  // core cycles apart, the DMA on the fourth sample of its word. Each takes
+  // the bank once at the bound, the host first when both reach it in the
+  // same cycle, so the window gains two cycles at every offset.
+  task automatic run_bound_pair(input int length, input int offset, input logic [31:0] host_word);
+    bit          halted;
+    logic [31:0] cycles;
+    logic [63:0] packed_samples;
+    int          tag;
+    string       label;
+
+    label = $sformatf("host and DMA at the bound, offset %0d", offset);
+    build_bank_hammer(length, -1, 1'b1);
+    load_own_program();
+    write_word(DMEM_BASE + 16'h0100, 32'h0);
+    write_word(DMEM_BASE + 16'h0104, 32'h0);
+
+    // Queue three samples before the start and the fourth after the host read
+    packed_samples = {random_word(1), random_word(1)};
+    for (int i = 0; i < 3; i++)
+      mic_queue.push_back(packed_samples[16 * i +: 16]);
+    mic_valid_percent = 100;
+    mic_enable = 1'b1;
+    wait_core(12);
+    write_word(COUNT_CTRL, 32'h2);
+    write_word(CORE_PC, 32'h0);
+    start_core();
+    wait_core(30);
+    tag = bus_post(DMEM_BASE, 1'b0, WORD, '0, 0, 0, 1'b0, 1'b0);
+    wait_core(offset);
+    mic_queue.push_back(packed_samples[63:48]);
+
+    wait_halt(length + 2000, halted);
+    bus_wait(tag);
+    if (!halted)
+      fail($sformatf("%s: no halt", label));
+    expect_status(32'h2, label);
+    if (result_error[tag] || result_data[tag] !== host_word)
+      fail($sformatf("%s: host read gave 0x%08h, expected 0x%08h", label, result_data[tag], host_word));
+    read_word(CYCLE_COUNT, cycles);
+    if (cycles !== 32'(length + 3))
+      fail($sformatf("%s: CYCLE_COUNT %0d, expected %0d", label, cycles, length + 3));
+    expect_word(SIMD_COUNT, 32'(length + 1), {label, ": SIMD_COUNT"});
+    expect_word(MIC_DMA_COUNT, 32'h0, {label, ": MIC_DMA_COUNT"});
+    expect_word(DMEM_BASE + 16'h0100, packed_samples[31:0], {label, ": DMA word, low half"});
+    expect_word(DMEM_BASE + 16'h0104, packed_samples[63:32], {label, ": DMA word, high half"});
+    expect_word(MIC_LEVEL, 32'h0, {label, ": MIC_LEVEL"});
+    write_word(IRQ_STATUS, 32'h7);
+    note($sformatf("%s: host read took %0.1f core cycles", label,
+                   (result_end[tag] - result_accept[tag]) / core_period));
+  endtask
+
   task automatic test_arbitration();
     string name;
     int start;
+    logic [31:0] host_word;
 
     note("bank 0 busy for the whole window");
     for (int i = 0; i < 128; i++) begin
@@ -1043,6 +1428,13 @@
     run_hammer(900, -1, 1'b0, "bank 0 busy");
     run_hammer(900, -1, 1'b1, "bank 0 busy, host reads");
     run_hammer(900, 300, 1'b0, "bank 0 busy, microphone DMA");
+
+    note("host and DMA reach the bound together");
+    host_word = random_word(3);
+    write_word(DMEM_BASE, host_word);
+    for (int offset = 0; offset < 16; offset++)
+      run_bound_pair(400, offset, host_word);
+    mic_enable = 1'b0;
 
     // Cases whose window keeps one bank busy
     start = 0;
