@@ -36,6 +36,18 @@ proc stack {upper lower x y_lower channel} {
         [$upper getName] [list $x $y_upper [facing [$upper getMaster] down]]]
 }
 
+# Find the site of the standard-cell rows
+proc core_site {} {
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] eq "CORE" && [$master getSite] ne "NULL"} {
+                return [$master getSite]
+            }
+        }
+    }
+    error "no standard-cell site found"
+}
+
 # Find an SRAM instance by name pattern
 proc sram {pattern} {
     foreach inst [[ord::get_db_block] getInsts] {
@@ -72,7 +84,15 @@ proc plan_macros {core} {
     set rcv [sram {u_rcv_buffer[./]}]
     set audio_height [expr {2 * [[$mic getMaster] getHeight] / double($dbu) + $audio_channel}]
     set band_middle [expr {($data_top + $instruction_bottom) / 2.0}]
-    set audio_bottom [snap [expr {$band_middle - $audio_height / 2.0}] $grid]
+
+    # Align the audio channel's free space to the rows
+    # The 40 um channel keeps only 10 um between the two halos, so its lower edge
+    # must fall on a row boundary for two rows to survive the row cut.
+    set row_height [expr {[[core_site] getHeight] / double($dbu)}]
+    set audio_macro_height [expr {[[$rcv getMaster] getHeight] / double($dbu)}]
+    set free_bottom [expr {$band_middle - $audio_height / 2.0 + $audio_macro_height + $macro_halo}]
+    set free_bottom [expr {$y0 + ceil(($free_bottom - $y0) / $row_height) * $row_height}]
+    set audio_bottom [snap [expr {$free_bottom - $audio_macro_height - $macro_halo}] $grid]
     lappend places {*}[stack $mic $rcv $x0 $audio_bottom $audio_channel]
 
     return $places

@@ -61,3 +61,42 @@ set slice_flop_pitch 16.8
 # Placement
 set signal_layers Metal2-Metal5
 set place_density 0.62
+
+# Corners
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+    lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+set corner_capacitance {slow 1.10 fast 0.87}
+
+# Clock tree
+set clock_cluster_size 8
+set macro_clock_pin A_CLK
+set macro_clock_buffer sg13g2_buf_16
+set macro_clock_delay sg13g2_buf_4
+set macro_clock_advance {0.70 0.80}
+set macro_stack_reach 100.0
+set macro_clock_grid 10.0
+set macro_clock_spacing 800.0
+
+# Repair after the clock tree
+set post_tree_setup_margin 0.30
+set post_tree_hold_margin 0.05
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set tie_fanout 8
+set tie_reach 50.0
+set test_mode_port test_mode
+set port_buffer sg13g2_buf_4
+
+# Global routing
+set global_route_adjustments {Metal2 0.4 Metal3 0.25 Metal4-Metal5 0.05}
+set global_route_iterations 100
+set global_route_setup_margin 0.30
+set global_route_hold_margin 0.05
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set detail_route_setup_reach 0.3
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

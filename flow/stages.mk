@@ -51,3 +51,32 @@ check-slices: $(LAYOUT_DIR)/detail_place.odb
 
 layout-picture: $(LAYOUT_DIR)/detail_place.odb
 	$(LAYOUT_ENV) $(PYTHON_EXE) scripts/layout_picture.py $(LAYOUT_DIR)/detail_place.def $(LAYOUT_DIR)/detail_place.png
+
+# Layout stages from clock tree to the final views
+ROUTE_COMMON := flow/corners.tcl flow/corner_wires.tcl flow/timing.tcl $(LAYOUT_SDC_FILES)
+clock_tree_INPUTS := $(LAYOUT_DIR)/detail_place.odb $(ROUTE_COMMON)
+post_tree_INPUTS := $(LAYOUT_DIR)/clock_tree.odb $(ROUTE_COMMON)
+global_route_INPUTS := $(LAYOUT_DIR)/post_tree.odb $(ROUTE_COMMON)
+detail_route_INPUTS := $(LAYOUT_DIR)/global_route.odb $(ROUTE_COMMON)
+final_INPUTS := $(LAYOUT_DIR)/detail_route.odb $(ROUTE_COMMON)
+ROUTE_STAGES := clock_tree post_tree global_route detail_route final
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call layout_stage,$(stage))))
+
+.PHONY: clock route gds clock-report final-picture
+clock: $(LAYOUT_DIR)/post_tree.odb
+route: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
+
+# Merge the routed DEF with the cell and SRAM layouts
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/merge_gds.py
+	@echo "layout: final.gds"
+	@$(LAYOUT_ENV) $(PYTHON_EXE) scripts/merge_gds.py $(LAYOUT_DIR)/final.def $@ > $(LAYOUT_DIR)/merge_gds.log 2>&1 || \
+		(tail -20 $(LAYOUT_DIR)/merge_gds.log; exit 1)
+	@tail -3 $(LAYOUT_DIR)/merge_gds.log
+
+# Clock skew, insertion delay and SRAM clock arrivals of the routed design
+clock-report: $(LAYOUT_DIR)/final.odb
+	$(LAYOUT_ENV) CHECKED_DB=$(LAYOUT_DIR)/final.odb $(PNR_CMD) scripts/clock_report.tcl
+
+final-picture: $(LAYOUT_DIR)/final.odb
+	$(LAYOUT_ENV) $(PYTHON_EXE) scripts/layout_picture.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.png
