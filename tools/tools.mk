@@ -10,6 +10,9 @@ LINT_CMD = gatesyn lint --rules chip --top $(TOP) -G NUM_SIMD_REGS=$(NUM_SIMD_RE
 # Simulation of the testbench with the kit's models, in four states
 SIM_CMD = poppy sim --threads 4 --seed $(SEED) $(KIT_MODELS)
 
+# Simulation of a layout netlist from X, without delays: top, then files and plusargs
+gate_sim = poppy sim --threads 4 --seed $(SEED) -nospecify --top $(1) $(KIT_MODELS) $(2)
+
 # Placement and routing: OpenROAD's command line and Tcl
 PNR_CMD = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 
