@@ -185,3 +185,40 @@ check-flow: $(LAYOUT_DIR)/detail_place.odb
 		grep "^check flow:\|^\[ERROR\|^Error" $$log; \
 	done; \
 	test $$failed -eq 0
+
+# Gate-level checks on the netlist of the layout
+# The routed database is taken once it exists, the placed one before.
+GATE_DIR ?= $(LAYOUT_DIR)/gate
+GATE_DB ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.odb) $(LAYOUT_DIR)/detail_place.odb)
+GATE_NETLIST ?= $(GATE_DIR)/$(TOP).v
+SCAN_STITCH_LOG := $(LAYOUT_DIR)/scan_stitch.log
+
+.PHONY: check-scan check-x
+
+$(GATE_DIR)/$(TOP).v: $(GATE_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@$(LAYOUT_ENV) CHECKED_DB=$(GATE_DB) NETLIST_OUT=$@ $(PNR_CMD) scripts/write_netlist.tcl > $(GATE_DIR)/netlist.log 2>&1 || \
+		{ tail -20 $(GATE_DIR)/netlist.log; exit 1; }
+	@grep "^netlist:" $(GATE_DIR)/netlist.log
+
+# Flush every scan chain, with the chain lengths of the stitch log
+check-scan: $(GATE_NETLIST) $(SCAN_STITCH_LOG)
+	@mkdir -p $(GATE_DIR)
+	@lengths=$$(sed -n 's/^scan stitch: chain \([0-9]*\), \([0-9]*\) flops.*/+chain\1_length=\2/p' $(SCAN_STITCH_LOG)); \
+	test -n "$$lengths" || { echo "scan flush: no chain in $(SCAN_STITCH_LOG)"; echo "scan flush: FAIL"; exit 1; }; \
+	echo "scan flush: $(GATE_NETLIST), log in $(GATE_DIR)/scan_flush.log"; \
+	$(call gate_sim,scan_flush_tb,$(GATE_NETLIST) tb/scan_flush_tb.sv $$lengths) > $(GATE_DIR)/scan_flush.log 2>&1; \
+	status=$$?; \
+	grep "^scan flush:" $(GATE_DIR)/scan_flush.log || tail -20 $(GATE_DIR)/scan_flush.log; \
+	test $$status -eq 0 && grep -qx "scan flush: PASS" $(GATE_DIR)/scan_flush.log || \
+		{ echo "scan flush: FAILED, simulator exit $$status"; exit 1; }
+
+# Simulate both resets from X and look for unknown control outputs
+check-x: $(GATE_NETLIST)
+	@mkdir -p $(GATE_DIR)
+	@echo "reset x: $(GATE_NETLIST), log in $(GATE_DIR)/reset_x.log"
+	@$(call gate_sim,reset_x_tb,$(GATE_NETLIST) tb/reset_x_tb.sv) > $(GATE_DIR)/reset_x.log 2>&1; \
+	status=$$?; \
+	grep "^reset x:" $(GATE_DIR)/reset_x.log || tail -20 $(GATE_DIR)/reset_x.log; \
+	test $$status -eq 0 && grep -qx "reset x: PASS" $(GATE_DIR)/reset_x.log || \
+		{ echo "reset x: FAILED, simulator exit $$status"; exit 1; }
