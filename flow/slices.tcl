@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
     if {![regexp {u_simd[./]} $name] || [$inst findITerm SCD] eq "NULL"} {
         continue
     }
-    if {[regexp {[./]u_regfile[./]entry_q\\?\[(\d+)\\?\]\\?\[(\d+)\\?\]($|\$)} $name -> entry bit]} {
+    if {[regexp {[./]u_regfile[./]gen_entry\\?\[(\d+)\\?\][./]entry_q\\?\[(\d+)\\?\]($|\$)} $name -> entry bit]} {
         dict set sliced $name [list $entry entry_q\[$entry\] $bit $bit]
         set entries [expr {max($entries, $entry + 1)}]
     } elseif {[regexp {[./](load_copy_w_q|result_mw_q|alu_result_em_q)\\?\[(\d+)\\?\]($|\$)} $name -> register bit]} {

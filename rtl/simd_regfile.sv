@@ -1,7 +1,7 @@
 // SIMD register file
 
 module simd_regfile #(
-    parameter int NUM_SIMD_REGS = 16
+    parameter int NUM_SIMD_REGS = 12
 ) (
     input  logic        clk,
     input  logic        test_en,
@@ -19,7 +19,7 @@ module simd_regfile #(
     input  logic [63:0] load_data
 );
 
-    logic [63:0]              entry_q [NUM_SIMD_REGS];
+    logic [63:0]              entry_value [NUM_SIMD_REGS];
     logic [NUM_SIMD_REGS-1:0] result_hit;
     logic [NUM_SIMD_REGS-1:0] load_hit;
     logic [NUM_SIMD_REGS-1:0] entry_clock;
@@ -30,16 +30,20 @@ module simd_regfile #(
         read_b_data = '0;
         read_store_data = '0;
         for (int k = 0; k < NUM_SIMD_REGS; k++) begin
-            read_a_data = read_a_data | (entry_q[k] & {64{read_a_index == 5'(k)}});
-            read_b_data = read_b_data | (entry_q[k] & {64{read_b_index == 5'(k)}});
-            read_store_data = read_store_data | (entry_q[k] & {64{read_store_index == 5'(k)}});
+            read_a_data = read_a_data | (entry_value[k] & {64{read_a_index == 5'(k)}});
+            read_b_data = read_b_data | (entry_value[k] & {64{read_b_index == 5'(k)}});
+            read_store_data = read_store_data | (entry_value[k] & {64{read_store_index == 5'(k)}});
         end
     end
 
     // Write each entry through its own clock gate
     // A SIMD result and a load to one entry in the same cycle come from different
-    // bundles, and the result belongs to the younger one, so it is taken.
+    // bundles, and the result belongs to the younger one, so it is taken. Each
+    // entry is a register of its own block, because an array of entries on
+    // separate gated clocks reads as a memory with one write clock per entry.
     for (genvar k = 0; k < NUM_SIMD_REGS; k++) begin : gen_entry
+        logic [63:0] entry_q;
+
         assign result_hit[k] = result_write & (result_index == 5'(k));
         assign load_hit[k] = load_write & (load_index == 5'(k));
 
@@ -51,8 +55,10 @@ module simd_regfile #(
         );
 
         always_ff @(posedge entry_clock[k]) begin
-            entry_q[k] <= result_hit[k] ? result_data : load_data;
+            entry_q <= result_hit[k] ? result_data : load_data;
         end
+
+        assign entry_value[k] = entry_q;
     end
 
 endmodule
