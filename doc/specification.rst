@@ -40,8 +40,10 @@ CORDIC unit                  Operands, partial result and iteration count
 Performance counters         Cycle counter and SIMD operation counter, 32 bits each
 ============================ ========================================================
 
-``NUM_SIMD_REGS`` is a parameter of ``dsp_core`` (default 16). A SIMD register
-specifier at or above ``NUM_SIMD_REGS`` is an illegal instruction.
+``NUM_SIMD_REGS`` is a parameter of ``dsp_core``. Its default is 12, the
+count that comes nearest to the planned 33,000 placed cells (see the
+register-count trial in the run records). A SIMD register specifier at or
+above ``NUM_SIMD_REGS`` is an illegal instruction.
 
 Bundle format
 -------------
@@ -726,7 +728,7 @@ East end of the audio stack with its halo  431.64 um from the west edge
 Row height                                 3.78 um
 Slice height (two rows)                    7.56 um
 Slice column height (64 slices)            483.84 um
-Scripted row of one slice                  336 um at 16 entries, 403 um at 20
+Scripted row of one slice                  268.8 um at 12 entries, 403.2 um at 20
 Slot tolerance in the routed database      5 um
 Soft blockage at each channel mouth        the first 20 um inside the channel
 Starting density of each region            65% or less
@@ -737,7 +739,7 @@ slices. Bit i of every such register lies in slice i, and the slices are in bit
 order from bit 0 at the south. Each slice holds its scripted flops in its lower
 row, one scan flop (16.8 um wide in the PDK) for each of the ``NUM_SIMD_REGS``
 entries, the three bypass registers and one accumulator bit. The scripted
-registers are ``u_regfile.entry_q[k]``, ``alu_result_em_q``, ``result_mw_q``,
+registers are ``u_regfile.gen_entry[k].entry_q``, ``alu_result_em_q``, ``result_mw_q``,
 ``load_copy_w_q``, ``u_multiply.acc0_q`` and ``u_multiply.acc1_q`` inside the
 SIMD slot. The placer puts the read muxes and the rest of the logic around
 them, and every scripted flop must lie within the slot tolerance of its slot in

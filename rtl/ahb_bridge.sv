@@ -1,7 +1,7 @@
 // AHB-Lite slave and fabric registers
 
 module ahb_bridge #(
-    parameter int NUM_SIMD_REGS = 16
+    parameter int NUM_SIMD_REGS = 12
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Core pipeline
 
 module core_pipeline #(
-    parameter int NUM_SIMD_REGS = 16
+    parameter int NUM_SIMD_REGS = 12
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Hogback-DSP core top level
 
 module dsp_core #(
-    parameter int NUM_SIMD_REGS = 16
+    parameter int NUM_SIMD_REGS = 12
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,

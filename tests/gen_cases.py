@@ -426,16 +426,16 @@ def hazards():
                 lines.append("        | vadd.32 v10, v10, v9")
             lines.append("        | vxor.8 v9, v1, v5")
             for i in range(reader - 1):
-                lines.append(f"        vld v{11 + i}, {8 * (40 + i)}(s0)")
-            lines.append("        | vsub.16 v14, v9, v1")
-            store_v("v14")
+                lines.append(f"        vld v{2 + i}, {8 * (40 + i)}(s0)")
+            lines.append("        | vsub.16 v11, v9, v1")
+            store_v("v11")
             store_v("v9")
         lines.append(f"        vld v9, {8 * 50}(s0)")
         if distance == 2:
             lines.append("        | vadds.8 v10, v10, v10")
         lines.append("        | vcmul.h v9, v1, v5")
-        lines.append("        | vor.16 v14, v9, v9")
-        store_v("v14")
+        lines.append("        | vor.16 v11, v9, v9")
+        store_v("v11")
         store_v("v9")
 
     # Scalar load followed by an ALU result to the same register
@@ -599,7 +599,7 @@ def arbitration():
             lines.append(f"        vld v{i % 8}, {16 * i}(a5) | vsub.32 v{8 + i % 4}, v{(i + 1) % 8}, v{(i + 5) % 8}")
         else:
             lines.append(f"        vst v{8 + (i - 1) % 4}, {16 * i}(a5) | vadd.32 v{8 + i % 4}, v{(i + 2) % 8}, v{(i + 4) % 8}")
-    lines.append("        sw x0, 0x0C(tp) | vadd.32 v12, v8, v9")
+    lines.append("        sw x0, 0x0C(tp) | vadd.32 v8, v8, v9")
 
     # Wait for the microphone channel
     lines += ["poll:", "        lw a0, 0x64(s1)", "        bnez a0, poll", "        ebreak"]
@@ -647,6 +647,7 @@ COUNTED_HOP = 5
 ANALYSIS_SHIFT = 8
 POWER_SHIFT = 7
 OUTPUT_SHIFT = 2
+FFT_TEMPORARIES = 4
 
 IN_BUFFER = 0x2000
 ANALYSIS = 0x2100
@@ -728,7 +729,7 @@ def workload_data():
 def fft_routine():
     """In-place radix-2 FFT, bit-reversed input, four bundles a butterfly"""
     lines = ["fft:"]
-    lines += [f"        vld v{5 + j}, {8 * j}(a1)" for j in range(8)]
+    lines += [f"        vld v{FFT_TEMPORARIES + j}, {8 * j}(a1)" for j in range(8)]
     butterflies = []
     for stage in range(5):
         half = 1 << stage
@@ -737,19 +738,47 @@ def fft_routine():
             top = group * 2 * half + k
             exponent = k * (16 // half)
             butterflies.append((top, top + half, exponent))
+
+    # Bottom A, top B, product P, halved top T, sum S and difference D
+    # The difference is taken as B - S rather than T - P, so that T and P die one bundle
+    # earlier and four temporaries carry the steady schedule.
+    steps = [(0, 0, "vld {A}, {bottom}(a0)", "A", ()),
+             (1, 0, "vld {B}, {top}(a0)", "B", ()),
+             (3, 1, "vcmul.{half} {P}, {A}, {twiddle}", "P", ("A",)),
+             (4, 1, "vsrai.32 {T}, {B}, 1", "T", ("B",)),
+             (5, 1, "vadd.32 {S}, {T}, {P}", "S", ("T", "P")),
+             (6, 1, "vsub.32 {D}, {B}, {S}", "D", ("B", "S")),
+             (6, 0, "vst {S}, {top}(a0)", None, ("S",)),
+             (7, 0, "vst {D}, {bottom}(a0)", None, ("D",))]
+
+    # Live span of every value, from the bundle that writes it to its last reader
+    spans = {}
+    for j in range(len(butterflies)):
+        for offset, slot, text, written, read in steps:
+            if written:
+                spans[j, written] = [4 * j + offset, 4 * j + offset]
+            for name in read:
+                spans[j, name][1] = 4 * j + offset
+
+    # Give each value the lowest temporary that is free by its first bundle
+    # A register may be written in the bundle that last reads it, since both slots read first.
+    registers = {}
+    busy_until = [-1] * FFT_TEMPORARIES
+    for key, (first, last) in sorted(spans.items(), key=lambda item: item[1][0]):
+        free = [r for r in range(FFT_TEMPORARIES) if busy_until[r] <= first]
+        if not free:
+            raise SystemExit(f"fft: no free temporary for value {key[1]} of butterfly {key[0]}")
+        registers[key] = free[0]
+        busy_until[free[0]] = last
+
     bundles = [["", ""] for _ in range(4 * len(butterflies) + 4)]
     for j, (top, bottom, exponent) in enumerate(butterflies):
-        c = 4 * j
-        twiddle = f"v{5 + exponent // 2}"
-        half = "l" if exponent % 2 == 0 else "h"
-        bundles[c][0] = f"vld v1, {8 * bottom}(a0)"
-        bundles[c + 1][0] = f"vld v2, {8 * top}(a0)"
-        bundles[c + 3][1] = f"vcmul.{half} v4, v1, {twiddle}"
-        bundles[c + 4][1] = "vsrai.32 v3, v2, 1"
-        bundles[c + 5][1] = "vsub.32 v0, v3, v4"
-        bundles[c + 6][1] = "vadd.32 v3, v3, v4"
-        bundles[c + 6][0] = f"vst v0, {8 * bottom}(a0)"
-        bundles[c + 7][0] = f"vst v3, {8 * top}(a0)"
+        fields = {name: f"v{registers[j, name]}" for name in "ABPTSD"}
+        fields.update(top=8 * top, bottom=8 * bottom, half="l" if exponent % 2 == 0 else "h",
+                      twiddle=f"v{FFT_TEMPORARIES + exponent // 2}")
+        for offset, slot, text, written, read in steps:
+            assert not bundles[4 * j + offset][slot]
+            bundles[4 * j + offset][slot] = text.format(**fields)
 
     # Counter stores sit in the free scalar slots at both ends of the window
     assert not bundles[3][0] and not bundles[4 * len(butterflies) + 1][0]
@@ -778,11 +807,11 @@ def analysis_code():
                       "        | vmacz v1, v5", "        | vmac v2, v6", "        | vmac v3, v7",
                       "        | vmac v4, v8", "        | vmva v10", "        nop",
                       f"        | vsrai.32 v10, v10, {ANALYSIS_SHIFT}",
-                      "        | vand.32 v11, v10, v0", "        | vcmul.l v12, v10, v9", "        nop",
-                      "        | vand.32 v12, v12, v0"]
+                      "        | vand.32 v11, v10, v0", "        | vcmul.l v10, v10, v9", "        nop",
+                      "        | vand.32 v10, v10, v0"]
             first, second = 4 * q + parity, 4 * q + parity + 2
             lines += [f"        vst v11, {8 * bit_reverse(first)}(a2)",
-                      f"        vst v12, {8 * bit_reverse(second)}(a2)"]
+                      f"        vst v10, {8 * bit_reverse(second)}(a2)"]
     return lines
 
 
@@ -901,8 +930,8 @@ def workload_reference(samples):
 
 
 def workload(num_simd_regs):
-    if num_simd_regs < 13:
-        raise SystemExit("workload needs at least 13 SIMD registers")
+    if num_simd_regs < 12:
+        raise SystemExit("workload needs at least 12 SIMD registers")
     notes = ("The counted window is the forward transform of hop 5: 318 bundles, each with a SIMD operation\n"
              "and all but the last two with a 64-bit load or store.")
     return Case("workload", workload_source(), mic=workload_input(),

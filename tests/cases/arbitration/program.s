@@ -439,7 +439,7 @@
         vst v8, 208(a5) | vadd.32 v9, v7, v1
         vld v6, 224(a5) | vsub.32 v10, v7, v3
         vst v10, 240(a5) | vadd.32 v11, v1, v3
-        sw x0, 0x0C(tp) | vadd.32 v12, v8, v9
+        sw x0, 0x0C(tp) | vadd.32 v8, v8, v9
 poll:
         lw a0, 0x64(s1)
         bnez a0, poll

@@ -101,70 +101,70 @@
         vst v8, 176(s1)
         vld v9, 264(s0)
         | vxor.8 v9, v1, v5
-        | vsub.16 v14, v9, v1
-        vst v14, 184(s1)
+        | vsub.16 v11, v9, v1
+        vst v11, 184(s1)
         vst v9, 192(s1)
         vld v9, 272(s0)
         | vxor.8 v9, v1, v5
-        vld v11, 320(s0)
-        | vsub.16 v14, v9, v1
-        vst v14, 200(s1)
+        vld v2, 320(s0)
+        | vsub.16 v11, v9, v1
+        vst v11, 200(s1)
         vst v9, 208(s1)
         vld v9, 280(s0)
         | vxor.8 v9, v1, v5
-        vld v11, 320(s0)
-        vld v12, 328(s0)
-        | vsub.16 v14, v9, v1
-        vst v14, 216(s1)
+        vld v2, 320(s0)
+        vld v3, 328(s0)
+        | vsub.16 v11, v9, v1
+        vst v11, 216(s1)
         vst v9, 224(s1)
         vld v9, 288(s0)
         | vxor.8 v9, v1, v5
-        vld v11, 320(s0)
-        vld v12, 328(s0)
-        vld v13, 336(s0)
-        | vsub.16 v14, v9, v1
-        vst v14, 232(s1)
+        vld v2, 320(s0)
+        vld v3, 328(s0)
+        vld v4, 336(s0)
+        | vsub.16 v11, v9, v1
+        vst v11, 232(s1)
         vst v9, 240(s1)
         vld v9, 400(s0)
         | vcmul.h v9, v1, v5
-        | vor.16 v14, v9, v9
-        vst v14, 248(s1)
+        | vor.16 v11, v9, v9
+        vst v11, 248(s1)
         vst v9, 256(s1)
         vld v9, 264(s0)
         | vadd.32 v10, v10, v9
         | vxor.8 v9, v1, v5
-        | vsub.16 v14, v9, v1
-        vst v14, 264(s1)
+        | vsub.16 v11, v9, v1
+        vst v11, 264(s1)
         vst v9, 272(s1)
         vld v9, 272(s0)
         | vadd.32 v10, v10, v9
         | vxor.8 v9, v1, v5
-        vld v11, 320(s0)
-        | vsub.16 v14, v9, v1
-        vst v14, 280(s1)
+        vld v2, 320(s0)
+        | vsub.16 v11, v9, v1
+        vst v11, 280(s1)
         vst v9, 288(s1)
         vld v9, 280(s0)
         | vadd.32 v10, v10, v9
         | vxor.8 v9, v1, v5
-        vld v11, 320(s0)
-        vld v12, 328(s0)
-        | vsub.16 v14, v9, v1
-        vst v14, 296(s1)
+        vld v2, 320(s0)
+        vld v3, 328(s0)
+        | vsub.16 v11, v9, v1
+        vst v11, 296(s1)
         vst v9, 304(s1)
         vld v9, 288(s0)
         | vadd.32 v10, v10, v9
         | vxor.8 v9, v1, v5
-        vld v11, 320(s0)
-        vld v12, 328(s0)
-        vld v13, 336(s0)
-        | vsub.16 v14, v9, v1
-        vst v14, 312(s1)
+        vld v2, 320(s0)
+        vld v3, 328(s0)
+        vld v4, 336(s0)
+        | vsub.16 v11, v9, v1
+        vst v11, 312(s1)
         vst v9, 320(s1)
         vld v9, 400(s0)
         | vadds.8 v10, v10, v10
         | vcmul.h v9, v1, v5
-        | vor.16 v14, v9, v9
-        vst v14, 328(s1)
+        | vor.16 v11, v9, v9
+        vst v11, 328(s1)
         vst v9, 336(s1)
         lw a1, 16(s0)
         addi a1, t0, 7

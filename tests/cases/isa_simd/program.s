@@ -440,11 +440,11 @@
         vst v10, 1144(s1) | vclz.32 v9, v5
         vst v9, 1152(s1) | vclz.32 v10, v6
         vst v10, 1160(s1)
-        vld v15, 0(s0)
+        vld v11, 0(s0)
         nop
         nop
-        | vadd.8 v14, v15, v15
-        | vsub.16 v15, v15, v14
-        vst v15, 1168(s1)
+        | vadd.8 v10, v11, v11
+        | vsub.16 v11, v11, v10
+        vst v11, 1168(s1)
         sw x0, 0x0C(tp)
         ebreak

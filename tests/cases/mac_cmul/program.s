@@ -40,10 +40,6 @@ tw_odd:     .dword 0x5A82A57E_00010001
         vld v9, 64(s0)
         vld v10, 72(s0)
         vld v11, 80(s0)
-        vld v12, 88(s0)
-        vld v13, 96(s0)
-        vld v14, 104(s0)
-        vld v15, 112(s0)
 
 # two -32768 * -32768 products saturate the sum
         | vmacz v1, v1
@@ -87,31 +83,37 @@ tw_odd:     .dword 0x5A82A57E_00010001
         | vmva v0
         vst v0, 56(s1)
 
+# reload v1 to v4 with the twiddles and the last complex operand
+        vld v2, 96(s0)
+        vld v3, 104(s0)
+        vld v4, 112(s0)
+        vld v1, 88(s0)
+
 # complex multiply at -2^23 and -32768
-        | vcmul.l v0, v7, v13
+        | vcmul.l v0, v7, v2
         nop
-        vst v0, 64(s1) | vcmul.h v0, v7, v13
+        vst v0, 64(s1) | vcmul.h v0, v7, v2
         nop
         vst v0, 72(s1)
 
 # rounding ties at bit 15
-        | vcmul.l v0, v8, v14
-        | vcmul.l v4, v9, v14
-        vst v0, 80(s1) | vcmul.l v5, v10, v14
-        vst v4, 88(s1) | vcmul.h v6, v8, v14
-        vst v5, 96(s1) | vcmul.h v2, v10, v14
-        vst v6, 104(s1)
-        vst v2, 112(s1)
+        | vcmul.l v0, v8, v3
+        | vcmul.l v5, v9, v3
+        vst v0, 80(s1) | vcmul.l v6, v10, v3
+        vst v5, 88(s1) | vcmul.h v0, v8, v3
+        vst v6, 96(s1) | vcmul.h v5, v10, v3
+        vst v0, 104(s1)
+        vst v5, 112(s1)
 
 # largest data, both halves of the twiddle word
-        | vcmul.l v0, v11, v13
-        | vcmul.h v4, v11, v13
-        vst v0, 120(s1) | vcmul.l v5, v12, v15
-        vst v4, 128(s1) | vcmul.h v6, v12, v15
-        vst v5, 136(s1) | vcmul.h v2, v11, v15
-        vst v6, 144(s1) | vcmul.l v3, v11, v15
-        vst v2, 152(s1)
-        vst v3, 160(s1)
+        | vcmul.l v0, v11, v2
+        | vcmul.h v5, v11, v2
+        vst v0, 120(s1) | vcmul.l v6, v1, v4
+        vst v5, 128(s1) | vcmul.h v0, v1, v4
+        vst v6, 136(s1) | vcmul.h v5, v11, v4
+        vst v0, 144(s1) | vcmul.l v6, v11, v4
+        vst v5, 152(s1)
+        vst v6, 160(s1)
 
         sw x0, 0x0C(tp)
         ebreak

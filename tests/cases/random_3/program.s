@@ -29,10 +29,6 @@
         vld v9, 72(x8)
         vld v10, 80(x8)
         vld v11, 88(x8)
-        vld v12, 96(x8)
-        vld v13, 104(x8)
-        vld v14, 112(x8)
-        vld v15, 120(x8)
         nop
         nop
         | vwacc v1
@@ -41,712 +37,702 @@
         sw x3, 0x0C(x4)
         li x3, 1
         sw x3, 0x0C(x4)
-        slt x11, x6, x12 | vwacc v15
-        sb x10, -101(x8) | vclz.16 v0, v2
-        add x13, x1, x6 | vsrai.16 v12, v13, 25
-        vld.c0 v4, -80(x8) | vmin.32 v13, v9, v13
-        lhu x10, 1669(x0) | vcmul.l v0, v8, v5
-        vld.c1 v8, -80(x9) | vmac v15, v15
-        add x2, x10, x3 | vcmul.h v3, v1, v1
-        auipc x13, 494826 | vsrai.8 v2, v3, 2
-         | vwacc v1
-         | vsati.16 v14, v12, 6
-        vst.c1 v13, -8(x9) | vclz.16 v10, v0
-        vst.c0 v10, -64(x8) | vor.16 v8, v15, v0
-        sw x7, 211(x9) | vmva v10
-        and x3, x7, x7 | vcmul.h v3, v0, v4
-        xori x5, x14, 637 | vcmul.h v3, v3, v10
-         | vunpkl.16 v2, v10
-        vld.c0 v1, -16(x8) | vsubs.16 v5, v8, v10
-        bge x2, x13, skip_3_17 | vcmul.l v14, v11, v13
-        slli x13, x10, 9 | vcmul.h v13, v7, v1
-        vld.c0 v2, 40(x8) | vsrai.8 v7, v1, 2
-skip_3_17:
-        beq x12, x5, skip_3_20 | vsub.8 v9, v7, v0
-        sh x13, -128(x8) | vmva v15
-        jal x1, skip_3_22 | vslli.8 v7, v8, 8
-        jal x1, skip_3_23 | vcmul.l v13, v1, v15
-skip_3_20:
-skip_3_22:
-        sltiu x1, x8, -1670 | vmac v15, v1
-        blt x12, x12, skip_3_25
-        auipc x10, 555599 | vcmul.l v13, v3, v4
-skip_3_23:
-        sw x10, -74(x8)
-        lhu x14, -212(x9) | vslli.16 v15, v10, 26
-skip_3_25:
-         | vmva v8
-        vst v10, -64(x9) | vunpkh.32 v3, v14
-        vst.c0 v3, -80(x8) | vslli.16 v4, v7, 24
-        srl x2, x13, x2 | vmac v10, v3
-        sltu x2, x14, x11 | vpack.8 v1, v7, v3
-        sw x1, -72(x9) | vsrli.8 v7, v14, 25
-        srai x13, x10, 26 | vsati.32 v7, v13, 10
-        lh x13, 1981(x0) | vunpkh.16 v5, v3
-        lh x11, -66(x9) | vmacz v4, v10
-         | vunpkl.32 v8, v6
-        xori x6, x11, -637 | vsubs.16 v15, v4, v13
+        slt x11, x6, x12 | vwacc v7
+        sb x10, -101(x8) | vclz.16 v11, v0
+        vld v7, -120(x9) | vunpkh.32 v11, v6
+        lb x13, -157(x9) | vmacz v4, v10
+        lhu x14, 139(x9) | vand.16 v9, v3, v5
+        vld.c1 v8, -48(x9) | vclz.8 v11, v10
+        sub x13, x6, x6
+        bne x2, x7, skip_3_7
+skip_3_7:
+        lbu x10, -210(x8) | vmax.32 v4, v8, v3
          | vmva v0
-        lbu x15, 187(x0) | vsrli.32 v2, v6, 16
-        sltiu x5, x0, -515 | vor.8 v8, v5, v1
-        slti x10, x2, -1082 | vcmul.l v1, v11, v14
-        sh x1, 83(x8) | vsrl.8 v6, v15, v12
-        sub x7, x2, x6 | vsub.16 v8, v3, v11
-        vld.c0 v10, 0(x8) | vsra.32 v3, v15, v11
-        and x6, x14, x15 | vor.32 v4, v5, v11
-        bne x11, x2, skip_3_48 | vclz.16 v9, v5
-skip_3_48:
-        lb x6, 280(x0) | vpack.16 v11, v3, v8
-        addi x1, x8, 1873 | vsubs.32 v11, v10, v12
-        lw x2, -101(x8) | vor.8 v3, v5, v6
-        sw x10, -107(x8) | vsrli.32 v5, v5, 12
-        bge x0, x6, skip_3_53 | vsati.16 v9, v15, 19
-skip_3_53:
-        beq x11, x1, skip_3_54 | vwacc v7
-        lhu x12, -58(x8) | vmva v14
-skip_3_54:
-        sll x6, x14, x3 | vsub.32 v1, v0, v11
-        sh x11, 74(x8) | vcmul.l v4, v2, v1
-        vld v15, 88(x8) | vmac v13, v2
-        beq x3, x10, skip_3_59 | vsll.8 v15, v9, v0
-        lb x15, 210(x8) | vmax.16 v14, v11, v12
-        ori x1, x0, 980 | vcmul.h v6, v5, v6
-        sll x13, x10, x12 | vadds.8 v5, v14, v15
-skip_3_59:
-        xor x1, x10, x11 | vxor.32 v1, v7, v12
-        slt x11, x1, x5 | vcmul.h v6, v5, v10
-        vld v9, 11(x9) | vsra.16 v0, v10, v11
-        slti x1, x14, -2019 | vwacc v2
-        add x12, x1, x11 | vmva v10
-        xor x11, x7, x11 | vslli.16 v9, v12, 5
-         | vcmul.h v10, v12, v5
-        blt x10, x12, skip_3_70 | vsati.8 v14, v15, 22
-        slli x3, x12, 31
-        sub x1, x8, x11 | vslli.16 v7, v1, 3
-skip_3_70:
-        lb x15, -255(x9) | vmac v10, v9
-        slt x2, x8, x14 | vmac v4, v4
-        sb x5, -31(x9) | vclz.16 v10, v6
-        lb x13, -232(x8) | vcmul.l v2, v3, v14
-        lw x14, 1988(x0) | vor.16 v3, v9, v14
-        bgeu x2, x12, skip_3_78 | vmax.16 v6, v15, v2
-skip_3_78:
-        beq x15, x7, skip_3_79 | vsubs.8 v11, v1, v10
-        xori x11, x2, 599 | vmacz v6, v14
-         | vsubs.32 v13, v15, v13
+         | vwacc v0
+         | vsati.16 v7, v8, 24
+        vld v4, 88(x9)
+        add x10, x13, x7 | vand.32 v2, v0, v10
+        vld.c0 v0, 11(x8) | vor.8 v5, v4, v10
+        lh x13, 116(x8) | vcmul.l v9, v4, v4
+        vld.c1 v8, -64(x9) | vcmul.l v3, v5, v2
+        vld v7, 40(x9) | vsrli.8 v5, v11, 13
+        jal x11, skip_3_18 | vsrai.32 v2, v4, 21
+skip_3_18:
+        bge x2, x13, skip_3_19 | vcmul.l v7, v5, v10
+        lh x10, 167(x8) | vcmul.h v9, v8, v6
+        sw x1, 39(x9) | vunpkh.16 v1, v9
+skip_3_19:
+        
+        beq x12, x5, skip_3_23 | vsub.8 v8, v4, v3
+        vld v4, 40(x8) | vclz.16 v0, v5
+        sltiu x2, x12, -87 | vsrli.8 v7, v10, 25
+        and x6, x5, x6 | vsll.8 v7, v5, v0
+skip_3_23:
+        jal x3, skip_3_27 | vslli.32 v8, v7, 20
+skip_3_27:
+        srl x2, x7, x10 | vmax.16 v3, v5, v6
+        srl x12, x1, x15 | vclz.8 v0, v5
+        lhu x14, -212(x9) | vslli.16 v10, v7, 20
+        lh x15, -6(x8) | vxor.32 v1, v6, v3
+        lb x1, 1073(x0) | vsub.32 v10, v8, v6
+        vld.c1 v7, -80(x9) | vcmul.h v0, v8, v1
+        sh x3, -132(x8)
+        sltu x11, x8, x15 | vpack.8 v0, v9, v8
+        sw x12, -194(x8) | vunpkl.16 v1, v3
+         | vpack.16 v4, v5, v9
+        lhu x7, 128(x8) | vcmul.h v11, v2, v6
+        vst.c1 v10, 112(x9) | vunpkh.16 v2, v1
+        lh x11, -66(x9) | vmacz v2, v9
+        lbu x5, 1211(x0) | vand.32 v4, v3, v4
+        slt x11, x0, x10 | vcmul.l v3, v5, v7
+        vst.c0 v9, -21(x8) | vclz.8 v7, v11
+        add x10, x0, x15 | vsubs.8 v10, v11, v10
+        slt x5, x8, x6 | vsrai.8 v2, v9, 2
+        beq x3, x1, skip_3_46 | vsub.8 v1, v4, v4
+        xor x11, x13, x15
+        slti x10, x10, -327 | vxor.16 v6, v2, v8
+skip_3_46:
+        slli x6, x2, 7 | vsra.16 v1, v8, v11
+        auipc x7, 556986 | vcmul.l v10, v9, v8
+        sb x12, 45(x9) | vand.32 v2, v10, v10
+        vst.c1 v1, 104(x9) | vsrli.16 v10, v11, 26
+        sh x11, -76(x9) | vsub.32 v2, v8, v8
+        sh x2, 136(x9)
+        slt x11, x12, x6 | vsra.16 v5, v6, v7
+        sb x11, 20(x8) | vor.8 v9, v11, v1
+        srl x5, x13, x10 | vsrli.32 v9, v2, 25
+        vld.c1 v4, -40(x9) | vmin.8 v7, v6, v6
+        srli x13, x6, 19 | vsati.8 v9, v3, 0
+        sll x14, x5, x11 | vsrl.8 v3, v8, v3
+        sub x12, x14, x11 | vor.8 v2, v7, v1
+        vld.c1 v7, -16(x9) | vunpkh.32 v5, v5
+        bltu x15, x3, skip_3_63 | vslli.32 v1, v11, 21
+skip_3_63:
+         | vpack.8 v7, v5, v1
+        vst.c1 v7, -45(x9) | vsub.32 v6, v3, v10
+        lbu x1, 1644(x0) | vmac v11, v4
+        auipc x7, 842655 | vmac v3, v4
+        vld.c1 v3, -32(x9)
+        sb x14, -144(x8) | vsrl.16 v2, v0, v0
+        lh x7, 209(x0) | vsll.16 v0, v3, v3
+        xor x11, x5, x3 | vmax.8 v9, v0, v11
+        srli x11, x0, 15 | vadd.16 v10, v5, v5
+        and x14, x10, x2 | vsub.8 v10, v1, v0
+        slt x1, x11, x1 | vunpkh.32 v3, v7
+        addi x11, x7, 1083 | vmva v10
+         | vslli.32 v6, v8, 21
+        sw x15, 111(x9) | vsrai.16 v7, v3, 28
+        vst v2, 120(x9) | vmac v7, v1
+        vld.c0 v9, -8(x8) | vsati.16 v11, v10, 21
+         | vunpkh.16 v5, v9
+        xori x11, x2, -77 | vadds.32 v2, v9, v0
+        or x6, x5, x5 | vsra.32 v5, v8, v3
+        lb x13, -232(x8) | vcmul.l v1, v1, v7
+        lw x14, 1988(x0) | vor.16 v1, v4, v9
+        lbu x10, 30(x0) | vwacc v1
+        srai x5, x11, 23 | vor.8 v9, v8, v3
+        slli x1, x7, 28 | vmacz v5, v2
+        vst.c1 v5, 107(x9) | vclz.16 v7, v6
         lb x13, -67(x8)
-skip_3_79:
         sra x12, x12, x1
-        vld v9, 104(x9)
-        sltu x3, x11, x15 | vsrai.8 v13, v9, 29
-        lb x12, 36(x9) | vunpkh.32 v9, v7
-         | vmva v4
-        sh x1, 107(x8) | vsrai.32 v1, v15, 11
-        addi x6, x10, -1280 | vmin.8 v15, v13, v8
-        sltiu x1, x10, -22 | vsati.32 v10, v4, 17
-        add x1, x1, x11 | vsati.16 v13, v11, 10
-        srai x2, x14, 6 | vmax.16 v14, v8, v8
-        lhu x12, -113(x9)
-        lb x5, 1119(x0) | vmva v3
-        lbu x6, -152(x9) | vmax.8 v15, v14, v6
-        slli x7, x3, 25 | vcmul.l v6, v1, v10
-        addi x10, x12, -971 | vsll.8 v15, v7, v6
-        vst.c1 v9, -72(x9) | vslli.16 v8, v15, 29
-        sltiu x12, x12, -116 | vadds.8 v4, v5, v14
-        vst.c0 v5, -104(x8) | vwacc v4
-        beq x12, x3, skip_3_101 | vadds.8 v8, v3, v4
-        xor x6, x3, x10 | vclz.8 v6, v0
-skip_3_101:
+        vld v11, 104(x9) | vsrli.8 v7, v4, 26
+        lbu x5, 1164(x0) | vsrai.8 v6, v4, 29
+        lb x12, 36(x9) | vunpkh.32 v4, v11
+        sltiu x12, x1, -827 | vadds.8 v0, v3, v7
+        srli x7, x12, 11 | vcmul.l v6, v5, v0
+        sb x6, 254(x9) | vmin.16 v0, v0, v6
+        slt x14, x3, x13 | vsati.32 v5, v8, 8
+        srli x3, x1, 3 | vsati.16 v8, v10, 26
+        lui x14, 154629 | vunpkl.16 v6, v5
+        lhu x6, 33(x9) | vcmul.l v2, v8, v0
+        lb x5, 1119(x0) | vmva v8
+        sltu x3, x6, x15 | vwacc v1
+        auipc x12, 409127 | vcmul.l v2, v10, v6
+         | vmac v5, v5
+        sh x1, 0(x8) | vunpkh.16 v7, v3
+         | vxor.32 v1, v10, v0
+         | vcmul.h v7, v4, v4
+        sb x5, -109(x9) | vwacc v2
+        vst.c1 v6, -128(x9)
+        vst.c1 v0, -64(x9) | vadds.32 v3, v6, v1
+        lb x3, -122(x8) | vmacz v6, v5
         
-        sh x15, -235(x9) | vsra.32 v14, v13, v14
-        sh x3, -51(x9) | vsrai.32 v5, v9, 10
-        addi x5, x3, 1304 | vadds.8 v0, v5, v3
-        vld.c1 v14, 8(x9) | vsrl.16 v4, v6, v10
-        lhu x13, 111(x9) | vsrai.32 v10, v9, 19
-        xori x2, x13, 745 | vsubs.16 v13, v8, v14
-        and x7, x12, x3 | vsrl.32 v1, v2, v13
-        lbu x13, -14(x8) | vsub.16 v6, v1, v15
-        jal x10, skip_3_112 | vmax.16 v14, v11, v3
-        sh x5, -191(x8) | vadds.8 v6, v10, v13
-        andi x1, x1, 1592 | vunpkl.16 v14, v10
-skip_3_112:
-        vst v9, -64(x9) | vsub.8 v2, v13, v0
-        vst v12, 8(x9) | vwacc v13
-        sb x10, -171(x9)
-        bge x7, x2, skip_3_118 | vsub.32 v10, v13, v7
-skip_3_118:
-        jal x5, skip_3_119 | vunpkh.16 v2, v5
-skip_3_119:
-        slli x11, x8, 18 | vcmul.h v7, v6, v9
-        srai x13, x3, 23 | vmax.16 v6, v14, v1
-        vst.c0 v3, -24(x8) | vslli.32 v12, v6, 20
-        slt x1, x7, x11 | vunpkl.16 v7, v12
-        auipc x5, 724839 | vwacc v10
-        vst.c0 v7, -40(x8) | vsubs.8 v11, v7, v5
-        vld.c1 v9, 88(x9) | vadd.8 v14, v15, v0
-        sb x10, 142(x9) | vsati.16 v12, v15, 11
-        sll x10, x7, x15 | vsub.16 v4, v9, v15
-        vld.c0 v11, 120(x8) | vsrli.32 v2, v9, 18
-        sb x15, 177(x9) | vxor.16 v13, v15, v11
-        sw x15, 138(x8) | vmax.32 v5, v10, v15
-        srl x10, x11, x5 | vmax.8 v1, v15, v6
-        sub x14, x3, x2 | vsub.16 v10, v12, v8
-        slt x6, x14, x7 | vslli.8 v3, v15, 23
-        lhu x6, 15(x8) | vsrli.32 v7, v7, 16
-        vld v14, -88(x8) | vmac v10, v4
-        or x14, x11, x6 | vcmul.h v13, v13, v13
-        slli x12, x6, 9
-        sll x14, x1, x5 | vsubs.32 v11, v8, v1
-        vst v2, -48(x8) | vxor.16 v4, v3, v10
-        vld.c0 v2, -64(x8) | vsrli.8 v0, v2, 25
-        vst.c0 v0, 0(x8)
-        vld v3, 32(x9)
-        sra x1, x0, x12 | vsrai.32 v7, v14, 28
-        xori x1, x7, -756 | vsub.16 v10, v3, v7
-        andi x1, x10, -219 | vmva v8
-        vst.c1 v9, -21(x9) | vsrli.16 v3, v9, 9
-        lw x3, -25(x8) | vmin.8 v2, v15, v2
-        lb x5, -245(x8) | vadd.8 v15, v0, v1
-        srli x6, x6, 19 | vsrli.16 v2, v12, 2
-        sub x14, x5, x5 | vcmul.h v4, v5, v2
-        
-        srl x14, x11, x2 | vmax.32 v12, v13, v14
-        srli x1, x7, 16 | vsrai.8 v11, v3, 16
-        vst.c1 v7, 40(x9) | vslli.32 v12, v7, 24
-        or x2, x14, x3 | vsll.16 v10, v12, v13
-        bge x15, x10, skip_3_157 | vmacz v4, v7
-        beq x1, x14, skip_3_158 | vsll.16 v15, v12, v13
-        sb x1, -57(x8) | vor.32 v3, v4, v12
+        lui x3, 743170 | vunpkh.32 v1, v11
+        bge x1, x15, skip_3_114 | vsrl.32 v8, v4, v7
+        slt x11, x8, x10 | vsrai.32 v11, v2, 19
+         | vsrli.8 v9, v0, 26
+skip_3_114:
+        sb x13, -131(x8) | vclz.32 v5, v8
+        vld.c1 v2, 96(x9) | vsubs.16 v7, v8, v9
+        auipc x7, 715856 | vcmul.l v4, v2, v1
+        sh x7, 189(x8) | vsati.8 v7, v5, 11
+         | vslli.8 v6, v6, 18
+        sub x10, x10, x5 | vsubs.8 v8, v7, v1
+        lw x10, -244(x9) | vmax.16 v7, v5, v10
+        vst v5, -16(x9)
+        srl x2, x5, x7 | vmac v0, v8
+        vst.c1 v7, 56(x9) | vmva v1
+        lw x10, 58(x8) | vsub.8 v9, v1, v6
+        sra x7, x10, x1 | vsrli.16 v4, v2, 24
+        sltu x14, x10, x13 | vsub.32 v11, v11, v1
+        add x15, x7, x2 | vcmul.h v10, v1, v10
+        andi x10, x13, -394 | vsub.8 v10, v8, v0
+        bge x12, x5, skip_3_132 | vclz.16 v4, v5
+skip_3_132:
+         | vcmul.l v5, v9, v2
+        sh x12, -48(x9) | vxor.16 v4, v10, v3
+        lhu x5, -134(x9) | vsubs.16 v2, v0, v5
+        lh x10, 233(x0) | vsll.8 v2, v4, v4
+        slti x1, x15, -348 | vcmul.h v2, v9, v2
+        andi x15, x5, -145 | vmva v6
+        sh x3, 127(x9)
+        vld.c1 v8, -40(x9) | vsati.8 v6, v8, 31
+        slti x13, x11, 1385 | vwacc v2
+        sh x12, 233(x8) | vadds.16 v5, v7, v0
+        sw x13, 54(x8) | vor.16 v8, v5, v6
+        bltu x14, x6, skip_3_144 | vmax.16 v7, v5, v9
+skip_3_144:
+        and x6, x15, x5 | vslli.16 v8, v2, 20
+        bge x3, x12, skip_3_146 | vmax.8 v11, v0, v9
+        lb x5, 684(x0) | vmva v1
+        bge x12, x7, skip_3_148 | vcmul.l v3, v4, v1
+        srl x2, x11, x7 | vcmul.l v10, v2, v4
+skip_3_146:
+        sb x14, 8(x8) | vsrai.8 v1, v11, 8
+        vld v0, -56(x9) | vmin.32 v2, v5, v7
+skip_3_148:
+        vld.c1 v4, 91(x9) | vcmul.l v9, v6, v2
+        add x3, x10, x14 | vmacz v8, v11
+         | vadd.32 v8, v9, v11
+         | vwacc v1
+        lhu x15, 88(x8) | vmin.8 v1, v9, v1
+        bltu x2, x1, skip_3_157 | vsrl.32 v10, v9, v7
 skip_3_157:
-        vld.c1 v4, -24(x9) | vsati.8 v5, v6, 27
+        slti x15, x8, 258 | vsll.8 v0, v0, v5
+        lh x7, -211(x8) | vpack.16 v10, v11, v5
+        vld v2, -24(x9) | vsub.16 v5, v9, v1
+        sb x6, 159(x8)
+        srai x5, x11, 16 | vand.16 v10, v11, v3
+        sb x6, 206(x8) | vsub.16 v9, v9, v2
+        lw x3, -25(x8) | vmin.8 v1, v7, v1
+        lb x5, -245(x8) | vadd.8 v11, v8, v7
+        bge x7, x14, skip_3_166 | vpack.16 v2, v4, v10
+        sw x1, -60(x8) | vmacz v11, v6
+        sb x3, 52(x8) | vsra.8 v7, v1, v5
+skip_3_166:
+        vst.c1 v6, 43(x9) | vand.8 v5, v4, v7
+        vst.c1 v5, 0(x9) | vcmul.l v11, v7, v6
+        lh x5, 239(x0) | vslli.32 v6, v3, 24
+        or x2, x14, x3 | vsll.16 v9, v9, v5
+        auipc x1, 762595 | vsati.16 v8, v3, 8
+        addi x5, x0, 1337 | vsub.32 v6, v7, v7
+        lui x12, 994727 | vor.32 v11, v2, v0
+        sub x14, x0, x15 | vsrli.16 v8, v1, 7
+        sll x5, x6, x12 | vsati.8 v2, v3, 27
         lhu x14, 4(x8)
-skip_3_158:
-         | vmac v9, v6
-        xor x10, x5, x5 | vmac v10, v9
-        vst.c1 v9, 72(x9) | vsrli.8 v8, v2, 16
-        xori x6, x3, -410 | vclz.8 v14, v13
-        ori x12, x10, -406 | vsubs.16 v11, v2, v3
-        lw x10, 974(x0) | vand.32 v3, v0, v5
-        beq x13, x3, skip_3_168 | vclz.32 v2, v13
-        bgeu x6, x1, skip_3_169 | vpack.8 v15, v0, v3
-skip_3_168:
-        vld.c0 v14, 64(x8) | vmax.32 v11, v0, v10
-        lb x11, 227(x8) | vadds.8 v3, v5, v5
-        vld.c0 v10, -128(x8) | vclz.8 v12, v5
-skip_3_169:
-        sra x12, x11, x7 | vsati.32 v13, v2, 6
-        blt x14, x2, skip_3_174 | vcmul.l v0, v6, v1
-        vst.c1 v14, -24(x9) | vand.16 v10, v0, v6
-skip_3_174:
-        vld.c1 v11, 88(x9) | vsra.16 v15, v4, v9
-        blt x2, x5, skip_3_177 | vsll.8 v10, v9, v10
-        slti x3, x6, -539 | vsrai.32 v14, v12, 27
-skip_3_177:
-        blt x14, x7, skip_3_179 | vadd.32 v14, v8, v15
-skip_3_179:
-        sh x15, -167(x8) | vslli.16 v14, v12, 10
-        or x6, x15, x3 | vsrai.8 v5, v6, 15
-        lhu x13, -60(x9) | vadd.16 v14, v9, v15
-        sw x6, 214(x8) | vsrl.16 v15, v10, v7
+         | vmac v4, v3
+        xor x10, x5, x5 | vmac v5, v8
+        xori x5, x8, 1215
+        vld.c1 v5, -96(x9) | vmacz v5, v3
+        beq x12, x2, skip_3_183 | vsll.16 v9, v4, v8
+        sub x5, x6, x7 | vcmul.h v11, v5, v10
+        vld v5, -120(x8) | vmacz v3, v5
+        sub x7, x13, x12 | vmax.32 v4, v0, v7
+skip_3_183:
+        lb x15, -256(x9) | vsrai.16 v4, v6, 12
+        bltu x11, x7, skip_3_188 | vmva v7
+        sb x2, -17(x9) | vslli.32 v2, v2, 16
+        xori x7, x12, 681 | vclz.8 v6, v2
+skip_3_188:
+        sra x12, x11, x7 | vsati.32 v6, v10, 5
+        slt x2, x14, x2 | vsrai.8 v10, v5, 1
+        vld v5, 128(x8) | vxor.32 v4, v5, v11
+         | vadd.8 v9, v6, v2
+        vld.c1 v2, 83(x9) | vunpkh.32 v10, v4
+        sra x3, x12, x7 | vsrli.32 v11, v8, 20
+        ori x7, x0, 1005
+        bltu x6, x13, skip_3_198 | vsubs.8 v10, v5, v0
+        sw x1, 1(x9) | vsrl.32 v8, v11, v7
+        vld v6, 123(x8) | vsubs.16 v11, v2, v8
+        bne x1, x3, skip_3_201 | vand.8 v4, v5, v10
+skip_3_198:
+        add x12, x14, x2 | vcmul.l v7, v9, v0
+skip_3_201:
+        bltu x7, x6, skip_3_203 | vmin.32 v7, v5, v3
         or x12, x1, x7
-        bne x1, x11, skip_3_185 | vclz.8 v15, v1
-        xor x12, x5, x14 | vcmul.l v7, v11, v11
-skip_3_185:
-        sb x10, 218(x9) | vslli.32 v2, v8, 26
-        slti x2, x1, 1288 | vsll.32 v13, v7, v2
-        bgeu x6, x7, skip_3_189 | vcmul.h v0, v7, v11
-         | vmax.16 v5, v7, v11
-skip_3_189:
-        bne x5, x14, skip_3_191 | vcmul.h v14, v5, v12
-        jal x10, skip_3_192 | vsub.8 v11, v11, v8
-skip_3_191:
-        slli x15, x14, 27 | vcmul.l v2, v9, v10
-        bge x15, x5, skip_3_194 | vsubs.32 v6, v7, v11
-        beq x11, x5, skip_3_195 | vadd.32 v13, v1, v9
-skip_3_192:
-skip_3_194:
-skip_3_195:
-        srai x7, x3, 8 | vmacz v15, v12
-        srli x5, x3, 5 | vcmul.l v0, v15, v1
-        sh x13, 164(x9) | vsrai.32 v12, v2, 29
-         | vxor.8 v8, v2, v7
-        sw x14, 74(x8) | vslli.8 v0, v4, 12
-        vst v5, -48(x9) | vsra.16 v0, v3, v10
-        sub x10, x0, x5
-        vst.c1 v14, -32(x9) | vwacc v11
-        sll x11, x12, x14 | vmacz v15, v8
-        lw x14, 1231(x0) | vsrli.8 v0, v14, 7
-        vst v0, -21(x9) | vcmul.h v7, v14, v7
-        and x13, x14, x15 | vsrli.32 v8, v3, 8
-        lh x10, -140(x9) | vunpkl.16 v2, v2
-        bltu x0, x3, skip_3_209 | vsrai.16 v14, v9, 4
-        jal x2, skip_3_210 | vadd.8 v5, v8, v3
-skip_3_209:
-skip_3_210:
-        and x6, x14, x15 | vslli.16 v12, v1, 16
-        slti x12, x7, 577 | vsrai.32 v12, v4, 24
-        srli x15, x13, 5 | vsub.32 v10, v7, v6
-        srli x15, x13, 18 | vsrli.8 v0, v7, 11
-        lhu x11, 1697(x0) | vsati.32 v9, v12, 24
-        vld.c1 v2, 32(x9) | vsati.32 v13, v8, 29
-        srli x5, x11, 10 | vclz.16 v15, v6
-        vld.c1 v2, 16(x9) | vmacz v1, v1
-        lb x12, 184(x9) | vmac v12, v13
-        lw x5, 723(x0) | vmva v11
-        bgeu x14, x7, skip_3_221
-skip_3_221:
-        bgeu x11, x7, skip_3_222 | vunpkh.16 v8, v0
-skip_3_222:
-        sub x7, x13, x11 | vsll.8 v12, v0, v9
-        lh x12, -3(x9) | vsra.8 v2, v2, v3
-        andi x1, x5, 515 | vsra.8 v13, v7, v2
-        xori x11, x14, 1077 | vcmul.l v5, v11, v11
-        sb x3, 94(x9) | vsrai.8 v2, v4, 30
-        sw x12, -155(x9) | vsubs.8 v2, v7, v8
-        sltiu x14, x5, -1150 | vunpkl.16 v6, v10
-        vld v7, 72(x8) | vsrai.8 v11, v14, 23
-        srli x6, x7, 6 | vsrli.32 v8, v15, 14
-        sb x5, 231(x9) | vclz.16 v5, v10
-        vld.c1 v7, 8(x9) | vcmul.l v5, v14, v4
-         | vsra.8 v9, v10, v13
-        bltu x0, x10, skip_3_235 | vmva v3
-        blt x1, x11, skip_3_236 | vcmul.l v12, v2, v0
-skip_3_235:
-        sll x10, x2, x12 | vadds.32 v14, v7, v8
-        slli x10, x15, 15
-        blt x6, x6, skip_3_239
-skip_3_236:
-        vld.c1 v0, -93(x9) | vxor.32 v15, v7, v2
-        srai x12, x14, 22
+skip_3_203:
+        bne x1, x11, skip_3_205 | vclz.8 v7, v11
+        lw x12, 937(x0) | vcmul.l v8, v3, v5
+skip_3_205:
+        bgeu x13, x10, skip_3_207 | vadd.16 v6, v0, v10
+        vst.c0 v1, 24(x8)
+skip_3_207:
+        
+        vst.c1 v0, -93(x9) | vsrai.8 v6, v10, 22
+        bne x1, x5, skip_3_211 | vunpkl.32 v5, v11
+        andi x13, x3, -2048 | vmacz v7, v4
+        or x13, x8, x11 | vunpkl.32 v2, v6
+skip_3_211:
+        jal x10, skip_3_214 | vsub.8 v10, v9, v5
+        bge x6, x6, skip_3_215 | vcmul.l v8, v1, v4
+         | vsubs.32 v11, v6, v10
+        bltu x15, x5, skip_3_217 | vmacz v10, v1
+skip_3_214:
+         | vslli.32 v9, v6, 2
+skip_3_215:
+skip_3_217:
+         | vsrai.32 v5, v2, 8
+        slli x3, x0, 16 | vadds.32 v9, v7, v1
+        sra x7, x1, x13 | vclz.16 v6, v1
+        vld.c0 v7, 72(x8) | vslli.32 v4, v7, 7
+        srai x2, x8, 22 | vwacc v3
+        sb x10, -255(x8) | vmva v3
+        vst v8, -45(x8) | vunpkh.16 v5, v3
+        lui x10, 96576 | vmac v8, v11
+        sltiu x5, x3, -1334 | vsub.16 v8, v10, v2
+        sltu x5, x14, x11 | vor.8 v3, v9, v4
+        bltu x2, x14, skip_3_229
+        sll x5, x2, x3 | vunpkh.32 v11, v3
+skip_3_229:
+        sh x6, -1(x8) | vsubs.8 v6, v9, v10
+        vld.c1 v2, 8(x9) | vunpkl.32 v0, v9
+        lui x5, 186198
+        lbu x3, 1360(x0) | vsati.16 v1, v1, 22
+        sb x7, -187(x9) | vmac v0, v4
+        vld v4, 64(x9) | vmva v5
+        and x15, x2, x7 | vwacc v10
+        lui x10, 1026871 | vsub.16 v4, v1, v9
+        bne x12, x12, skip_3_239 | vwacc v9
+        lh x14, 587(x0) | vor.32 v9, v0, v3
+        srl x11, x7, x15 | vsll.32 v7, v8, v8
 skip_3_239:
-        sw x13, 226(x9) | vor.32 v0, v15, v14
-        vld.c0 v13, -120(x8) | vmax.16 v3, v0, v8
-        sra x12, x2, x6 | vsati.16 v2, v8, 18
-        xor x10, x6, x5 | vmacz v15, v6
-        sw x1, 245(x8) | vmin.32 v12, v12, v8
-        lui x15, 889116 | vadds.32 v7, v4, v10
-        srai x5, x6, 25 | vcmul.l v6, v0, v0
-        sh x13, -145(x9) | vwacc v3
-        xori x2, x3, -503 | vor.16 v9, v6, v10
-        sh x7, 115(x8) | vwacc v8
-        vst.c0 v2, 104(x8) | vsati.32 v14, v14, 28
-        ori x11, x7, -746 | vslli.8 v2, v1, 18
-        auipc x12, 9092 | vslli.8 v9, v14, 19
-        blt x10, x5, skip_3_255 | vsrli.32 v15, v7, 12
-        lbu x5, 1078(x0) | vmacz v15, v3
-        lb x10, -14(x9) | vunpkh.32 v2, v7
-skip_3_255:
-        vst v15, -104(x9) | vsati.16 v1, v9, 7
-        xor x6, x14, x13 | vmacz v3, v11
-        beq x13, x2, skip_3_260 | vsra.32 v14, v2, v0
-        andi x7, x7, 1260 | vadds.16 v11, v8, v7
-        bltu x11, x2, skip_3_262 | vmva v2
-        bne x7, x5, skip_3_263 | vadd.8 v12, v3, v1
-skip_3_260:
-skip_3_262:
-         | vsll.32 v11, v11, v7
-        vst.c1 v6, 83(x9) | vsati.16 v6, v0, 23
-skip_3_263:
-        vld.c0 v6, 32(x8) | vsrl.8 v8, v10, v11
-        slli x10, x14, 11 | vmin.32 v12, v15, v9
-        sub x11, x12, x12 | vcmul.l v15, v8, v8
-        bltu x2, x11, skip_3_269 | vsrai.32 v15, v0, 0
-        bgeu x14, x10, skip_3_270 | vand.8 v10, v9, v11
-        beq x6, x1, skip_3_271 | vclz.8 v12, v10
-        addi x10, x0, 74 | vpack.8 v1, v10, v3
-skip_3_269:
-skip_3_270:
-        slt x13, x15, x7 | vunpkl.16 v15, v8
-        lh x2, -94(x8) | vsra.16 v2, v3, v0
-skip_3_271:
-        lui x1, 303710 | vmax.32 v14, v10, v14
-        bgeu x0, x12, skip_3_276 | vsll.16 v3, v11, v4
-        sltu x5, x3, x2 | vsrli.32 v15, v7, 17
-        sltu x14, x14, x3 | vunpkl.16 v9, v15
-skip_3_276:
-        bne x5, x10, skip_3_279 | vmac v14, v12
-skip_3_279:
-        xori x7, x11, 999 | vmacz v2, v2
-        lh x5, -156(x9) | vclz.32 v5, v5
-        sltiu x3, x6, 1655 | vadd.8 v6, v11, v14
-        srai x13, x6, 2 | vunpkl.16 v11, v0
-        lh x2, 583(x0) | vsub.32 v3, v5, v14
-        ori x10, x2, -392 | vsati.32 v9, v1, 15
-        srli x14, x15, 29 | vsrli.16 v5, v6, 25
-        or x14, x15, x2 | vsrl.16 v5, v7, v7
+        ori x10, x12, -1406 | vand.32 v11, v5, v1
+        sltu x10, x13, x10 | vmin.8 v3, v7, v9
+        vld.c1 v3, 67(x9) | vmin.8 v11, v9, v4
+        vld.c1 v0, -32(x9) | vsra.16 v9, v6, v6
+        vst.c0 v1, 83(x8) | vwacc v10
+        and x7, x2, x14 | vor.32 v10, v5, v10
+        and x7, x14, x1 | vcmul.l v0, v3, v6
+        vld v1, 35(x8) | vsll.8 v6, v0, v4
+        lh x12, -3(x9) | vsra.8 v1, v1, v1
+        andi x1, x5, 515 | vsra.8 v6, v3, v1
+        xori x11, x14, 1077 | vcmul.l v2, v5, v5
+        sb x3, 94(x9) | vsrai.8 v1, v2, 30
+        sw x12, -155(x9) | vsubs.8 v1, v9, v3
+        sltiu x14, x5, -1150 | vunpkl.16 v3, v5
+        vld v3, 72(x8) | vsrai.8 v5, v7, 23
+        srli x6, x7, 6 | vsrli.32 v10, v4, 30
+        xori x11, x6, 957 | vsati.8 v8, v7, 11
+        addi x3, x1, 195
+        srli x7, x6, 8 | vsrai.32 v5, v9, 13
+        vld v4, -16(x9) | vpack.8 v2, v8, v0
+        lw x6, -43(x9) | vxor.8 v0, v1, v10
+        lhu x12, 658(x0) | vmin.16 v9, v6, v11
+         | vsra.32 v4, v4, v10
         
-        bne x10, x6, skip_3_289
-        or x15, x12, x7 | vsati.16 v10, v7, 28
-        lw x5, 635(x0)
-skip_3_289:
-        slti x6, x0, -1129 | vpack.8 v4, v10, v6
-        bltu x1, x14, skip_3_293 | vmac v12, v4
-        xor x14, x6, x7 | vcmul.h v11, v8, v7
-        vst.c0 v13, 48(x8) | vxor.16 v11, v10, v5
-skip_3_293:
-        srl x11, x15, x6 | vsub.8 v14, v1, v2
-        sltu x6, x5, x3 | vsrai.8 v9, v11, 22
-        xor x3, x10, x15 | vunpkl.32 v1, v15
-         | vmac v5, v1
-        vst.c1 v3, 72(x9) | vmva v7
-         | vxor.16 v4, v6, v1
-        blt x6, x11, skip_3_302 | vclz.8 v4, v2
-skip_3_302:
-         | vunpkh.32 v8, v9
-        slt x7, x14, x1 | vcmul.h v13, v1, v4
-        slti x15, x13, 1472 | vsub.16 v7, v7, v8
-         | vmacz v11, v2
-        sll x11, x2, x3 | vcmul.l v4, v12, v9
-        sw x13, -193(x8) | vslli.16 v7, v2, 31
-        sll x5, x0, x11 | vclz.16 v13, v1
-        slt x1, x1, x14 | vor.16 v0, v3, v15
-        bne x13, x13, skip_3_311 | vsll.32 v1, v5, v12
-skip_3_311:
-        vld v7, 0(x8) | vpack.16 v11, v10, v14
-        sh x1, 148(x9) | vsra.32 v15, v9, v2
-        vst.c0 v15, -32(x8) | vsrai.32 v8, v14, 23
-        lhu x1, 127(x8) | vsll.8 v0, v7, v5
-        and x2, x5, x6 | vmac v15, v7
-        vst v10, -48(x8) | vpack.8 v2, v3, v9
-        sltiu x12, x15, 67 | vsati.32 v10, v12, 28
-        sll x5, x10, x1
-        lbu x14, 197(x8) | vwacc v15
-        srl x2, x15, x3
-        sll x10, x8, x7
-        lh x2, 1437(x0) | vmax.16 v15, v11, v13
-        bge x15, x1, skip_3_324 | vor.16 v4, v11, v2
-        lw x11, 28(x9) | vcmul.l v2, v14, v6
-skip_3_324:
-        lb x2, 4(x8) | vsrli.16 v0, v10, 29
-        xori x2, x14, 48 | vsrai.8 v3, v11, 9
-        lui x6, 403278
-        sh x1, -144(x8)
-        sra x6, x15, x15 | vunpkl.16 v8, v15
-        lh x6, 837(x0) | vor.32 v2, v8, v15
-        bge x2, x3, skip_3_332 | vmax.16 v7, v11, v6
-        xor x14, x11, x1 | vclz.8 v9, v1
-        slli x1, x1, 22 | vxor.16 v7, v9, v9
-        lb x15, 1132(x0) | vsrli.16 v9, v0, 30
-skip_3_332:
-        lb x2, -82(x9) | vsrl.32 v15, v10, v1
-        xor x12, x7, x2 | vsati.8 v0, v8, 12
-        sb x7, -11(x8)
-         | vclz.8 v5, v13
-        addi x12, x7, -1105 | vwacc v8
-        addi x13, x12, 1446 | vsubs.8 v11, v13, v1
-        
-         | vsrai.8 v13, v15, 1
-        srai x12, x11, 6 | vmac v10, v3
-        vld.c0 v10, -21(x8) | vsrai.32 v15, v7, 7
-        slt x15, x15, x2 | vor.8 v5, v6, v1
-        slti x15, x0, -994 | vmax.16 v3, v12, v14
-        auipc x7, 156694 | vunpkh.32 v0, v4
-        lb x2, 436(x0) | vsati.16 v15, v6, 4
-        and x1, x3, x1 | vmin.8 v2, v13, v2
-        bge x12, x15, skip_3_351 | vsra.8 v14, v9, v5
-        srl x1, x2, x6 | vcmul.l v10, v9, v5
-        slti x10, x7, 1952 | vmax.32 v0, v11, v15
-        bne x14, x6, skip_3_354 | vcmul.l v14, v4, v3
+        vld.c1 v0, -93(x9) | vxor.32 v7, v3, v1
+        srai x12, x14, 22
+        sw x13, 226(x9) | vor.32 v0, v11, v7
+        lb x7, 102(x8) | vmva v7
+        srai x13, x2, 16 | vmva v1
+        slti x6, x11, 244 | vcmul.l v6, v4, v3
+         | vsati.8 v8, v5, 4
+        vld.c1 v10, 88(x9) | vxor.16 v11, v9, v6
+        addi x11, x15, 1425 | vadds.32 v3, v2, v5
+        srai x5, x6, 25 | vcmul.l v11, v3, v0
+        lbu x13, 59(x9) | vsrli.32 v11, v1, 22
+        bgeu x3, x13, skip_3_277 | vunpkl.32 v4, v3
+        vld.c0 v5, 48(x8) | vsrli.16 v10, v4, 12
+skip_3_277:
+        lb x7, -156(x9) | vsati.32 v7, v7, 28
+        ori x11, x7, -746 | vslli.8 v1, v0, 18
+        auipc x12, 9092 | vslli.8 v4, v9, 29
+        xori x15, x13, 579 | vmax.8 v10, v7, v10
+        sltiu x5, x12, -1500 | vsrai.32 v7, v4, 8
+        lbu x11, 1548(x0) | vmac v7, v1
+        bgeu x5, x15, skip_3_285 | vunpkl.32 v10, v11
+         | vsati.16 v0, v9, 19
+        and x13, x6, x14 | vunpkh.16 v10, v1
+        sh x13, 5(x8) | vsll.32 v10, v7, v10
+skip_3_285:
+        xor x1, x6, x7 | vsrai.16 v9, v11, 8
+        srai x6, x13, 29 | vmva v5
+        bgeu x7, x13, skip_3_291 | vsubs.16 v11, v3, v8
+skip_3_291:
+        or x2, x0, x12 | vsra.32 v1, v9, v0
+         | vsll.32 v9, v5, v5
+        slli x15, x8, 4 | vpack.16 v6, v3, v3
+        auipc x5, 777221 | vslli.8 v5, v5, 6
+        sltu x15, x11, x5 | vsra.16 v5, v6, v6
+        vst v7, 3(x9) | vunpkh.32 v0, v1
+        lbu x12, 126(x8) | vclz.16 v3, v9
+        bltu x0, x13, skip_3_299 | vsrai.32 v7, v9, 1
+        srl x5, x5, x14 | vor.32 v7, v11, v9
+        xor x12, x6, x15 | vsrli.16 v0, v8, 26
+         | vsll.32 v5, v3, v11
+skip_3_299:
+        vld v9, -8(x9) | vmva v8
+        bgeu x6, x13, skip_3_304 | vcmul.h v4, v8, v1
+        jal x1, skip_3_305 | vsub.8 v6, v7, v0
+        andi x5, x3, 1574 | vsrl.32 v4, v8, v10
+skip_3_304:
+        lui x10, 839451 | vsub.32 v5, v2, v0
+        ori x5, x3, -906 | vsubs.32 v9, v10, v9
+skip_3_305:
+        sltiu x12, x14, 278 | vunpkl.16 v9, v4
+        lbu x12, 84(x0) | vmin.16 v1, v7, v6
+        xori x7, x11, 999 | vmacz v1, v11
+        and x2, x5, x12 | vsub.8 v3, v9, v11
+        sub x13, x3, x6 | vcmul.l v2, v7, v5
+         | vclz.16 v9, v7
+        srai x13, x6, 2 | vunpkl.16 v5, v10
+        sll x10, x0, x2 | vmacz v2, v5
+        srli x13, x2, 15 | vsll.8 v0, v4, v3
+        vld.c1 v11, 24(x9) | vwacc v10
+        vld.c0 v9, -40(x8) | vsll.32 v11, v1, v8
+        sb x15, -21(x8) | vsati.32 v3, v0, 11
+        ori x6, x7, -132
+        or x15, x12, x7 | vsati.16 v8, v10, 20
+        vst.c1 v11, -32(x9) | vmax.8 v10, v4, v1
+        xori x11, x2, -891 | vmax.8 v3, v11, v0
+        vst v0, 64(x8) | vsrai.16 v5, v2, 28
+         | vor.8 v4, v1, v2
+         | vor.16 v10, v6, v7
+        vld.c0 v6, -48(x8)
+        vst.c1 v2, -104(x9) | vsrai.8 v2, v4, 9
+        ori x3, x0, 899 | vsrai.8 v5, v2, 27
+        bge x15, x12, skip_3_331 | vclz.32 v7, v4
+        vld v10, -45(x9) | vsati.16 v1, v3, 7
+        sw x7, 144(x8) | vmin.8 v11, v8, v3
+skip_3_331:
+        sra x13, x13, x6 | vsrl.32 v4, v0, v8
+        add x2, x10, x12 | vunpkh.32 v4, v10
+        addi x14, x7, -203 | vcmul.h v8, v6, v0
+        sb x7, 184(x9) | vsub.16 v10, v11, v3
+        srai x15, x14, 6
+        slti x1, x7, -598 | vcmul.l v2, v6, v4
+        sw x13, -193(x8) | vslli.16 v10, v11, 15
+        sh x3, -121(x8) | vclz.16 v6, v0
+        slt x1, x1, x14 | vor.16 v0, v9, v11
+        and x11, x0, x11 | vunpkl.16 v10, v10
+        lb x1, 1645(x0) | vunpkl.16 v2, v11
+        srli x5, x14, 23 | vpack.16 v9, v11, v8
+        bltu x11, x10, skip_3_346 | vclz.16 v4, v1
+        vst.c0 v7, -32(x8) | vsrai.32 v4, v7, 23
+        lhu x1, 127(x8) | vsll.8 v0, v8, v3
+        slt x14, x0, x2 | vsrai.32 v2, v0, 31
+skip_3_346:
+        vld.c1 v9, -104(x9) | vmacz v10, v9
+        bgeu x12, x6, skip_3_351 | vsub.16 v3, v6, v8
 skip_3_351:
-        vst.c0 v2, -69(x8)
-        xor x5, x1, x6 | vsll.32 v3, v3, v1
-        jal x10, skip_3_357 | vand.8 v2, v7, v10
-skip_3_354:
-        sll x1, x5, x1 | vcmul.h v7, v10, v10
-        bge x2, x7, skip_3_359 | vunpkl.32 v15, v2
-skip_3_357:
-        
-        bge x11, x14, skip_3_361 | vsrai.16 v11, v8, 26
-skip_3_359:
+        vst.c1 v6, 104(x9) | vsati.8 v10, v3, 27
+        beq x2, x3, skip_3_353 | vsub.32 v7, v7, v1
+        lui x11, 372407 | vunpkl.16 v6, v5
+        vst.c0 v9, -88(x8) | vsubs.32 v5, v5, v7
+        lui x2, 890676 | vcmul.h v1, v10, v6
+skip_3_353:
+        sra x7, x12, x2 | vsrl.16 v0, v4, v8
+        ori x15, x14, 1489 | vcmul.h v3, v7, v0
+        sltu x7, x5, x12
+        andi x5, x10, 1679 | vmac v10, v9
+        blt x12, x6, skip_3_361 | vmax.8 v4, v10, v2
 skip_3_361:
-        slt x6, x14, x6 | vslli.16 v10, v4, 19
-        or x14, x10, x12 | vmin.8 v14, v10, v12
-        slli x7, x10, 28 | vmacz v3, v12
-        slt x11, x14, x12 | vclz.8 v4, v15
-        and x2, x11, x10
-        sltiu x12, x5, 1452 | vcmul.l v5, v8, v4
-        sub x13, x6, x6 | vsrai.16 v11, v15, 15
-        sub x10, x6, x7 | vmva v15
-        lhu x2, 231(x9) | vmacz v11, v7
-        vst.c1 v8, -112(x9) | vmac v0, v8
-        bltu x7, x5, skip_3_372
-        blt x7, x7, skip_3_373 | vcmul.l v1, v0, v9
-skip_3_372:
-        blt x1, x11, skip_3_374 | vunpkl.16 v13, v7
-        sw x12, 4(x8) | vand.16 v9, v12, v2
-        sra x13, x7, x1 | vclz.32 v11, v7
-skip_3_373:
-         | vsrl.16 v6, v11, v4
-skip_3_374:
-        slt x13, x0, x11 | vcmul.h v11, v14, v14
-        vld.c0 v7, -40(x8) | vmacz v0, v12
-        and x2, x0, x1 | vsubs.8 v14, v1, v0
-        srl x6, x6, x3 | vslli.16 v9, v6, 12
-        srl x12, x10, x10 | vmac v4, v14
-        sll x3, x11, x7 | vmva v13
-        and x7, x8, x1 | vxor.32 v5, v7, v0
-        vld.c0 v13, 67(x8) | vsrai.16 v7, v6, 6
-        lbu x3, 18(x9) | vmin.32 v8, v3, v6
-         | vmva v7
-        vld v0, -104(x8) | vwacc v7
-        sh x12, 49(x8) | vsrli.8 v13, v1, 30
-        vst.c1 v3, -5(x9) | vsub.16 v8, v7, v10
-        sh x3, -175(x8) | vunpkl.16 v10, v15
-        addi x3, x2, -1089 | vmacz v10, v13
-        vld.c0 v1, 112(x8) | vsati.8 v0, v14, 22
-        lbu x1, 1020(x0) | vsub.32 v2, v0, v6
-        and x6, x5, x6 | vand.16 v13, v5, v8
-        vst v2, 88(x8)
-        slt x5, x13, x13 | vsrl.8 v1, v0, v10
-        or x7, x3, x5 | vadds.8 v4, v8, v8
-        vst.c1 v8, -128(x9) | vcmul.l v9, v0, v6
-        vst.c0 v13, 88(x8) | vmac v4, v9
-        lhu x6, 93(x9) | vand.16 v9, v2, v2
-        slt x13, x7, x14 | vunpkl.16 v13, v7
-        xor x2, x6, x5 | vmacz v6, v0
-        sw x13, 135(x9) | vsati.8 v3, v1, 16
-        vld v0, -80(x9) | vcmul.h v1, v12, v6
-        srli x11, x3, 2 | vpack.8 v12, v4, v13
-         | vsrli.16 v1, v10, 1
-        vst.c0 v8, 16(x8) | vwacc v2
-        jal x10, skip_3_409 | vclz.16 v12, v4
-        jal x10, skip_3_410
-        lh x2, 39(x9) | vclz.16 v2, v12
-skip_3_410:
-        lhu x1, 899(x0) | vmin.8 v5, v15, v11
-skip_3_409:
-        lbu x13, 35(x8) | vslli.16 v4, v12, 10
-        slt x11, x10, x1 | vunpkh.16 v3, v10
-        bltu x2, x10, skip_3_415
-        xori x14, x2, -1880 | vsrli.32 v6, v8, 12
-skip_3_415:
-        or x5, x1, x3 | vmac v11, v9
-        vst.c0 v12, 48(x8) | vsati.32 v11, v0, 10
-        slt x3, x10, x11 | vpack.8 v3, v0, v9
-        bne x10, x7, skip_3_420 | vmin.32 v9, v15, v4
-        add x3, x14, x11 | vmva v2
-skip_3_420:
-        sra x1, x3, x12 | vsll.16 v3, v15, v11
-        lbu x7, 100(x8)
-        lhu x5, 146(x9) | vwacc v2
-        xori x14, x2, -740 | vsra.16 v5, v10, v15
-        ori x14, x7, -484 | vsrai.8 v8, v2, 11
-        vst v7, 32(x8)
-        bltu x12, x14, skip_3_428 | vsub.16 v0, v6, v14
-        sb x3, -134(x8) | vxor.32 v15, v13, v3
-        lw x2, -162(x8) | vsrai.16 v11, v10, 7
-skip_3_428:
-        vst.c0 v8, 120(x8) | vsra.16 v4, v6, v9
-        jal x13, skip_3_432 | vsrli.16 v2, v13, 26
-        vld.c1 v7, 0(x9) | vcmul.h v8, v4, v2
-skip_3_432:
-        xori x5, x13, -195
-        bge x2, x12, skip_3_435 | vmva v11
-         | vsati.32 v12, v11, 31
-skip_3_435:
-        lui x7, 460960 | vmacz v14, v2
-        bltu x3, x6, skip_3_438 | vmva v10
-skip_3_438:
-        slt x7, x13, x15 | vsrai.8 v10, v15, 18
-        lhu x14, 157(x8) | vclz.32 v2, v5
-        bltu x6, x5, skip_3_441 | vsubs.32 v7, v14, v10
+        and x14, x5, x1 | vxor.8 v8, v10, v1
+        addi x14, x14, -1748 | vwacc v11
+        vst v2, 115(x9) | vsati.32 v8, v11, 13
+        sub x11, x14, x12 | vxor.16 v7, v7, v7
+        sra x12, x12, x10 | vsrl.32 v5, v5, v4
+        sb x5, 231(x8)
+        ori x12, x12, -1621 | vmac v0, v1
+        lw x12, -9(x9) | vcmul.h v11, v2, v2
+        lh x15, 59(x0) | vand.16 v0, v11, v10
+         | vsll.32 v11, v9, v2
+        sra x3, x11, x12 | vmac v3, v8
+        slli x7, x0, 15 | vclz.32 v4, v3
+        sb x7, -11(x8)
+         | vclz.8 v9, v11
+        xor x5, x10, x12 | vslli.8 v3, v11, 17
+        addi x13, x12, 1446 | vsubs.8 v5, v6, v0
         
-        lb x14, 378(x0) | vsati.32 v15, v15, 1
-        beq x0, x2, skip_3_444 | vslli.16 v3, v15, 3
+         | vsrai.8 v6, v7, 1
+        srai x12, x11, 6 | vmac v5, v10
+        vst v11, 24(x9) | vpack.16 v5, v8, v7
+        vst v5, -88(x9) | vunpkl.16 v11, v2
+        sltu x5, x8, x15 | vsub.32 v2, v10, v2
+        srli x14, x2, 24 | vsrai.8 v7, v4, 22
+        bgeu x10, x2, skip_3_385 | vsrai.16 v5, v7, 13
+skip_3_385:
+        jal x2, skip_3_386 | vmin.8 v1, v6, v9
+        srl x6, x12, x15 | vsrl.32 v5, v8, v0
+skip_3_386:
+        vld v6, -80(x8) | vcmul.l v9, v5, v4
+        beq x7, x12, skip_3_389 | vor.8 v5, v10, v9
+         | vsrli.32 v4, v6, 14
+        lh x3, 1918(x0) | vor.8 v6, v11, v0
+        add x2, x11, x2 | vsrai.8 v0, v4, 22
+skip_3_389:
+        lui x10, 84970 | vsati.32 v10, v4, 8
+        vld v0, 40(x8)
+        srl x3, x6, x13 | vmva v5
+        bge x2, x7, skip_3_396 | vunpkl.32 v11, v7
+        lh x6, 319(x0) | vpack.8 v4, v0, v6
+        bge x7, x12, skip_3_398
+skip_3_396:
+        ori x6, x5, 515 | vsra.8 v4, v3, v2
+        vld.c1 v0, -104(x9) | vsati.16 v6, v4, 23
+skip_3_398:
+        lbu x13, 90(x9) | vwacc v6
+        slt x11, x14, x12 | vclz.8 v2, v7
+        and x2, x11, x10
+        sltiu x12, x5, 1452 | vcmul.l v2, v4, v2
+        sub x13, x6, x6 | vsrai.16 v5, v7, 15
+        sub x10, x6, x7 | vmva v11
+        lhu x2, 231(x9) | vmacz v9, v8
+        addi x7, x7, 500 | vmin.8 v2, v0, v0
+        vld.c0 v9, -16(x8)
+        blt x7, x7, skip_3_410 | vcmul.l v0, v8, v0
+        slli x6, x1, 18 | vand.32 v3, v10, v11
+        bgeu x8, x5, skip_3_412 | vcmul.l v11, v8, v9
+        lb x10, 84(x8) | vmax.32 v8, v5, v3
+skip_3_410:
+         | vsrl.16 v3, v5, v2
+        slt x13, x0, x11 | vcmul.h v5, v7, v11
+skip_3_412:
+        lhu x5, 38(x8) | vmva v1
+        addi x5, x5, 1063 | vmac v0, v9
+        lb x5, -219(x9) | vcmul.l v4, v2, v6
+        vst.c1 v3, 24(x9) | vmva v6
+        jal x15, skip_3_420 | vsrl.8 v6, v2, v7
+skip_3_420:
+        slli x2, x5, 7 | vmac v11, v9
+        vst v9, -88(x8) | vunpkl.32 v6, v9
+        vld.c0 v3, 48(x8) | vslli.16 v9, v2, 29
+        lw x15, 48(x8) | vcmul.l v2, v7, v5
+        sltiu x12, x5, -1296 | vadds.8 v5, v0, v4
+        lw x5, 163(x0) | vmva v11
+        bltu x0, x10, skip_3_427 | vsrai.32 v10, v3, 26
+skip_3_427:
+        bne x10, x2, skip_3_428 | vsrai.32 v5, v0, 9
+        sh x2, -73(x9) | vsati.16 v8, v2, 7
+         | vmacz v5, v6
+skip_3_428:
+        vld.c0 v10, 112(x8)
+        bltu x3, x1, skip_3_432 | vclz.32 v9, v10
+        slti x11, x11, -1421 | vsrli.8 v5, v4, 14
+        andi x13, x7, 1451 | vclz.16 v11, v10
+        vst.c0 v0, -120(x8) | vmin.8 v9, v9, v3
+skip_3_432:
+        addi x11, x1, 550 | vcmul.l v2, v3, v8
+        vst.c1 v10, 8(x9) | vxor.32 v11, v0, v3
+        xori x7, x6, -1173 | vwacc v7
+        lh x12, -235(x9) | vsati.16 v4, v8, 16
+        sw x15, 51(x9) | vmacz v9, v5
+        bltu x0, x5, skip_3_441
+        xori x3, x2, 574 | vmacz v9, v3
+        sw x1, 101(x8) | vxor.32 v6, v1, v6
 skip_3_441:
-        srl x14, x15, x1
-        lhu x7, 53(x8) | vsrl.16 v11, v14, v5
-skip_3_444:
-        sb x2, -15(x9) | vsrai.8 v3, v13, 11
-        lh x14, 223(x8) | vsrai.32 v3, v1, 12
-        jal x3, skip_3_449 | vmax.16 v1, v3, v3
-        lh x15, -80(x8) | vsll.32 v5, v12, v1
-        xori x13, x8, -857 | vsrai.16 v3, v4, 8
-        lw x12, 65(x9) | vmva v0
+         | vsra.16 v11, v11, v8
+        sub x10, x1, x11 | vsrai.32 v8, v0, 8
+        and x10, x0, x14
+        sra x11, x3, x11
+        sll x2, x8, x10 | vsati.16 v6, v0, 16
+        jal x5, skip_3_449 | vcmul.h v6, v10, v6
+        slti x6, x6, -1432 | vsati.16 v10, v6, 5
+        vst v3, 75(x9)
 skip_3_449:
-         | vand.32 v8, v2, v3
-         | vsati.32 v14, v3, 28
-        lui x15, 396772 | vmax.32 v10, v15, v11
-        and x14, x5, x2
-        add x7, x12, x10 | vslli.8 v4, v15, 29
-        blt x11, x7, skip_3_458 | vslli.16 v2, v6, 22
-        sltu x14, x7, x15 | vmva v14
-skip_3_458:
-        sub x1, x6, x6 | vslli.32 v15, v8, 30
-        vld.c0 v11, 91(x8) | vsrli.16 v9, v9, 14
-        vld v2, 88(x9) | vcmul.h v5, v3, v3
-        bge x11, x1, skip_3_463 | vsub.16 v9, v7, v11
-        sb x7, 177(x8) | vcmul.l v8, v13, v5
+        xor x10, x2, x11 | vmac v9, v7
+        sb x6, 250(x8) | vsra.16 v3, v4, v3
+        bltu x14, x11, skip_3_454 | vsubs.16 v10, v6, v6
+        vld.c1 v2, -61(x9)
+        lb x1, 1724(x0) | vsub.32 v8, v8, v5
+skip_3_454:
+        bltu x2, x10, skip_3_457
+        xori x14, x2, -1880 | vsrli.32 v3, v4, 12
+skip_3_457:
+        or x5, x1, x3 | vmac v11, v9
+         | vmacz v6, v5
+        or x10, x8, x10 | vsrai.8 v2, v0, 29
+        beq x11, x5, skip_3_462 | vsub.8 v8, v8, v4
+        bne x10, x7, skip_3_463 | vmin.32 v11, v4, v7
+        add x3, x14, x11 | vmva v1
+skip_3_462:
 skip_3_463:
-        and x12, x6, x15 | vsubs.16 v10, v4, v5
-        vst.c1 v5, 8(x9) | vsrai.8 v5, v6, 10
-         | vslli.8 v5, v12, 12
-        vld.c1 v14, -112(x9) | vmin.16 v12, v15, v4
-        add x12, x1, x12 | vslli.8 v12, v5, 6
-        srai x13, x3, 10 | vcmul.h v6, v8, v1
-        lbu x5, 12(x9) | vsrai.8 v3, v9, 15
-        lhu x7, 176(x8) | vor.8 v11, v4, v2
-        srl x13, x5, x6 | vsrli.8 v9, v6, 8
-        lbu x6, 30(x0) | vcmul.h v15, v10, v7
-        add x14, x6, x7 | vmin.8 v13, v7, v4
-        sb x12, -179(x9) | vor.8 v14, v3, v5
-        or x11, x12, x10 | vsrli.8 v2, v11, 21
-        lw x3, -185(x9) | vclz.32 v11, v3
-        lhu x6, 165(x9) | vmacz v12, v8
-        vld.c0 v13, 16(x8)
-        auipc x5, 728820 | vslli.32 v1, v12, 26
-        slti x15, x10, 174 | vmax.8 v8, v15, v2
-        slti x3, x2, -39 | vmin.16 v14, v5, v14
-        addi x12, x1, 1854 | vmac v7, v12
-        sw x14, -5(x8) | vmacz v9, v15
-        srl x2, x14, x1 | vmva v11
-        lhu x5, 98(x0) | vmacz v5, v4
-        lhu x1, 1896(x0) | vmac v0, v8
-        auipc x10, 444105 | vsubs.32 v7, v8, v2
-        sltiu x7, x1, 1421 | vsrai.32 v14, v4, 26
-        addi x13, x6, 1561 | vsubs.16 v6, v10, v10
-        sltiu x12, x10, 622
-        blt x13, x7, skip_3_493 | vsrli.16 v5, v1, 6
-        sra x14, x0, x10
-         | vwacc v8
-        bne x15, x15, skip_3_496 | vmac v11, v11
-skip_3_493:
-skip_3_496:
-        sll x15, x6, x1 | vclz.32 v7, v1
-        srli x10, x7, 25 | vmva v5
-        srai x11, x1, 10 | vand.8 v8, v12, v9
-        srl x12, x3, x15 | vmacz v2, v5
-        sb x3, -54(x8) | vclz.32 v1, v2
-        lbu x3, 1835(x0) | vmin.16 v7, v4, v0
-        vld.c1 v9, 16(x9) | vunpkh.32 v1, v10
-        sltu x1, x13, x13 | vsrai.32 v15, v11, 17
-        sltu x5, x14, x6 | vsrli.8 v4, v2, 1
-        lb x15, -243(x8) | vmac v4, v4
-        sltiu x10, x10, 1190 | vsati.8 v6, v2, 1
-        bge x13, x13, skip_3_508 | vslli.8 v8, v3, 19
-        lbu x2, -255(x8) | vpack.8 v9, v14, v0
-        bge x15, x7, skip_3_510 | vcmul.l v7, v15, v4
-skip_3_508:
-        srai x14, x1, 4 | vadd.8 v14, v15, v1
+        sra x1, x3, x12 | vsll.16 v10, v1, v10
+        blt x7, x10, skip_3_466 | vmva v5
+        lbu x2, 116(x8) | vsrai.32 v1, v5, 5
+        bne x3, x12, skip_3_468 | vmacz v10, v5
+skip_3_466:
+        blt x6, x12, skip_3_469 | vmac v9, v9
+        sw x10, -48(x9) | vmva v4
+skip_3_469:
+        lw x1, 10(x9) | vmax.16 v1, v4, v0
+skip_3_468:
+        srl x11, x13, x6 | vsrli.8 v1, v1, 25
+        vld v1, -96(x9) | vmac v4, v7
+        vst v8, 120(x9) | vclz.16 v10, v2
+        bltu x15, x6, skip_3_475 | vmacz v6, v1
+        bltu x14, x11, skip_3_476 | vmacz v8, v7
+        vst v9, 16(x8) | vmacz v0, v3
+skip_3_475:
+skip_3_476:
+        bge x2, x12, skip_3_478 | vmva v5
+         | vsati.32 v6, v9, 22
+skip_3_478:
+        vld.c0 v1, -32(x8)
+        and x1, x6, x14 | vmva v8
+        vld.c0 v1, -24(x8) | vcmul.l v6, v10, v5
+        and x2, x12, x10 | vclz.32 v10, v8
+        bltu x3, x2, skip_3_484 | vsrli.32 v11, v0, 15
+        sb x7, 204(x8) | vcmul.l v6, v1, v10
+        slti x1, x13, -1663 | vsati.32 v7, v7, 1
+skip_3_484:
+        beq x0, x2, skip_3_487 | vslli.16 v10, v1, 30
+        blt x3, x7, skip_3_488 | vmax.32 v6, v3, v4
+skip_3_488:
+         | vunpkh.32 v2, v9
+skip_3_487:
+         | vand.8 v5, v3, v10
+        vst v7, 96(x8) | vmac v5, v10
+        vst v8, -40(x8) | vunpkh.32 v5, v7
+        sw x2, -125(x9) | vxor.32 v8, v2, v2
+        lhu x10, 132(x8)
+        sw x3, 79(x8) | vsub.8 v2, v8, v10
+        sh x14, 85(x9) | vslli.8 v3, v0, 24
+        vld.c0 v7, -88(x8) | vsub.32 v6, v10, v7
+        vst.c0 v3, -96(x8) | vmax.32 v5, v7, v5
+        and x14, x5, x2
+        add x7, x12, x10 | vslli.8 v2, v10, 31
+         | vsubs.16 v5, v5, v1
+        andi x2, x5, -824 | vsrai.32 v4, v3, 28
+        sub x1, x6, x6 | vslli.32 v7, v8, 16
+        vst.c0 v6, 24(x8) | vsrai.32 v2, v7, 19
+         | vwacc v1
+        vld v2, -69(x8) | vmva v6
+        lb x5, -58(x9) | vwacc v3
+         | vsrai.8 v3, v6, 21
+        lhu x6, 41(x8) | vsubs.16 v11, v10, v5
+        blt x3, x12, skip_3_510 | vmacz v0, v5
+        andi x3, x5, -1693 | vmva v1
+         | vmax.16 v0, v8, v0
 skip_3_510:
-        sll x6, x2, x13
-        lb x11, 196(x9) | vand.16 v13, v8, v13
-        addi x7, x7, 1353
-        lbu x5, 1144(x0) | vmac v15, v4
-        sh x3, 105(x9)
-        add x6, x11, x11 | vsra.8 v14, v13, v12
-        srai x14, x0, 8 | vwacc v14
-        vld.c1 v3, -21(x9) | vmac v12, v11
-        ori x3, x15, -1467 | vsrl.16 v8, v0, v3
-        sll x6, x10, x13
-        bgeu x6, x15, skip_3_522 | vsrl.16 v1, v2, v2
-        sltu x5, x2, x11 | vmax.16 v13, v13, v15
-        vst.c1 v9, 80(x9)
-        vst v3, 51(x9) | vmin.16 v15, v1, v14
-skip_3_522:
-        vld.c1 v12, -104(x9) | vslli.8 v5, v8, 9
-        lh x7, 243(x8) | vadd.8 v0, v11, v9
-        xori x15, x12, -2002 | vand.16 v2, v7, v8
-        lb x12, 139(x9) | vclz.8 v7, v6
-        or x14, x0, x3 | vmva v2
-        vst.c0 v14, -117(x8) | vmin.32 v11, v2, v2
-        sb x7, -110(x8) | vmva v1
-         | vsll.16 v10, v7, v6
-        sb x2, 60(x8) | vxor.32 v9, v7, v3
-        blt x5, x11, skip_3_535 | vunpkh.16 v2, v9
-        slti x2, x1, -2019 | vcmul.l v9, v3, v0
-        lw x11, 79(x9) | vsati.16 v3, v11, 21
-skip_3_535:
-        bne x12, x2, skip_3_538 | vunpkh.16 v14, v8
-        srl x7, x15, x15 | vxor.8 v7, v14, v1
-skip_3_538:
-        lw x6, 76(x8) | vmac v0, v10
-        bne x7, x3, skip_3_541 | vsra.8 v6, v4, v4
+        blt x1, x11, skip_3_513 | vsll.16 v2, v3, v8
+        sll x12, x1, x1 | vsati.32 v2, v11, 6
+        srai x13, x3, 10 | vcmul.h v3, v4, v0
+        lbu x5, 12(x9) | vsrai.8 v1, v10, 19
+skip_3_513:
+        addi x10, x0, -620 | vsll.8 v10, v2, v5
+        slt x1, x11, x13 | vsati.8 v2, v3, 19
+        vst.c0 v10, 8(x8)
+        vst v3, 120(x9)
+        bge x7, x1, skip_3_521 | vwacc v2
+        sb x12, -179(x9) | vor.8 v10, v7, v9
+skip_3_521:
+        add x12, x13, x3 | vmva v6
+        vld v7, 48(x8) | vsrl.16 v5, v1, v5
+        blt x12, x7, skip_3_525 | vclz.16 v10, v6
+skip_3_525:
+        sw x10, -67(x9) | vsrai.32 v4, v5, 26
+        sltu x10, x2, x5 | vmva v5
+        bne x8, x12, skip_3_528 | vsati.8 v1, v4, 22
+skip_3_528:
+        sub x6, x11, x15 | vmacz v1, v8
+        vld.c0 v8, 51(x8) | vsati.8 v9, v8, 2
+        lh x13, -207(x9) | vunpkh.32 v9, v4
+         | vsrli.8 v3, v4, 30
+        srl x2, x14, x1 | vmva v5
+        lhu x5, 98(x0) | vmacz v2, v2
+        lhu x1, 1896(x0) | vmac v0, v11
+        andi x11, x10, 268 | vsrai.8 v8, v3, 16
+        vld v4, -45(x9) | vsati.8 v6, v5, 16
+        lbu x1, -29(x8) | vcmul.l v5, v5, v6
+        lhu x7, -210(x8) | vmax.32 v6, v7, v4
+        beq x5, x6, skip_3_540 | vwacc v6
+        blt x5, x6, skip_3_541 | vwacc v8
+skip_3_540:
 skip_3_541:
-        add x1, x6, x1 | vslli.8 v0, v13, 3
-        sltiu x2, x10, -470
-        lbu x5, -135(x9) | vand.16 v14, v8, v8
-        bge x1, x15, skip_3_545 | vsrli.8 v2, v9, 6
-        sb x14, -114(x9) | vmacz v6, v0
-         | vadd.16 v15, v5, v1
-skip_3_545:
-        lbu x12, 99(x8) | vmax.32 v8, v5, v4
-        sh x5, 38(x9) | vwacc v3
-        vld.c1 v2, 88(x9) | vmac v14, v5
-        lw x15, -193(x9) | vsubs.16 v7, v10, v1
-        add x12, x3, x5 | vsati.16 v9, v13, 2
-        lw x2, 336(x0) | vpack.16 v8, v13, v14
-        srli x13, x8, 25
-        lhu x1, 76(x0) | vcmul.l v5, v15, v2
-        srli x5, x12, 14 | vsub.16 v4, v11, v5
-        srai x15, x11, 8 | vcmul.h v8, v11, v11
-        or x6, x15, x1 | vcmul.h v13, v3, v5
-        blt x3, x10, skip_3_559
-skip_3_559:
-        lb x3, 957(x0) | vpack.8 v7, v13, v0
-        sb x6, 151(x9) | vcmul.h v13, v6, v9
-        sub x1, x0, x6 | vclz.32 v7, v12
-        vst.c1 v0, -64(x9) | vadd.8 v5, v6, v14
-        lbu x1, 2006(x0) | vcmul.h v10, v10, v5
-        lui x11, 183420 | vcmul.l v6, v9, v1
-        vld.c1 v4, -104(x9) | vsrl.32 v14, v11, v5
-        vst v0, -8(x9) | vsrai.32 v9, v0, 0
-        lui x2, 276418 | vmax.32 v11, v4, v11
-        xor x5, x11, x11 | vsra.32 v7, v13, v15
-        vld.c1 v11, 120(x9) | vxor.16 v5, v13, v10
-        slt x13, x12, x14 | vclz.32 v0, v9
-        lw x15, 161(x9) | vcmul.l v6, v13, v11
-        beq x11, x11, skip_3_573 | vcmul.h v5, v3, v6
-skip_3_573:
-        sra x2, x8, x1 | vmax.8 v6, v2, v9
-        vst.c0 v4, 8(x8) | vadd.16 v0, v14, v6
-        srli x6, x7, 10 | vsrl.16 v2, v14, v9
-        lui x12, 617403 | vor.16 v7, v2, v1
-        slli x12, x11, 23 | vmax.8 v9, v8, v6
-        lw x3, 250(x9) | vclz.16 v1, v9
-        sb x11, 227(x9) | vmac v3, v4
-        sb x3, 200(x9) | vsubs.32 v3, v13, v12
-        vst v9, 80(x8) | vsrli.32 v8, v2, 16
-        auipc x3, 1046514 | vxor.16 v4, v1, v12
-        add x1, x14, x2 | vsrai.16 v10, v8, 2
-        lb x2, 560(x0) | vand.16 v7, v14, v9
-        lh x12, -118(x8) | vxor.16 v0, v1, v1
-        and x15, x7, x10 | vadd.32 v12, v14, v14
-        xor x15, x3, x2 | vmacz v5, v9
-        lw x1, -104(x9) | vsrli.16 v8, v3, 0
-        sltiu x10, x1, -1069 | vpack.16 v9, v10, v8
-        lui x11, 25905 | vunpkh.16 v14, v4
-        xor x11, x0, x3
-        sh x10, 113(x9) | vand.32 v0, v5, v15
-        beq x10, x7, skip_3_594 | vcmul.h v11, v12, v14
-        vst v9, -24(x8) | vsrli.16 v6, v13, 1
-        jal x14, skip_3_596 | vunpkh.16 v15, v8
-        auipc x7, 218405 | vcmul.h v1, v11, v9
-skip_3_594:
-        srl x10, x5, x6 | vwacc v11
-skip_3_596:
-        jal x7, skip_3_599 | vmac v10, v6
-        vld.c1 v7, 0(x9)
-        xori x1, x6, -1075 | vmax.16 v3, v7, v0
-skip_3_599:
-        lb x2, 120(x8) | vclz.16 v15, v4
-        vst.c0 v13, -117(x8)
-        sltiu x6, x0, 840 | vsll.32 v14, v2, v12
-        lhu x5, 1095(x0) | vslli.16 v0, v0, 28
-        xor x6, x1, x13 | vcmul.h v13, v8, v0
-        sh x7, 203(x9)
-         | vmac v6, v6
-        lui x3, 93124 | vunpkl.16 v13, v12
-        add x5, x12, x12 | vcmul.h v0, v4, v1
-        bltu x2, x10, skip_3_611 | vand.8 v6, v5, v14
-         | vmac v14, v1
-skip_3_611:
-         | vadds.16 v14, v1, v8
-        sltiu x1, x7, -1333 | vsrai.32 v7, v1, 17
-        lb x1, 248(x9) | vcmul.l v13, v11, v15
-        lw x7, -83(x8) | vadds.16 v5, v1, v13
-        vst.c1 v9, -77(x9) | vsra.16 v10, v10, v8
-        vld.c1 v7, -88(x9)
-        lui x11, 686072 | vsll.16 v4, v11, v10
+         | vxor.8 v9, v3, v2
+        xor x1, x0, x7 | vwacc v4
+         | vclz.32 v3, v0
+        srli x10, x7, 25 | vmva v2
+        srai x11, x1, 10 | vand.8 v8, v4, v10
+        lw x5, 133(x8) | vwacc v1
+        sll x7, x10, x5 | vsubs.8 v8, v3, v1
+        sh x2, -124(x9) | vsati.16 v6, v4, 30
+        andi x1, x14, -1609 | vand.32 v4, v9, v4
+        srli x1, x12, 2 | vpack.16 v1, v3, v0
+         | vcmul.h v5, v4, v2
+        sb x6, -124(x8)
+        lb x15, -243(x8) | vmac v2, v2
+        sltiu x10, x10, 1190 | vsati.8 v9, v3, 4
+         | vadds.16 v11, v1, v2
+        srli x2, x0, 21 | vmva v1
+        bne x14, x11, skip_3_558 | vsrai.32 v7, v0, 14
+        srl x7, x3, x13 | vcmul.l v11, v10, v3
+        lhu x3, 7(x0) | vsra.8 v2, v11, v10
+        
+skip_3_558:
+        xori x13, x3, 1839 | vmva v4
+        vld.c0 v8, 35(x8) | vor.16 v6, v3, v6
+        slli x13, x1, 1 | vsati.8 v9, v6, 17
+        vst.c0 v6, -56(x8) | vcmul.l v5, v0, v5
+        add x6, x11, x11 | vsra.8 v7, v10, v6
+        bltu x5, x13, skip_3_567 | vwacc v7
+        vld.c1 v1, -21(x9) | vmac v8, v8
+skip_3_567:
+        auipc x6, 588774 | vsati.16 v11, v4, 0
+        vld.c0 v0, 72(x8) | vxor.32 v4, v11, v9
+        lbu x13, 214(x9) | vsub.8 v3, v11, v3
+        xor x6, x11, x6 | vsati.32 v8, v6, 30
+        vst.c1 v4, 80(x9)
+        vst v1, 51(x9) | vmin.16 v7, v0, v7
+        vld.c1 v6, -104(x9) | vslli.8 v2, v4, 9
+        lh x7, 243(x8) | vadd.8 v0, v5, v4
+        xori x15, x12, -2002 | vand.16 v1, v3, v10
+        srli x14, x12, 24
+        bgeu x5, x14, skip_3_579 | vclz.8 v9, v9
+        or x1, x14, x14 | vslli.16 v7, v10, 24
+skip_3_579:
+        
+        add x12, x7, x5 | vadds.32 v8, v0, v6
+        blt x13, x15, skip_3_583 | vmacz v3, v9
+skip_3_583:
+        or x12, x10, x2 | vunpkh.16 v2, v11
+        vst.c1 v1, 16(x9) | vsrli.16 v4, v7, 17
+        jal x13, skip_3_586 | vcmul.l v1, v0, v10
+        sltu x1, x5, x13 | vslli.8 v6, v7, 23
+skip_3_586:
+        bge x7, x14, skip_3_588 | vslli.16 v8, v5, 11
+        sb x14, -108(x9) | vsrai.8 v5, v5, 25
+        lbu x15, -206(x9) | vsubs.8 v0, v5, v5
+skip_3_588:
+        andi x1, x1, -1719 | vadds.8 v10, v4, v3
+        lh x12, 624(x0) | vmac v4, v0
+        add x2, x3, x14 | vadd.16 v4, v1, v6
+        lh x3, 358(x0) | vunpkl.32 v1, v6
+        sh x11, 240(x9) | vsati.8 v11, v8, 18
+        vld v8, 24(x8) | vcmul.l v7, v10, v11
+        sltiu x12, x3, -468
+        addi x2, x3, 1123 | vpack.8 v7, v8, v2
+        auipc x2, 790029 | vsrai.8 v9, v8, 8
+        sh x5, 38(x9) | vwacc v1
+        vld.c1 v1, 88(x9) | vmac v7, v2
+        lw x15, -193(x9) | vsubs.16 v3, v5, v10
+        vld.c1 v11, -40(x9)
+        ori x10, x10, 1312
+         | vpack.16 v9, v9, v7
+        vst v5, 72(x9) | vpack.8 v3, v10, v9
+        sb x7, 252(x9) | vor.32 v8, v11, v9
+        xor x12, x5, x12 | vsrl.8 v6, v9, v2
+        ori x15, x3, 1741 | vunpkl.16 v4, v6
+        vld.c0 v4, -104(x8) | vslli.32 v3, v9, 26
+        vst v10, -37(x8) | vmva v5
+        or x11, x7, x3 | vmacz v0, v5
+         | vslli.32 v5, v3, 12
+        sltiu x1, x10, 1149 | vsubs.16 v0, v8, v0
+        vld v5, 64(x8) | vadd.32 v8, v11, v10
+        vst v5, 99(x8)
+        vst.c1 v4, 123(x9) | vcmul.l v8, v10, v5
+         | vsll.8 v11, v1, v4
+        sh x12, -76(x8) | vsra.8 v3, v2, v8
         sw x0, 0x0C(x4)
         ebreak

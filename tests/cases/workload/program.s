@@ -46,11 +46,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 0(a2)
-        vst v12, 64(a2)
+        vst v10, 64(a2)
         vld v5, 8(a1)
         vld v6, 136(a1)
         vld v7, 264(a1)
@@ -65,11 +65,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 128(a2)
-        vst v12, 192(a2)
+        vst v10, 192(a2)
         vld.c0 v1, 64(a0)
         vld.c0 v2, 64(a0)
         vld.c0 v3, 64(a0)
@@ -88,11 +88,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 32(a2)
-        vst v12, 96(a2)
+        vst v10, 96(a2)
         vld v5, 24(a1)
         vld v6, 152(a1)
         vld v7, 280(a1)
@@ -107,11 +107,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 160(a2)
-        vst v12, 224(a2)
+        vst v10, 224(a2)
         vld.c0 v1, 64(a0)
         vld.c0 v2, 64(a0)
         vld.c0 v3, 64(a0)
@@ -130,11 +130,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 16(a2)
-        vst v12, 80(a2)
+        vst v10, 80(a2)
         vld v5, 40(a1)
         vld v6, 168(a1)
         vld v7, 296(a1)
@@ -149,11 +149,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 144(a2)
-        vst v12, 208(a2)
+        vst v10, 208(a2)
         vld.c0 v1, 64(a0)
         vld.c0 v2, 64(a0)
         vld.c0 v3, 64(a0)
@@ -172,11 +172,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 48(a2)
-        vst v12, 112(a2)
+        vst v10, 112(a2)
         vld v5, 56(a1)
         vld v6, 184(a1)
         vld v7, 312(a1)
@@ -191,11 +191,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 176(a2)
-        vst v12, 240(a2)
+        vst v10, 240(a2)
         vld.c0 v1, 64(a0)
         vld.c0 v2, 64(a0)
         vld.c0 v3, 64(a0)
@@ -214,11 +214,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 8(a2)
-        vst v12, 72(a2)
+        vst v10, 72(a2)
         vld v5, 72(a1)
         vld v6, 200(a1)
         vld v7, 328(a1)
@@ -233,11 +233,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 136(a2)
-        vst v12, 200(a2)
+        vst v10, 200(a2)
         vld.c0 v1, 64(a0)
         vld.c0 v2, 64(a0)
         vld.c0 v3, 64(a0)
@@ -256,11 +256,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 40(a2)
-        vst v12, 104(a2)
+        vst v10, 104(a2)
         vld v5, 88(a1)
         vld v6, 216(a1)
         vld v7, 344(a1)
@@ -275,11 +275,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 168(a2)
-        vst v12, 232(a2)
+        vst v10, 232(a2)
         vld.c0 v1, 64(a0)
         vld.c0 v2, 64(a0)
         vld.c0 v3, 64(a0)
@@ -298,11 +298,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 24(a2)
-        vst v12, 88(a2)
+        vst v10, 88(a2)
         vld v5, 104(a1)
         vld v6, 232(a1)
         vld v7, 360(a1)
@@ -317,11 +317,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 152(a2)
-        vst v12, 216(a2)
+        vst v10, 216(a2)
         vld.c0 v1, 64(a0)
         vld.c0 v2, 64(a0)
         vld.c0 v3, 64(a0)
@@ -340,11 +340,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 56(a2)
-        vst v12, 120(a2)
+        vst v10, 120(a2)
         vld v5, 120(a1)
         vld v6, 248(a1)
         vld v7, 376(a1)
@@ -359,11 +359,11 @@ mic_wait:
         nop
         | vsrai.32 v10, v10, 8
         | vand.32 v11, v10, v0
-        | vcmul.l v12, v10, v9
+        | vcmul.l v10, v10, v9
         nop
-        | vand.32 v12, v12, v0
+        | vand.32 v10, v10, v0
         vst v11, 184(a2)
-        vst v12, 248(a2)
+        vst v10, 248(a2)
 # forward transform, counted in one hop
         li a0, 8960
         li a1, 9472
@@ -553,336 +553,336 @@ finish:
         bnez t0, finish
         ebreak
 fft:
-        vld v5, 0(a1)
-        vld v6, 8(a1)
-        vld v7, 16(a1)
-        vld v8, 24(a1)
-        vld v9, 32(a1)
-        vld v10, 40(a1)
-        vld v11, 48(a1)
-        vld v12, 56(a1)
-        vld v1, 8(a0)
-        vld v2, 0(a0)
+        vld v4, 0(a1)
+        vld v5, 8(a1)
+        vld v6, 16(a1)
+        vld v7, 24(a1)
+        vld v8, 32(a1)
+        vld v9, 40(a1)
+        vld v10, 48(a1)
+        vld v11, 56(a1)
+        vld v0, 8(a0)
+        vld v1, 0(a0)
         
-        sw a2, 0x0C(s0) | vcmul.l v4, v1, v5
-        vld v1, 24(a0) | vsrai.32 v3, v2, 1
-        vld v2, 16(a0) | vsub.32 v0, v3, v4
-        vst v0, 8(a0) | vadd.32 v3, v3, v4
-        vst v3, 0(a0) | vcmul.l v4, v1, v5
-        vld v1, 40(a0) | vsrai.32 v3, v2, 1
-        vld v2, 32(a0) | vsub.32 v0, v3, v4
-        vst v0, 24(a0) | vadd.32 v3, v3, v4
-        vst v3, 16(a0) | vcmul.l v4, v1, v5
-        vld v1, 56(a0) | vsrai.32 v3, v2, 1
-        vld v2, 48(a0) | vsub.32 v0, v3, v4
-        vst v0, 40(a0) | vadd.32 v3, v3, v4
-        vst v3, 32(a0) | vcmul.l v4, v1, v5
-        vld v1, 72(a0) | vsrai.32 v3, v2, 1
-        vld v2, 64(a0) | vsub.32 v0, v3, v4
-        vst v0, 56(a0) | vadd.32 v3, v3, v4
-        vst v3, 48(a0) | vcmul.l v4, v1, v5
-        vld v1, 88(a0) | vsrai.32 v3, v2, 1
-        vld v2, 80(a0) | vsub.32 v0, v3, v4
-        vst v0, 72(a0) | vadd.32 v3, v3, v4
-        vst v3, 64(a0) | vcmul.l v4, v1, v5
-        vld v1, 104(a0) | vsrai.32 v3, v2, 1
-        vld v2, 96(a0) | vsub.32 v0, v3, v4
-        vst v0, 88(a0) | vadd.32 v3, v3, v4
-        vst v3, 80(a0) | vcmul.l v4, v1, v5
-        vld v1, 120(a0) | vsrai.32 v3, v2, 1
-        vld v2, 112(a0) | vsub.32 v0, v3, v4
-        vst v0, 104(a0) | vadd.32 v3, v3, v4
-        vst v3, 96(a0) | vcmul.l v4, v1, v5
-        vld v1, 136(a0) | vsrai.32 v3, v2, 1
-        vld v2, 128(a0) | vsub.32 v0, v3, v4
-        vst v0, 120(a0) | vadd.32 v3, v3, v4
-        vst v3, 112(a0) | vcmul.l v4, v1, v5
-        vld v1, 152(a0) | vsrai.32 v3, v2, 1
-        vld v2, 144(a0) | vsub.32 v0, v3, v4
-        vst v0, 136(a0) | vadd.32 v3, v3, v4
-        vst v3, 128(a0) | vcmul.l v4, v1, v5
-        vld v1, 168(a0) | vsrai.32 v3, v2, 1
-        vld v2, 160(a0) | vsub.32 v0, v3, v4
-        vst v0, 152(a0) | vadd.32 v3, v3, v4
-        vst v3, 144(a0) | vcmul.l v4, v1, v5
-        vld v1, 184(a0) | vsrai.32 v3, v2, 1
-        vld v2, 176(a0) | vsub.32 v0, v3, v4
-        vst v0, 168(a0) | vadd.32 v3, v3, v4
-        vst v3, 160(a0) | vcmul.l v4, v1, v5
-        vld v1, 200(a0) | vsrai.32 v3, v2, 1
-        vld v2, 192(a0) | vsub.32 v0, v3, v4
-        vst v0, 184(a0) | vadd.32 v3, v3, v4
-        vst v3, 176(a0) | vcmul.l v4, v1, v5
-        vld v1, 216(a0) | vsrai.32 v3, v2, 1
-        vld v2, 208(a0) | vsub.32 v0, v3, v4
-        vst v0, 200(a0) | vadd.32 v3, v3, v4
-        vst v3, 192(a0) | vcmul.l v4, v1, v5
-        vld v1, 232(a0) | vsrai.32 v3, v2, 1
-        vld v2, 224(a0) | vsub.32 v0, v3, v4
-        vst v0, 216(a0) | vadd.32 v3, v3, v4
-        vst v3, 208(a0) | vcmul.l v4, v1, v5
-        vld v1, 248(a0) | vsrai.32 v3, v2, 1
-        vld v2, 240(a0) | vsub.32 v0, v3, v4
-        vst v0, 232(a0) | vadd.32 v3, v3, v4
-        vst v3, 224(a0) | vcmul.l v4, v1, v5
-        vld v1, 16(a0) | vsrai.32 v3, v2, 1
-        vld v2, 0(a0) | vsub.32 v0, v3, v4
-        vst v0, 248(a0) | vadd.32 v3, v3, v4
-        vst v3, 240(a0) | vcmul.l v4, v1, v5
-        vld v1, 24(a0) | vsrai.32 v3, v2, 1
-        vld v2, 8(a0) | vsub.32 v0, v3, v4
-        vst v0, 16(a0) | vadd.32 v3, v3, v4
-        vst v3, 0(a0) | vcmul.l v4, v1, v9
-        vld v1, 48(a0) | vsrai.32 v3, v2, 1
-        vld v2, 32(a0) | vsub.32 v0, v3, v4
-        vst v0, 24(a0) | vadd.32 v3, v3, v4
-        vst v3, 8(a0) | vcmul.l v4, v1, v5
-        vld v1, 56(a0) | vsrai.32 v3, v2, 1
-        vld v2, 40(a0) | vsub.32 v0, v3, v4
-        vst v0, 48(a0) | vadd.32 v3, v3, v4
-        vst v3, 32(a0) | vcmul.l v4, v1, v9
-        vld v1, 80(a0) | vsrai.32 v3, v2, 1
-        vld v2, 64(a0) | vsub.32 v0, v3, v4
-        vst v0, 56(a0) | vadd.32 v3, v3, v4
-        vst v3, 40(a0) | vcmul.l v4, v1, v5
-        vld v1, 88(a0) | vsrai.32 v3, v2, 1
-        vld v2, 72(a0) | vsub.32 v0, v3, v4
-        vst v0, 80(a0) | vadd.32 v3, v3, v4
-        vst v3, 64(a0) | vcmul.l v4, v1, v9
-        vld v1, 112(a0) | vsrai.32 v3, v2, 1
-        vld v2, 96(a0) | vsub.32 v0, v3, v4
-        vst v0, 88(a0) | vadd.32 v3, v3, v4
-        vst v3, 72(a0) | vcmul.l v4, v1, v5
-        vld v1, 120(a0) | vsrai.32 v3, v2, 1
-        vld v2, 104(a0) | vsub.32 v0, v3, v4
-        vst v0, 112(a0) | vadd.32 v3, v3, v4
-        vst v3, 96(a0) | vcmul.l v4, v1, v9
-        vld v1, 144(a0) | vsrai.32 v3, v2, 1
-        vld v2, 128(a0) | vsub.32 v0, v3, v4
-        vst v0, 120(a0) | vadd.32 v3, v3, v4
-        vst v3, 104(a0) | vcmul.l v4, v1, v5
-        vld v1, 152(a0) | vsrai.32 v3, v2, 1
-        vld v2, 136(a0) | vsub.32 v0, v3, v4
-        vst v0, 144(a0) | vadd.32 v3, v3, v4
-        vst v3, 128(a0) | vcmul.l v4, v1, v9
-        vld v1, 176(a0) | vsrai.32 v3, v2, 1
-        vld v2, 160(a0) | vsub.32 v0, v3, v4
-        vst v0, 152(a0) | vadd.32 v3, v3, v4
-        vst v3, 136(a0) | vcmul.l v4, v1, v5
-        vld v1, 184(a0) | vsrai.32 v3, v2, 1
-        vld v2, 168(a0) | vsub.32 v0, v3, v4
-        vst v0, 176(a0) | vadd.32 v3, v3, v4
-        vst v3, 160(a0) | vcmul.l v4, v1, v9
-        vld v1, 208(a0) | vsrai.32 v3, v2, 1
-        vld v2, 192(a0) | vsub.32 v0, v3, v4
-        vst v0, 184(a0) | vadd.32 v3, v3, v4
-        vst v3, 168(a0) | vcmul.l v4, v1, v5
-        vld v1, 216(a0) | vsrai.32 v3, v2, 1
-        vld v2, 200(a0) | vsub.32 v0, v3, v4
-        vst v0, 208(a0) | vadd.32 v3, v3, v4
-        vst v3, 192(a0) | vcmul.l v4, v1, v9
-        vld v1, 240(a0) | vsrai.32 v3, v2, 1
-        vld v2, 224(a0) | vsub.32 v0, v3, v4
-        vst v0, 216(a0) | vadd.32 v3, v3, v4
-        vst v3, 200(a0) | vcmul.l v4, v1, v5
-        vld v1, 248(a0) | vsrai.32 v3, v2, 1
-        vld v2, 232(a0) | vsub.32 v0, v3, v4
-        vst v0, 240(a0) | vadd.32 v3, v3, v4
-        vst v3, 224(a0) | vcmul.l v4, v1, v9
-        vld v1, 32(a0) | vsrai.32 v3, v2, 1
-        vld v2, 0(a0) | vsub.32 v0, v3, v4
-        vst v0, 248(a0) | vadd.32 v3, v3, v4
-        vst v3, 232(a0) | vcmul.l v4, v1, v5
-        vld v1, 40(a0) | vsrai.32 v3, v2, 1
-        vld v2, 8(a0) | vsub.32 v0, v3, v4
-        vst v0, 32(a0) | vadd.32 v3, v3, v4
-        vst v3, 0(a0) | vcmul.l v4, v1, v7
-        vld v1, 48(a0) | vsrai.32 v3, v2, 1
-        vld v2, 16(a0) | vsub.32 v0, v3, v4
-        vst v0, 40(a0) | vadd.32 v3, v3, v4
-        vst v3, 8(a0) | vcmul.l v4, v1, v9
-        vld v1, 56(a0) | vsrai.32 v3, v2, 1
-        vld v2, 24(a0) | vsub.32 v0, v3, v4
-        vst v0, 48(a0) | vadd.32 v3, v3, v4
-        vst v3, 16(a0) | vcmul.l v4, v1, v11
-        vld v1, 96(a0) | vsrai.32 v3, v2, 1
-        vld v2, 64(a0) | vsub.32 v0, v3, v4
-        vst v0, 56(a0) | vadd.32 v3, v3, v4
-        vst v3, 24(a0) | vcmul.l v4, v1, v5
-        vld v1, 104(a0) | vsrai.32 v3, v2, 1
-        vld v2, 72(a0) | vsub.32 v0, v3, v4
-        vst v0, 96(a0) | vadd.32 v3, v3, v4
-        vst v3, 64(a0) | vcmul.l v4, v1, v7
-        vld v1, 112(a0) | vsrai.32 v3, v2, 1
-        vld v2, 80(a0) | vsub.32 v0, v3, v4
-        vst v0, 104(a0) | vadd.32 v3, v3, v4
-        vst v3, 72(a0) | vcmul.l v4, v1, v9
-        vld v1, 120(a0) | vsrai.32 v3, v2, 1
-        vld v2, 88(a0) | vsub.32 v0, v3, v4
-        vst v0, 112(a0) | vadd.32 v3, v3, v4
-        vst v3, 80(a0) | vcmul.l v4, v1, v11
-        vld v1, 160(a0) | vsrai.32 v3, v2, 1
-        vld v2, 128(a0) | vsub.32 v0, v3, v4
-        vst v0, 120(a0) | vadd.32 v3, v3, v4
-        vst v3, 88(a0) | vcmul.l v4, v1, v5
-        vld v1, 168(a0) | vsrai.32 v3, v2, 1
-        vld v2, 136(a0) | vsub.32 v0, v3, v4
-        vst v0, 160(a0) | vadd.32 v3, v3, v4
-        vst v3, 128(a0) | vcmul.l v4, v1, v7
-        vld v1, 176(a0) | vsrai.32 v3, v2, 1
-        vld v2, 144(a0) | vsub.32 v0, v3, v4
-        vst v0, 168(a0) | vadd.32 v3, v3, v4
-        vst v3, 136(a0) | vcmul.l v4, v1, v9
-        vld v1, 184(a0) | vsrai.32 v3, v2, 1
-        vld v2, 152(a0) | vsub.32 v0, v3, v4
-        vst v0, 176(a0) | vadd.32 v3, v3, v4
-        vst v3, 144(a0) | vcmul.l v4, v1, v11
-        vld v1, 224(a0) | vsrai.32 v3, v2, 1
-        vld v2, 192(a0) | vsub.32 v0, v3, v4
-        vst v0, 184(a0) | vadd.32 v3, v3, v4
-        vst v3, 152(a0) | vcmul.l v4, v1, v5
-        vld v1, 232(a0) | vsrai.32 v3, v2, 1
-        vld v2, 200(a0) | vsub.32 v0, v3, v4
-        vst v0, 224(a0) | vadd.32 v3, v3, v4
-        vst v3, 192(a0) | vcmul.l v4, v1, v7
-        vld v1, 240(a0) | vsrai.32 v3, v2, 1
-        vld v2, 208(a0) | vsub.32 v0, v3, v4
-        vst v0, 232(a0) | vadd.32 v3, v3, v4
-        vst v3, 200(a0) | vcmul.l v4, v1, v9
-        vld v1, 248(a0) | vsrai.32 v3, v2, 1
-        vld v2, 216(a0) | vsub.32 v0, v3, v4
-        vst v0, 240(a0) | vadd.32 v3, v3, v4
-        vst v3, 208(a0) | vcmul.l v4, v1, v11
-        vld v1, 64(a0) | vsrai.32 v3, v2, 1
-        vld v2, 0(a0) | vsub.32 v0, v3, v4
-        vst v0, 248(a0) | vadd.32 v3, v3, v4
-        vst v3, 216(a0) | vcmul.l v4, v1, v5
-        vld v1, 72(a0) | vsrai.32 v3, v2, 1
-        vld v2, 8(a0) | vsub.32 v0, v3, v4
-        vst v0, 64(a0) | vadd.32 v3, v3, v4
-        vst v3, 0(a0) | vcmul.l v4, v1, v6
-        vld v1, 80(a0) | vsrai.32 v3, v2, 1
-        vld v2, 16(a0) | vsub.32 v0, v3, v4
-        vst v0, 72(a0) | vadd.32 v3, v3, v4
-        vst v3, 8(a0) | vcmul.l v4, v1, v7
-        vld v1, 88(a0) | vsrai.32 v3, v2, 1
-        vld v2, 24(a0) | vsub.32 v0, v3, v4
-        vst v0, 80(a0) | vadd.32 v3, v3, v4
-        vst v3, 16(a0) | vcmul.l v4, v1, v8
-        vld v1, 96(a0) | vsrai.32 v3, v2, 1
-        vld v2, 32(a0) | vsub.32 v0, v3, v4
-        vst v0, 88(a0) | vadd.32 v3, v3, v4
-        vst v3, 24(a0) | vcmul.l v4, v1, v9
-        vld v1, 104(a0) | vsrai.32 v3, v2, 1
-        vld v2, 40(a0) | vsub.32 v0, v3, v4
-        vst v0, 96(a0) | vadd.32 v3, v3, v4
-        vst v3, 32(a0) | vcmul.l v4, v1, v10
-        vld v1, 112(a0) | vsrai.32 v3, v2, 1
-        vld v2, 48(a0) | vsub.32 v0, v3, v4
-        vst v0, 104(a0) | vadd.32 v3, v3, v4
-        vst v3, 40(a0) | vcmul.l v4, v1, v11
-        vld v1, 120(a0) | vsrai.32 v3, v2, 1
-        vld v2, 56(a0) | vsub.32 v0, v3, v4
-        vst v0, 112(a0) | vadd.32 v3, v3, v4
-        vst v3, 48(a0) | vcmul.l v4, v1, v12
-        vld v1, 192(a0) | vsrai.32 v3, v2, 1
-        vld v2, 128(a0) | vsub.32 v0, v3, v4
-        vst v0, 120(a0) | vadd.32 v3, v3, v4
-        vst v3, 56(a0) | vcmul.l v4, v1, v5
-        vld v1, 200(a0) | vsrai.32 v3, v2, 1
-        vld v2, 136(a0) | vsub.32 v0, v3, v4
-        vst v0, 192(a0) | vadd.32 v3, v3, v4
-        vst v3, 128(a0) | vcmul.l v4, v1, v6
-        vld v1, 208(a0) | vsrai.32 v3, v2, 1
-        vld v2, 144(a0) | vsub.32 v0, v3, v4
-        vst v0, 200(a0) | vadd.32 v3, v3, v4
-        vst v3, 136(a0) | vcmul.l v4, v1, v7
-        vld v1, 216(a0) | vsrai.32 v3, v2, 1
-        vld v2, 152(a0) | vsub.32 v0, v3, v4
-        vst v0, 208(a0) | vadd.32 v3, v3, v4
-        vst v3, 144(a0) | vcmul.l v4, v1, v8
-        vld v1, 224(a0) | vsrai.32 v3, v2, 1
-        vld v2, 160(a0) | vsub.32 v0, v3, v4
-        vst v0, 216(a0) | vadd.32 v3, v3, v4
-        vst v3, 152(a0) | vcmul.l v4, v1, v9
-        vld v1, 232(a0) | vsrai.32 v3, v2, 1
-        vld v2, 168(a0) | vsub.32 v0, v3, v4
-        vst v0, 224(a0) | vadd.32 v3, v3, v4
-        vst v3, 160(a0) | vcmul.l v4, v1, v10
-        vld v1, 240(a0) | vsrai.32 v3, v2, 1
-        vld v2, 176(a0) | vsub.32 v0, v3, v4
-        vst v0, 232(a0) | vadd.32 v3, v3, v4
-        vst v3, 168(a0) | vcmul.l v4, v1, v11
-        vld v1, 248(a0) | vsrai.32 v3, v2, 1
-        vld v2, 184(a0) | vsub.32 v0, v3, v4
-        vst v0, 240(a0) | vadd.32 v3, v3, v4
-        vst v3, 176(a0) | vcmul.l v4, v1, v12
-        vld v1, 128(a0) | vsrai.32 v3, v2, 1
-        vld v2, 0(a0) | vsub.32 v0, v3, v4
-        vst v0, 248(a0) | vadd.32 v3, v3, v4
-        vst v3, 184(a0) | vcmul.l v4, v1, v5
-        vld v1, 136(a0) | vsrai.32 v3, v2, 1
-        vld v2, 8(a0) | vsub.32 v0, v3, v4
-        vst v0, 128(a0) | vadd.32 v3, v3, v4
-        vst v3, 0(a0) | vcmul.h v4, v1, v5
-        vld v1, 144(a0) | vsrai.32 v3, v2, 1
-        vld v2, 16(a0) | vsub.32 v0, v3, v4
-        vst v0, 136(a0) | vadd.32 v3, v3, v4
-        vst v3, 8(a0) | vcmul.l v4, v1, v6
-        vld v1, 152(a0) | vsrai.32 v3, v2, 1
-        vld v2, 24(a0) | vsub.32 v0, v3, v4
-        vst v0, 144(a0) | vadd.32 v3, v3, v4
-        vst v3, 16(a0) | vcmul.h v4, v1, v6
-        vld v1, 160(a0) | vsrai.32 v3, v2, 1
-        vld v2, 32(a0) | vsub.32 v0, v3, v4
-        vst v0, 152(a0) | vadd.32 v3, v3, v4
-        vst v3, 24(a0) | vcmul.l v4, v1, v7
-        vld v1, 168(a0) | vsrai.32 v3, v2, 1
-        vld v2, 40(a0) | vsub.32 v0, v3, v4
-        vst v0, 160(a0) | vadd.32 v3, v3, v4
-        vst v3, 32(a0) | vcmul.h v4, v1, v7
-        vld v1, 176(a0) | vsrai.32 v3, v2, 1
-        vld v2, 48(a0) | vsub.32 v0, v3, v4
-        vst v0, 168(a0) | vadd.32 v3, v3, v4
-        vst v3, 40(a0) | vcmul.l v4, v1, v8
-        vld v1, 184(a0) | vsrai.32 v3, v2, 1
-        vld v2, 56(a0) | vsub.32 v0, v3, v4
-        vst v0, 176(a0) | vadd.32 v3, v3, v4
-        vst v3, 48(a0) | vcmul.h v4, v1, v8
-        vld v1, 192(a0) | vsrai.32 v3, v2, 1
-        vld v2, 64(a0) | vsub.32 v0, v3, v4
-        vst v0, 184(a0) | vadd.32 v3, v3, v4
-        vst v3, 56(a0) | vcmul.l v4, v1, v9
-        vld v1, 200(a0) | vsrai.32 v3, v2, 1
-        vld v2, 72(a0) | vsub.32 v0, v3, v4
-        vst v0, 192(a0) | vadd.32 v3, v3, v4
-        vst v3, 64(a0) | vcmul.h v4, v1, v9
-        vld v1, 208(a0) | vsrai.32 v3, v2, 1
-        vld v2, 80(a0) | vsub.32 v0, v3, v4
-        vst v0, 200(a0) | vadd.32 v3, v3, v4
-        vst v3, 72(a0) | vcmul.l v4, v1, v10
-        vld v1, 216(a0) | vsrai.32 v3, v2, 1
-        vld v2, 88(a0) | vsub.32 v0, v3, v4
-        vst v0, 208(a0) | vadd.32 v3, v3, v4
-        vst v3, 80(a0) | vcmul.h v4, v1, v10
-        vld v1, 224(a0) | vsrai.32 v3, v2, 1
-        vld v2, 96(a0) | vsub.32 v0, v3, v4
-        vst v0, 216(a0) | vadd.32 v3, v3, v4
-        vst v3, 88(a0) | vcmul.l v4, v1, v11
-        vld v1, 232(a0) | vsrai.32 v3, v2, 1
-        vld v2, 104(a0) | vsub.32 v0, v3, v4
-        vst v0, 224(a0) | vadd.32 v3, v3, v4
-        vst v3, 96(a0) | vcmul.h v4, v1, v11
-        vld v1, 240(a0) | vsrai.32 v3, v2, 1
-        vld v2, 112(a0) | vsub.32 v0, v3, v4
-        vst v0, 232(a0) | vadd.32 v3, v3, v4
-        vst v3, 104(a0) | vcmul.l v4, v1, v12
-        vld v1, 248(a0) | vsrai.32 v3, v2, 1
-        vld v2, 120(a0) | vsub.32 v0, v3, v4
-        vst v0, 240(a0) | vadd.32 v3, v3, v4
-        vst v3, 112(a0) | vcmul.h v4, v1, v12
-         | vsrai.32 v3, v2, 1
-        sw x0, 0x0C(s0) | vsub.32 v0, v3, v4
-        vst v0, 248(a0) | vadd.32 v3, v3, v4
-        vst v3, 120(a0)
+        sw a2, 0x0C(s0) | vcmul.l v0, v0, v4
+        vld v3, 24(a0) | vsrai.32 v2, v1, 1
+        vld v2, 16(a0) | vadd.32 v0, v2, v0
+        vst v0, 0(a0) | vsub.32 v0, v1, v0
+        vst v0, 8(a0) | vcmul.l v0, v3, v4
+        vld v3, 40(a0) | vsrai.32 v1, v2, 1
+        vld v1, 32(a0) | vadd.32 v0, v1, v0
+        vst v0, 16(a0) | vsub.32 v0, v2, v0
+        vst v0, 24(a0) | vcmul.l v0, v3, v4
+        vld v3, 56(a0) | vsrai.32 v2, v1, 1
+        vld v2, 48(a0) | vadd.32 v0, v2, v0
+        vst v0, 32(a0) | vsub.32 v0, v1, v0
+        vst v0, 40(a0) | vcmul.l v0, v3, v4
+        vld v3, 72(a0) | vsrai.32 v1, v2, 1
+        vld v1, 64(a0) | vadd.32 v0, v1, v0
+        vst v0, 48(a0) | vsub.32 v0, v2, v0
+        vst v0, 56(a0) | vcmul.l v0, v3, v4
+        vld v3, 88(a0) | vsrai.32 v2, v1, 1
+        vld v2, 80(a0) | vadd.32 v0, v2, v0
+        vst v0, 64(a0) | vsub.32 v0, v1, v0
+        vst v0, 72(a0) | vcmul.l v0, v3, v4
+        vld v3, 104(a0) | vsrai.32 v1, v2, 1
+        vld v1, 96(a0) | vadd.32 v0, v1, v0
+        vst v0, 80(a0) | vsub.32 v0, v2, v0
+        vst v0, 88(a0) | vcmul.l v0, v3, v4
+        vld v3, 120(a0) | vsrai.32 v2, v1, 1
+        vld v2, 112(a0) | vadd.32 v0, v2, v0
+        vst v0, 96(a0) | vsub.32 v0, v1, v0
+        vst v0, 104(a0) | vcmul.l v0, v3, v4
+        vld v3, 136(a0) | vsrai.32 v1, v2, 1
+        vld v1, 128(a0) | vadd.32 v0, v1, v0
+        vst v0, 112(a0) | vsub.32 v0, v2, v0
+        vst v0, 120(a0) | vcmul.l v0, v3, v4
+        vld v3, 152(a0) | vsrai.32 v2, v1, 1
+        vld v2, 144(a0) | vadd.32 v0, v2, v0
+        vst v0, 128(a0) | vsub.32 v0, v1, v0
+        vst v0, 136(a0) | vcmul.l v0, v3, v4
+        vld v3, 168(a0) | vsrai.32 v1, v2, 1
+        vld v1, 160(a0) | vadd.32 v0, v1, v0
+        vst v0, 144(a0) | vsub.32 v0, v2, v0
+        vst v0, 152(a0) | vcmul.l v0, v3, v4
+        vld v3, 184(a0) | vsrai.32 v2, v1, 1
+        vld v2, 176(a0) | vadd.32 v0, v2, v0
+        vst v0, 160(a0) | vsub.32 v0, v1, v0
+        vst v0, 168(a0) | vcmul.l v0, v3, v4
+        vld v3, 200(a0) | vsrai.32 v1, v2, 1
+        vld v1, 192(a0) | vadd.32 v0, v1, v0
+        vst v0, 176(a0) | vsub.32 v0, v2, v0
+        vst v0, 184(a0) | vcmul.l v0, v3, v4
+        vld v3, 216(a0) | vsrai.32 v2, v1, 1
+        vld v2, 208(a0) | vadd.32 v0, v2, v0
+        vst v0, 192(a0) | vsub.32 v0, v1, v0
+        vst v0, 200(a0) | vcmul.l v0, v3, v4
+        vld v3, 232(a0) | vsrai.32 v1, v2, 1
+        vld v1, 224(a0) | vadd.32 v0, v1, v0
+        vst v0, 208(a0) | vsub.32 v0, v2, v0
+        vst v0, 216(a0) | vcmul.l v0, v3, v4
+        vld v3, 248(a0) | vsrai.32 v2, v1, 1
+        vld v2, 240(a0) | vadd.32 v0, v2, v0
+        vst v0, 224(a0) | vsub.32 v0, v1, v0
+        vst v0, 232(a0) | vcmul.l v0, v3, v4
+        vld v3, 16(a0) | vsrai.32 v1, v2, 1
+        vld v1, 0(a0) | vadd.32 v0, v1, v0
+        vst v0, 240(a0) | vsub.32 v0, v2, v0
+        vst v0, 248(a0) | vcmul.l v0, v3, v4
+        vld v3, 24(a0) | vsrai.32 v2, v1, 1
+        vld v2, 8(a0) | vadd.32 v0, v2, v0
+        vst v0, 0(a0) | vsub.32 v0, v1, v0
+        vst v0, 16(a0) | vcmul.l v0, v3, v8
+        vld v3, 48(a0) | vsrai.32 v1, v2, 1
+        vld v1, 32(a0) | vadd.32 v0, v1, v0
+        vst v0, 8(a0) | vsub.32 v0, v2, v0
+        vst v0, 24(a0) | vcmul.l v0, v3, v4
+        vld v3, 56(a0) | vsrai.32 v2, v1, 1
+        vld v2, 40(a0) | vadd.32 v0, v2, v0
+        vst v0, 32(a0) | vsub.32 v0, v1, v0
+        vst v0, 48(a0) | vcmul.l v0, v3, v8
+        vld v3, 80(a0) | vsrai.32 v1, v2, 1
+        vld v1, 64(a0) | vadd.32 v0, v1, v0
+        vst v0, 40(a0) | vsub.32 v0, v2, v0
+        vst v0, 56(a0) | vcmul.l v0, v3, v4
+        vld v3, 88(a0) | vsrai.32 v2, v1, 1
+        vld v2, 72(a0) | vadd.32 v0, v2, v0
+        vst v0, 64(a0) | vsub.32 v0, v1, v0
+        vst v0, 80(a0) | vcmul.l v0, v3, v8
+        vld v3, 112(a0) | vsrai.32 v1, v2, 1
+        vld v1, 96(a0) | vadd.32 v0, v1, v0
+        vst v0, 72(a0) | vsub.32 v0, v2, v0
+        vst v0, 88(a0) | vcmul.l v0, v3, v4
+        vld v3, 120(a0) | vsrai.32 v2, v1, 1
+        vld v2, 104(a0) | vadd.32 v0, v2, v0
+        vst v0, 96(a0) | vsub.32 v0, v1, v0
+        vst v0, 112(a0) | vcmul.l v0, v3, v8
+        vld v3, 144(a0) | vsrai.32 v1, v2, 1
+        vld v1, 128(a0) | vadd.32 v0, v1, v0
+        vst v0, 104(a0) | vsub.32 v0, v2, v0
+        vst v0, 120(a0) | vcmul.l v0, v3, v4
+        vld v3, 152(a0) | vsrai.32 v2, v1, 1
+        vld v2, 136(a0) | vadd.32 v0, v2, v0
+        vst v0, 128(a0) | vsub.32 v0, v1, v0
+        vst v0, 144(a0) | vcmul.l v0, v3, v8
+        vld v3, 176(a0) | vsrai.32 v1, v2, 1
+        vld v1, 160(a0) | vadd.32 v0, v1, v0
+        vst v0, 136(a0) | vsub.32 v0, v2, v0
+        vst v0, 152(a0) | vcmul.l v0, v3, v4
+        vld v3, 184(a0) | vsrai.32 v2, v1, 1
+        vld v2, 168(a0) | vadd.32 v0, v2, v0
+        vst v0, 160(a0) | vsub.32 v0, v1, v0
+        vst v0, 176(a0) | vcmul.l v0, v3, v8
+        vld v3, 208(a0) | vsrai.32 v1, v2, 1
+        vld v1, 192(a0) | vadd.32 v0, v1, v0
+        vst v0, 168(a0) | vsub.32 v0, v2, v0
+        vst v0, 184(a0) | vcmul.l v0, v3, v4
+        vld v3, 216(a0) | vsrai.32 v2, v1, 1
+        vld v2, 200(a0) | vadd.32 v0, v2, v0
+        vst v0, 192(a0) | vsub.32 v0, v1, v0
+        vst v0, 208(a0) | vcmul.l v0, v3, v8
+        vld v3, 240(a0) | vsrai.32 v1, v2, 1
+        vld v1, 224(a0) | vadd.32 v0, v1, v0
+        vst v0, 200(a0) | vsub.32 v0, v2, v0
+        vst v0, 216(a0) | vcmul.l v0, v3, v4
+        vld v3, 248(a0) | vsrai.32 v2, v1, 1
+        vld v2, 232(a0) | vadd.32 v0, v2, v0
+        vst v0, 224(a0) | vsub.32 v0, v1, v0
+        vst v0, 240(a0) | vcmul.l v0, v3, v8
+        vld v3, 32(a0) | vsrai.32 v1, v2, 1
+        vld v1, 0(a0) | vadd.32 v0, v1, v0
+        vst v0, 232(a0) | vsub.32 v0, v2, v0
+        vst v0, 248(a0) | vcmul.l v0, v3, v4
+        vld v3, 40(a0) | vsrai.32 v2, v1, 1
+        vld v2, 8(a0) | vadd.32 v0, v2, v0
+        vst v0, 0(a0) | vsub.32 v0, v1, v0
+        vst v0, 32(a0) | vcmul.l v0, v3, v6
+        vld v3, 48(a0) | vsrai.32 v1, v2, 1
+        vld v1, 16(a0) | vadd.32 v0, v1, v0
+        vst v0, 8(a0) | vsub.32 v0, v2, v0
+        vst v0, 40(a0) | vcmul.l v0, v3, v8
+        vld v3, 56(a0) | vsrai.32 v2, v1, 1
+        vld v2, 24(a0) | vadd.32 v0, v2, v0
+        vst v0, 16(a0) | vsub.32 v0, v1, v0
+        vst v0, 48(a0) | vcmul.l v0, v3, v10
+        vld v3, 96(a0) | vsrai.32 v1, v2, 1
+        vld v1, 64(a0) | vadd.32 v0, v1, v0
+        vst v0, 24(a0) | vsub.32 v0, v2, v0
+        vst v0, 56(a0) | vcmul.l v0, v3, v4
+        vld v3, 104(a0) | vsrai.32 v2, v1, 1
+        vld v2, 72(a0) | vadd.32 v0, v2, v0
+        vst v0, 64(a0) | vsub.32 v0, v1, v0
+        vst v0, 96(a0) | vcmul.l v0, v3, v6
+        vld v3, 112(a0) | vsrai.32 v1, v2, 1
+        vld v1, 80(a0) | vadd.32 v0, v1, v0
+        vst v0, 72(a0) | vsub.32 v0, v2, v0
+        vst v0, 104(a0) | vcmul.l v0, v3, v8
+        vld v3, 120(a0) | vsrai.32 v2, v1, 1
+        vld v2, 88(a0) | vadd.32 v0, v2, v0
+        vst v0, 80(a0) | vsub.32 v0, v1, v0
+        vst v0, 112(a0) | vcmul.l v0, v3, v10
+        vld v3, 160(a0) | vsrai.32 v1, v2, 1
+        vld v1, 128(a0) | vadd.32 v0, v1, v0
+        vst v0, 88(a0) | vsub.32 v0, v2, v0
+        vst v0, 120(a0) | vcmul.l v0, v3, v4
+        vld v3, 168(a0) | vsrai.32 v2, v1, 1
+        vld v2, 136(a0) | vadd.32 v0, v2, v0
+        vst v0, 128(a0) | vsub.32 v0, v1, v0
+        vst v0, 160(a0) | vcmul.l v0, v3, v6
+        vld v3, 176(a0) | vsrai.32 v1, v2, 1
+        vld v1, 144(a0) | vadd.32 v0, v1, v0
+        vst v0, 136(a0) | vsub.32 v0, v2, v0
+        vst v0, 168(a0) | vcmul.l v0, v3, v8
+        vld v3, 184(a0) | vsrai.32 v2, v1, 1
+        vld v2, 152(a0) | vadd.32 v0, v2, v0
+        vst v0, 144(a0) | vsub.32 v0, v1, v0
+        vst v0, 176(a0) | vcmul.l v0, v3, v10
+        vld v3, 224(a0) | vsrai.32 v1, v2, 1
+        vld v1, 192(a0) | vadd.32 v0, v1, v0
+        vst v0, 152(a0) | vsub.32 v0, v2, v0
+        vst v0, 184(a0) | vcmul.l v0, v3, v4
+        vld v3, 232(a0) | vsrai.32 v2, v1, 1
+        vld v2, 200(a0) | vadd.32 v0, v2, v0
+        vst v0, 192(a0) | vsub.32 v0, v1, v0
+        vst v0, 224(a0) | vcmul.l v0, v3, v6
+        vld v3, 240(a0) | vsrai.32 v1, v2, 1
+        vld v1, 208(a0) | vadd.32 v0, v1, v0
+        vst v0, 200(a0) | vsub.32 v0, v2, v0
+        vst v0, 232(a0) | vcmul.l v0, v3, v8
+        vld v3, 248(a0) | vsrai.32 v2, v1, 1
+        vld v2, 216(a0) | vadd.32 v0, v2, v0
+        vst v0, 208(a0) | vsub.32 v0, v1, v0
+        vst v0, 240(a0) | vcmul.l v0, v3, v10
+        vld v3, 64(a0) | vsrai.32 v1, v2, 1
+        vld v1, 0(a0) | vadd.32 v0, v1, v0
+        vst v0, 216(a0) | vsub.32 v0, v2, v0
+        vst v0, 248(a0) | vcmul.l v0, v3, v4
+        vld v3, 72(a0) | vsrai.32 v2, v1, 1
+        vld v2, 8(a0) | vadd.32 v0, v2, v0
+        vst v0, 0(a0) | vsub.32 v0, v1, v0
+        vst v0, 64(a0) | vcmul.l v0, v3, v5
+        vld v3, 80(a0) | vsrai.32 v1, v2, 1
+        vld v1, 16(a0) | vadd.32 v0, v1, v0
+        vst v0, 8(a0) | vsub.32 v0, v2, v0
+        vst v0, 72(a0) | vcmul.l v0, v3, v6
+        vld v3, 88(a0) | vsrai.32 v2, v1, 1
+        vld v2, 24(a0) | vadd.32 v0, v2, v0
+        vst v0, 16(a0) | vsub.32 v0, v1, v0
+        vst v0, 80(a0) | vcmul.l v0, v3, v7
+        vld v3, 96(a0) | vsrai.32 v1, v2, 1
+        vld v1, 32(a0) | vadd.32 v0, v1, v0
+        vst v0, 24(a0) | vsub.32 v0, v2, v0
+        vst v0, 88(a0) | vcmul.l v0, v3, v8
+        vld v3, 104(a0) | vsrai.32 v2, v1, 1
+        vld v2, 40(a0) | vadd.32 v0, v2, v0
+        vst v0, 32(a0) | vsub.32 v0, v1, v0
+        vst v0, 96(a0) | vcmul.l v0, v3, v9
+        vld v3, 112(a0) | vsrai.32 v1, v2, 1
+        vld v1, 48(a0) | vadd.32 v0, v1, v0
+        vst v0, 40(a0) | vsub.32 v0, v2, v0
+        vst v0, 104(a0) | vcmul.l v0, v3, v10
+        vld v3, 120(a0) | vsrai.32 v2, v1, 1
+        vld v2, 56(a0) | vadd.32 v0, v2, v0
+        vst v0, 48(a0) | vsub.32 v0, v1, v0
+        vst v0, 112(a0) | vcmul.l v0, v3, v11
+        vld v3, 192(a0) | vsrai.32 v1, v2, 1
+        vld v1, 128(a0) | vadd.32 v0, v1, v0
+        vst v0, 56(a0) | vsub.32 v0, v2, v0
+        vst v0, 120(a0) | vcmul.l v0, v3, v4
+        vld v3, 200(a0) | vsrai.32 v2, v1, 1
+        vld v2, 136(a0) | vadd.32 v0, v2, v0
+        vst v0, 128(a0) | vsub.32 v0, v1, v0
+        vst v0, 192(a0) | vcmul.l v0, v3, v5
+        vld v3, 208(a0) | vsrai.32 v1, v2, 1
+        vld v1, 144(a0) | vadd.32 v0, v1, v0
+        vst v0, 136(a0) | vsub.32 v0, v2, v0
+        vst v0, 200(a0) | vcmul.l v0, v3, v6
+        vld v3, 216(a0) | vsrai.32 v2, v1, 1
+        vld v2, 152(a0) | vadd.32 v0, v2, v0
+        vst v0, 144(a0) | vsub.32 v0, v1, v0
+        vst v0, 208(a0) | vcmul.l v0, v3, v7
+        vld v3, 224(a0) | vsrai.32 v1, v2, 1
+        vld v1, 160(a0) | vadd.32 v0, v1, v0
+        vst v0, 152(a0) | vsub.32 v0, v2, v0
+        vst v0, 216(a0) | vcmul.l v0, v3, v8
+        vld v3, 232(a0) | vsrai.32 v2, v1, 1
+        vld v2, 168(a0) | vadd.32 v0, v2, v0
+        vst v0, 160(a0) | vsub.32 v0, v1, v0
+        vst v0, 224(a0) | vcmul.l v0, v3, v9
+        vld v3, 240(a0) | vsrai.32 v1, v2, 1
+        vld v1, 176(a0) | vadd.32 v0, v1, v0
+        vst v0, 168(a0) | vsub.32 v0, v2, v0
+        vst v0, 232(a0) | vcmul.l v0, v3, v10
+        vld v3, 248(a0) | vsrai.32 v2, v1, 1
+        vld v2, 184(a0) | vadd.32 v0, v2, v0
+        vst v0, 176(a0) | vsub.32 v0, v1, v0
+        vst v0, 240(a0) | vcmul.l v0, v3, v11
+        vld v3, 128(a0) | vsrai.32 v1, v2, 1
+        vld v1, 0(a0) | vadd.32 v0, v1, v0
+        vst v0, 184(a0) | vsub.32 v0, v2, v0
+        vst v0, 248(a0) | vcmul.l v0, v3, v4
+        vld v3, 136(a0) | vsrai.32 v2, v1, 1
+        vld v2, 8(a0) | vadd.32 v0, v2, v0
+        vst v0, 0(a0) | vsub.32 v0, v1, v0
+        vst v0, 128(a0) | vcmul.h v0, v3, v4
+        vld v3, 144(a0) | vsrai.32 v1, v2, 1
+        vld v1, 16(a0) | vadd.32 v0, v1, v0
+        vst v0, 8(a0) | vsub.32 v0, v2, v0
+        vst v0, 136(a0) | vcmul.l v0, v3, v5
+        vld v3, 152(a0) | vsrai.32 v2, v1, 1
+        vld v2, 24(a0) | vadd.32 v0, v2, v0
+        vst v0, 16(a0) | vsub.32 v0, v1, v0
+        vst v0, 144(a0) | vcmul.h v0, v3, v5
+        vld v3, 160(a0) | vsrai.32 v1, v2, 1
+        vld v1, 32(a0) | vadd.32 v0, v1, v0
+        vst v0, 24(a0) | vsub.32 v0, v2, v0
+        vst v0, 152(a0) | vcmul.l v0, v3, v6
+        vld v3, 168(a0) | vsrai.32 v2, v1, 1
+        vld v2, 40(a0) | vadd.32 v0, v2, v0
+        vst v0, 32(a0) | vsub.32 v0, v1, v0
+        vst v0, 160(a0) | vcmul.h v0, v3, v6
+        vld v3, 176(a0) | vsrai.32 v1, v2, 1
+        vld v1, 48(a0) | vadd.32 v0, v1, v0
+        vst v0, 40(a0) | vsub.32 v0, v2, v0
+        vst v0, 168(a0) | vcmul.l v0, v3, v7
+        vld v3, 184(a0) | vsrai.32 v2, v1, 1
+        vld v2, 56(a0) | vadd.32 v0, v2, v0
+        vst v0, 48(a0) | vsub.32 v0, v1, v0
+        vst v0, 176(a0) | vcmul.h v0, v3, v7
+        vld v3, 192(a0) | vsrai.32 v1, v2, 1
+        vld v1, 64(a0) | vadd.32 v0, v1, v0
+        vst v0, 56(a0) | vsub.32 v0, v2, v0
+        vst v0, 184(a0) | vcmul.l v0, v3, v8
+        vld v3, 200(a0) | vsrai.32 v2, v1, 1
+        vld v2, 72(a0) | vadd.32 v0, v2, v0
+        vst v0, 64(a0) | vsub.32 v0, v1, v0
+        vst v0, 192(a0) | vcmul.h v0, v3, v8
+        vld v3, 208(a0) | vsrai.32 v1, v2, 1
+        vld v1, 80(a0) | vadd.32 v0, v1, v0
+        vst v0, 72(a0) | vsub.32 v0, v2, v0
+        vst v0, 200(a0) | vcmul.l v0, v3, v9
+        vld v3, 216(a0) | vsrai.32 v2, v1, 1
+        vld v2, 88(a0) | vadd.32 v0, v2, v0
+        vst v0, 80(a0) | vsub.32 v0, v1, v0
+        vst v0, 208(a0) | vcmul.h v0, v3, v9
+        vld v3, 224(a0) | vsrai.32 v1, v2, 1
+        vld v1, 96(a0) | vadd.32 v0, v1, v0
+        vst v0, 88(a0) | vsub.32 v0, v2, v0
+        vst v0, 216(a0) | vcmul.l v0, v3, v10
+        vld v3, 232(a0) | vsrai.32 v2, v1, 1
+        vld v2, 104(a0) | vadd.32 v0, v2, v0
+        vst v0, 96(a0) | vsub.32 v0, v1, v0
+        vst v0, 224(a0) | vcmul.h v0, v3, v10
+        vld v3, 240(a0) | vsrai.32 v1, v2, 1
+        vld v1, 112(a0) | vadd.32 v0, v1, v0
+        vst v0, 104(a0) | vsub.32 v0, v2, v0
+        vst v0, 232(a0) | vcmul.l v0, v3, v11
+        vld v3, 248(a0) | vsrai.32 v2, v1, 1
+        vld v2, 120(a0) | vadd.32 v0, v2, v0
+        vst v0, 112(a0) | vsub.32 v0, v1, v0
+        vst v0, 240(a0) | vcmul.h v0, v3, v11
+         | vsrai.32 v1, v2, 1
+        sw x0, 0x0C(s0) | vadd.32 v0, v1, v0
+        vst v0, 120(a0) | vsub.32 v0, v2, v0
+        vst v0, 248(a0)
         ret
