@@ -737,7 +737,9 @@ module dsp_core_tb;
       data_seen = rcv_data;
       if (valid_seen && $isunknown(rcv_data))
         fail("rcv_data unknown while rcv_valid is high");
+      // Take no sample before the first reset has acted, since a netlist powers up at random
       ready_driven = random_below(2, 100) < rcv_ready_percent;
+      ready_driven = ready_driven && outputs_checked;
       rcv_ready = ready_driven;
     end
   endtask
@@ -898,6 +900,23 @@ module dsp_core_tb;
   // ---------------------------------------------------------------------------
   // Core control
   // ---------------------------------------------------------------------------
+
+  // Find the register count from the first SIMD register that answers ERROR
+  task automatic probe_simd_registers();
+    logic [31:0] value;
+    bit          error;
+    simd_registers = 0;
+    for (int i = 12; i <= 20 && simd_registers == 0; i++) begin
+      bus_access(VREG_BASE + 16'(8 * i), 1'b0, WORD, '0, value, error);
+      if (error)
+        simd_registers = i;
+    end
+    if (simd_registers == 0) begin
+      fail("no SIMD register from v12 to v20 answers ERROR");
+      simd_registers = 12;
+    end
+    note($sformatf("%0d SIMD registers", simd_registers));
+  endtask
 
   task automatic clear_registers();
     for (int i = 1; i < 16; i++)
@@ -1333,7 +1352,7 @@ module dsp_core_tb;
     core_reset_edges = 0;
     core_reset_count = 0;
     outputs_checked = 1'b0;
-    simd_registers = 16;
+    simd_registers = 12;
     next_tag = 0;
     mic_sent = 0;
     rcv_received = 0;
@@ -1425,6 +1444,7 @@ module dsp_core_tb;
       fail("outputs not at their idle values after reset");
     wait_core_alive();
     expect_word(ID, ID_VALUE, "ID");
+    probe_simd_registers();
 
     // Run the test
     test_started = 1'b1;
