@@ -2,7 +2,8 @@
 
 TOP := dsp_core
 BUILD ?= build/$(TOP)
-NUM_SIMD_REGS ?= 16
+# Take the register count from the RTL default unless it is given
+NUM_SIMD_REGS ?= $(shell sed -n "s/.*parameter int NUM_SIMD_REGS = \([0-9]*\).*/\1/p" rtl/dsp_core.sv)
 SEED ?= 1
 PNR_THREADS ?= 4
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -30,7 +30,7 @@ State                        Contents
 ``pc``                       Byte address of the next bundle, 8-byte aligned, 13 bits
 ``x1`` to ``x15``            Scalar registers, 32 bits (``x0`` reads as zero)
 ``v0`` and up                SIMD registers, 64 bits (``NUM_SIMD_REGS`` entries, 12 to 20)
-``acc0``, ``acc1``           Multiply accumulators, 32 bits, signed
+``acc0``, ``acc1``           Multiply accumulators, 32 bits, signed, cleared by the core reset
 ``mask0``, ``mask1``         Circular-addressing masks, 16 bits
 Instruction memory           1,024 bundles of 64 bits
 Data memory                  1,024 words of 64 bits (8 KB)
@@ -75,8 +75,10 @@ The scalar slot executes RV32E (RISC-V base integer instruction set with 16
 registers, version 2.1) with these exceptions and additions:
 
 - A register specifier above 15 is an illegal instruction.
-- ``FENCE`` and ``FENCE.I`` are NOPs.
-- ``EBREAK`` halts the core after the bundle that holds it. ``ECALL`` is an
+- ``FENCE`` and ``FENCE.I`` (MISC-MEM with funct3 000 or 001) are NOPs. Their
+  other fields are not checked.
+- ``EBREAK`` (exactly ``0x00100073``) halts the core after the bundle that
+  holds it. Any other SYSTEM encoding is illegal. ``ECALL`` is an
   illegal instruction. There are no CSR instructions and no other system
   instructions.
 - Loads and stores ignore the address bits below their size, so every access is
@@ -190,7 +192,9 @@ Multiply array, custom-2
 
 The multiply array holds four signed 24x16 multipliers and the two
 accumulators. ``funct7`` must be zero. Register fields that an operation does
-not use are ignored.
+not use are ignored, and only the fields that it uses are checked against
+``NUM_SIMD_REGS``. The same holds for the subword ALU (``vb`` of ``VUNPKL`` and
+``VUNPKH``, and the immediate of the immediate forms, are not specifiers).
 
 ====== ============ ============================================================
 funct3 Mnemonic     Operation
