@@ -89,7 +89,7 @@ clean:
 # its results, and the summary counts the rest.
 CI_DIR := build/ci
 CI_STEPS := signoff model cases synth place flow equivalence early floorplan slices
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_THREADS ?= 4
 TEST_PYTHON ?= python3
 FLOW_CHECK_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
@@ -223,3 +223,28 @@ check-x: $(GATE_NETLIST)
 	grep "^reset x:" $(GATE_DIR)/reset_x.log || tail -20 $(GATE_DIR)/reset_x.log; \
 	test $$status -eq 0 && grep -qx "reset x: PASS" $(GATE_DIR)/reset_x.log || \
 		{ echo "reset x: FAILED, simulator exit $$status"; exit 1; }
+
+# Whole sign-off
+# Rebuilds every stage from the sources, writes the supply feed points for the
+# routed grid, runs the sign-off command and then the project's own checks.
+SIGNOFF_DIR ?= build/signoff/$(TOP)
+
+.PHONY: signoff power-sources
+
+power-sources: $(LAYOUT_DIR)/final.def
+	$(TEST_PYTHON) scripts/power_sources.py $(LAYOUT_DIR)/final.def signoff/power_sources.toml
+
+signoff: $(LAYOUT_DIR)/final.gds power-sources
+	@echo "signoff: whole run, report in $(SIGNOFF_DIR)"
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	for check in check-floorplan check-slices-final check-scan check-x; do \
+		echo "signoff: $$check"; \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	test $$status -eq 0
+
+# Slice check on the routed database
+.PHONY: check-slices-final
+check-slices-final: $(LAYOUT_DIR)/final.odb
+	$(TEST_PYTHON) scripts/check_slices.py $(LAYOUT_DIR)/slices.tsv $(LAYOUT_DIR)/final.def

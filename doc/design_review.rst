@@ -177,3 +177,17 @@ architecture are reviewed in the same way and added here.
        ended with ERROR around a core reset.
      - ``core_reset``: accesses outside the window performed exactly once,
        accesses inside it at most once (planned)
+   * - DR-15
+     - Found in the first routed layout (run r02). With 15 um halos on both
+       faces, the 40 um audio channel kept 10 um, and the row cut left no row
+       in it. The stream ports, the receiver read data and the microphone
+       buffer inputs were driven 1.2 to 1.5 mm from the channel's east mouth
+       (``A_DOUT`` loads up to 327 fF against 64 fF, 1.4 ns slew on ``A_WEN``).
+       Two rows aligned in the 40 um channel then overflowed global routing at
+       its east mouth at 12 entries.
+     - high
+     - The audio channel is 60 um, like the bank channels, and its free space
+       is aligned to the rows, which leaves seven rows for the stream ports
+       and the DMA buffer interface. The channel of the plan was 40 um.
+     - The electrical and slack checks of sign-off on the routed layout, and
+       the floorplan check in CI (run r03)

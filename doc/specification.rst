@@ -723,8 +723,8 @@ Item                                       Value
 ========================================== ===========================================
 Channel between 512x64 banks               60 um, of which 30 um (seven rows) lie outside
                                            the halos
-Channel between the audio buffers          40 um, of which 10 um (two rows) lie outside
-                                           the halos
+Channel between the audio buffers          60 um, of which 30 um (seven rows) lie outside
+                                           the halos, aligned to the rows
 Height of each 512x64 stack                442.68 um
 Band height                                about 695 um
 Strip width beside each 512x64 stack       about 168 um

@@ -22,7 +22,7 @@ foreach scene {slow fast} {
 }
 global_route -start_incremental
 unset_case_analysis [get_ports $test_mode_port]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $test_mode_port]
 repair_timing -setup -setup_margin $global_route_setup_margin
 repair_timing -hold -hold_margin $global_route_hold_margin

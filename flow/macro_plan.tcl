@@ -86,8 +86,8 @@ proc plan_macros {core} {
     set band_middle [expr {($data_top + $instruction_bottom) / 2.0}]
 
     # Align the audio channel's free space to the rows
-    # The 40 um channel keeps only 10 um between the two halos, so its lower edge
-    # must fall on a row boundary for two rows to survive the row cut.
+    # Its lower edge falls on a row boundary, so no row between the two halos is
+    # lost to the row cut.
     set row_height [expr {[[core_site] getHeight] / double($dbu)}]
     set audio_macro_height [expr {[[$rcv getMaster] getHeight] / double($dbu)}]
     set free_bottom [expr {$band_middle - $audio_height / 2.0 + $audio_macro_height + $macro_halo}]

@@ -186,7 +186,7 @@ foreach scene {slow fast} {
 # repair leaves constant nets unbuffered, while these switch in the shift mode.
 unset_case_analysis [get_ports $test_mode_port]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $test_mode_port]
 
 # Repair setup, then hold at both corners, and legalize

@@ -24,7 +24,7 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set macro_halo 15.0
 set instruction_channel 60.0
 set data_channel 60.0
-set audio_channel 40.0
+set audio_channel 60.0
 set mouth_blockage_depth 20.0
 
 # Pins
@@ -82,6 +82,8 @@ set macro_clock_spacing 800.0
 # Repair after the clock tree
 set post_tree_setup_margin 0.30
 set post_tree_hold_margin 0.05
+set repair_slew_margin 25
+set repair_cap_margin 20
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set tie_fanout 8

@@ -1,4 +1,4 @@
-include = "signoff/dsp_core.limits.toml"
+include = ["signoff/dsp_core.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -148,3 +148,11 @@ reason = "core-domain interrupt levels, each through a two-flop synchronizer int
 # Power
 [power]
 mode = "func"
+from_ns = "program_start_ns"
+to_ns = "program_end_ns"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "BUSY is treated as IDLE, so only htrans[1] tells a transfer from none"
