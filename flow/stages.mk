@@ -62,17 +62,32 @@ final_INPUTS := $(LAYOUT_DIR)/detail_route.odb $(ROUTE_COMMON)
 ROUTE_STAGES := clock_tree post_tree global_route detail_route final
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call layout_stage,$(stage))))
 
-.PHONY: clock route gds clock-report final-picture
+# ECO on the routed database, timed on the sign-off extraction of the layout before it
+# Two rounds: the second repairs the wires and buffers of the first.
+extraction = $(LAYOUT_DIR)/extraction_$(1)/parasitics/slow_1p08V_125C.spef $(LAYOUT_DIR)/extraction_$(1)/parasitics/fast_1p32V_m40C.spef
+eco_INPUTS := $(LAYOUT_DIR)/final.odb $(call extraction,final) $(ROUTE_COMMON)
+eco_second_INPUTS := $(LAYOUT_DIR)/eco.odb $(call extraction,eco) flow/eco.tcl $(ROUTE_COMMON)
+$(eval $(call layout_stage,eco))
+$(eval $(call layout_stage,eco_second))
+
+$(LAYOUT_DIR)/extraction_%/parasitics/slow_1p08V_125C.spef $(LAYOUT_DIR)/extraction_%/parasitics/fast_1p32V_m40C.spef &: $(LAYOUT_DIR)/%.gds
+	@echo "layout: sign-off extraction of $*"
+	@signoff run signoff/$(TOP).toml -D layout=$* --only parasitics --out $(LAYOUT_DIR)/extraction_$* > $(LAYOUT_DIR)/extraction_$*.log 2>&1; \
+		tail -3 $(LAYOUT_DIR)/extraction_$*.log
+	@test -s $(LAYOUT_DIR)/extraction_$*/parasitics/slow_1p08V_125C.spef
+
+.PHONY: clock route gds eco clock-report final-picture
 clock: $(LAYOUT_DIR)/post_tree.odb
 route: $(LAYOUT_DIR)/final.odb
-gds: $(LAYOUT_DIR)/final.gds
+eco: $(LAYOUT_DIR)/eco_second.odb
+gds: $(LAYOUT_DIR)/eco_second.gds
 
-# Merge the routed DEF with the cell and SRAM layouts
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/merge_gds.py
-	@echo "layout: final.gds"
-	@$(LAYOUT_ENV) $(PYTHON_EXE) scripts/merge_gds.py $(LAYOUT_DIR)/final.def $@ > $(LAYOUT_DIR)/merge_gds.log 2>&1 || \
-		(tail -20 $(LAYOUT_DIR)/merge_gds.log; exit 1)
-	@tail -3 $(LAYOUT_DIR)/merge_gds.log
+# Merge a routed DEF with the cell and SRAM layouts
+$(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.odb scripts/merge_gds.py
+	@echo "layout: $(@F)"
+	@$(LAYOUT_ENV) $(PYTHON_EXE) scripts/merge_gds.py $(LAYOUT_DIR)/$*.def $@ > $(LAYOUT_DIR)/merge_gds_$*.log 2>&1 || \
+		(tail -20 $(LAYOUT_DIR)/merge_gds_$*.log; exit 1)
+	@tail -3 $(LAYOUT_DIR)/merge_gds_$*.log
 
 # Clock skew, insertion delay and SRAM clock arrivals of the routed design
 clock-report: $(LAYOUT_DIR)/final.odb

@@ -1,10 +1,14 @@
 include = ["signoff/dsp_core.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# Layout under judgement: the second ECO round's result, or an earlier one (-D layout=final)
+[vars]
+layout = "eco_second"
+
 [files]
 synth = "build/dsp_core/synth/dsp_core.v"
-def = "build/dsp_core/final.def"
-gds = "build/dsp_core/final.gds"
+def = "build/dsp_core/$layout.def"
+gds = "build/dsp_core/$layout.gds"
 
 # SRAMs
 [[macro]]

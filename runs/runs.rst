@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one layout run that decided something. WNS, TNS and hold are the
+sign-off timer's on core_clk in ``func`` (setup at the slow corner, hold at the
+fast corner) where a sign-off run was made, and the flow's own timer otherwise,
+marked (flow). Overflow is global routing's count of tracks over the adjusted
+capacity. Area is the standard-cell area without fill.
+
+===== ========================== ============== ========== ========= ========= ========= ======= ===========
+Run   Design                     Stage reached  WNS (ns)   TNS (ns)  Hold (ns) Overflow  DRC     Area (um2)
+===== ========================== ============== ========== ========= ========= ========= ======= ===========
+r01   12 to 20 entries           placement      see record 0 to -1.1 n/a       n/a       n/a     see record
+r02   16 entries, first pass     final, so3     +0.169     0         +0.021    n/a       0       n/a
+r02   16 entries, sixth pass     final, so6     +0.396     0         +0.015    36        0       542,885
+===== ========================== ============== ========== ========= ========= ========= ======= ===========
+
+Records: ``r01-register-count.rst``, ``r02-first-route.rst``.
