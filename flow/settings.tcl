@@ -104,7 +104,7 @@ set detail_route_setup_reach 0.3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO on the routed database
-set eco_slew_margin 30
+set eco_slew_margin 50
 set eco_cap_margin 20
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02

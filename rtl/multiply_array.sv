@@ -39,7 +39,7 @@ module multiply_array (
     logic [WIDTH-1:0]  level [2][7][ROWS];
     logic              product_clock;
     logic [WIDTH-1:0]  product_sum_q [2];
-    logic [WIDTH-1:2]  product_carry_q [2];
+    logic [WIDTH-3:0]  product_carry_q [2];
     logic              accumulator_clock;
     logic [31:0]       acc0_q;
     logic [31:0]       acc1_q;
