@@ -190,7 +190,7 @@ check-flow: $(LAYOUT_DIR)/detail_place.odb
 # Gate-level checks on the netlist of the layout
 # The routed database is taken once it exists, the placed one before.
 GATE_DIR ?= $(LAYOUT_DIR)/gate
-GATE_DB ?= $(firstword $(wildcard $(LAYOUT_DIR)/eco_second.odb $(LAYOUT_DIR)/final.odb) $(LAYOUT_DIR)/detail_place.odb)
+GATE_DB ?= $(firstword $(wildcard $(LAYOUT_DIR)/eco_third.odb $(LAYOUT_DIR)/final.odb) $(LAYOUT_DIR)/detail_place.odb)
 GATE_NETLIST ?= $(GATE_DIR)/$(TOP).v
 SCAN_STITCH_LOG := $(LAYOUT_DIR)/scan_stitch.log
 
@@ -232,14 +232,14 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff power-sources
 
-power-sources: $(LAYOUT_DIR)/eco_second.odb
-	$(TEST_PYTHON) scripts/power_sources.py $(LAYOUT_DIR)/eco_second.def signoff/power_sources.toml
+power-sources: $(LAYOUT_DIR)/eco_third.odb
+	$(TEST_PYTHON) scripts/power_sources.py $(LAYOUT_DIR)/eco_third.def signoff/power_sources.toml
 
-signoff: $(LAYOUT_DIR)/eco_second.gds power-sources
+signoff: $(LAYOUT_DIR)/eco_third.gds power-sources
 	@echo "signoff: whole run, report in $(SIGNOFF_DIR)"
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || status=1; \
-	for check in check-floorplan check-slices-final check-scan check-x; do \
+	for check in check-floorplan check-slices-final check-scan check-x views; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -247,5 +247,5 @@ signoff: $(LAYOUT_DIR)/eco_second.gds power-sources
 
 # Slice check on the database after the ECO
 .PHONY: check-slices-final
-check-slices-final: $(LAYOUT_DIR)/eco_second.odb
-	$(TEST_PYTHON) scripts/check_slices.py $(LAYOUT_DIR)/slices.tsv $(LAYOUT_DIR)/eco_second.def
+check-slices-final: $(LAYOUT_DIR)/eco_third.odb
+	$(TEST_PYTHON) scripts/check_slices.py $(LAYOUT_DIR)/slices.tsv $(LAYOUT_DIR)/eco_third.def

@@ -72,12 +72,14 @@ for {set chain 0} {$chain < $core_chain_count} {incr chain} {
 }
 lappend chains [u_order [dict get $flops fabric_clk]]
 
-# Keep the first stage of a synchronizer off the end of a chain
-# The scan output would otherwise be timed from a flop that samples the other clock.
+# Keep the first stage of a synchronizer and the sliced flops off the end of a chain
+# The scan output would otherwise be timed from a flop that samples the other clock,
+# or driven by a fixed slice flop, whose net port buffering leaves alone.
 set stitched {}
 foreach chain $chains {
     set position [expr {[llength $chain] - 1}]
-    while {[regexp $synchronizer_first_stage [[lindex $chain $position] getName]]} {
+    while {[regexp $synchronizer_first_stage [[lindex $chain $position] getName]]
+           || [[lindex $chain $position] getPlacementStatus] eq "FIRM"} {
         incr position -1
     }
     set last [lindex $chain $position]

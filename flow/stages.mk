@@ -63,12 +63,14 @@ ROUTE_STAGES := clock_tree post_tree global_route detail_route final
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call layout_stage,$(stage))))
 
 # ECO on the routed database, timed on the sign-off extraction of the layout before it
-# Two rounds: the second repairs the wires and buffers of the first.
+# Three rounds: each repairs the wires and buffers of the one before.
 extraction = $(LAYOUT_DIR)/extraction_$(1)/parasitics/slow_1p08V_125C.spef $(LAYOUT_DIR)/extraction_$(1)/parasitics/fast_1p32V_m40C.spef
 eco_INPUTS := $(LAYOUT_DIR)/final.odb $(call extraction,final) $(ROUTE_COMMON)
 eco_second_INPUTS := $(LAYOUT_DIR)/eco.odb $(call extraction,eco) flow/eco.tcl $(ROUTE_COMMON)
+eco_third_INPUTS := $(LAYOUT_DIR)/eco_second.odb $(call extraction,eco_second) flow/eco.tcl $(ROUTE_COMMON)
 $(eval $(call layout_stage,eco))
 $(eval $(call layout_stage,eco_second))
+$(eval $(call layout_stage,eco_third))
 
 $(LAYOUT_DIR)/extraction_%/parasitics/slow_1p08V_125C.spef $(LAYOUT_DIR)/extraction_%/parasitics/fast_1p32V_m40C.spef &: $(LAYOUT_DIR)/%.gds
 	@echo "layout: sign-off extraction of $*"
@@ -79,8 +81,8 @@ $(LAYOUT_DIR)/extraction_%/parasitics/slow_1p08V_125C.spef $(LAYOUT_DIR)/extract
 .PHONY: clock route gds eco clock-report final-picture
 clock: $(LAYOUT_DIR)/post_tree.odb
 route: $(LAYOUT_DIR)/final.odb
-eco: $(LAYOUT_DIR)/eco_second.odb
-gds: $(LAYOUT_DIR)/eco_second.gds
+eco: $(LAYOUT_DIR)/eco_third.odb
+gds: $(LAYOUT_DIR)/eco_third.gds
 
 # Merge a routed DEF with the cell and SRAM layouts
 $(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.odb scripts/merge_gds.py
@@ -95,3 +97,21 @@ clock-report: $(LAYOUT_DIR)/final.odb
 
 final-picture: $(LAYOUT_DIR)/final.odb
 	$(LAYOUT_ENV) $(PYTHON_EXE) scripts/layout_picture.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.png
+
+# Hand-off views: GDS, LEF abstract, netlist, Liberty and SPEF at the slow and fast corners, SDC
+VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEW_CORNERS := slow_1p08V_125C:slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m40C:fast_1p32V_m55C
+
+.PHONY: views
+views: $(LAYOUT_DIR)/eco_third.gds $(call extraction,eco_third)
+	@mkdir -p $(VIEWS_DIR)
+	@for entry in $(VIEW_CORNERS); do \
+		corner=$${entry%%:*}; rest=$${entry#*:}; cells=$${rest%%:*}; sram=$${rest#*:}; \
+		echo "views: $$corner"; \
+		$(LAYOUT_ENV) VIEW_CORNER=$$corner VIEW_CELL_CORNER=$$cells VIEW_SRAM_CORNER=$$sram \
+			$(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+		cp $(LAYOUT_DIR)/extraction_eco_third/parasitics/$$corner.spef $(VIEWS_DIR)/dsp_core_$$corner.spef; \
+	done
+	@cp $(LAYOUT_DIR)/eco_third.gds $(VIEWS_DIR)/dsp_core.gds
+	@cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_interface.sdc $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)

@@ -1,9 +1,9 @@
 include = ["signoff/dsp_core.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# Layout under judgement: the second ECO round's result, or an earlier one (-D layout=final)
+# Layout under judgement: the last ECO round's result, or an earlier one (-D layout=final)
 [vars]
-layout = "eco_second"
+layout = "eco_third"
 
 [files]
 synth = "build/dsp_core/synth/dsp_core.v"
