@@ -4,10 +4,10 @@ Hogback-DSP design review
 The plan of the core was reviewed against the requirements before any design
 work. Each finding below is a concrete case that failed in the plan as first
 written, with the fix that the specification now carries, or the reason why
-nothing was changed. The last column names the testbench run (``+test=NAME``)
-or the flow run that covers the finding and its status. A status stays
-*planned* until that run has been made and has passed. Later changes to the
-architecture are reviewed in the same way and added here.
+nothing was changed. The last column names the testbench run (``+test=NAME``,
+with the test case where the run loads one) or the layout run that covers the
+finding, and its status at run r03. Later changes to the architecture are
+reviewed in the same way and added here.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +26,8 @@ architecture are reviewed in the same way and added here.
      - high
      - Both register files are write-through, and the W-stage copy of the load
        data is a bypass register.
-     - ``hazards``: a load and its use at distances 1 to 4 with a load in every
-       bundle between, SIMD and scalar (planned)
+     - ``+test=cases``, case ``hazards``: a load and its use at distances 1 to
+       4 with a load in every bundle between, SIMD and scalar (passes)
    * - DR-2
      - The read budget puts the load register within 100 um of the bank pins,
        but as a bypass register it had to lie in its slice within 5 um. Bit 32
@@ -37,7 +37,8 @@ architecture are reviewed in the same way and added here.
        script. Its W-stage copy in the slices is the bypass register, and the
        load-to-use distance stays at three bundles.
      - Slice check on the routed database, and the timing of the data-bank
-       read path in the placement run (planned)
+       read path in the placement run (slice check passes on the routed
+       database of r03; the read paths meet setup at sign-off)
    * - DR-3
      - The testbench read free-running counters through the crossing about 20
        core cycles apart, so a 256-bundle window with no bubble gave
@@ -47,8 +48,9 @@ architecture are reviewed in the same way and added here.
      - The program starts and stops both counters with core-register stores at
        the window's edges, only SIMD operations other than the NOP count, and
        the testbench reads the held counters.
-     - ``workload`` printing ``FIGURE simd_ops_per_cycle``, and ``directed``
-       with one injected stall that must lower the figure (planned)
+     - ``+test=workload`` printing ``FIGURE simd_ops_per_cycle`` (1.000), and
+       ``+test=arbitration``, case ``workload_stall``, in which one injected
+       host access must add exactly one cycle (passes)
    * - DR-4
      - With a byte ``pc``, a bank select of ``pc`` bit 9 fetched bundle 64 from
        bank 1, and ``JAL`` linked ``pc + 4``, the middle of a bundle, so a
@@ -57,8 +59,9 @@ architecture are reviewed in the same way and added here.
      - ``pc`` is a byte address with the bank in bit 12 and the row in bits
        11:3. Sequential fetch, the link and ``AUIPC`` use the bundle address
        with a step of 8, and a target with bits 2:0 not zero is illegal.
-     - ``directed``: a program longer than 512 bundles that crosses the bank
-       boundary with nested calls and returns, and an illegal target (planned)
+     - ``+test=cases``, cases ``calls`` (a program longer than 512 bundles
+       that crosses the bank boundary with nested calls and returns) and
+       ``illegal_target`` (passes)
    * - DR-5
      - With ``rcv_ready`` only captured by a flop, the block learned of a
        transfer a cycle late and sent a sample twice or dropped it. With a
@@ -68,9 +71,9 @@ architecture are reviewed in the same way and added here.
      - ``rcv_ready`` enables the ``rcv_valid`` and ``rcv_data`` registers
        directly, and ``hsel``, ``htrans[1]`` and ``hready`` form the next
        ``hreadyout``.
-     - ``streams`` with random ``rcv_ready`` patterns, every sample once and
+     - ``+test=streams`` with random ``rcv_ready`` patterns, every sample once and
        in order, and ``ahb`` with back-to-back transfers and transfers after
-       idle cycles (planned)
+       idle cycles in ``+test=bus`` (passes)
    * - DR-6
      - A pass over FFT bins 0 to 15 reads bank 0 for 16 cycles in a row. With
        a bound of 16 cycles, a DMA request at its start won and stalled the
@@ -78,9 +81,9 @@ architecture are reviewed in the same way and added here.
      - medium
      - The bound is 256 cycles. Audio needs one data-bank access in several
        thousand cycles, and each buffer holds 32 ms of samples.
-     - ``arbitration`` with one bank held busy while the DMA and the host wait,
-       checking the bound, and ``workload`` with no stall in its window
-       (planned)
+     - ``+test=arbitration`` with one bank held busy while the DMA and the host wait,
+       checking the bound, and ``+test=workload`` with no stall in its window
+       while host reads run alongside (passes)
    * - DR-7
      - ``VLD v1`` in bundle 0 and an ALU operation that writes ``v1`` in bundle
        1 write ``v1`` at the end of the same cycle through different ports.
@@ -88,8 +91,8 @@ architecture are reviewed in the same way and added here.
      - medium
      - The SIMD result of the younger bundle wins, and the bypass selection
        follows the same order.
-     - ``hazards``: a load followed by an operation that writes the same
-       register at distances 1 and 2 (planned)
+     - ``+test=cases``, case ``hazards``: a load followed by an operation that
+       writes the same register at distances 1 and 2 (passes)
    * - DR-8
      - A: with the core clock divided by 16, a one-cycle fabric reset dropped
        and raised the request between two core edges, and a stale acknowledge
@@ -102,10 +105,10 @@ architecture are reviewed in the same way and added here.
        synchronizer are not reset by ``fabric_rst_n``, the core-alive
        synchronizer is cleared asynchronously by ``core_rst_n``, and ERROR
        means not performed outside the window of DR-14.
-     - ``core_reset`` and ``fabric_reset``: each reset alone during a pending
-       read and a pending write, at several phases and at a divided core
-       clock, each access performed once with OKAY or not at all with ERROR
-       (planned)
+     - ``+test=core_reset`` and ``+test=fabric_reset``: each reset alone
+       during a pending read and a pending write, at several phases and at a
+       divided core clock, each access performed once with OKAY or not at all
+       with ERROR (passes)
    * - DR-9
      - A master released by ``fabric_rst_n`` issued an address phase in the
        first cycle. The bridge's reset synchronizer still held it in reset, so
@@ -115,8 +118,9 @@ architecture are reviewed in the same way and added here.
      - ``fabric_rst_n`` is the bus reset, released synchronously by the
        system, and is used without an internal synchronizer. Its release is
        timed against ``fabric_clk``.
-     - ``fabric_reset``: a write and a read in the first cycle after release,
-       and the recovery and removal checks of the sign-off timing (planned)
+     - ``+test=bus`` and ``+test=fabric_reset``: a write and a read in the
+       first cycle after release (passes), and the recovery and removal checks
+       of the sign-off timing (pass in r03)
    * - DR-10
      - ``core_rst_n`` fell 0.3 ns after the edge that launched a store. The
        address flops cleared inside the macro's hold window of 0.85 ns, and the
@@ -127,10 +131,10 @@ architecture are reviewed in the same way and added here.
        core flops change only on clock edges, and the SRAM address, data and
        mask flops have no reset. The specification states the shortest pulse
        that is seen.
-     - ``core_reset``: a reset during a stream of stores, after which data
-       memory holds a prefix of the program's stores and no other word
-       differs, and the recovery and removal checks of the sign-off timing
-       (planned)
+     - ``+test=core_reset``: a reset during a stream of stores, after which
+       data memory holds a prefix of the program's stores and no other word
+       differs (passes), and the recovery and removal checks of the sign-off
+       timing (pass in r03)
    * - DR-11
      - The halos take about 126,000 um2 of the core, so 560,000 um2 of cells filled
        64% of the placeable area and the band alone reached 78% before the
@@ -144,7 +148,8 @@ architecture are reviewed in the same way and added here.
        slice column starts east of the audio stack at about x = 450 um.
      - Floorplan check in CI (utilization by the stated definition, keep-outs,
        macro places), and the density and congestion maps of the first
-       placement run (planned)
+       placement run (the floorplan check passes in CI; see run records r01
+       and r02)
    * - DR-12
      - The 512x64 data and mask pins need about 1.0 ns of hold at the slow
        corner. With a balanced clock a channel flop gives about 0.41 ns, so
@@ -155,7 +160,8 @@ architecture are reviewed in the same way and added here.
        which brings the hold near zero slack and widens the read margin to
        about 2.3 ns.
      - Macro clock arrivals in the clock-tree run, and the hold slack at the
-       macro pins in the sign-off timing at both corners (planned)
+       macro pins in the sign-off timing at both corners (hold passes at
+       every corner in r03, by 0.001 ns at the fast corner)
    * - DR-13
      - The chip's straps and pads add their own drop to the block's 3%.
      - medium
@@ -164,7 +170,7 @@ architecture are reviewed in the same way and added here.
        be the crossing points of the chip's TopMetal2 straps at a stated pitch,
        not the whole TopMetal1 stripes.
      - The IR-drop check of the sign-off with those sources, and the strap
-       pitch stated in the integration notes (planned)
+       pitch stated in the integration notes (0.08% drop in r03)
    * - DR-14
      - Residual limit of the crossing. A write that the core domain performed
        fewer than two core cycles before its internal reset asserted, or whose
@@ -176,7 +182,7 @@ architecture are reviewed in the same way and added here.
        interface description, and the host reads back or repeats a write that
        ended with ERROR around a core reset.
      - ``core_reset``: accesses outside the window performed exactly once,
-       accesses inside it at most once (planned)
+       accesses inside it at most once (passes)
    * - DR-15
      - Found in the first routed layout (run r02). With 15 um halos on both
        faces, the 40 um audio channel kept 10 um, and the row cut left no row
@@ -190,4 +196,4 @@ architecture are reviewed in the same way and added here.
        is aligned to the rows, which leaves seven rows for the stream ports
        and the DMA buffer interface. The channel of the plan was 40 um.
      - The electrical and slack checks of sign-off on the routed layout, and
-       the floorplan check in CI (run r03)
+       the floorplan check in CI (the audio misses are gone in r03)

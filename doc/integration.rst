@@ -10,7 +10,10 @@ description. This note gives what you need to place it in the chip.
 Views
 -----
 
-The views are built from the routed block.
+The views are built from the routed block after its last ECO round by
+``make views`` (``make signoff`` builds them too) into ``build/dsp_core/views``.
+Each Liberty view is written in a session that holds only its own corner, on
+the sign-off extraction of that corner. The SPEF views are those extractions.
 
 ============== ==============================================================================
 View           Contents
@@ -100,15 +103,16 @@ instruction memory stands.
 ====== ============================================================================ =====================
 Edge   Ports                                                                        Pin layer
 ====== ============================================================================ =====================
-West   ``core_clk``, ``core_rst_n``, ``mic_data``, ``mic_valid``, ``mic_ready``,     to be entered
+West   ``core_clk``, ``core_rst_n``, ``mic_data``, ``mic_valid``, ``mic_ready``,     Metal3
        ``rcv_data``, ``rcv_valid``, ``rcv_ready``
-East   ``fabric_clk``, ``fabric_rst_n``, the AHB-Lite ports (``h*``), ``irq``       to be entered
-South  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, beside the data       to be entered
+East   ``fabric_clk``, ``fabric_rst_n``, the AHB-Lite ports (``h*``), ``irq``       Metal3
+South  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, beside the data       Metal4
        memory stack
 ====== ============================================================================ =====================
 
-The layout designer decides the pin layers and enters them in this table when the
-pin placement is frozen. The pin positions are those of the LEF abstract.
+The audio ports sit in the west mouth of the audio channel, and the test ports
+on both sides of the data stack. The pin positions are those of the LEF
+abstract.
 
 What the chip provides
 ----------------------

@@ -683,7 +683,27 @@ of its halo lies outside the core (about 29,000 um2 in the floorplan below),
 which lowers the starting utilization of this outline to about 55% by the
 definition above. The outline is recomputed from the first scan-inserted
 netlist, with its measured standard-cell area and the halos as placed, and is
-then frozen. Until then every figure in this table is an estimate.
+then frozen. The figures in the table above are the plan's estimates.
+
+The RTL is frozen at commit ``5257a62``, with ``NUM_SIMD_REGS`` at 12. Later RTL
+changes need a reason from a report, a review or a failing test. The floorplan
+script computes the outline from the frozen scan-inserted netlist by the
+definition above, with the halos as placed, and it is frozen with the RTL:
+
+========================================== ===========================================
+Item                                       Frozen value
+========================================== ===========================================
+Standard-cell area, scan-inserted          454,569 um2
+Placeable area (core less macros, halos)   814,112 um2
+Starting utilization                       55.84%
+Core                                       1081.44 x 1515.78 um, 1.6392 mm2
+Die                                        1096.80 x 1530.90 um, 1.6791 mm2
+Height over width                          1.402
+========================================== ===========================================
+
+The core is smaller than the plan's estimate because the measured cell area is
+454,569 um2, not 560,000 um2, and because the halos of the stacks at the core
+edges lie partly outside the core.
 
 Floorplan
 ---------

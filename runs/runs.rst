@@ -13,6 +13,14 @@ Run   Design                     Stage reached  WNS (ns)   TNS (ns)  Hold (ns) O
 r01   12 to 20 entries           placement      see record 0 to -1.1 n/a       n/a       n/a     see record
 r02   16 entries, first pass     final, so3     +0.169     0         +0.021    n/a       0       n/a
 r02   16 entries, sixth pass     final, so6     +0.396     0         +0.015    36        0       542,885
+r03   12 entries, 60 um audio    whole sign-off -0.174     -0.174    +0.001    n/a       0       see record
+r04   two ECO rounds             ECO, stopped   +0.047     0         +0.056    n/a       0       n/a
+r05   three ECO rounds           whole sign-off -0.517     -2.399    +0.056    172 (1)   0       see record
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
-Records: ``r01-register-count.rst``, ``r02-first-route.rst``.
+(1) Tracks over the adjusted capacity on 145 gcell edges; every edge still had
+free tracks, and detailed routing ended with no violation.
+
+Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
+``r03-twelve-entries.rst``, ``r04-two-eco-rounds.rst``,
+``r05-three-eco-rounds.rst``.
