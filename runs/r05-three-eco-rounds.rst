@@ -63,4 +63,4 @@ Not run or unmet
 ----------------
 
 The setup and electrical misses above stand in ``signoff/pending``. The
-pictures of r04 show the same floorplan.
+picture ``r05-eco-third.png`` shows the layout after the third round.
