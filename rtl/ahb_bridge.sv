@@ -69,6 +69,7 @@ module ahb_bridge #(
     logic        hreadyout_q;
     logic        hresp_q;
     logic        ack_sync;
+    logic        alive_cleared;
     logic        alive_sync;
     logic        request_q;
     logic        owned_q;
@@ -94,7 +95,7 @@ module ahb_bridge #(
     logic        irq_q;
 
     // Synchronize the acknowledge, the alive flag and the interrupt sources.
-    // Only the alive flag is cleared, by the raw core reset. The others stay out of the bus reset,
+    // Only the alive flag's first synchronizer is cleared, by the raw core reset. The others stay out of the bus reset,
     // so that a level that is already high does not look like a new edge afterwards.
     sync_2ff u_ack_sync (
         .clk   (clk),
@@ -107,6 +108,15 @@ module ahb_bridge #(
         .clk   (clk),
         .rst_n (core_reset_n),
         .d     (core_alive),
+        .q     (alive_cleared)
+    );
+
+    // The clear falls between clock edges, so pass the flag through two flops that it does not clear.
+    // Only their output reaches the bridge logic, which then sees the fall at a clock edge.
+    sync_2ff u_alive_retime (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (alive_cleared),
         .q     (alive_sync)
     );
 

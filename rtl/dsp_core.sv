@@ -283,6 +283,7 @@ module dsp_core #(
     mic_port u_mic (
         .clk          (core_clk),
         .rst_n        (rst_n),
+        .test_en      (test_en),
         .mic_data     (mic_data),
         .mic_valid    (mic_valid),
         .mic_ready    (mic_ready),

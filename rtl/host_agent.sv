@@ -86,9 +86,11 @@ module host_agent (
     logic [31:0] read_data;
     logic [31:0] response_q;
 
+    // The request synchronizer is not reset, so a request that is still high when the reset ends
+    // reads high and counts as old until it has been seen low
     sync_2ff u_request_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (bridge_request),
         .q     (request_sync)
     );

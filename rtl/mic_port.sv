@@ -3,6 +3,7 @@
 module mic_port (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_en,
 
     // Stream
     input  logic [15:0] mic_data,
@@ -31,6 +32,10 @@ module mic_port (
     logic [1:0]  sram_mask_q;
     logic        read_issued_q;
     logic        read_valid_q;
+    logic        read_captured_q;
+    logic [31:0] sram_rdata;
+    logic        capture_clk;
+    logic [31:0] capture_q;
     logic [10:0] committed;
 
     // Register the stream inputs at the pins
@@ -83,10 +88,12 @@ module mic_port (
             sram_enable_q <= 1'b0;
             read_issued_q <= 1'b0;
             read_valid_q <= 1'b0;
+            read_captured_q <= 1'b0;
         end else begin
             sram_enable_q <= taken_q | read_request;
             read_issued_q <= read_grant;
             read_valid_q <= read_issued_q;
+            read_captured_q <= read_valid_q;
         end
     end
 
@@ -101,7 +108,6 @@ module mic_port (
         sram_mask_q <= {write_pointer_q[0], ~write_pointer_q[0]};
     end
 
-    assign read_valid = read_valid_q;
 
     sram_256x32 u_mic_buffer (
         .clk   (clk),
@@ -110,7 +116,23 @@ module mic_port (
         .addr  (sram_address_q),
         .wdata ({sram_wdata_q, sram_wdata_q}),
         .wmask ({{16{sram_mask_q[1]}}, {16{sram_mask_q[0]}}}),
-        .rdata (read_data)
+        .rdata (sram_rdata)
     );
+
+    // Capture the read data beside the macro's output pins, so that only this register's wires
+    // share the read cycle with the macro's clock-to-output; the DMA takes the word one cycle later
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (read_valid_q),
+        .test_enable (test_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        capture_q <= sram_rdata;
+    end
+
+    assign read_valid = read_captured_q;
+    assign read_data = capture_q;
 
 endmodule

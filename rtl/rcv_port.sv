@@ -29,6 +29,9 @@ module rcv_port (
     logic        fetch;
     logic        fetch_issued_q;
     logic        fetch_valid_q;
+    logic        fetch_captured_q;
+    logic        capture_clk;
+    logic [31:0] capture_q;
     logic [1:0]  tail_q;
     logic [2:0]  head_q;
     logic [3:0]  count_q;
@@ -48,7 +51,8 @@ module rcv_port (
 
     // Fetch a word ahead while the prefetch queue has room for it
     assign available = count_q - {3'd0, loaded_q};
-    assign reserved = {1'b0, available} + {2'd0, fetch_issued_q, 1'b0} + {2'd0, fetch_valid_q, 1'b0};
+    assign reserved = {1'b0, available} + {2'd0, fetch_issued_q, 1'b0} + {2'd0, fetch_valid_q, 1'b0}
+                    + {2'd0, fetch_captured_q, 1'b0};
     assign fetch = (level >= 10'd2) & (reserved <= 5'd6);
     assign write_grant = write_request & ~fetch;
 
@@ -59,6 +63,7 @@ module rcv_port (
             sram_enable_q <= 1'b0;
             fetch_issued_q <= 1'b0;
             fetch_valid_q <= 1'b0;
+            fetch_captured_q <= 1'b0;
         end else begin
             if (push) begin
                 write_pointer_q <= write_pointer_q + 10'd4;
@@ -69,6 +74,7 @@ module rcv_port (
             sram_enable_q <= fetch | write_request;
             fetch_issued_q <= fetch;
             fetch_valid_q <= fetch_issued_q;
+            fetch_captured_q <= fetch_valid_q;
         end
     end
 
@@ -92,10 +98,23 @@ module rcv_port (
         .rdata (sram_rdata)
     );
 
+    // Capture the read data beside the macro's output pins, so that only this register's wires
+    // share the read cycle with the macro's clock-to-output; the queue takes the word one cycle later
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (fetch_valid_q),
+        .test_enable (test_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        capture_q <= sram_rdata;
+    end
+
     // Fill the prefetch queue, one word per entry
     always_comb begin
         entry_enable = 4'd0;
-        entry_enable[tail_q] = fetch_valid_q;
+        entry_enable[tail_q] = fetch_captured_q;
     end
 
     for (genvar i = 0; i < 4; i++) begin : g_entry
@@ -109,7 +128,7 @@ module rcv_port (
         logic [31:0] word_q;
 
         always_ff @(posedge entry_clk[i]) begin
-            word_q <= sram_rdata;
+            word_q <= capture_q;
         end
 
         assign entry[i] = word_q;
@@ -125,11 +144,11 @@ module rcv_port (
             head_q <= 3'd0;
             count_q <= 4'd0;
         end else begin
-            if (fetch_valid_q) begin
+            if (fetch_captured_q) begin
                 tail_q <= tail_q + 2'd1;
             end
             head_q <= head;
-            count_q <= available + {2'd0, fetch_valid_q, 1'b0};
+            count_q <= available + {2'd0, fetch_captured_q, 1'b0};
         end
     end
 
