@@ -249,3 +249,4 @@ signoff: $(LAYOUT_DIR)/eco_third.gds power-sources
 .PHONY: check-slices-final
 check-slices-final: $(LAYOUT_DIR)/eco_third.odb
 	$(TEST_PYTHON) scripts/check_slices.py $(LAYOUT_DIR)/slices.tsv $(LAYOUT_DIR)/eco_third.def
+	$(TEST_PYTHON) scripts/check_slices.py $(LAYOUT_DIR)/audio_capture.tsv $(LAYOUT_DIR)/eco_third.def

@@ -84,6 +84,10 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set core_width [expr {ceil($width / $site_width) * $site_width}]
 set core_height [expr {ceil($aspect_ratio * $core_width / $row_height) * $row_height}]
+puts [format "floorplan: derived core %.2f x %.2f um" $core_width $core_height]
+
+# Keep the frozen outline
+lassign $frozen_core_size core_width core_height
 set blocked [blocked_area $core_width]
 set placeable [expr {$core_width * $core_height - $blocked}]
 

@@ -12,8 +12,10 @@ foreach master $sram_masters {
 }
 
 # Floorplan
+# The outline was derived from the scan-inserted netlist at the RTL freeze and is kept through later RTL changes.
 set start_utilization 0.56
 set aspect_ratio 1.4
+set frozen_core_size {1081.44 1515.78}
 set core_margin_x 7.68
 set core_margin_y 7.56
 set track_pitch_x 0.48
@@ -57,6 +59,9 @@ set slice_count 64
 set slice_x 450.0
 set slice_rows 2
 set slice_flop_pitch 16.8
+
+# Audio capture registers, in the rows of the audio channel nearest to each buffer
+set audio_capture_rows 2
 
 # Placement
 set signal_layers Metal2-Metal5

@@ -1,4 +1,4 @@
-# Register file slices
+# Register file slices and audio capture registers
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] macro_plan.tcl]
@@ -83,6 +83,55 @@ dict for {name slot} $sliced {
 }
 close $table
 puts "slices: [dict size $sliced] flops fixed, slot table $results/slices.tsv"
+
+# Find the free rows of the audio channel, nearest to the receiver buffer first
+set rcv_box [[sram {u_rcv_buffer[./]}] getBBox]
+set mic_box [[sram {u_mic_buffer[./]}] getBBox]
+set channel_rows {}
+foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {[lindex [$row getOrigin] 0] < [$rcv_box xMax] && $y >= [$rcv_box yMax] && $y + [[$row getSite] getHeight] <= [$mic_box yMin]} {
+        lappend channel_rows [list $y $row]
+    }
+}
+set channel_rows [lsort -integer -index 0 $channel_rows]
+if {[llength $channel_rows] < 2 * $audio_capture_rows} {
+    error "slices: the audio channel has [llength $channel_rows] rows, [expr {2 * $audio_capture_rows}] needed"
+}
+
+# Fix each capture flop in front of its read data pin
+# The pins stand 11.24 um apart, closer than a flop is wide, so the bits alternate between rows.
+set capture_table [open $results/audio_capture.tsv w]
+puts $capture_table "instance\tregister\tbit\trow\tx_um\ty_um"
+set captured 0
+foreach {port buffer rows} [list u_rcv {u_rcv_buffer[./]} [lrange $channel_rows 0 [expr {$audio_capture_rows - 1}]] \
+                                 u_mic {u_mic_buffer[./]} [lreverse [lrange $channel_rows end-[expr {$audio_capture_rows - 1}] end]]] {
+    set macro [sram $buffer]
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {![regexp "^${port}\[./\]capture_q\\\\?\\\[(\\d+)\\\\?\\\](\$|\\\$)" [$inst getName] -> bit]} {
+            continue
+        }
+        set pin [[$macro findITerm A_DOUT\[$bit\]] getBBox]
+        lassign [lindex $rows [expr {$bit % $audio_capture_rows}]] y row
+        set origin_x [lindex [$row getOrigin] 0]
+        set site_dbu [[$row getSite] getWidth]
+        set center [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set x [expr {$origin_x + round(($center - [[$inst getMaster] getWidth] / 2 - $origin_x) / double($site_dbu)) * $site_dbu}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        puts $capture_table [format "%s\t%s.capture_q\t%d\t%s\t%.3f\t%.3f" [$inst getName] $port $bit [$row getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr flops
+    }
+    if {$flops != 32} {
+        error "slices: found $flops capture flops of $port, expected 32"
+    }
+    incr captured $flops
+}
+close $capture_table
+puts "slices: $captured audio capture flops fixed, slot table $results/audio_capture.tsv"
 
 write_db $results/slices.odb
 write_def $results/slices.def

@@ -48,6 +48,7 @@ check-floorplan: $(LAYOUT_DIR)/detail_place.odb
 
 check-slices: $(LAYOUT_DIR)/detail_place.odb
 	python3 scripts/check_slices.py $(LAYOUT_DIR)/slices.tsv $(LAYOUT_DIR)/detail_place.def
+	python3 scripts/check_slices.py $(LAYOUT_DIR)/audio_capture.tsv $(LAYOUT_DIR)/detail_place.def
 
 layout-picture: $(LAYOUT_DIR)/detail_place.odb
 	$(LAYOUT_ENV) $(PYTHON_EXE) scripts/layout_picture.py $(LAYOUT_DIR)/detail_place.def $(LAYOUT_DIR)/detail_place.png

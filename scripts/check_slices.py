@@ -17,7 +17,8 @@ with open(slots_file) as table:
     header = table.readline().rstrip("\n").split("\t")
     for line in table:
         row = dict(zip(header, line.rstrip("\n").split("\t")))
-        slots[plain(row["instance"])] = (row["register"], int(row["bit"]), int(row["slice"]),
+        place = f"slice {row['slice']}" if "slice" in row else f"row {row['row']}"
+        slots[plain(row["instance"])] = (row["register"], int(row["bit"]), place,
                                          float(row["x_um"]), float(row["y_um"]))
 print(f"check slices: {len(slots)} slots from {slots_file}")
 
@@ -36,14 +37,14 @@ print(f"check slices: {len(places)} placed components in {def_file}")
 # Compare every flop with its slot
 misses = []
 worst = 0.0
-for name, (register, bit, slice_index, x, y) in sorted(slots.items(), key=lambda item: item[1][2]):
+for name, (register, bit, place, x, y) in sorted(slots.items()):
     if name not in places:
-        misses.append(f"{name} ({register}[{bit}], slice {slice_index}) is not placed")
+        misses.append(f"{name} ({register}[{bit}], {place}) is not placed")
         continue
     distance = ((places[name][0] - x) ** 2 + (places[name][1] - y) ** 2) ** 0.5
     worst = max(worst, distance)
     if distance > tolerance:
-        misses.append(f"{name} ({register}[{bit}], slice {slice_index}) lies {distance:.2f} um from its slot")
+        misses.append(f"{name} ({register}[{bit}], {place}) lies {distance:.2f} um from its slot")
 
 for miss in misses[:20]:
     print(f"check slices: FAIL  {miss}")
