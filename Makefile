@@ -59,6 +59,19 @@ sim:
 		tail -n 1 $(BUILD)/sim/run.log | grep -qx "BENCH PASS" || { echo "sim: failed: $$plusargs"; exit 1; }; \
 	done
 
+# Directed crossing tests, with monitors inside the core
+CROSSING_DIR := $(BUILD)/crossing
+
+.PHONY: check-crossing
+check-crossing:
+	@mkdir -p $(CROSSING_DIR)
+	@echo "crossing: log in $(CROSSING_DIR)/crossing.log"
+	@$(SIM_CMD) --top crossing_tb $(RTL_FILES) tb/crossing_tb.sv > $(CROSSING_DIR)/crossing.log 2>&1; \
+	status=$$?; \
+	grep "crossing:" $(CROSSING_DIR)/crossing.log || tail -20 $(CROSSING_DIR)/crossing.log; \
+	test $$status -eq 0 && test "$$(grep '^crossing:' $(CROSSING_DIR)/crossing.log | tail -n 1)" = "crossing: PASS" || \
+		{ echo "crossing: FAILED, simulator exit $$status"; exit 1; }
+
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
