@@ -913,7 +913,9 @@
     #(random_below(3, 19000) / 1000.0);
     if (kind == 2) begin
       core_rst_n = 1'b0;
+      // BRIDGE falls two fabric edges after core_rst_n
       wait_core(3);
+      wait_fabric(2);
       expect_word(BRIDGE, 32'h0, {label, ": BRIDGE in reset"});
       expect_refusal(address_a, 1'b1, WORD, {label, ": in reset"});
       expect_refusal(address_a, 1'b0, WORD, {label, ": in reset"});
@@ -934,9 +936,9 @@
     if (tag_a >= 0)
       bus_wait(tag_a);
 
-    // BRIDGE rises three core edges and two to three fabric edges after the release
-    earliest_bridge = core_release_time + 2.0 * core_period + 2.0 * FABRIC_HALF;
-    latest_bridge = core_release_time + 3.0 * core_period + 6.0 * FABRIC_HALF + 1.0;
+    // BRIDGE rises three core edges and four to five fabric edges after the release
+    earliest_bridge = core_release_time + 2.0 * core_period + 6.0 * FABRIC_HALF;
+    latest_bridge = core_release_time + 3.0 * core_period + 10.0 * FABRIC_HALF + 1.0;
     address_edge = result_accept[tag_write] + 2.0 * FABRIC_HALF - DRIVE_DELAY;
     if (address_edge < earliest_bridge && !result_error[tag_write])
       fail($sformatf("%s: write %0.1f ns after the release ended with OKAY before BRIDGE could rise",
