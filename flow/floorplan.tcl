@@ -84,10 +84,6 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set core_width [expr {ceil($width / $site_width) * $site_width}]
 set core_height [expr {ceil($aspect_ratio * $core_width / $row_height) * $row_height}]
-puts [format "floorplan: derived core %.2f x %.2f um" $core_width $core_height]
-
-# Keep the frozen outline
-lassign $frozen_core_size core_width core_height
 set blocked [blocked_area $core_width]
 set placeable [expr {$core_width * $core_height - $blocked}]
 
@@ -104,6 +100,10 @@ initialize_floorplan -die_area $die_box -core_area $core_box -site [$site getNam
 foreach layer $track_layers {
     make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }
+
+# Give the supply stripes a grid to snap to
+lassign $top_stripe_track offset pitch
+make_tracks TopMetal1 -x_offset $offset -x_pitch $pitch -y_offset $offset -y_pitch $pitch
 
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

@@ -61,7 +61,7 @@ proc sram {pattern} {
 # Plan every SRAM for a core box in microns
 # Bank 0 of each stack lies on the core edge and bank 1 faces the band between the stacks.
 proc plan_macros {core} {
-    global instruction_channel data_channel audio_channel macro_halo
+    global instruction_channel data_channel audio_channel audio_corridor macro_halo
     lassign $core x0 y0 x1 y1
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set grid [expr {[[ord::get_db_tech] getManufacturingGrid] / double($dbu)}]
@@ -93,7 +93,12 @@ proc plan_macros {core} {
     set free_bottom [expr {$band_middle - $audio_height / 2.0 + $audio_macro_height + $macro_halo}]
     set free_bottom [expr {$y0 + ceil(($free_bottom - $y0) / $row_height) * $row_height}]
     set audio_bottom [snap [expr {$free_bottom - $audio_macro_height - $macro_halo}] $grid]
-    lappend places {*}[stack $mic $rcv $x0 $audio_bottom $audio_channel]
+
+    # Leave a routing corridor along the west edge
+    # The macros block Metal1 to Metal4, so without it every wire between the audio channel and the
+    # logic south or north of the stack goes round through the channel's east mouth.
+    set audio_x [snap [expr {$x0 + $audio_corridor}] $grid]
+    lappend places {*}[stack $mic $rcv $audio_x $audio_bottom $audio_channel]
 
     return $places
 }

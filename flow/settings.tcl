@@ -12,10 +12,8 @@ foreach master $sram_masters {
 }
 
 # Floorplan
-# The outline was derived from the scan-inserted netlist at the RTL freeze and is kept through later RTL changes.
 set start_utilization 0.56
 set aspect_ratio 1.4
-set frozen_core_size {1081.44 1515.78}
 set core_margin_x 7.68
 set core_margin_y 7.56
 set track_pitch_x 0.48
@@ -27,6 +25,7 @@ set macro_halo 15.0
 set instruction_channel 60.0
 set data_channel 60.0
 set audio_channel 60.0
+set audio_corridor 30.0
 set mouth_blockage_depth 20.0
 
 # Pins
@@ -46,6 +45,7 @@ set macro_stripe_pitch 24.0
 set top_stripe_width 4.0
 set top_stripe_pitch 100.8
 set top_stripe_offset 20.16
+set top_stripe_track {1.46 2.28}
 
 # Scan
 set core_chain_count 7
@@ -109,7 +109,7 @@ set detail_route_setup_reach 0.3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO on the routed database
-set eco_slew_margin 50
-set eco_cap_margin 20
+set eco_slew_margin 15
+set eco_cap_margin 15
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02

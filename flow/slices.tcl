@@ -90,7 +90,9 @@ set mic_box [[sram {u_mic_buffer[./]}] getBBox]
 set channel_rows {}
 foreach row [$block getRows] {
     set y [lindex [$row getOrigin] 1]
-    if {[lindex [$row getOrigin] 0] < [$rcv_box xMax] && $y >= [$rcv_box yMax] && $y + [[$row getSite] getHeight] <= [$mic_box yMin]} {
+    set span [$row getBBox]
+    if {[$span xMin] <= [$rcv_box xMin] && [$span xMax] >= [$rcv_box xMax]
+        && $y >= [$rcv_box yMax] && $y + [[$row getSite] getHeight] <= [$mic_box yMin]} {
         lappend channel_rows [list $y $row]
     }
 }

@@ -142,9 +142,10 @@ foreach {upper_pattern lower_pattern channel edge} [list \
     switch $edge {
         north {set at_edge [expr {[$core yMax] - [$high yMax] < 4 * $dbu && abs($middle) < 1.0}]}
         south {set at_edge [expr {[$low yMin] == [$core yMin] && abs($middle) < 1.0}]}
-        west {set at_edge [expr {[$low xMin] == [$core xMin]}]}
+        west {set at_edge [expr {abs([microns [expr {[$low xMin] - [$core xMin]}]] - $audio_corridor) < 0.01}]}
     }
-    result "edge $edge stack" $at_edge [format "centre %.2f um from the core's" $middle]
+    result "edge $edge stack" $at_edge [format "centre %.2f um from the core's, %.2f um from its west edge" $middle \
+        [microns [expr {[$low xMin] - [$core xMin]}]]]
 }
 
 # Check the halos: a hard blockage over each, and no cell inside
@@ -160,7 +161,7 @@ foreach blockage [$block getBlockages] {
         incr hard
     }
 }
-result "channel mouths" [expr {$soft == 5}] "$soft soft blockages"
+result "channel mouths" [expr {$soft == 6}] "$soft soft blockages, two for each stack"
 foreach inst $srams {
     set box [$inst getBBox]
     set keep_out [odb::Rect x [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
