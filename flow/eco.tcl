@@ -32,6 +32,26 @@ report_check_types -max_slew -max_capacitance -violators
 remove_fillers
 global_route -start_incremental
 
+# Note every cell's master and place, and every net's pins
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+
 # Mend slew and capacitance, then setup and hold, with the test mode free
 unset_case_analysis [get_ports $test_mode_port]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -39,9 +59,50 @@ set_case_analysis 0 [get_ports $test_mode_port]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Legalize the new and resized cells and route the nets they touch
+# Legalize only the new and resized cells
+# Cells that kept their master are locked, so their routes stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+
+# Take the wires off every net whose pins changed, moved or belong to a resized cell
+set rewired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $cells_before [$inst getName]]} {
+            set changed 1
+            continue
+        }
+        lassign [dict get $cells_before [$inst getName]] master location
+        if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+            set changed 1
+        }
+    }
+    if {$changed} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+puts "eco: [llength $locked] cells kept in place, wires taken off $rewired nets"
+
+# Route the nets that changed
 global_route -end_incremental -congestion_report_file $results/${eco_to}_congestion.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
