@@ -101,7 +101,7 @@ clean:
 # make of their own with -k, so a failed step stops only the steps that need
 # its results, and the summary counts the rest.
 CI_DIR := build/ci
-CI_STEPS := signoff model cases synth place flow equivalence early floorplan slices
+CI_STEPS := signoff model cases crossing synth place flow equivalence early floorplan slices
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_THREADS ?= 4
 TEST_PYTHON ?= python3
@@ -154,6 +154,9 @@ ci-model:
 
 ci-cases:
 	$(call ci_step,cases,$(MAKE) --no-print-directory check-cases)
+
+ci-crossing:
+	$(call ci_step,crossing,$(MAKE) --no-print-directory check-crossing)
 
 ci-synth:
 	$(call ci_step,synth,$(MAKE) --no-print-directory synth)
@@ -252,7 +255,7 @@ signoff: $(LAYOUT_DIR)/eco_third.gds power-sources
 	@echo "signoff: whole run, report in $(SIGNOFF_DIR)"
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || status=1; \
-	for check in check-floorplan check-slices-final check-scan check-x views; do \
+	for check in check-crossing check-floorplan check-slices-final check-scan check-x views; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
