@@ -6,8 +6,9 @@ work. Each finding below is a concrete case that failed in the plan as first
 written, with the fix that the specification now carries, or the reason why
 nothing was changed. The last column names the testbench run (``+test=NAME``,
 with the test case where the run loads one) or the layout run that covers the
-finding, and its status at run r03. Later changes to the architecture are
-reviewed in the same way and added here.
+finding, and its status at run r03 or at the run named. Later changes to the
+architecture are reviewed in the same way and added here, among them the cases
+of a second review of the crossing (DR-16 to DR-19).
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +105,8 @@ reviewed in the same way and added here.
        once it has seen it low. The bridge's holding registers and acknowledge
        synchronizer are not reset by ``fabric_rst_n``, the core-alive
        synchronizer is cleared asynchronously by ``core_rst_n``, and ERROR
-       means not performed outside the window of DR-14.
+       means not performed except for an access pending when the core
+       reset falls (DR-18).
      - ``+test=core_reset`` and ``+test=fabric_reset``: each reset alone
        during a pending read and a pending write, at several phases and at a
        divided core clock, each access performed once with OKAY or not at all
@@ -178,9 +180,9 @@ reviewed in the same way and added here.
        fell, ends with ERROR although it took effect.
      - low
      - No change to the design, because the fabric side cannot learn of a
-       write whose acknowledge the reset cut off. The window is stated in the
-       interface description, and the host reads back or repeats a write that
-       ended with ERROR around a core reset.
+       write whose acknowledge the reset cut off. The host reads back or
+       repeats a write that ended with ERROR around a core reset. The window
+       first stated here is replaced by the simpler rule of DR-18.
      - ``core_reset``: accesses outside the window performed exactly once,
        accesses inside it at most once (passes)
    * - DR-15
@@ -197,3 +199,101 @@ reviewed in the same way and added here.
        and the DMA buffer interface. The channel of the plan was 40 um.
      - The electrical and slack checks of sign-off on the routed layout, and
        the floorplan check in CI (the audio misses are gone in r03)
+   * - DR-16
+     - Second review of the crossing. With ``core_clk`` at 10 MHz, a pending
+       read of A, a one-cycle fabric reset and then a write of B: if the
+       reset dropped the request, the bridge could raise it again for B
+       before the core side sampled it low, and the acknowledge of A would
+       end B with OKAY, unwritten. The same would follow if the holding
+       registers changed while the core side waited for a busy bank.
+     - high
+     - Already handled by the fix of DR-8: ``fabric_rst_n`` clears neither
+       the request nor the holding registers, which load only when a request
+       is raised, and a new address phase waits in the address registers
+       with ``hreadyout`` low.
+     - Crossing testbench (``make check-crossing``): a pending read and a
+       pending write cut by a one-cycle fabric reset at a 100 ns core clock,
+       then a write and read of B, and a monitor that fails when a holding
+       register changes while the request is high (passes; the monitor and
+       the test fail on a copy in which the holding registers load on every
+       address phase)
+   * - DR-17
+     - Second review of the crossing. ``core_rst_n`` clears the core-alive
+       synchronizer asynchronously, so the flag fell between ``fabric_clk``
+       edges straight into the request, ``hresp``, ``hreadyout`` and state
+       flops of the bridge, inside their setup windows. Flops that disagree
+       can drop the request while the state machine waits for an
+       acknowledge, which hangs the bus. RTL simulation shows a clean fall,
+       and static timing has no relation to check.
+     - high
+     - Two flops that the core reset does not clear follow the cleared
+       synchronizer, and the bridge logic reads only their output. The core
+       side's request synchronizer is no longer reset, so a request that is
+       still high after a short core reset is seen as old. With it reset,
+       such a request was performed a second time.
+     - Crossing testbench: a monitor that fails when the flag read by the
+       bridge changes away from a ``fabric_clk`` edge, with ``core_rst_n``
+       falling 0.2 to 15 ns before an edge during a pending write, and a
+       monitor that fails when the core side starts an access for a request
+       raised before its reset, with one-period core resets at six phases
+       (both pass; the first fails 14 times on the RTL before the change, the
+       second fails in all six phases with the request synchronizer reset)
+   * - DR-18
+     - Second review of the crossing. ERROR was defined as "not performed",
+       but a write that the core side had performed can end with ERROR when
+       ``core_rst_n`` falls before its acknowledge crosses. The bridge cannot
+       know the outcome, and a model written from the rule would disagree
+       with the hardware.
+     - medium
+     - The interface description now says that an access still pending when
+       the flag falls may or may not have been performed, at most once and
+       never after the core reset asserts, and that an access whose address
+       phase comes while the flag is 0 is never passed to the core side. The
+       reference model executes programs only and has no bus side, so the
+       rule lives in the bench's checks. This replaces the window of DR-14.
+     - ``+test=core_reset`` accepts either outcome for a pending write and
+       only the old value for a pending read (passes). Crossing testbench: a
+       write performed at a 139.2 ns core clock with ``core_rst_n`` falling
+       1 ns later ends with ERROR and is kept (passes)
+   * - DR-19
+     - Residual limit of the crossing, found while fixing DR-17. A
+       ``core_rst_n`` pulse too short for the core's reset synchronizer still
+       lowers the flag for a cycle or two. The bridge ends the pending access
+       and lowers the request, but the core side may go on to acknowledge
+       it. At a ``core_clk`` period above about two ``fabric_clk`` periods, a
+       new request can rise again before the core side samples the low, and
+       the late acknowledge ends that next access with OKAY, unperformed.
+     - low
+     - Not fixed. The interface description requires ``core_rst_n`` pulses
+       of at least one ``core_clk`` period plus 1 ns with the clock running.
+       A fix would need the core side to answer an old request with its own
+       acknowledge after a reset, so that only the acknowledge lowers the
+       request.
+     - Not tested. Open
+   * - DR-20
+     - Found in run r05. The receiver buffer's read data went straight into
+       prefetch entries placed up to 2 mm from the audio channel, and the
+       microphone buffer's into the DMA's data registers. The wires took
+       150 to 190 fF at ``A_DOUT`` (64 fF allowed), and the ECO rounds
+       rebuffered them without converging (-0.517 ns).
+     - high
+     - Each buffer's read data is captured in a 32-flop register fixed in
+       the two channel rows nearest to the buffer, in front of the pins, and
+       the queue and the DMA take the word one cycle later.
+     - The slice check of the capture flops after placement and after the
+       last ECO round, and the slack and electrical checks of sign-off (pass
+       in r06)
+   * - DR-21
+     - Found in the first layout with the capture registers (run r06). The
+       audio stack stood on the core's west edge, and the macros block
+       Metal1 to Metal4, so every wire between the audio channel and the
+       logic south or north of the stack went round a buffer through the
+       channel's east mouth. The placer counts the straight distance, so it
+       put cells 300 um away that needed 1.4 mm of wire, and all 87 slew
+       misses of that layout lay on such wires.
+     - high
+     - The audio stack stands 30 um off the west edge, and that corridor
+       carries the wires. The outline was derived again for it.
+     - The floorplan check in CI (corridor width and stack places), and the
+       electrical check of sign-off (25 slew misses before the ECO rounds
+       and none after them in r06)

@@ -317,23 +317,27 @@ whole or not at all, in program order. Data memory then holds the result of a
 prefix of the program's stores, and no other word changes apart from those that
 the DMA or the host wrote.
 
-``BRIDGE`` bit 0 falls as soon as ``core_rst_n`` falls, because its
-synchronizer is cleared asynchronously. It rises three ``core_clk`` edges plus
-two to three ``fabric_clk`` edges after ``core_rst_n`` rises. An access whose
-address phase comes before that, including one in the first cycle after
-``core_rst_n`` rises, ends with ERROR and is not performed. Poll ``BRIDGE``
-before the first core-domain access after a core reset. A pulse on
-``core_rst_n`` too short to reset the core domain still clears ``BRIDGE`` bit 0
-for a few cycles.
+``BRIDGE`` bit 0 falls at the second ``fabric_clk`` edge after ``core_rst_n``
+falls. It rises three ``core_clk`` edges plus four to five ``fabric_clk`` edges
+after ``core_rst_n`` rises. An access whose address phase comes while it is 0,
+including one in the first cycles after ``core_rst_n`` rises, ends with ERROR
+and is never passed to the core domain, so it is not performed. Poll
+``BRIDGE`` before the first core-domain access after a core reset.
 
-ERROR means that the access was not performed, with one exception. A write can
-end with ERROR although it took effect when the core domain performed it fewer
-than two ``core_clk`` cycles before its internal reset asserted, or when its
-acknowledge had not yet crossed to the fabric domain (three ``fabric_clk``
-cycles) when ``core_rst_n`` fell. Outside this window every access to the core
-domain ends with OKAY and is performed exactly once, or ends with ERROR and is
-not performed. Inside it a write is performed at most once. After an ERROR
-around a core reset, read back or repeat a write whose effect matters.
+A core-domain access that is still pending when ``BRIDGE`` bit 0 falls ends
+with ERROR, and it may or may not have been performed. The core domain may have
+performed it before its reset asserted, and a write performed in this way is
+kept, because the reset leaves the memories as they are. Such an access is
+performed at most once, and never after the core reset. Every other access to
+the core domain ends with OKAY and is performed exactly once, or ends with
+ERROR under the conditions of the address map and is not performed. After an
+ERROR around a core reset, read back or repeat a write whose effect matters.
+
+Hold ``core_rst_n`` low for at least one ``core_clk`` period plus 1 ns with
+``core_clk`` running. A shorter pulse may leave the core domain running while
+``BRIDGE`` bit 0 falls for a cycle or two, and at a ``core_clk`` period longer
+than about two ``fabric_clk`` periods the next core-domain access can then end
+with OKAY without being performed.
 
 When ``fabric_rst_n`` is asserted while a core-domain access is pending, the
 access is performed at most once and gets no response, since the master is reset

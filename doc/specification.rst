@@ -467,10 +467,11 @@ and release. The two flops have no asynchronous clear. Their output is the
 internal core reset, which clears the core-domain flops asynchronously but
 changes only just after a rising edge of ``core_clk``. It asserts at the second
 rising edge after ``core_rst_n`` falls and releases at the second rising edge
-after ``core_rst_n`` rises. A low pulse is seen when it lasts at least one
-``core_clk`` period plus 1 ns with the clock running, which makes it span one
-rising edge with the setup and hold of the first flop. A shorter pulse may or
-may not reset the core domain.
+after ``core_rst_n`` rises. A low pulse must last at least one ``core_clk``
+period plus 1 ns with the clock running, which makes it span one rising edge
+with the setup and hold of the first flop. A shorter pulse, or one while
+``core_clk`` stops, may or may not reset the core domain, and the crossing below
+does not stay aligned through it.
 
 The core reset halts the core with ``pc`` at 0, makes every core register read
 as zero (``MIC_DMA_ADDR`` and ``RCV_DMA_ADDR`` read 0x2000), stops both DMA channels, empties both audio buffers and drives
@@ -516,10 +517,28 @@ these rules:
   once it has seen that signal low.
 - The bridge raises a request only while the synchronized acknowledge is low.
 - The core side ignores a request that is already high when its reset ends.
+  Its request synchronizer has no reset, so such a request reads high from the
+  first cycle after the release, and the core side waits until it has been
+  seen low.
 - A core-domain flop that is 0 in reset and 1 from the first ``core_clk`` edge
   after the internal reset releases is passed to the fabric domain as the
   core-alive flag. Its synchronizer is cleared asynchronously by ``core_rst_n``
-  itself, so the fabric side sees even the shortest core reset at once.
+  itself, so the fabric side sees even the shortest core reset. That clear
+  comes between ``fabric_clk`` edges, so two flops that it does not clear
+  follow the synchronizer, and only their output reaches the bridge logic. The
+  flag therefore falls at the second ``fabric_clk`` edge after ``core_rst_n``
+  falls.
+- The bridge ends a pending access with ERROR and lowers its request when the
+  flag falls. The acknowledge and the flag are the only things that lower the
+  request.
+
+A ``core_rst_n`` pulse that the core domain does not see still lowers the flag
+for a cycle or two. The core side may then go on to perform and acknowledge
+the access that the bridge has ended. If the next core-domain access raises
+the request again before the core side has sampled it low, which takes a
+``core_clk`` period longer than about two ``fabric_clk`` periods, the late
+acknowledge completes that next access without performing it. This is why
+``core_rst_n`` pulses must meet the width given under `Core reset`_.
 
 The three interrupt sources of the core domain (halted by ``EBREAK``, halted by an
 illegal instruction, ``PROG_IRQ`` bit 0) each pass a two-flop synchronizer into
@@ -567,7 +586,10 @@ leaves 8.70 - 0.26 - 6.81 = 1.63 ns for the bank mux, its wires and the setup
 of the capture flop. A load of 34 fF instead of 10 fF at the output pins costs a
 further 0.05 ns. The bank mux and the capture flops must therefore sit in the
 channel within about 100 um of both banks' output pins. The 256x32 buffers
-leave 8.70 - 0.26 - 5.45 = 2.99 ns.
+leave 8.70 - 0.26 - 5.45 = 2.99 ns. Their output pins may carry only 64 fF, so
+each buffer's read data is captured in a register of 32 flops, fixed in the
+audio channel in front of the pins, and the receiver's prefetch queue and the
+DMA take the word from that register one cycle later.
 
 Early macro clock
 ~~~~~~~~~~~~~~~~~
@@ -685,24 +707,29 @@ definition above. The outline is recomputed from the first scan-inserted
 netlist, with its measured standard-cell area and the halos as placed, and is
 then frozen. The figures in the table above are the plan's estimates.
 
-The RTL is frozen at commit ``5257a62``, with ``NUM_SIMD_REGS`` at 12. Later RTL
+The RTL was frozen at commit ``5257a62``, with ``NUM_SIMD_REGS`` at 12. Later RTL
 changes need a reason from a report, a review or a failing test. The floorplan
-script computes the outline from the frozen scan-inserted netlist by the
-definition above, with the halos as placed, and it is frozen with the RTL:
+script computes the outline from the scan-inserted netlist by the definition
+above, with the halos as placed. At the freeze it gave a core of 1081.44 x
+1515.78 um for 454,569 um2 of cells (55.84%). Two RTL changes followed, the
+retimed core-alive flag with the unreset request synchronizer (design review
+DR-17) and the capture registers of the audio buffers (DR-20), and the audio
+stack moved 30 um off the west edge to open its corridor. The outline was
+derived again from that netlist and floorplan:
 
 ========================================== ===========================================
-Item                                       Frozen value
+Item                                       Value
 ========================================== ===========================================
-Standard-cell area, scan-inserted          454,569 um2
-Placeable area (core less macros, halos)   814,112 um2
-Starting utilization                       55.84%
-Core                                       1081.44 x 1515.78 um, 1.6392 mm2
-Die                                        1096.80 x 1530.90 um, 1.6791 mm2
-Height over width                          1.402
+Standard-cell area, scan-inserted          457,889 um2
+Placeable area (core less macros, halos)   818,843 um2
+Starting utilization                       55.92%
+Core                                       1084.80 x 1519.56 um, 1.6484 mm2
+Die                                        1100.16 x 1534.68 um, 1.6884 mm2
+Height over width                          1.401
 ========================================== ===========================================
 
 The core is smaller than the plan's estimate because the measured cell area is
-454,569 um2, not 560,000 um2, and because the halos of the stacks at the core
+458,000 um2, not 560,000 um2, and because the halos of the stacks at the core
 edges lie partly outside the core.
 
 Floorplan
@@ -728,10 +755,10 @@ Data stack                           centered on the south edge      ``u_dmem_ba
 Strips beside the instruction stack  east and west of the stack      decode and the scalar slot
 Strips beside the data stack         east and west of the stack      the CORDIC unit, the DMA engine and load alignment
 Band                                 between the stacks              the rest of the logic, as below
-Audio stack                          west edge, in the band          ``u_mic_buffer`` and ``u_rcv_buffer``, with the
-                                                                     stream ports and the DMA buffer interface in the
-                                                                     channel
-Slice column                         in the band, from x = 450 um    SIMD register file, bypass and accumulator slices
+Audio stack                          west side of the band, 30 um    ``u_mic_buffer`` and ``u_rcv_buffer``, with the
+                                     from the west edge              read data capture registers in the two channel
+                                                                     rows nearest to each buffer
+Slice column                         in the band, from x = 470 um    SIMD register file, bypass and accumulator slices
 Datapath                             east of the slice column        subword ALU beside the slices, multiply array east
 Bus side                             east edge, in the band          AHB-Lite bridge and control registers
 ==================================== =============================== ===================================================
@@ -748,7 +775,8 @@ Channel between the audio buffers          60 um, of which 30 um (seven rows) li
 Height of each 512x64 stack                442.68 um
 Band height                                about 695 um
 Strip width beside each 512x64 stack       about 168 um
-East end of the audio stack with its halo  431.64 um from the west edge
+Corridor west of the audio stack           30 um, of which 15 um lie outside the halo
+East end of the audio stack with its halo  461.64 um from the west edge
 Row height                                 3.78 um
 Slice height (two rows)                    7.56 um
 Slice column height (64 slices)            483.84 um
@@ -771,7 +799,10 @@ the routed database. The M-stage load register stays in the data channel and is
 not scripted. Its W-stage copy in the slices is the load bypass register.
 
 The slice column starts east of the audio stack and its halo, so it does not
-overlap the buffers at any entry count. The soft blockages keep the standard
+overlap the buffers at any entry count. The corridor between the audio stack
+and the west edge carries the wires between the audio channel and the logic
+south and north of the stack. Without it, every such wire left the channel at
+its east mouth and went round the buffer, up to 1.4 mm for cells 300 um away. The soft blockages keep the standard
 cells from crowding the channel mouths, which every signal of a channel must
 pass. Region densities are checked at the first placement.
 
@@ -871,3 +902,13 @@ testbench reads the held counters over AHB-Lite afterwards and prints
 ``CYCLE_COUNT``. It must be at least 1.0, which needs a window with no stall.
 The same testbench runs on the RTL and on the netlists, and the workload run
 gives the switching activity for the power analysis.
+
+The top-level testbench sees only the ports. A second, directed testbench
+(``make check-crossing``) watches the crossing from inside the core. It checks
+that the core-alive flag read by the bridge changes only at a ``fabric_clk``
+edge, that the holding registers never change while the request is high, and
+that the core side never starts an access for a request raised before its last
+reset. Its tests reset the core between ``fabric_clk`` edges during a pending
+write, pulse a one-period core reset while a request is high, reset the bus
+during a pending access with ``core_clk`` at 10 MHz, reset the core just after
+it has performed a write, and write while the core is in reset.
