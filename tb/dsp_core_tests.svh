@@ -1363,7 +1363,9 @@
   endtask
 
   // The host and the microphone DMA start to wait for bank 0 `offset`
-  // core cycles apart, the DMA on the fourth sample of its word. Each takes
+  // core cycles apart, the DMA on the fourth sample of its word, which a
+  // negative offset sends ahead of the host read. The read is posted at the
+  // same time in every case, so the offset moves the DMA alone. Each takes
   // the bank once at the bound, the host first when both reach it in the
   // same cycle, so the window gains two cycles at every offset.
   task automatic run_bound_pair(input int length, input int offset, input logic [31:0] host_word);
@@ -1389,10 +1391,17 @@
     write_word(COUNT_CTRL, 32'h2);
     write_word(CORE_PC, 32'h0);
     start_core();
-    wait_core(30);
-    tag = bus_post(DMEM_BASE, 1'b0, WORD, '0, 0, 0, 1'b0, 1'b0);
-    wait_core(offset);
-    mic_queue.push_back(packed_samples[63:48]);
+    if (offset < 0) begin
+      wait_core(30 + offset);
+      mic_queue.push_back(packed_samples[63:48]);
+      wait_core(-offset);
+      tag = bus_post(DMEM_BASE, 1'b0, WORD, '0, 0, 0, 1'b0, 1'b0);
+    end else begin
+      wait_core(30);
+      tag = bus_post(DMEM_BASE, 1'b0, WORD, '0, 0, 0, 1'b0, 1'b0);
+      wait_core(offset);
+      mic_queue.push_back(packed_samples[63:48]);
+    end
 
     wait_halt(length + 2000, halted);
     bus_wait(tag);
@@ -1434,7 +1443,7 @@
     note("host and DMA reach the bound together");
     host_word = random_word(3);
     write_word(DMEM_BASE, host_word);
-    for (int offset = 0; offset < 16; offset++)
+    for (int offset = -8; offset < 16; offset++)
       run_bound_pair(400, offset, host_word);
     mic_enable = 1'b0;
 
