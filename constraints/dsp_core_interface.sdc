@@ -49,7 +49,7 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 8.70 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # The capture side waits for the synchronizer, so a hold check across the crossing has no meaning.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-# The acknowledge, alive flag, interrupt sources and the held response end in a synchronizer or in
+# The acknowledge, busy level, alive flag, interrupt sources and the held response end in a synchronizer or in
 # registers that the synchronized acknowledge qualifies. Bound the wires to one core period.
 set_max_delay 8.70 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The capture side waits for the synchronizer, so a hold check across the crossing has no meaning.

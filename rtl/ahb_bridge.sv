@@ -29,6 +29,7 @@ module ahb_bridge #(
     output logic [1:0]  hold_size,
     output logic        hold_write,
     input  logic        agent_ack,
+    input  logic        agent_busy,
     input  logic [31:0] response_data,
     input  logic        response_error,
     input  logic        core_alive,
@@ -69,6 +70,7 @@ module ahb_bridge #(
     logic        hreadyout_q;
     logic        hresp_q;
     logic        ack_sync;
+    logic        busy_sync;
     logic        alive_cleared;
     logic        alive_sync;
     logic        request_q;
@@ -102,6 +104,13 @@ module ahb_bridge #(
         .rst_n (1'b1),
         .d     (agent_ack),
         .q     (ack_sync)
+    );
+
+    sync_2ff u_busy_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (agent_busy),
+        .q     (busy_sync)
     );
 
     sync_2ff u_alive_sync (
@@ -181,7 +190,9 @@ module ahb_bridge #(
     end
 
     // Raise the request only when the previous handshake has fully ended
-    assign raise = (phase_q == PHASE_CROSS) & alive_sync & ~owned_q & ~request_q & ~ack_sync;
+    // The core side must have gone idle as well: the core-alive flag can lower the request while the core side,
+    // not reset by a short core_rst_n pulse, still works on it.
+    assign raise = (phase_q == PHASE_CROSS) & alive_sync & ~owned_q & ~request_q & ~ack_sync & ~busy_sync;
     assign complete = (phase_q == PHASE_CROSS) & alive_sync & owned_q & ack_sync;
 
     // Keep the request through a bus reset so that the core side never sees a stale one

@@ -120,6 +120,7 @@ module dsp_core #(
     logic [1:0]  hold_size;
     logic        hold_write;
     logic        agent_ack;
+    logic        agent_busy;
     logic [31:0] response_data;
     logic        response_error;
     logic        core_alive;
@@ -336,6 +337,7 @@ module dsp_core #(
         .hold_size        (hold_size),
         .hold_write       (hold_write),
         .agent_ack        (agent_ack),
+        .agent_busy     (agent_busy),
         .response_data    (response_data),
         .response_error   (response_error),
         .core_alive       (core_alive),
@@ -355,6 +357,7 @@ module dsp_core #(
         .hold_size          (hold_size),
         .hold_write         (hold_write),
         .agent_ack          (agent_ack),
+        .agent_busy       (agent_busy),
         .response_data      (response_data),
         .response_error     (response_error),
         .core_alive         (core_alive),

@@ -13,6 +13,7 @@ module host_agent (
     input  logic [1:0]  hold_size,
     input  logic        hold_write,
     output logic        agent_ack,
+    output logic        agent_busy,
     output logic [31:0] response_data,
     output logic        response_error,
     output logic        core_alive,
@@ -63,6 +64,10 @@ module host_agent (
     logic        seen_low_q;
     logic        alive_q;
     logic [1:0]  phase_q;
+    logic [1:0]  phase_next;
+    logic        ack_next;
+    logic        error_next;
+    logic        busy_q;
     logic        start;
     logic        capture_clk;
     logic [2:0]  region_q;
@@ -105,6 +110,10 @@ module host_agent (
     end
 
     assign core_alive = alive_q;
+
+    // Tell the bridge that this side still sees a request or works on one
+    // The bridge raises the next request only once this has fallen, so a late acknowledge never meets it.
+    assign agent_busy = busy_q;
 
     // Ignore a request until it has been seen low after reset
     always_ff @(posedge clk or negedge rst_n) begin
@@ -161,39 +170,51 @@ module host_agent (
     end
 
     // Step through issue, capture and acknowledge
+    // A request that the bridge has withdrawn, which only the core-alive flag does, gets no acknowledge.
+    always_comb begin
+        phase_next = phase_q;
+        ack_next = ack_q;
+        error_next = error_q;
+        case (phase_q)
+            PHASE_IDLE: begin
+                if (start) begin
+                    phase_next = PHASE_ISSUE;
+                end
+            end
+            PHASE_ISSUE: begin
+                if (refused) begin
+                    phase_next = request_sync ? PHASE_ACK : PHASE_IDLE;
+                    ack_next = request_sync;
+                    error_next = 1'b1;
+                end else if (issue_done) begin
+                    phase_next = PHASE_CAPTURE;
+                end
+            end
+            PHASE_CAPTURE: begin
+                phase_next = request_sync ? PHASE_ACK : PHASE_IDLE;
+                ack_next = request_sync;
+                error_next = 1'b0;
+            end
+            default: begin
+                if (!request_sync) begin
+                    phase_next = PHASE_IDLE;
+                    ack_next = 1'b0;
+                end
+            end
+        endcase
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase_q <= PHASE_IDLE;
             ack_q <= 1'b0;
             error_q <= 1'b0;
+            busy_q <= 1'b0;
         end else begin
-            case (phase_q)
-                PHASE_IDLE: begin
-                    if (start) begin
-                        phase_q <= PHASE_ISSUE;
-                    end
-                end
-                PHASE_ISSUE: begin
-                    if (refused) begin
-                        phase_q <= PHASE_ACK;
-                        ack_q <= 1'b1;
-                        error_q <= 1'b1;
-                    end else if (issue_done) begin
-                        phase_q <= PHASE_CAPTURE;
-                    end
-                end
-                PHASE_CAPTURE: begin
-                    phase_q <= PHASE_ACK;
-                    ack_q <= 1'b1;
-                    error_q <= 1'b0;
-                end
-                default: begin
-                    if (!request_sync) begin
-                        phase_q <= PHASE_IDLE;
-                        ack_q <= 1'b0;
-                    end
-                end
-            endcase
+            phase_q <= phase_next;
+            ack_q <= ack_next;
+            error_q <= error_next;
+            busy_q <= request_sync | (phase_next != PHASE_IDLE);
         end
     end
 

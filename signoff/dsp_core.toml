@@ -130,8 +130,8 @@ reason = "outside pin; asserted and released through the two-flop core reset syn
 # Bus handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.request_q", "u_agent.ack_q", "u_agent.alive_q"]
-reason = "four-phase request and acknowledge, and the core-alive flag, each through a two-flop synchronizer"
+from = ["u_bridge.request_q", "u_agent.ack_q", "u_agent.busy_q", "u_agent.alive_q"]
+reason = "four-phase request and acknowledge, the core side's busy level and the core-alive flag, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
