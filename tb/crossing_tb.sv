@@ -13,6 +13,7 @@ module crossing_tb;
   localparam realtime CORE_FAST = 8.7;
   localparam realtime CORE_10MHZ = 100.0;
   localparam realtime CORE_SLOW = 139.2;
+  localparam realtime CORE_GLITCH = 400.0;
   localparam realtime CORE_OFFSET = 3.3;
   localparam realtime DRIVE_DELAY = 1.0;
   localparam realtime WATCHDOG = 2_000_000.0;
@@ -669,6 +670,78 @@ module crossing_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // T6: core_rst_n pulse too short for the core domain to see
+  // ---------------------------------------------------------------------------
+
+  // The pulse lowers the alive flag while the core side, which it does not
+  // reset, is still working on access A. Write B follows as soon as BRIDGE
+  // reads 1 again. B must be performed if it ends with OKAY.
+  task automatic test_glitch(input int delay);
+    int      errors_before;
+    int      word_a;
+    int      word_b;
+    int      writes_b;
+    logic [31:0] new_a;
+    logic [31:0] old_b;
+    logic [31:0] new_b;
+    logic [31:0] unused;
+    logic [31:0] value;
+    bit      error;
+    realtime pulse_time;
+    string   label;
+    string   ending_a;
+    string   ending_b;
+    int      tries;
+    realtime b_end_time;
+
+    set_core_period(CORE_GLITCH);
+    errors_before = errors;
+    word_a = 128 + 2 * delay;
+    word_b = 129 + 2 * delay;
+    new_a = 32'h6A00_0000 | 32'(delay);
+    old_b = 32'h6B00_0000 | 32'(delay);
+    new_b = ~old_b;
+    label = $sformatf("T6 delay %0d", delay);
+    write_once(word_b, old_b, label);
+
+    // Pulse core_rst_n for 2 ns in the middle of a low phase of core_clk
+    bus_start(word_address(word_a), 1'b1, new_a);
+    wait (dut.u_agent.start === 1'b1);
+    repeat (delay + 1) @(posedge core_clk);
+    @(negedge core_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+    pulse_time = $realtime;
+    #2.0;
+    core_rst_n = 1'b1;
+    bus_wait();
+    ending_a = response();
+    if (core_reset_time >= pulse_time)
+      fail($sformatf("%s: the pulse reset the core domain", label));
+
+    // Write B at once, again after each ERROR, then see whether it took effect
+    writes_b = word_writes[word_b];
+    tries = 0;
+    do begin
+      bus_access(word_address(word_b), 1'b1, new_b, unused, error);
+      ending_b = response();
+      b_end_time = bus_end_time;
+      tries++;
+    end while (ending_b == "ERROR" && tries < 20);
+    repeat (8) @(posedge core_clk);
+    wait_bridge(label);
+    read_word(word_b, value, label);
+    if (ending_b == "OKAY" && (value !== new_b || word_writes[word_b] - writes_b != 1))
+      fail($sformatf("%s: write B ended with OKAY, was performed %0d times and word %0d holds 0x%08h",
+                     label, word_writes[word_b] - writes_b, word_b, value));
+    if (ending_b == "OKAY" && word_writes[word_b] != writes_b && word_write_time[word_b] > b_end_time)
+      fail($sformatf("%s: write B ended with OKAY at %0.3f ns, before it was performed at %0.3f ns",
+                     label, b_end_time, word_write_time[word_b]));
+    note($sformatf("%s: A ended with %s, B ended with %s after %0d tries and was performed %0d times: %s", label,
+                   ending_a, ending_b, tries, word_writes[word_b] - writes_b, outcome(errors_before)));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
 
@@ -702,6 +775,8 @@ module crossing_tb;
     test_late_reset();
     test_in_reset(CORE_SLOW);
     test_in_reset(CORE_FAST);
+    for (int delay = 0; delay < 6; delay++)
+      test_glitch(delay);
 
     wait_fabric(4);
     note($sformatf("monitors saw %0d alive flag changes, %0d holding register loads, %0d core-side starts",
