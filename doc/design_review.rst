@@ -256,20 +256,22 @@ of a second review of the crossing (DR-16 to DR-19).
        write performed at a 139.2 ns core clock with ``core_rst_n`` falling
        1 ns later ends with ERROR and is kept (passes)
    * - DR-19
-     - Residual limit of the crossing, found while fixing DR-17. A
-       ``core_rst_n`` pulse too short for the core's reset synchronizer still
-       lowers the flag for a cycle or two. The bridge ends the pending access
-       and lowers the request, but the core side may go on to acknowledge
-       it. At a ``core_clk`` period above about two ``fabric_clk`` periods, a
-       new request can rise again before the core side samples the low, and
-       the late acknowledge ends that next access with OKAY, unperformed.
-     - low
-     - Not fixed. The interface description requires ``core_rst_n`` pulses
-       of at least one ``core_clk`` period plus 1 ns with the clock running.
-       A fix would need the core side to answer an old request with its own
-       acknowledge after a reset, so that only the acknowledge lowers the
-       request.
-     - Not tested. Open
+     - Found while fixing DR-17. A ``core_rst_n`` pulse too short for the
+       core's reset synchronizer still lowers the flag for a cycle or two.
+       The bridge ends the pending access and lowers the request, but the
+       core side may go on to acknowledge it. At a slow ``core_clk`` a new
+       request rose again before the core side sampled the low, and the late
+       acknowledge ended that next write with OKAY before it was performed.
+     - medium
+     - The core side returns a busy level, high from the first sight of a
+       request until it has seen the request low and gone idle, and the
+       bridge raises a request only while that level is low. The core side
+       no longer acknowledges a request that has been withdrawn.
+     - Crossing testbench: 2 ns ``core_rst_n`` pulses at a 400 ns core clock
+       during a pending write, followed at once by a second write that must
+       be performed before it ends with OKAY (passes; on the RTL before the
+       change the second write ended with OKAY 1.1 us before it was
+       performed)
    * - DR-20
      - Found in run r05. The receiver buffer's read data went straight into
        prefetch entries placed up to 2 mm from the audio channel, and the

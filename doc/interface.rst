@@ -333,11 +333,11 @@ the core domain ends with OKAY and is performed exactly once, or ends with
 ERROR under the conditions of the address map and is not performed. After an
 ERROR around a core reset, read back or repeat a write whose effect matters.
 
-Hold ``core_rst_n`` low for at least one ``core_clk`` period plus 1 ns with
-``core_clk`` running. A shorter pulse may leave the core domain running while
-``BRIDGE`` bit 0 falls for a cycle or two, and at a ``core_clk`` period longer
-than about two ``fabric_clk`` periods the next core-domain access can then end
-with OKAY without being performed.
+A ``core_rst_n`` pulse shorter than one ``core_clk`` period plus 1 ns may leave
+the core domain running, but it still lowers ``BRIDGE`` bit 0 for a cycle or
+two. A core-domain access pending at that moment ends with ERROR and may or
+may not be performed, as above, and the next one waits until the core domain
+has finished with it.
 
 When ``fabric_rst_n`` is asserted while a core-domain access is pending, the
 access is performed at most once and gets no response, since the master is reset

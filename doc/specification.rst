@@ -470,8 +470,8 @@ rising edge after ``core_rst_n`` falls and releases at the second rising edge
 after ``core_rst_n`` rises. A low pulse must last at least one ``core_clk``
 period plus 1 ns with the clock running, which makes it span one rising edge
 with the setup and hold of the first flop. A shorter pulse, or one while
-``core_clk`` stops, may or may not reset the core domain, and the crossing below
-does not stay aligned through it.
+``core_clk`` stops, may or may not reset the core domain. The crossing below
+stays aligned in either case.
 
 The core reset halts the core with ``pc`` at 0, makes every core register read
 as zero (``MIC_DMA_ADDR`` and ``RCV_DMA_ADDR`` read 0x2000), stops both DMA channels, empties both audio buffers and drives
@@ -515,7 +515,11 @@ these rules:
 
 - After its own reset, each side acts on the other side's handshake signal only
   once it has seen that signal low.
-- The bridge raises a request only while the synchronized acknowledge is low.
+- The bridge raises a request only while the synchronized acknowledge is low,
+  and while the core side's busy level, which passes a two-flop synchronizer
+  of its own, is low too. The core side holds that level high from the first
+  cycle in which it sees a request until it has seen the request low and is
+  idle again.
 - The core side ignores a request that is already high when its reset ends.
   Its request synchronizer has no reset, so such a request reads high from the
   first cycle after the release, and the core side waits until it has been
@@ -531,15 +535,15 @@ these rules:
 - The bridge ends a pending access with ERROR and lowers its request when the
   flag falls. The acknowledge and the flag are the only things that lower the
   request.
+- The core side acknowledges only a request that is still high. One that the
+  bridge has withdrawn may already have been performed, but it gets no
+  acknowledge.
 
 A ``core_rst_n`` pulse that the core domain does not see still lowers the flag
-for a cycle or two. The core side may then go on to perform and acknowledge
-the access that the bridge has ended. If the next core-domain access raises
-the request again before the core side has sampled it low, which takes a
-``core_clk`` period longer than about two ``fabric_clk`` periods, the late
-acknowledge completes that next access without performing it. This is why
-``core_rst_n`` pulses must meet the width given under `Core reset`_.
-
+for a cycle or two, and the core side may go on working on the access that the
+bridge has ended. The busy level keeps the next request down until the core
+side has seen the withdrawal, so no late acknowledge can meet a new request,
+however slow ``core_clk`` runs.
 The three interrupt sources of the core domain (halted by ``EBREAK``, halted by an
 illegal instruction, ``PROG_IRQ`` bit 0) each pass a two-flop synchronizer into
 the fabric domain.
@@ -666,9 +670,10 @@ Crossings
 Every path from a register of one clock domain to a register of the other is
 bounded by a maximum delay of 8.70 ns, counted on the data path alone, and has no
 hold check. This covers the holding registers of the bridge, the request, the
-acknowledge, the response registers, the core-alive flag and the interrupt
-sources. The bound keeps each qualified bus stable at its destination before the
-synchronized request or acknowledge that qualifies it arrives. ``core_rst_n``
+acknowledge, the busy level, the response registers, the core-alive flag and
+the interrupt sources. The bound keeps each qualified bus stable at its
+destination before the synchronized request or acknowledge that qualifies it
+arrives. ``core_rst_n``
 has the same bound, without a hold check, into the first flop of the core reset
 synchronizer, the asynchronous clear of the core-alive synchronizer and, in test
 mode, the clears of the core flops. No clock launches it, and the core-alive
@@ -911,4 +916,6 @@ that the core side never starts an access for a request raised before its last
 reset. Its tests reset the core between ``fabric_clk`` edges during a pending
 write, pulse a one-period core reset while a request is high, reset the bus
 during a pending access with ``core_clk`` at 10 MHz, reset the core just after
-it has performed a write, and write while the core is in reset.
+it has performed a write, write while the core is in reset, and pulse
+``core_rst_n`` for 2 ns, too short for the core domain, during a pending write
+at a 400 ns core clock, followed at once by another write.
