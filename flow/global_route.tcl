@@ -29,6 +29,19 @@ repair_timing -hold -hold_margin $global_route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/global_route_congestion.rpt
 
+# Repair setup again where the routes of the first repair's changes undid it
+# The first repair judges its new buffers by estimate, and the incremental routes can take them round congestion.
+estimate_parasitics -global_routing
+with_output_to_variable text {report_worst_slack -max -digits 3}
+regexp {worst slack max (\S+)} $text -> first_slack
+puts "global route: worst setup slack $first_slack ns after the first repair"
+if {$first_slack < 0} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $global_route_setup_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $results/global_route_congestion.rpt
+}
+
 # Repair antennas on the global routes
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_antennas
