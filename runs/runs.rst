@@ -16,11 +16,19 @@ r02   16 entries, sixth pass     final, so6     +0.396     0         +0.015    3
 r03   12 entries, 60 um audio    whole sign-off -0.174     -0.174    +0.001    n/a       0       see record
 r04   two ECO rounds             ECO, stopped   +0.047     0         +0.056    n/a       0       n/a
 r05   three ECO rounds           whole sign-off -0.517     -2.399    +0.056    172 (1)   0       see record
+r06   capture registers,         whole sign-off +0.333     0         +0.055    n/a (2)   0       521,794
+      30 um corridor
+r07   busy level of the          whole sign-off +0.130     0         +0.046    353 (1)   0       524,262
+      crossing
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
-(1) Tracks over the adjusted capacity on 145 gcell edges; every edge still had
-free tracks, and detailed routing ended with no violation.
+(1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
+had free tracks, and detailed routing ended with no violation.
+
+(2) The global-routing log of r06 was overwritten by the next run before its
+overflow was read.
 
 Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r03-twelve-entries.rst``, ``r04-two-eco-rounds.rst``,
-``r05-three-eco-rounds.rst``.
+``r05-three-eco-rounds.rst``, ``r06-audio-corridor.rst``,
+``r07-busy-level.rst``.
