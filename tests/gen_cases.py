@@ -220,6 +220,13 @@ def isa_simd(num_simd_regs):
         values = (list(values) * 8)[: 64 // width]
         return join_lanes([value & ((1 << width) - 1) for value in values], width)
 
+    # Leading-zero operands: bytes with four to seven leading zeros, in the high and the low byte of each half
+    clz_lanes = {
+        8: [0x0F, 0x08, 0x04, 0x01, 0x0A, 0x06, 0x02, 0x03],
+        16: [0x000F, 0x0F00, 0x0008, 0x0800],
+        32: [0x00000F00, 0x0008000F],
+    }
+
     # Operand words for each width
     operands = {}
     for width in (8, 16, 32):
@@ -233,7 +240,7 @@ def isa_simd(num_simd_regs):
             lanes(width, [rng.choice(e) for _ in range(8)]),
             lanes(width, [rng.choice(e) for _ in range(8)]),
             lanes(width, [0, 0, 1, -1, 2, bottom, top, 0]),
-            lanes(width, [width - 1, 0, 1, width - 2, width, 0, 2, 1]),
+            lanes(width, clz_lanes[width]),
         ]
 
     tests = []
@@ -250,7 +257,7 @@ def isa_simd(num_simd_regs):
                 tests.append((f"{name}.{width} v{{result}}, v{a}, v{b}", None))
         for name in isa.SIMD_IMM_OPS:
             if name == "vclz":
-                for a in (1, 3, 7, 5, 6):
+                for a in (1, 3, 7, 5, 6, 8):
                     tests.append((f"vclz.{width} v{{result}}, v{a}", None))
                 continue
             immediates = sorted({0, 1, 3, width // 2, width - 2, width - 1, width % 32, 31})
