@@ -67,7 +67,31 @@ ECO rounds (99, 6 and 2 nets)       +0.130     +0.046
 Not run or unmet
 ----------------
 
-No check failed or was waived. Four mutants of the draw over all modules and
-four of the control draw survive, as in r06 (see that record), within both
-bars. The picture ``r07-eco-third.png`` shows the layout after the third
-round.
+No check failed or was waived. The picture ``r07-eco-third.png`` shows the
+layout after the third round.
+
+Surviving mutants
+-----------------
+
+After this run the ``isa_simd`` case gained a leading-zero operand, and a
+mutants-only run (``signoff run ... --only mutants``, same draw) then caught
+27 of 30 in the draw over all modules and 16 of 20 in the control draw. The
+whole sign-off was not repeated for that test change. The survivors below
+have no test. The reasons were found by reading the RTL, not proved:
+
+- A load opcode with bit 2 forced to 0 in the scalar decoder. The word with
+  opcode 0x07 is also decoded as illegal and killed before it acts.
+- The data channel's read select set by core stores as well. The load register
+  captures only for loads.
+- The multiply array's clock-gate test enable stuck at 0. It acts only in test
+  mode, which the bench holds at 0.
+- ``valid_m_q`` inverted during a forced arbitration cycle, in the running
+  status alone. It shows only when such a cycle falls in the last cycles of a
+  drain after a halt.
+- The receiver buffer's memory enable without reset. The core reset clears the
+  buffer's pointers, so a stray access after it is not seen.
+- ``jump_e`` stuck at 1 in the fetch's redirect hint, which gates fetches but
+  not what they return.
+- A core-register store written during a forced cycle as well. Only a register
+  whose write has a side effect, such as the CORDIC start, could show it, and
+  no test puts such a store on a forced cycle.
