@@ -69,3 +69,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_simd_ops_per_cycle"
 min = 1.0
+
+# Outline frozen at 56% starting utilization, core 1084.80 x 1519.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 1689200
