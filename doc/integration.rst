@@ -83,10 +83,25 @@ the same net.
 The block's IR-drop analysis assumes one ``VDD`` and one ``VSS`` strap every
 100 um, with a source at each crossing. At this pitch every point of a TopMetal1
 stripe lies within 50 um of a source, so the drop inside the block comes mostly
-from the Metal5 stripes and the Metal1 rails. A
+from the via stacks between the Metal1 rails and the TopMetal1 stripes and from
+the rails themselves, as the power-grid section of the specification derives. A
 strap pair every 100 um also leaves most of TopMetal2 over the block free for the
-chip's own routing. If your straps are further apart or lie elsewhere, the
-block's IR-drop analysis must be run again with the real crossing points.
+chip's own routing.
+
+The analysis was also run with a strap pair every 400 um, which is the coarsest
+arrangement that has been run:
+
+=============== ========================= ============== ============== ===========
+Strap pitch     Sources (VDD, VSS)        Drop on VDD    Drop on VSS    Run
+=============== ========================= ============== ============== ===========
+100 um          180, 167                  0.070%         0.066%         r07
+400 um          45, 45                    0.126%         0.072%         r08
+=============== ========================= ============== ============== ===========
+
+Both meet the 3% share on each rail with a wide margin. If your straps are
+further apart than 400 um or lie elsewhere, run the block's IR-drop analysis
+again with the real crossing points (``scripts/power_sources.py --pitch`` writes
+the sources for a regular pitch).
 
 The block's share of the static IR drop is 3% of the supply on each rail,
 measured from the crossing points. The slow views are characterized at 1.08 V,

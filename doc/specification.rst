@@ -819,22 +819,65 @@ test ports on the south edge beside the data stack.
 Power grid
 ----------
 
-The grid has three layers:
+The grid has three parts, all built by the power-grid script of the flow:
 
-- Metal1 rails along the standard-cell rows.
-- Metal5 stripes running east to west across the whole block. Over each macro
-  they cross its Metal4 supply stripes (2.81 um wide, running north to south
-  over the macro's full height) and connect to them. ``VDDARRAY!`` is joined to
-  ``VDD!``.
-- TopMetal1 stripes running north to south across the whole block. They are the
-  block's supply pins (``VDD`` and ``VSS``).
+=================== ========== ============ ========== ==============================================
+Part                Layer      Width        Pitch      Joined to
+=================== ========== ============ ========== ==============================================
+Rails               Metal1     0.44 um      3.78 um    each row's cells; ``VDD`` and ``VSS`` alternate
+Core stripes        TopMetal1  4.0 um       100.8 um   every rail they cross, by a stack of Via1 to
+                                            per net    Via4 (10 cuts each) and TopVia1 (4 cuts)
+Macro stripes       Metal5     2.0 um       24 um      the SRAM's Metal4 supply pins below and the
+                                            per net    TopMetal1 stripes above, over the SRAMs only
+=================== ========== ============ ========== ==============================================
 
-TopMetal2 is not used and is left to the chip. The static IR drop must stay
-within 3% of the supply on each rail. The sources of the IR analysis are the
-points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes, at
-the strap pitch that the integration notes assume, and not the whole TopMetal1
-stripes. The pitch of the Metal5 and TopMetal1 stripes is set in the power-grid
-script, and the IR-drop run shows whether it holds the limit.
+The TopMetal1 stripes run north to south across the whole block, a ``VDD``
+and a ``VSS`` stripe in every 100.8 um, and they are the block's supply pins.
+The Metal5 stripes run east to west over each SRAM and its halo and cross the
+macro's Metal4 supply stripes (2.81 um wide, north to south over the macro's
+full height). ``VDDARRAY!`` is joined to ``VDD!``. Outside the SRAMs there is no
+Metal5 or Metal2 to Metal4 supply wiring, so those layers are left to the
+signals apart from the via stacks at the rail crossings. TopMetal2 is not used
+and is left to the chip.
+
+The static IR drop must stay within 3% of the supply on each rail, 36 mV at
+1.2 V. The sources of the IR analysis are the points where the chip's TopMetal2
+straps cross the block's TopMetal1 stripes, at the strap pitch that the
+integration notes assume, and not the whole TopMetal1 stripes.
+
+The sizes follow from the block's current. The workload draws 26.8 mW at 1.2 V
+(run r07), 22 mA, of which the SRAMs take 12 mW (10 mA) and the standard cells
+15 mW (12 mA). Spread over the 0.82 mm2 of placeable area, the cells draw about
+15 mA per mm2, and a rail, which feeds one row height of cells, carries
+j = 0.057 uA per um. The drops below take the average density ten times over,
+since clock buffers and the SIMD slices are denser than the average.
+
+- A rail is fed from both ends by the stacks of the two nearest stripes of its
+  net, 100.8 um apart. With Metal1 at 0.135 ohm per square, the 0.44 um rail has
+  0.31 ohm per um, and its drop at mid-span is j r L^2 / 8, 0.22 mV at ten
+  times the average. The same rail at 3% would allow a span of 1.3 mm, so the
+  stripe pitch is not set by the rails.
+- Each stack carries the current of one span, 5.8 uA on average and 58 uA at ten
+  times that. Its resistance is about 9 ohm (four cut layers of 10 cuts at
+  20 ohm and one of 4 cuts at 4 ohm), so it drops 0.5 mV. At 0.4 mA per cut on
+  Via1 to Via4, a stack can carry 4 mA, 70 times its load.
+- A TopMetal1 stripe feeds a band 100.8 um wide, 15 uA per um of stripe at
+  ten times the average. At 0.021 ohm per square the 4 um stripe has 5.3 mohm
+  per um, so between two strap crossings 100 um apart it drops 0.1 mV, and
+  1.6 mV at a 400 um strap pitch. At 15 mA per um of width, the stripe can
+  carry 60 mA, more than the whole block draws.
+- The largest SRAM draws 4.5 mA (5.4 mW in the workload) through about nine
+  ``VDD`` Metal5 stripes over its 784 um width. With Metal5 at 0.103 ohm per
+  square the 2 um stripe has 0.05 ohm per um, and between TopMetal1 stripes
+  100.8 um apart it drops 0.04 mV.
+
+The estimate is about 0.9 mV at the 100 um strap pitch, under 0.1% of the
+supply, so the grid is over thirty times inside the limit, and the drop comes
+mostly from the via stacks and the rails. The pitch of the TopMetal1 stripes is set so that every region between
+the macros has stripes of both nets and that the stacks, which block Metal2 to
+Metal5 at each crossing, take a small share of those layers. Their width is the
+width of four TopVia1 cuts with enclosure. The IR-drop run of the routed block
+gives the figure that is judged (run r07: 0.070% on ``VDD``, 0.066% on ``VSS``).
 
 Clock tree, scan and test
 -------------------------

@@ -1,9 +1,11 @@
-include = ["signoff/dsp_core.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/dsp_core.limits.toml", "signoff/$sources.toml"]
 design = "design.json"
 
 # Layout under judgement: the last ECO round's result, or an earlier one (-D layout=final)
 [vars]
 layout = "eco_third"
+# Supply feed points: the assumed chip straps, or a coarser pitch (-D sources=power_sources_400um)
+sources = "power_sources"
 
 [files]
 synth = "build/dsp_core/synth/dsp_core.v"
