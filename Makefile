@@ -251,11 +251,12 @@ SIGNOFF_ARGS ?=
 power-sources: $(LAYOUT_DIR)/eco_third.odb
 	$(TEST_PYTHON) scripts/power_sources.py $(LAYOUT_DIR)/eco_third.def signoff/power_sources.toml
 
-signoff: $(LAYOUT_DIR)/eco_third.gds power-sources
+# The views are built first, so that the run compares the committed ones with them.
+signoff: $(LAYOUT_DIR)/eco_third.gds power-sources views
 	@echo "signoff: whole run, report in $(SIGNOFF_DIR)"
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || status=1; \
-	for check in check-crossing check-floorplan check-slices-final check-scan check-x views; do \
+	for check in check-crossing check-floorplan check-slices-final check-scan check-x check-views; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \

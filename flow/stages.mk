@@ -100,19 +100,94 @@ final-picture: $(LAYOUT_DIR)/final.odb
 	$(LAYOUT_ENV) $(PYTHON_EXE) scripts/layout_picture.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.png
 
 # Hand-off views: GDS, LEF abstract, netlist, Liberty and SPEF at the slow and fast corners, SDC
-VIEWS_DIR := $(LAYOUT_DIR)/views
+# Each corner entry names the corner, then the cell and SRAM Liberty corners.
+VIEWS_DIR ?= $(LAYOUT_DIR)/views
+VIEW_LAYOUT := eco_third
+VIEW_MODES := func shift
+MODEL_MODE := func
 VIEW_CORNERS := slow_1p08V_125C:slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m40C:fast_1p32V_m55C
+VIEW_WORK := $(VIEWS_DIR)_work
 
-.PHONY: views
-views: $(LAYOUT_DIR)/eco_third.gds $(call extraction,eco_third)
-	@mkdir -p $(VIEWS_DIR)
+# Shell lines that take a corner entry apart and set a timing session's environment
+define view_corner
+corner=$${entry%%:*}; rest=$${entry#*:}; cells=$${rest%%:*}; sram=$${rest#*:}; \
+session="$(LAYOUT_ENV) VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_CORNER=$$corner VIEW_CELL_CORNER=$$cells VIEW_SRAM_CORNER=$$sram"
+endef
+
+.PHONY: views check-views
+views: $(LAYOUT_DIR)/$(VIEW_LAYOUT).gds $(call extraction,$(VIEW_LAYOUT))
+	@mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	@rm -f $(VIEWS_DIR)/*.sdc
 	@for entry in $(VIEW_CORNERS); do \
-		corner=$${entry%%:*}; rest=$${entry#*:}; cells=$${rest%%:*}; sram=$${rest#*:}; \
+		$(view_corner); \
+		for mode in $(VIEW_MODES); do \
+			echo "views: $$mode constraints at $$corner"; \
+			env $$session VIEW_MODE=$$mode VIEW_SDC=constraints/$(TOP)_$$mode.sdc \
+				VIEW_OUTPUT=$(VIEWS_DIR)/$(TOP)_$${mode}_$$corner.sdc VIEW_MODEL_SDC=$(VIEW_WORK)/model_$${mode}_$$corner.sdc \
+				$(PNR_CMD) scripts/sdc_view.tcl > $(VIEW_WORK)/sdc_$${mode}_$$corner.log 2>&1 || \
+				{ tail -20 $(VIEW_WORK)/sdc_$${mode}_$$corner.log; exit 1; }; \
+			grep "^sdc view: .* counts from" $(VIEW_WORK)/sdc_$${mode}_$$corner.log; \
+		done; \
 		echo "views: $$corner"; \
-		$(LAYOUT_ENV) VIEW_CORNER=$$corner VIEW_CELL_CORNER=$$cells VIEW_SRAM_CORNER=$$sram \
-			$(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
-		cp $(LAYOUT_DIR)/extraction_eco_third/parasitics/$$corner.spef $(VIEWS_DIR)/dsp_core_$$corner.spef; \
+		env $$session VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_WORK)/model_$(MODEL_MODE)_$$corner.sdc \
+			$(PNR_CMD) flow/views.tcl > $(VIEW_WORK)/$$corner.log 2>&1 || { tail -20 $(VIEW_WORK)/$$corner.log; exit 1; }; \
+		cp $(LAYOUT_DIR)/extraction_$(VIEW_LAYOUT)/parasitics/$$corner.spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; \
 	done
-	@cp $(LAYOUT_DIR)/eco_third.gds $(VIEWS_DIR)/dsp_core.gds
-	@cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_interface.sdc $(VIEWS_DIR)/
+	@cp $(LAYOUT_DIR)/$(VIEW_LAYOUT).gds $(VIEWS_DIR)/$(TOP).gds
+	@# Replace the writer's own first line with the project's header, so the committed copies name make views
+	@sed -i -e '1i # LEF abstract of $(TOP), written by make views from the routed layout. Do not edit.' -e '1{/^# generated-by:/d}' $(VIEWS_DIR)/$(TOP).lef
+	@for lib in $(VIEWS_DIR)/$(TOP)_*.lib; do \
+		sed -i -e '1i /* Timing model of $(TOP), written by make views from the routed layout. Do not edit. */' -e '1{/^\/\* generated-by:/d}' $$lib; \
+	done
+	@python3 scripts/lef_pins.py $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_DIR)/$(TOP)_pins.txt
+	@tail -1 $(VIEWS_DIR)/$(TOP)_pins.txt
 	@ls $(VIEWS_DIR)
+
+# Checks of the views: port slack of each SDC view against the working constraints, at every
+# mode and corner, and each corner's timing model against flat timing. Each check is then run
+# once on a view with a fault put in, and must fail there.
+VIEW_CHECK := $(VIEWS_DIR)_check
+FAULT_CORNER := slow_1p08V_125C:slow_1p08V_125C:slow_1p08V_125C
+
+check-views:
+	@mkdir -p $(VIEW_CHECK)
+	@tables=; for entry in $(VIEW_CORNERS); do \
+		$(view_corner); \
+		for mode in $(VIEW_MODES); do \
+			for source in working:constraints/$(TOP)_$$mode.sdc view:$(VIEWS_DIR)/$(TOP)_$${mode}_$$corner.sdc; do \
+				table=$(VIEW_CHECK)/slack_$${mode}_$${corner}_$${source%%:*}.tsv; \
+				env $$session VIEW_MODE=$$mode VIEW_SDC=$${source#*:} SLACK_TABLE=$$table \
+					$(PNR_CMD) scripts/port_slack.tcl > $${table%.tsv}.log 2>&1 || { tail -20 $${table%.tsv}.log; exit 1; }; \
+				tables="$$tables $$table"; \
+			done; \
+		done; \
+	done; \
+	python3 scripts/check_sdc_view.py $$tables
+	@for entry in $(VIEW_CORNERS); do \
+		$(view_corner); \
+		table=$(VIEW_CHECK)/model_figures_$$corner.tsv; \
+		env $$session VIEW_SDC=$(VIEW_WORK)/model_$(MODEL_MODE)_$$corner.sdc FIGURE_TABLE=$$table \
+			$(PNR_CMD) scripts/timing_model_figures.tcl > $${table%.tsv}.log 2>&1 || { tail -20 $${table%.tsv}.log; exit 1; }; \
+		python3 scripts/check_timing_model.py $(VIEWS_DIR)/$(TOP)_$$corner.lib $$table \
+			$(VIEW_WORK)/model_$(MODEL_MODE)_$$corner.sdc || exit 1; \
+	done
+	@entry=$(FAULT_CORNER); $(view_corner); \
+	fault=$(VIEW_CHECK)/fault_func_$$corner.sdc; \
+	echo "views: fault, one port delay changed in the func view at $$corner (tests/faults/sdc_view_delay.sed)"; \
+	sed -f tests/faults/sdc_view_delay.sed $(VIEWS_DIR)/$(TOP)_func_$$corner.sdc > $$fault; \
+	diff $(VIEWS_DIR)/$(TOP)_func_$$corner.sdc $$fault && { echo "views: the fault changed nothing"; exit 1; }; \
+	env $$session VIEW_MODE=func VIEW_SDC=$$fault SLACK_TABLE=$${fault%.sdc}.tsv \
+		$(PNR_CMD) scripts/port_slack.tcl > $${fault%.sdc}.log 2>&1 || { tail -20 $${fault%.sdc}.log; exit 1; }; \
+	if python3 scripts/check_sdc_view.py $(VIEW_CHECK)/slack_func_$${corner}_working.tsv $${fault%.sdc}.tsv; then \
+		echo "views: FAIL, the SDC view check passed a changed port delay"; exit 1; fi; \
+	echo "views: the SDC view check failed on the fault, as it must"
+	@entry=$(FAULT_CORNER); $(view_corner); \
+	fault=$(VIEW_CHECK)/fault_$$corner.lib; \
+	echo "views: fault, one arc edited in the timing model at $$corner (tests/faults/timing_model_arc.sed)"; \
+	sed -f tests/faults/timing_model_arc.sed $(VIEWS_DIR)/$(TOP)_$$corner.lib > $$fault; \
+	diff $(VIEWS_DIR)/$(TOP)_$$corner.lib $$fault && { echo "views: the fault changed nothing"; exit 1; }; \
+	if python3 scripts/check_timing_model.py $$fault $(VIEW_CHECK)/model_figures_$$corner.tsv \
+		$(VIEW_WORK)/model_$(MODEL_MODE)_$$corner.sdc; then \
+		echo "views: FAIL, the timing model check passed an edited arc"; exit 1; fi; \
+	echo "views: the timing model check failed on the fault, as it must"
+	@echo "views: checks PASS"

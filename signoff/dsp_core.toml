@@ -157,6 +157,15 @@ mode = "func"
 from_ns = "program_start_ns"
 to_ns = "program_end_ns"
 
+# Hand-off views: the committed LEF abstract and timing models equal the ones built from this layout
+[[rebuilt]]
+committed = "views/dsp_core.lef"
+built = "build/dsp_core/views/dsp_core.lef"
+
+[[rebuilt]]
+committed = "views/dsp_core_*.lib"
+built = "build/dsp_core/views/dsp_core_*.lib"
+
 # Unread inputs
 [[allow]]
 what = "unread_input"
