@@ -12,25 +12,83 @@ Views
 
 The views are built from the routed block after its last ECO round by
 ``make views`` (``make signoff`` builds them too) into ``build/dsp_core/views``.
-Each Liberty view is written in a session that holds only its own corner, on
-the sign-off extraction of that corner. The SPEF views are those extractions.
+The LEF abstract and the two timing models are also committed under ``views/``,
+and every whole sign-off run checks that they equal the rebuilt ones.
 
-============== ==============================================================================
-View           Contents
-============== ==============================================================================
-GDS            the complete layout, with the standard cells and the SRAMs merged in
-LEF abstract   outline, signal pins, supply pins on TopMetal1, obstructions on Metal1 to
-               TopMetal1 over the whole outline apart from the pins
-Netlist        Verilog netlist of the routed block, with scan chains and the SRAM instances
-Liberty, slow  timing model at 1.08 V and 125 C (cells and SRAMs at ``slow_1p08V_125C``)
-Liberty, fast  timing model at 1.32 V (cells at ``fast_1p32V_m40C``, SRAMs at
-               ``fast_1p32V_m55C``, the nearest pair in the PDK)
-SPEF           parasitics extracted from the routed block
-SDC            the block's constraints for the ``func`` and ``shift`` modes
-============== ==============================================================================
+====================== ==============================================================================
+View                   Contents
+====================== ==============================================================================
+GDS                    the complete layout, with the standard cells and the SRAMs merged in
+LEF abstract           outline, signal pins, supply pins on TopMetal1, obstructions on Metal1 to
+                       TopMetal1 over the whole outline
+Netlist                Verilog netlist of the routed block, with scan chains and the SRAM instances
+Liberty, slow          timing model at 1.08 V and 125 C (cells and SRAMs at ``slow_1p08V_125C``)
+Liberty, fast          timing model at 1.32 V (cells at ``fast_1p32V_m40C``, SRAMs at
+                       ``fast_1p32V_m55C``, the nearest pair in the PDK)
+SPEF                   parasitics of each corner, the sign-off extraction of the routed block
+SDC                    ``dsp_core_MODE_CORNER.sdc`` for the ``func`` and ``shift`` modes at each
+                       corner
+Pin table              ``dsp_core_pins.txt``, pins, supplies and obstructions read from the LEF
+====================== ==============================================================================
 
-Use the Liberty views for the chip's timing of the paths through the block's
-pins, or read the netlist with its SPEF for flat chip timing.
+Each SDC view is plain SDC that reads without any other file: clocks,
+uncertainties, derates, case analysis, port drivers and loads, port delays and
+the exceptions, each with its reason. The port delays count from the mean clock
+arrival at the block's registers, so each view names the register clock pin
+nearest that mean on the built tree as its ``-reference_pin``. That register
+differs between the corners, which is why there is one view for each mode and
+corner. ``make check-views`` reads each view on the routed netlist with the SPEF
+of its corner and compares the worst setup and hold slack of every input and
+output port group with the block's working constraints. All 72 rows agreed to
+0.00 ps on the layout of run r08.
+
+Use the timing models for the chip's timing of the paths through the block's
+pins, or read the netlist with its SPEF and the SDC views for flat chip timing.
+Each model is written in a session that holds only its own corner, from the
+``func`` view without port drivers, because a driver on the clock port would be
+counted into every arc. Its setup and hold arcs include the block's 5% derates.
+Its clock-to-output and insertion-delay arcs carry no derate, so apply your own
+derates to the block. Read clock-to-output at your load plus the output pin's
+capacitance, since the model's load axis starts at the block's own net.
+
+``make check-views`` also compares each model's port arcs with flat timing of
+the routed netlist, its SPEF and the model's constraints, with derates of 1 on
+the delay figures. The tolerance is 3 ps, and the largest difference on the
+layout of run r08 was 0.7 ps, from the model's table interpolation. All
+figures in ns:
+
+================= ================= ======== ======== ======== ========
+Arc               Port group        Slow     Slow     Fast     Fast
+                                    model    flat     model    flat
+================= ================= ======== ======== ======== ========
+setup             stream inputs     1.4608   1.4608   0.3937   0.3937
+hold              stream inputs     1.0655   1.0656   0.5224   0.5224
+setup             bus inputs        0.5610   0.5610   0.2001   0.1999
+hold              bus inputs        0.2864   0.2864   0.1356   0.1356
+setup             core scan inputs  -0.3935  -0.3935  -0.2219  -0.2219
+hold              core scan inputs  1.1178   1.1178   0.5294   0.5294
+setup             ``scan_in[7]``    0.1221   0.1221   0.0240   0.0241
+hold              ``scan_in[7]``    0.0926   0.0926   0.0602   0.0602
+setup, core_clk   ``core_rst_n``    -0.6742  -0.6742  -0.3476  -0.3476
+setup, fabric_clk ``core_rst_n``    0.7380   0.7380   0.2620   0.2620
+clock to out, max stream outputs    3.2000   3.1996   1.3424   1.3421
+clock to out, min stream outputs    2.4922   2.4924   1.0560   1.0559
+clock to out, max bus outputs       1.3444   1.3440   0.5499   0.5497
+clock to out, min bus outputs       1.1972   1.1978   0.5013   0.5017
+clock to out, max core scan outputs 3.2383   3.2378   1.2877   1.2872
+clock to out, min core scan outputs 2.0239   2.0241   0.8892   0.8893
+clock to out, max ``scan_out[7]``   1.7292   1.7285   0.6901   0.6896
+clock to out, min ``scan_out[7]``   1.6611   1.6611   0.6661   0.6660
+================= ================= ======== ======== ======== ========
+
+No port arc starts or ends at an SRAM pin, so none of these figures rests on
+the SRAMs' Liberty alone. The SRAMs' Liberty enters only as the load of their
+clock pins and as the earliest sink of the ``core_clk`` insertion delay below.
+The ``core_rst_n`` arcs stand for the bound on its wire (one core period), which
+the model turns into setup arcs. One end of that bound, a multiplexer input of
+the test-mode reset bypass, has no check in Liberty and is left out of the
+model. The model covers the ``func`` mode only, and its slew axes were not
+compared.
 
 Clocks
 ------
@@ -44,7 +102,22 @@ shift mode the tester drives both clocks at 25 MHz.
 
 The port budgets of the interface description count from the mean arrival of
 each clock at the block's registers, which is the clock port plus the block's
-insertion delay given in the Liberty views. Clock the decimator and the receiver
+insertion delay given in the Liberty views. The insertion delays of the routed
+block, from the clock pin without derate, are below (run r08, in ns; the
+models and flat timing agree within 0.1 ps):
+
+=============== ======== ========= ========= ===============================
+Clock           Corner   Latest    Earliest  Earliest sink
+=============== ======== ========= ========= ===============================
+``core_clk``    slow     1.659     0.840     an instruction SRAM's clock pin
+``fabric_clk``  slow     0.568     0.541     a bridge register
+``core_clk``    fast     0.745     0.387     an instruction SRAM's clock pin
+``fabric_clk``  fast     0.255     0.234     a bridge register
+=============== ======== ========= ========= ===============================
+
+The six SRAMs are clocked from an early branch of the tree, as the timing
+budgets of the specification derive, so the earliest ``core_clk`` sinks are
+SRAM clock pins. Clock the decimator and the receiver
 driver from the same divided clock as ``core_clk``, and the bus fabric from the
 same clock as ``fabric_clk``, with the phase of that mean arrival at the
 boundary.
@@ -112,22 +185,41 @@ supply must fit in the rest.
 Pins
 ----
 
-All signal pins sit on three edges. No pins lie on the north edge, where the
-instruction memory stands.
+All signal pins sit on three edges, as the views step reads them from the LEF
+abstract (run r08). No pins lie on the north edge, where the instruction memory
+stands. The outline is 1100.64 x 1534.68 um, with its origin at the south-west
+corner. The full list, pin by pin, is ``dsp_core_pins.txt`` among the views.
 
-====== ============================================================================ =====================
-Edge   Ports                                                                        Pin layer
-====== ============================================================================ =====================
-West   ``core_clk``, ``core_rst_n``, ``mic_data``, ``mic_valid``, ``mic_ready``,     Metal3
-       ``rcv_data``, ``rcv_valid``, ``rcv_ready``
-East   ``fabric_clk``, ``fabric_rst_n``, the AHB-Lite ports (``h*``), ``irq``       Metal3
-South  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, beside the data       Metal4
-       memory stack
-====== ============================================================================ =====================
+================================== ======== ========= ========= ========================
+Ports                              Edge     Layer     x (um)    y (um)
+================================== ======== ========= ========= ========================
+``core_clk``                       west     Metal3    0.36      506.94
+``core_rst_n``                     west     Metal3    0.36      622.02
+``mic_data``, ``mic_valid``,       west     Metal3    0.36      767.34 to 800.94
+``mic_ready``, ``rcv_data``,
+``rcv_valid``, ``rcv_ready``
+``fabric_clk``                     east     Metal3    1100.28   971.46
+``fabric_rst_n``                   east     Metal3    1100.28   929.46
+``haddr``, ``hwrite``, ``hsize``,  east     Metal3    1100.28   610.26 to 981.54
+``hwdata``, ``hready``, ``hsel``,
+``htrans[1]``, ``hrdata``,
+``hreadyout``, ``hresp``, ``irq``
+``htrans[0]`` (not read)           east     Metal3    1100.28   465.78
+``test_mode``                      south    Metal4    36.00     0.36
+``scan_en``                        south    Metal4    142.56    0.36
+``scan_in[0..6]``,                 south    Metal4    11.04 to  0.36
+``scan_out[0..6]``                                    139.68
+``scan_in[7]``, ``scan_out[7]``    south    Metal4    957.60,   0.36
+                                                      958.56
+================================== ======== ========= ========= ========================
 
-The audio ports sit in the west mouth of the audio channel, and the test ports
-on both sides of the data stack. The pin positions are those of the LEF
-abstract.
+The audio ports sit in the west mouth of the audio channel, and the scan ports
+on both sides of the data stack. The supply pins are 13 ``VDD`` and 13 ``VSS``
+stripes on TopMetal1, as the power section describes.
+
+The abstract obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 over
+the whole outline, pins included, so your router reaches a pin only at its edge
+and routes nothing over the block below TopMetal2.
 
 What the chip provides
 ----------------------
