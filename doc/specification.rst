@@ -933,11 +933,13 @@ Run                 Contents
 ``random``          random bundles checked against the model
 ``ahb``             every region, size and response of the AHB-Lite port, back-to-back
                     transfers and transfers after idle cycles
-``core_reset``      core resets during traffic, at several phases and at a divided core clock
+``core_reset``      core resets during traffic, at several phases and at a divided core clock,
+                    and test mode with ``scan_en`` low, in which every clock gate is open
 ``fabric_reset``    fabric resets during traffic, and transfers in the first cycle after release
 ``streams``         random ``mic_valid`` and ``rcv_ready`` patterns, back-pressure on both
                     streams
-``arbitration``     a bank held busy while the DMA and the host wait, and the 256-cycle bound
+``arbitration``     a bank held busy while the DMA and the host wait, and the 256-cycle bound,
+                    with a counter-enable store and a halt swept across the forced cycle
 ``hazards``         every distance of the bypass and stall table, and two writes to one
                     register in one cycle
 =================== ============================================================================

@@ -825,6 +825,16 @@ module dsp_core_tb;
     return {7'b0000001, vb[4:0], va[4:0], 3'b000, vd[4:0], 7'b0101011};
   endfunction
 
+  // VWACC va
+  function automatic logic [31:0] vwacc(input int va);
+    return {12'h000, va[4:0], 3'b101, 5'd0, 7'b1011011};
+  endfunction
+
+  // VMVA vd
+  function automatic logic [31:0] vmva(input int vd);
+    return {17'h00000, 3'b100, vd[4:0], 7'b1011011};
+  endfunction
+
   logic [63:0] own_image [1024];
   int          own_length;
 
@@ -894,6 +904,46 @@ module dsp_core_tb;
         emit(lw(1, 2, 8 * 2 * (i % 64)), vadd16(1, 2, 3));
     end
     emit(sw(0, 5, 'h10C), vadd16(1, 2, 3));
+    emit(EBREAK, NOP);
+  endtask
+
+  // Start one microphone DMA word to 0x2100 and load from bank 0 in the
+  // next `loads` bundles, so that the word waits for the bound. Then
+  // enable the counters, load eight times more and disable them.
+  task automatic build_enable_after_loads(input int loads);
+    own_length = 0;
+    emit(lui(5, 4), NOP);
+    emit(lui(2, 2), NOP);
+    emit(addi(3, 0, 1), NOP);
+    emit(addi(8, 2, 'h100), NOP);
+    emit(sw(8, 5, 'h160), NOP);
+    emit(sw(3, 5, 'h164), NOP);
+    for (int i = 0; i < loads; i++)
+      emit(lw(1, 2, 16 * (i % 64)), NOP);
+    emit(sw(3, 5, 'h10C), NOP);
+    for (int i = 0; i < 8; i++)
+      emit(lw(1, 2, 16 * (i % 64)), NOP);
+    emit(sw(0, 5, 'h10C), NOP);
+    emit(EBREAK, NOP);
+  endtask
+
+  // The same start and loads, then a store that waits one cycle for the
+  // load two bundles before it, and an illegal word. The bubble of that
+  // stall is the only free cycle of bank 0 before the halt.
+  task automatic build_halt_after_loads(input int loads);
+    own_length = 0;
+    emit(lui(5, 4), NOP);
+    emit(lui(2, 2), NOP);
+    emit(addi(3, 0, 1), NOP);
+    emit(addi(8, 2, 'h100), NOP);
+    emit(sw(8, 5, 'h160), NOP);
+    emit(sw(3, 5, 'h164), NOP);
+    for (int i = 0; i < loads; i++)
+      emit(lw(1, 2, 16 * (i % 64)), NOP);
+    emit(lw(9, 2, 0), NOP);
+    emit(lw(1, 2, 16), NOP);
+    emit(sw(9, 2, 32), NOP);
+    emit(32'h0000_0000, NOP);
     emit(EBREAK, NOP);
   endtask
 

@@ -1077,6 +1077,78 @@
     note("core resets in test mode");
     for (int trial = 0; trial < 4; trial++)
       test_mode_reset_trial(trial);
+
+    note("accumulators in test mode");
+    check_test_mode_accumulators();
+  endtask
+
+  // Write the accumulators with VWACC and read them with VMVA, once
+  // directly and once after test_mode has been high with scan_en low and
+  // the core halted. Test mode opens every clock gate, so the accumulators
+  // take a new value in every cycle and cannot keep the one written.
+  task automatic check_test_mode_accumulators();
+    logic [63:0] pattern;
+    logic [31:0] low;
+    logic [31:0] high;
+    bit          halted;
+    string       mode;
+
+    // Follow the first EBREAK with VMVA only, because decode sees the last
+    // bundle fetched while the gates are open. A bundle that accumulates
+    // there would keep an unknown value in the accumulators for ever in a
+    // four-state simulation.
+    own_length = 0;
+    emit(NOP, vwacc(2));
+    emit(EBREAK, NOP);
+    for (int i = 0; i < 5; i++)
+      emit(NOP, vmva(3));
+    emit(EBREAK, NOP);
+    emit(NOP, NOP);
+    emit(NOP, NOP);
+    load_own_program();
+    clear_registers();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      pattern = {random_word(3), random_word(3)} | 64'h0100_0001_0100_0001;
+      write_word(VREG_BASE + 16'h10, pattern[31:0]);
+      write_word(VREG_BASE + 16'h14, pattern[63:32]);
+      write_word(VREG_BASE + 16'h18, ~pattern[31:0]);
+      write_word(VREG_BASE + 16'h1C, ~pattern[63:32]);
+      write_word(CORE_PC, 32'h0);
+      start_core();
+      wait_halt(200, halted);
+      if (!halted)
+        fail("VWACC: no halt");
+      expect_status(32'h2, "VWACC");
+
+      // Open the clock gates for 16 core cycles
+      if (pass == 1) begin
+        @(posedge core_clk);
+        #(DRIVE_DELAY);
+        test_mode = 1'b1;
+        wait_core(16);
+        #(DRIVE_DELAY);
+        test_mode = 1'b0;
+        wait_core(2);
+      end
+
+      start_core();
+      wait_halt(200, halted);
+      if (!halted)
+        fail("VMVA: no halt");
+      expect_status(32'h2, "VMVA");
+      expect_pc(8, "VMVA");
+      read_word(VREG_BASE + 16'h18, low);
+      read_word(VREG_BASE + 16'h1C, high);
+      if (pass == 0 && {high, low} !== pattern)
+        fail($sformatf("VMVA after VWACC gave 0x%016h, expected 0x%016h", {high, low}, pattern));
+      if (pass == 1 && {high, low} === pattern)
+        fail($sformatf("accumulators kept 0x%016h through test mode, with every clock gate open", pattern));
+      mode = pass == 0 ? "in func mode" : "after test mode";
+      note($sformatf("accumulators %s: 0x%016h written, 0x%016h read", mode, pattern, {high, low}));
+    end
+    write_word(IRQ_STATUS, 32'h7);
+    write_word(IRQ_ENABLE, 32'h0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1423,6 +1495,118 @@
                    (result_end[tag] - result_accept[tag]) / core_period));
   endtask
 
+  // Load counts around the bound, for the DMA word started in bundle 5
+  localparam int BOUND_LOADS_FIRST = 250;
+  localparam int BOUND_LOADS_LAST  = 276;
+
+  // Queue one DMA word of microphone samples before the program starts it
+  task automatic queue_dma_word(output logic [63:0] packed_samples, input string label);
+    packed_samples = {random_word(1), random_word(1)};
+    for (int i = 0; i < 4; i++)
+      mic_queue.push_back(packed_samples[16 * i +: 16]);
+    mic_valid_percent = 100;
+    mic_enable = 1'b1;
+    wait_core(20);
+    expect_word(MIC_LEVEL, 32'd4, {label, ": MIC_LEVEL before the start"});
+    write_word(DMEM_BASE + 16'h0100, 32'h0);
+    write_word(DMEM_BASE + 16'h0104, 32'h0);
+    dmem_known[32] = 1'b0;
+  endtask
+
+  task automatic check_dma_word(input logic [63:0] packed_samples, input string label);
+    expect_word(MIC_DMA_COUNT, 32'h0, {label, ": MIC_DMA_COUNT"});
+    expect_word(DMEM_BASE + 16'h0100, packed_samples[31:0], {label, ": DMA word, low half"});
+    expect_word(DMEM_BASE + 16'h0104, packed_samples[63:32], {label, ": DMA word, high half"});
+    expect_word(MIC_LEVEL, 32'h0, {label, ": MIC_LEVEL"});
+  endtask
+
+  // The DMA word waits through `loads` loads from its bank, and the store
+  // that enables the counters follows them. Where the bound falls on that
+  // store, the pipeline holds it for a cycle and it takes effect one cycle
+  // later. The window is the eight loads and the disabling store in every
+  // case, because the word has gone before it.
+  task automatic run_enable_on_bound(input int loads);
+    bit          halted;
+    logic [31:0] cycles;
+    logic [63:0] packed_samples;
+    string       label;
+
+    label = $sformatf("counters enabled after %0d loads", loads);
+    build_enable_after_loads(loads);
+    load_own_program();
+    queue_dma_word(packed_samples, label);
+    write_word(COUNT_CTRL, 32'h2);
+    write_word(CORE_PC, 32'h0);
+    start_core();
+    wait_halt(loads + 2000, halted);
+    if (!halted)
+      fail($sformatf("%s: no halt", label));
+    expect_status(32'h2, label);
+    read_word(CYCLE_COUNT, cycles);
+    if (cycles !== 32'd9)
+      fail($sformatf("%s: CYCLE_COUNT %0d, expected 9", label, cycles));
+    check_dma_word(packed_samples, label);
+    mic_enable = 1'b0;
+    write_word(IRQ_STATUS, 32'h7);
+    note($sformatf("%s: CYCLE_COUNT %0d", label, cycles));
+  endtask
+
+  // The DMA word waits through the loads, a host read of the same bank
+  // takes the one bubble before the illegal word, and the bound can fall
+  // in the drain after the halt. The core clock is divided by 16 before
+  // the halt, so that the drain spans many fabric_clk cycles and the bench
+  // can clear the interrupt status bit within it. The illegal-halt
+  // condition rises once, so the bit must stay clear.
+  task automatic run_halt_on_bound(input int loads);
+    logic [31:0] value;
+    logic [63:0] packed_samples;
+    int          tag;
+    int          waited;
+    string       label;
+
+    label = $sformatf("illegal halt after %0d loads", loads);
+    build_halt_after_loads(loads);
+    load_own_program();
+    queue_dma_word(packed_samples, label);
+    dmem_known[0] = 1'b0;
+    dmem_known[4] = 1'b0;
+    write_word(CORE_PC, 32'h0);
+    write_word(IRQ_ENABLE, 32'h2);
+    start_core();
+    wait_core(60);
+    tag = bus_post(DMEM_BASE, 1'b0, WORD, '0, 0, 0, 1'b0, 1'b0);
+    wait_core(loads - 80);
+    set_core_divide(16 * core_divide);
+
+    // Clear the status bit as soon as irq shows it
+    waited = 0;
+    while (irq !== 1'b1 && waited < 40 * (loads + 200)) begin
+      @(posedge fabric_clk);
+      waited++;
+    end
+    if (irq !== 1'b1)
+      fail($sformatf("%s: no irq", label));
+    write_word(IRQ_STATUS, 32'h2);
+    bus_wait(tag);
+    wait_core(8);
+    expect_word(IRQ_STATUS, 32'h0, {label, ": IRQ_STATUS after one clear"});
+    set_core_divide(core_divide);
+
+    expect_status(32'h4, label);
+    expect_pc(loads + 9, label);
+    if (result_error[tag])
+      fail($sformatf("%s: host read of bank 0 ended with ERROR", label));
+    read_word(DMEM_BASE + 16'h0020, value);
+    if (value !== result_data[tag])
+      fail($sformatf("%s: stored word 0x%08h, loaded 0x%08h", label, value, result_data[tag]));
+    check_dma_word(packed_samples, label);
+    mic_enable = 1'b0;
+    write_word(IRQ_STATUS, 32'h7);
+    write_word(IRQ_ENABLE, 32'h0);
+    note($sformatf("%s: host read ended %0.1f us after it began", label,
+                   (result_end[tag] - result_accept[tag]) / 1000.0));
+  endtask
+
   task automatic test_arbitration();
     string name;
     int start;
@@ -1446,6 +1630,14 @@
     for (int offset = -8; offset < 16; offset++)
       run_bound_pair(400, offset, host_word);
     mic_enable = 1'b0;
+
+    note("bound on a store to COUNT_CTRL");
+    for (int loads = BOUND_LOADS_FIRST; loads <= BOUND_LOADS_LAST; loads++)
+      run_enable_on_bound(loads);
+
+    note("bound in the drain after an illegal halt");
+    for (int loads = BOUND_LOADS_FIRST; loads <= BOUND_LOADS_LAST; loads++)
+      run_halt_on_bound(loads);
 
     // Cases whose window keeps one bank busy
     start = 0;
