@@ -299,3 +299,17 @@ of a second review of the crossing (DR-16 to DR-19).
      - The floorplan check in CI (corridor width and stack places), and the
        electrical check of sign-off (25 slew misses before the ECO rounds
        and none after them in r06)
+   * - DR-22
+     - Found when the grid script was read against the specification. The
+       specification described Metal5 stripes across the whole block and
+       the integration notes put most of the block's drop in them, but the
+       grid has Metal5 only over the SRAMs and joins the Metal1 rails
+       straight to the TopMetal1 stripes. The sizes were not derived, so a
+       reader could not tell why the grid meets 3%.
+     - low
+     - The specification describes the grid as built and derives the drop
+       of the rails, the via stacks, the stripes and the SRAM stripes from
+       the workload's current (about 0.9 mV estimated against 36 mV
+       allowed). The integration notes give the drop at a 100 um and a
+       400 um strap pitch.
+     - The IR check of sign-off at both strap pitches (run r08)

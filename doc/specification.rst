@@ -716,21 +716,24 @@ The RTL was frozen at commit ``5257a62``, with ``NUM_SIMD_REGS`` at 12. Later RT
 changes need a reason from a report, a review or a failing test. The floorplan
 script computes the outline from the scan-inserted netlist by the definition
 above, with the halos as placed. At the freeze it gave a core of 1081.44 x
-1515.78 um for 454,569 um2 of cells (55.84%). Two RTL changes followed, the
+1515.78 um for 454,569 um2 of cells (55.84%). Three RTL changes followed, the
 retimed core-alive flag with the unreset request synchronizer (design review
-DR-17) and the capture registers of the audio buffers (DR-20), and the audio
-stack moved 30 um off the west edge to open its corridor. The outline was
-derived again from that netlist and floorplan:
+DR-17), the capture registers of the audio buffers (DR-20) and the core side's
+busy level (DR-19), and the audio stack moved 30 um off the west edge to open
+its corridor. The outline was derived again from that netlist and floorplan,
+and this outline is frozen. Its die area is a limit of the specification (at
+most 1,689,200 um2), so a later netlist that needs a larger outline fails
+sign-off.
 
 ========================================== ===========================================
 Item                                       Value
 ========================================== ===========================================
-Standard-cell area, scan-inserted          457,889 um2
-Placeable area (core less macros, halos)   818,843 um2
-Starting utilization                       55.92%
-Core                                       1084.80 x 1519.56 um, 1.6484 mm2
-Die                                        1100.16 x 1534.68 um, 1.6884 mm2
-Height over width                          1.401
+Standard-cell area, scan-inserted          458,170 um2
+Placeable area (core less macros, halos)   819,571 um2
+Starting utilization                       55.90%
+Core                                       1085.28 x 1519.56 um, 1.6491 mm2
+Die                                        1100.64 x 1534.68 um, 1.6891 mm2
+Height over width                          1.400
 ========================================== ===========================================
 
 The core is smaller than the plan's estimate because the measured cell area is

@@ -20,6 +20,8 @@ r06   capture registers,         whole sign-off +0.333     0         +0.055    n
       30 um corridor
 r07   busy level of the          whole sign-off +0.130     0         +0.046    353 (1)   0       524,262
       crossing
+r08   closure at the frozen      whole sign-off +0.130     0         +0.046    353 (1)   0       524,262
+      outline, fresh clone
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -31,4 +33,4 @@ overflow was read.
 Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r03-twelve-entries.rst``, ``r04-two-eco-rounds.rst``,
 ``r05-three-eco-rounds.rst``, ``r06-audio-corridor.rst``,
-``r07-busy-level.rst``.
+``r07-busy-level.rst``, ``r08-closure.rst``.
