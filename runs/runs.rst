@@ -22,6 +22,7 @@ r07   busy level of the          whole sign-off +0.130     0         +0.046    3
       crossing
 r08   closure at the frozen      whole sign-off +0.130     0         +0.046    353 (1)   0       524,262
       outline, fresh clone
+r09   release 1.0, release bars  whole sign-off +0.130     0         +0.046    353 (1)   0 (3)   524,262
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -30,7 +31,10 @@ had free tracks, and detailed routing ended with no violation.
 (2) The global-routing log of r06 was overwritten by the next run before its
 overflow was read.
 
+(3) Main rules only: the release bars leave out the kit's extra rules for a
+block of over 10,000 cells. They passed in r08 on the same geometry.
+
 Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r03-twelve-entries.rst``, ``r04-two-eco-rounds.rst``,
 ``r05-three-eco-rounds.rst``, ``r06-audio-corridor.rst``,
-``r07-busy-level.rst``, ``r08-closure.rst``.
+``r07-busy-level.rst``, ``r08-closure.rst``, ``r09-release.rst``.
