@@ -143,8 +143,9 @@ views: $(LAYOUT_DIR)/$(VIEW_LAYOUT).gds $(call extraction,$(VIEW_LAYOUT))
 	@tail -1 $(VIEWS_DIR)/$(TOP)_pins.txt
 	@ls $(VIEWS_DIR)
 
-# Checks of the views: port slack of each SDC view against the working constraints, at every
-# mode and corner, and each corner's timing model against flat timing. Each check is then run
+# Checks of the views: port slack of each SDC view on the routed netlist against the working
+# constraints on the routed database, at every mode and corner, and each corner's timing model
+# against flat timing of the routed netlist. Each check is then run
 # once on a view with a fault put in, and must fail there.
 VIEW_CHECK := $(VIEWS_DIR)_check
 FAULT_CORNER := slow_1p08V_125C:slow_1p08V_125C:slow_1p08V_125C
@@ -156,7 +157,9 @@ check-views:
 		for mode in $(VIEW_MODES); do \
 			for source in working:constraints/$(TOP)_$$mode.sdc view:$(VIEWS_DIR)/$(TOP)_$${mode}_$$corner.sdc; do \
 				table=$(VIEW_CHECK)/slack_$${mode}_$${corner}_$${source%%:*}.tsv; \
+				netlist=; spef=; test $${source%%:*} = view && netlist=$(VIEWS_DIR)/$(TOP).v spef=$(VIEWS_DIR)/$(TOP)_$$corner.spef; \
 				env $$session VIEW_MODE=$$mode VIEW_SDC=$${source#*:} SLACK_TABLE=$$table \
+					VIEW_NETLIST=$$netlist VIEW_SPEF=$$spef VIEW_TOP=$(TOP) \
 					$(PNR_CMD) scripts/port_slack.tcl > $${table%.tsv}.log 2>&1 || { tail -20 $${table%.tsv}.log; exit 1; }; \
 				tables="$$tables $$table"; \
 			done; \
@@ -167,6 +170,7 @@ check-views:
 		$(view_corner); \
 		table=$(VIEW_CHECK)/model_figures_$$corner.tsv; \
 		env $$session VIEW_SDC=$(VIEW_WORK)/model_$(MODEL_MODE)_$$corner.sdc FIGURE_TABLE=$$table \
+			VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef VIEW_TOP=$(TOP) \
 			$(PNR_CMD) scripts/timing_model_figures.tcl > $${table%.tsv}.log 2>&1 || { tail -20 $${table%.tsv}.log; exit 1; }; \
 		python3 scripts/check_timing_model.py $(VIEWS_DIR)/$(TOP)_$$corner.lib $$table \
 			$(VIEW_WORK)/model_$(MODEL_MODE)_$$corner.sdc || exit 1; \
@@ -177,6 +181,7 @@ check-views:
 	sed -f tests/faults/sdc_view_delay.sed $(VIEWS_DIR)/$(TOP)_func_$$corner.sdc > $$fault; \
 	diff $(VIEWS_DIR)/$(TOP)_func_$$corner.sdc $$fault && { echo "views: the fault changed nothing"; exit 1; }; \
 	env $$session VIEW_MODE=func VIEW_SDC=$$fault SLACK_TABLE=$${fault%.sdc}.tsv \
+		VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef VIEW_TOP=$(TOP) \
 		$(PNR_CMD) scripts/port_slack.tcl > $${fault%.sdc}.log 2>&1 || { tail -20 $${fault%.sdc}.log; exit 1; }; \
 	if python3 scripts/check_sdc_view.py $(VIEW_CHECK)/slack_func_$${corner}_working.tsv $${fault%.sdc}.tsv; then \
 		echo "views: FAIL, the SDC view check passed a changed port delay"; exit 1; fi; \

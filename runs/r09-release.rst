@@ -86,6 +86,13 @@ Because of their time stamps, a GDS or SPEF built again from the same commit
 has another SHA-256. Compare such a GDS with this one by its geometry, and such
 a SPEF without its date line.
 
+After the run, the view checks were changed to time the SDC views and the
+timing models' flat figures on the routed netlist and the SPEF of the views,
+as a chip reads them, in place of the routed database. The working
+constraints are still timed on the database. Run again on a build of the same
+layout, every port group agreed to 0.00 ps and every model figure within 3 ps,
+and both checks failed on their planted faults, as in the run.
+
 Not run or unmet
 ----------------
 

@@ -16,12 +16,21 @@ read_liberty $platform_dir/lib/sg13g2_stdcell_$::env(VIEW_CELL_CORNER).lib
 foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_$::env(VIEW_SRAM_CORNER).lib
 }
-read_db $results/$layout.odb
+# Read the routed database, or the routed netlist as the chip reads it
+if {[info exists ::env(VIEW_NETLIST)] && $::env(VIEW_NETLIST) ne ""} {
+    read_verilog $::env(VIEW_NETLIST)
+    link_design $::env(VIEW_TOP)
+} else {
+    read_db $results/$layout.odb
+}
 
 # Read the constraints between two reads of the sign-off extraction
 # A budget in the working constraints is resolved on the extracted tree when the SDC is read,
 # and set_load reaches a net only if its SPEF is read after it.
 set spef $results/extraction_$layout/parasitics/$corner.spef
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    set spef $::env(VIEW_SPEF)
+}
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
