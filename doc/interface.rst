@@ -125,7 +125,8 @@ Fabric registers
 ====== ================ ====== =========== ==========================================================
 Offset Name             Access Reset       Contents
 ====== ================ ====== =========== ==========================================================
-0x4000 ``ID``           R      0x48420100  identification, constant
+0x4000 ``ID``           R      0x48420101  identification, constant; bits 15:0 are the
+                                           release (0x0101 for 1.1, 0x0100 for 1.0)
 0x4004 ``IRQ_STATUS``   R/W1C  0           bit 0 halted by ``EBREAK``, bit 1 halted by an illegal
                                            instruction, bit 2 program interrupt request
 0x4008 ``IRQ_ENABLE``   RW     0           one enable bit for each status bit
@@ -288,6 +289,62 @@ the port has not yet fetched. The receiver port fetches ahead and holds up to
 nine samples (a queue of four words and its output register) that no level
 counts.
 
+Stream status
+~~~~~~~~~~~~~
+
+Release 1.1 adds ``STREAM_STATUS`` at 0x4178 among the core registers, so that
+the program and the host can see samples that the audio neighbours lose. The
+decimator drops a sample that meets ``mic_ready`` low, and the receiver driver
+repeats its last sample when it meets ``rcv_valid`` low.
+
+==== ================ ====== ========================================================
+Bit  Name             Access Set at a rising edge of ``core_clk`` at which
+==== ================ ====== ========================================================
+0    ``MIC_OVERRUN``  R/W1C  ``mic_valid`` is high and ``mic_ready`` is low
+1    ``RCV_UNDERRUN`` R/W1C  ``rcv_ready`` is high and ``rcv_valid`` is low, once the
+                             receiver port has presented its first sample since the
+                             core reset ended
+==== ================ ====== ========================================================
+
+Bits 31:2 read as zero. Writing 1 to a bit clears it, from the program with a
+32-bit store or from the host with a 32-bit write, and writing 0 leaves it.
+When an event and a clearing write meet on one bit in the same cycle, the bit
+is set, as in ``IRQ_STATUS``. A store or write that takes effect at an edge
+changes what a load or read sees from the next cycle on. A load in the cycle
+of the event's edge still returns the old value.
+
+The receiver port has presented its first sample once ``rcv_valid`` has been
+high at a rising edge. Until then ``RCV_UNDERRUN`` is not set, so an idle
+receiver before its first sample sets nothing. The flag that records the first
+sample is cleared only by the core reset.
+
+Both bits and the first-sample flag are cleared by the core reset alone.
+``fabric_rst_n`` leaves them. A halt and a new ``START`` without a core reset
+leave them too, and the first-sample flag stays set, so ``RCV_UNDERRUN`` is
+also set while the receiver queue runs dry between two programs. A new program
+should therefore clear ``RCV_UNDERRUN`` once its own first sample has been
+presented, and ``MIC_OVERRUN`` once it has started the microphone channel.
+
+Around a core reset, with ``core_clk`` running, the bits behave as follows:
+
+- At the first and second rising edges after ``core_rst_n`` falls the
+  internal core reset is not yet asserted, so events at these edges are still
+  recorded. The internal reset asserts just after the second edge and clears
+  both bits and the first-sample flag.
+- While it is asserted nothing is recorded, although ``mic_ready`` and
+  ``rcv_valid`` are low. The host cannot read the register then, because
+  ``BRIDGE`` bit 0 is 0.
+- The internal reset releases just after the second rising edge after
+  ``core_rst_n`` rises. Nothing is recorded at that edge.
+- At the first rising edge after the release ``mic_ready`` is still low and
+  rises. A sample offered with ``mic_valid`` high at that edge is lost, and
+  ``MIC_OVERRUN`` is set. ``RCV_UNDERRUN`` cannot be set before ``rcv_valid``
+  has been high at an edge.
+
+A decimator that keeps ``mic_valid`` high through a core reset therefore finds
+``MIC_OVERRUN`` set when the program starts. The program reads the register
+from its first bundle on, and the host once ``BRIDGE`` bit 0 has risen.
+
 Resets
 ------
 
@@ -304,6 +361,7 @@ Program           halted, ``pc`` at 0, core registers at reset,     continues
                   memories kept, register files unchanged
 Streams           both buffers emptied, ``mic_ready`` and           continue
                   ``rcv_valid`` low while the reset is asserted
+Stream status     both bits and the first-sample flag cleared       kept
 DMA               both channels idle, a word is moved whole or      continues
                   not at all
 Bridge            core side idle, a request already high when the   fabric side idle, holding registers and

@@ -279,10 +279,30 @@ Offset Name              Access Contents
 0x416C ``RCV_DMA_COUNT`` RW     64-bit words still to move; a store starts the channel
 0x4170 ``MIC_LEVEL``     R      samples waiting in the microphone buffer, 0 to 512
 0x4174 ``RCV_LEVEL``     R      samples waiting in the receiver buffer, 0 to 512
+0x4178 ``STREAM_STATUS`` R/W1C  bit 0 ``MIC_OVERRUN``, bit 1 ``RCV_UNDERRUN`` (release 1.1;
+                                see the interface description)
 ====== ================= ====== ========================================================
 
 Reserved bits read as zero. Offsets not listed read as zero and ignore writes.
 ``CORE_CTRL`` writes from the program are ignored.
+
+``STREAM_STATUS`` records samples that the audio neighbours lose, because
+neither the decimator nor the receiver driver can wait. Its two bits and the
+receiver's first-sample flag are core-domain flops on ``core_clk``, cleared by
+the internal core reset and by nothing else. At every rising edge at which the
+internal core reset is released, each bit takes the value
+``(bit and not clear) or event``, where ``clear`` is bit 0 or 1 of a 32-bit
+store or host write to 0x4178 in that cycle, and ``event`` is:
+
+- bit 0: ``mic_valid`` high and ``mic_ready`` low at that edge;
+- bit 1: ``rcv_ready`` high and ``rcv_valid`` low at that edge, with the
+  first-sample flag set.
+
+The first-sample flag is set at the first rising edge at which ``rcv_valid``
+is high after the internal core reset is released, and stays set until the
+next core reset. A halt and ``START`` leave all three flops as they are. The
+cycles around a core reset follow from the rule above and from the internal
+reset's timing, which the interface description spells out.
 
 Control of execution
 --------------------
