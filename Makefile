@@ -93,6 +93,9 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 # Layout stages
 include flow/stages.mk
 
+# Release 1.1 as a functional ECO
+include flow/release_eco.mk
+
 clean:
 	rm -rf $(BUILD)
 
