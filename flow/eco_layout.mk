@@ -1,0 +1,77 @@
+# Release 1.1 layout: the stream status ECO on the routed 1.0 database
+
+ECO_LAYOUT := $(ECO_BUILD)/layout
+ECO_START := $(LAYOUT_DIR)/eco_third
+ECO_ENV := $(LAYOUT_ENV) ECO_START_DB=$(ECO_START).odb ECO_RESULTS=$(ECO_LAYOUT) \
+	ECO_MATCHES=$(ECO_LAYOUT)/stream_matches.tcl ECO_NETLIST=$(ECO_NETLIST)
+ECO_REFERENCE := $(ECO_BUILD)/reference
+eco_extraction = $(ECO_LAYOUT)/extraction_$(1)/parasitics/slow_1p08V_125C.spef $(ECO_LAYOUT)/extraction_$(1)/parasitics/fast_1p32V_m40C.spef
+KIT_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: eco-layout eco-logic
+
+# Synthesize the 1.0 RTL again with the nets that the ECO reads kept by name
+$(ECO_REFERENCE)/$(TOP).v: $(RTL_FILES) flow/stream_keep.txt scripts/keep_nets.py tools/synth.tcl
+	@rm -rf $(ECO_REFERENCE) && mkdir -p $(ECO_REFERENCE)
+	@python3 scripts/keep_nets.py flow/stream_keep.txt $(ECO_REFERENCE)/source $(RTL_FILES) > $(ECO_REFERENCE)/keep.log
+	@echo "eco reference: 1.0 RTL with kept nets, log in $(ECO_REFERENCE)/synth.log"
+	@$(SYNTH_CMD) $(ECO_REFERENCE) $(NUM_SIMD_REGS) $(SYNTH_SDC) $(addprefix $(ECO_REFERENCE)/source/,$(RTL_FILES)) \
+		> $(ECO_REFERENCE)/synth.log 2>&1 || { tail -20 $(ECO_REFERENCE)/synth.log; exit 1; }
+
+# Write the netlist of the routed 1.0 database
+$(ECO_LAYOUT)/start.v: $(ECO_START).odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@$(LAYOUT_ENV) CHECKED_DB=$(ECO_START).odb NETLIST_OUT=$@ $(PNR_CMD) scripts/write_netlist.tcl > $(ECO_LAYOUT)/start_netlist.log 2>&1 || \
+		{ tail -20 $(ECO_LAYOUT)/start_netlist.log; exit 1; }
+
+# Find the layout's nets that the change reads, each proved equal to its reference net
+$(ECO_LAYOUT)/stream_matches.tcl: $(ECO_REFERENCE)/$(TOP).v $(ECO_LAYOUT)/start.v flow/stream_matches.txt scripts/eco_match.py
+	@echo "eco: matching nets, log in $(ECO_LAYOUT)/stream_matches.log"
+	@python3 scripts/eco_match.py --liberty $(KIT_SLOW_LIB) --reference $(ECO_REFERENCE)/$(TOP).v \
+		--layout $(ECO_LAYOUT)/start.v --spec flow/stream_matches.txt --output $@.new > $(ECO_LAYOUT)/stream_matches.log 2>&1 || \
+		{ cat $(ECO_LAYOUT)/stream_matches.log; rm -f $@.new; exit 1; }
+	@grep "eco match:" $(ECO_LAYOUT)/stream_matches.log | tail -4
+	@mv $@.new $@
+
+# Add the logic, place it, clock it and stitch it into the chains
+$(ECO_LAYOUT)/stream_logic.odb: $(ECO_START).odb $(ECO_LAYOUT)/stream_matches.tcl flow/stream_logic.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON)
+	@echo "eco: stream logic, log in $(ECO_LAYOUT)/stream_logic.log"
+	@$(ECO_ENV) $(PNR_CMD) flow/stream_logic.tcl > $(ECO_LAYOUT)/stream_logic.log 2>&1 || \
+		{ tail -30 $(ECO_LAYOUT)/stream_logic.log; exit 1; }
+	@grep "^eco: .*cells added\|^eco: chain\|^scan stitch" $(ECO_LAYOUT)/stream_logic.log
+
+eco-logic: $(ECO_LAYOUT)/stream_logic.odb
+
+# Keep the merged layouts of the 1.0 ECO rounds, so that reading the start database merges nothing again
+.SECONDARY: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/eco.gds $(LAYOUT_DIR)/eco_second.gds
+
+# Route the changed nets, then repair with buffers on sign-off's extraction and route again
+STREAM_ROUTE_INPUTS := flow/stream_route.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON)
+
+$(ECO_LAYOUT)/stream_route.odb: $(ECO_LAYOUT)/stream_logic.odb $(STREAM_ROUTE_INPUTS)
+	@echo "eco: routing the changed nets, log in $(ECO_LAYOUT)/stream_route.log"
+	@$(ECO_ENV) ECO_FROM=stream_logic ECO_TO=stream_route ECO_REPAIR=0 ECO_CHANGED_NETS=$(ECO_LAYOUT)/stream_logic_nets.txt \
+		$(PNR_CMD) flow/stream_route.tcl > $(ECO_LAYOUT)/stream_route.log 2>&1 || { tail -30 $(ECO_LAYOUT)/stream_route.log; exit 1; }
+	@grep "^eco: \|^worst slack" $(ECO_LAYOUT)/stream_route.log
+
+$(ECO_LAYOUT)/eco_final.odb: $(ECO_LAYOUT)/stream_route.odb $(call eco_extraction,stream_route) $(STREAM_ROUTE_INPUTS)
+	@echo "eco: buffer repair and routing, log in $(ECO_LAYOUT)/eco_final.log"
+	@$(ECO_ENV) ECO_FROM=stream_route ECO_TO=eco_final ECO_REPAIR=1 \
+		$(PNR_CMD) flow/stream_route.tcl > $(ECO_LAYOUT)/eco_final.log 2>&1 || { tail -30 $(ECO_LAYOUT)/eco_final.log; exit 1; }
+	@grep "^eco: \|^worst slack" $(ECO_LAYOUT)/eco_final.log
+
+# Merge a routed DEF of the ECO with the cell and SRAM layouts
+$(ECO_LAYOUT)/%.gds: $(ECO_LAYOUT)/%.odb scripts/merge_gds.py
+	@echo "eco: $(@F)"
+	@$(LAYOUT_ENV) $(PYTHON_EXE) scripts/merge_gds.py $(ECO_LAYOUT)/$*.def $@ > $(ECO_LAYOUT)/merge_gds_$*.log 2>&1 || \
+		(tail -20 $(ECO_LAYOUT)/merge_gds_$*.log; exit 1)
+	@tail -3 $(ECO_LAYOUT)/merge_gds_$*.log
+
+# Sign-off extraction of an ECO layout
+$(ECO_LAYOUT)/extraction_%/parasitics/slow_1p08V_125C.spef $(ECO_LAYOUT)/extraction_%/parasitics/fast_1p32V_m40C.spef &: $(ECO_LAYOUT)/%.gds $(ECO_DESIGN) $(ECO_NETLIST)
+	@echo "eco: sign-off extraction of $*"
+	@signoff run signoff/dsp_core_eco.toml -D layout=$* --only parasitics --out $(ECO_LAYOUT)/extraction_$* > $(ECO_LAYOUT)/extraction_$*.log 2>&1; \
+		tail -3 $(ECO_LAYOUT)/extraction_$*.log
+	@test -s $(ECO_LAYOUT)/extraction_$*/parasitics/slow_1p08V_125C.spef
+
+eco-layout: $(ECO_LAYOUT)/eco_final.gds
