@@ -95,6 +95,7 @@ include flow/stages.mk
 
 # Release 1.1 as a functional ECO
 include flow/release_eco.mk
+include flow/eco_layout.mk
 
 clean:
 	rm -rf $(BUILD)
@@ -104,8 +105,9 @@ clean:
 # make of their own with -k, so a failed step stops only the steps that need
 # its results, and the summary counts the rest.
 CI_DIR := build/ci
-CI_STEPS := signoff model cases crossing synth place flow equivalence early floorplan slices
+CI_STEPS := signoff model cases crossing synth place flow equivalence early floorplan slices eco
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
+ECO_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_THREADS ?= 4
 TEST_PYTHON ?= python3
 FLOW_CHECK_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
@@ -182,6 +184,10 @@ ci-floorplan: ci-place
 ci-slices: ci-place
 	$(call ci_step,slices,$(MAKE) --no-print-directory check-slices)
 
+ci-eco:
+	$(call ci_step,eco,$(MAKE) --no-print-directory eco-source && \
+		signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --only $(ECO_SIGNOFF_CHECKS) --out $(CI_DIR)/eco_signoff)
+
 # Test cases as the generator writes them
 # The generator rewrites tests/cases in place, so it runs on a copy and the
 # copy is compared with the committed cases.
@@ -246,16 +252,24 @@ check-x: $(GATE_NETLIST)
 # Whole sign-off
 # Rebuilds every stage from the sources, writes the supply feed points for the
 # routed grid, runs the sign-off command and then the project's own checks.
+# Release 1.0 comes first, then the ECO of release 1.1 on its layout, and a
+# failure of the first still lets the second run.
 SIGNOFF_DIR ?= build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff power-sources
+.PHONY: signoff signoff-1.0 power-sources
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	test $$status -eq 0
 
 power-sources: $(LAYOUT_DIR)/eco_third.odb
 	$(TEST_PYTHON) scripts/power_sources.py $(LAYOUT_DIR)/eco_third.def signoff/power_sources.toml
 
 # The views are built first, so that the run compares the committed ones with them.
-signoff: $(LAYOUT_DIR)/eco_third.gds power-sources views
+signoff-1.0: $(LAYOUT_DIR)/eco_third.gds power-sources views
 	@echo "signoff: whole run, report in $(SIGNOFF_DIR)"
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || status=1; \
