@@ -43,7 +43,7 @@ $(ECO_LAYOUT)/stream_logic.odb: $(ECO_START).odb $(ECO_LAYOUT)/stream_matches.tc
 eco-logic: $(ECO_LAYOUT)/stream_logic.odb
 
 # Keep the merged layouts of the 1.0 ECO rounds, so that reading the start database merges nothing again
-.SECONDARY: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/eco.gds $(LAYOUT_DIR)/eco_second.gds
+.SECONDARY: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/eco.gds $(LAYOUT_DIR)/eco_second.gds $(ECO_LAYOUT)/stream_route.gds
 
 # Route the changed nets, then repair with buffers on sign-off's extraction and route again
 STREAM_ROUTE_INPUTS := flow/stream_route.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON)
