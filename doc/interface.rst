@@ -284,8 +284,8 @@ to the first sample on the port is not fixed.
 
 ``MIC_LEVEL`` counts the samples accepted at the port until their word has
 been written to data memory. A sample accepted at one rising edge is counted
-from the second rising edge after it, so a load executed in the cycle that
-follows the acceptance edge does not see it yet.
+from the next rising edge on, so a load executed in the cycle that follows
+the acceptance edge does not see it yet.
 ``RCV_LEVEL`` counts the samples that the channel has written to the buffer and
 the port has not yet fetched. The receiver port fetches ahead and holds up to
 nine samples (a queue of four words and its output register) that no level
