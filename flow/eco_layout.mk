@@ -75,3 +75,27 @@ $(ECO_LAYOUT)/extraction_%/parasitics/slow_1p08V_125C.spef $(ECO_LAYOUT)/extract
 	@test -s $(ECO_LAYOUT)/extraction_$*/parasitics/slow_1p08V_125C.spef
 
 eco-layout: $(ECO_LAYOUT)/eco_final.gds
+
+# Worst slack into the registers that the ECO's read paths reach, on both layouts
+# Each corner is timed in a session of its own, on the sign-off extraction.
+SLACK_REGISTERS := u_agent.response_q* u_dma.data_high_q* u_core.u_fetch.bundle_q* u_core.register_data_m_q* \
+	u_bridge.hrdata_q* u_regs.stream_status_q* u_regs.rcv_started_q*
+SLACK_LAYOUTS := $(LAYOUT_DIR):eco_third $(ECO_LAYOUT):eco_final
+SLACK_CORNERS := setup:slow_1p08V_125C:slow_1p08V_125C:slow_1p08V_125C hold:fast_1p32V_m40C:fast_1p32V_m40C:fast_1p32V_m55C
+
+.PHONY: eco-register-slack
+
+eco-register-slack: $(ECO_LAYOUT)/eco_final.odb $(call eco_extraction,eco_final) $(call extraction,eco_third)
+	@rm -f $(ECO_BUILD)/register_slack.tsv
+	@for layout in $(SLACK_LAYOUTS); do \
+		for entry in $(SLACK_CORNERS); do \
+			check=$${entry%%:*}; rest=$${entry#*:}; corner=$${rest%%:*}; rest=$${rest#*:}; cells=$${rest%%:*}; sram=$${rest#*:}; \
+			table=$(ECO_BUILD)/register_slack_$${layout#*:}_$$check.tsv; \
+			$(LAYOUT_ENV) RESULTS_DIR=$${layout%%:*} VIEW_LAYOUT=$${layout#*:} VIEW_CORNER=$$corner VIEW_CELL_CORNER=$$cells \
+				VIEW_SRAM_CORNER=$$sram VIEW_SDC=constraints/$(TOP)_func.sdc SLACK_CHECK=$$check SLACK_TABLE=$$table \
+				SLACK_REGISTERS="$(SLACK_REGISTERS)" $(PNR_CMD) scripts/register_slack.tcl > $${table%.tsv}.log 2>&1 || \
+				{ tail -20 $${table%.tsv}.log; exit 1; }; \
+			sed "s|^|$${layout#*:}\t|" $$table >> $(ECO_BUILD)/register_slack.tsv; \
+		done; \
+	done
+	@column -t -s "$$(printf '\t')" $(ECO_BUILD)/register_slack.tsv | cut -c1-120
