@@ -69,3 +69,12 @@ fails = "bench"
 patch = "tests/faults/eco_id_unchanged.patch"
 build = "make eco-source"
 fails = "bench"
+
+# Hand-off views of 1.1: the committed LEF abstract and timing models equal the ones built from the ECO layout
+[[rebuilt]]
+committed = "views/1.1/dsp_core.lef"
+built = "build/eco/views/dsp_core.lef"
+
+[[rebuilt]]
+committed = "views/1.1/dsp_core_*.lib"
+built = "build/eco/views/dsp_core_*.lib"
