@@ -99,3 +99,17 @@ eco-register-slack: $(ECO_LAYOUT)/eco_final.odb $(call eco_extraction,eco_final)
 		done; \
 	done
 	@column -t -s "$$(printf '\t')" $(ECO_BUILD)/register_slack.tsv | cut -c1-120
+
+# Every net on a path from an SRAM output keeps its driver and loads through the ECO
+# The check is then run once on a netlist with one new cell input moved onto an SRAM output, and must fail there.
+.PHONY: check-eco-sram-paths
+
+check-eco-sram-paths: $(ECO_LAYOUT)/start.v $(ECO_GATE_NETLIST)
+	@$(TEST_PYTHON) scripts/check_sram_paths.py $(KIT_SLOW_LIB) $(ECO_LAYOUT)/start.v $(ECO_GATE_NETLIST)
+	@echo "sram paths: fault, one new cell input moved onto an SRAM output (tests/faults/sram_load.py)"
+	@$(TEST_PYTHON) tests/faults/sram_load.py $(ECO_GATE_NETLIST) $(ECO_GATE_DIR)/fault_sram_load.v
+	@if $(TEST_PYTHON) scripts/check_sram_paths.py $(KIT_SLOW_LIB) $(ECO_LAYOUT)/start.v $(ECO_GATE_DIR)/fault_sram_load.v \
+		> $(ECO_GATE_DIR)/fault_sram_load.log; then \
+		echo "sram paths: FAIL, the check passed a new load on an SRAM path"; exit 1; fi
+	@grep "FAIL " $(ECO_GATE_DIR)/fault_sram_load.log
+	@echo "sram paths: the check failed on the fault, as it must"

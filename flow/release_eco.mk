@@ -170,7 +170,7 @@ check-eco-crossing: $(ECO_DESIGN)
 # Whole sign-off of release 1.1
 # The ECO layout comes from the routed database of 1.0, so this part runs after it.
 ECO_SIGNOFF_DIR ?= build/signoff/$(TOP)_eco
-ECO_CHECKS := check-eco-crossing check-eco-floorplan check-eco-slices check-eco-scan check-eco-x check-eco-views check-eco-pins
+ECO_CHECKS := check-eco-crossing check-eco-floorplan check-eco-slices check-eco-scan check-eco-x check-eco-views check-eco-pins check-eco-sram-paths
 
 .PHONY: eco-signoff
 
