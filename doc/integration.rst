@@ -7,6 +7,46 @@ TopMetal2 to the chip. Its outline is the one frozen in the area and outline
 section of the specification, and its ports are listed in the interface
 description. This note gives what you need to place it in the chip.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ``STREAM_STATUS`` core register and raises ``ID`` to
+0x48420101 (see the interface description). It was made as an ECO on the
+routed layout of release 1.0: the outline, the ports, the pin shapes and
+order, the power grid and the place of every 1.0 cell are unchanged, and 33
+cells were added (29 of the change and 4 repair buffers). Release 1.0 has no
+spare cells, so the ECO adds cells to the base layers, and the whole mask set
+changes. For the chip, 1.1 differs from 1.0 as follows (run r10):
+
+=============================== ====================================================================
+Item                            Change from 1.0
+=============================== ====================================================================
+``ID``                          0x48420101, was 0x48420100
+``STREAM_STATUS``               new core register at 0x4178, reached through the existing core
+                                register path, with no new port, interrupt or crossing
+Scan chains                     chains 0, 1 and 3 hold 481 flops (480 in 1.0), chain 5 still 480,
+                                chains 2, 4 and 6 481, chain 7 134; lengths still within one flop
+Pins                            positions, layers and shapes of all 151 pins equal to 1.0, and no
+                                pin's antenna figures changed (``make check-eco-pins``)
+``core_clk`` insertion, slow    latest sink 1.710 ns (1.659 ns in 1.0), earliest 0.841 ns
+``core_clk`` insertion, fast    latest sink 0.747 ns (0.745 ns in 1.0), earliest 0.388 ns
+Timing model figures            within 31 ps of 1.0 on every port arc but one (the stream input
+                                setup arc at the slow corner moved from 1.461 to 1.492 ns); the
+                                ``core_rst_n`` setup arc against ``fabric_clk`` went from 0.738
+                                to 0.876 ns (slow) and from 0.262 to 0.322 ns (fast)
+=============================== ====================================================================
+
+The latest ``core_clk`` sink is the ``MASK0`` register behind its clock gate.
+Its leaf wire was routed again when the router moved the wires around the new
+cells, which made it 51 ps later at the slow corner. The clocks check of
+sign-off passes on the 1.1 layout.
+
+The 1.1 views are built by ``make eco-views`` from the ECO layout into
+``build/eco/views``, and ``make check-eco-views`` runs on them the checks that
+``make check-views`` runs on 1.0. The LEF abstract and the timing models of
+1.1 are committed under ``views/1.1/``, and the ECO's sign-off configuration
+compares them with the rebuilt ones. ``make views`` stays the 1.0 target.
+
 Views
 -----
 

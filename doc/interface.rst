@@ -403,3 +403,18 @@ When ``fabric_rst_n`` is asserted while a core-domain access is pending, the
 access is performed at most once and gets no response, since the master is reset
 too. The first core-domain access after the release waits until the acknowledge
 of the earlier one has fallen, and then proceeds normally.
+
+Release 1.0
+-----------
+
+This description is of release 1.1. Release 1.0 remains a released view of the
+block and differs from it only as follows.
+
+================== =========================================== ==========================================
+Item               Release 1.1                                 Release 1.0
+================== =========================================== ==========================================
+``ID``             0x48420101                                  0x48420100
+``STREAM_STATUS``  core register at 0x4178, as described       not present: 0x4178 reads as zero and
+                   under `Stream status`_                      ignores writes, as an unlisted offset
+Scan chains        chains 0, 1 and 3 hold one flop more        see the integration notes
+================== =========================================== ==========================================

@@ -987,3 +987,28 @@ during a pending access with ``core_clk`` at 10 MHz, reset the core just after
 it has performed a write, write while the core is in reset, and pulse
 ``core_rst_n`` for 2 ns, too short for the core domain, during a pending write
 at a 400 ns core clock, followed at once by another write.
+
+Changes made as an ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 (``STREAM_STATUS`` and the ``ID`` revision) is a functional ECO on
+the routed database of release 1.0. The RTL, testbench, model, cases and flow
+scripts of 1.0 stay as they are, so that make still rebuilds the 1.0 database,
+its views and its whole run. Every RTL, model and test change is a patch in
+``eco/``, which ``make eco-source`` applies in name order to a copy in
+``build/eco/src``. The ECO itself is a script on the 1.0 database
+(``make eco-layout``), and it has a sign-off configuration of its own with the
+same limits, a frozen table against the 1.0 layout and its own goals.
+
+The checks of 1.1 are written from the interface description and added to
+existing runs, so the testbench keeps its twelve runs. ``streams`` runs a
+program that loads ``STREAM_STATUS`` in known cycles while the testbench
+drives ``mic_valid`` and ``rcv_ready`` at chosen edges, and so checks that each
+bit is set at its own edge, that a clear at the event's edge leaves it set and
+a clear one edge later clears it. ``core_reset`` and ``fabric_reset`` check the
+register across each reset and in the first access after it, and every run
+reads ``ID``. A few new lines among the whole RTL seldom receive a mutant, so
+the ECO's configuration also plants six faults in the patched RTL (a clear that
+wins, an underrun before the first sample, a fabric reset that clears the
+register, an overrun set one edge late, a host write that is ignored, and
+``ID`` left at its 1.0 value), and the testbench must fail on each.
