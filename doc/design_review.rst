@@ -8,7 +8,8 @@ nothing was changed. The last column names the testbench run (``+test=NAME``,
 with the test case where the run loads one) or the layout run that covers the
 finding, and its status at run r03 or at the run named. Later changes to the
 architecture are reviewed in the same way and added here, among them the cases
-of a second review of the crossing (DR-16 to DR-19).
+of a second review of the crossing (DR-16 to DR-19) and the review of the
+release 1.1 change (ECO-1 to ECO-5), made as an ECO on the routed 1.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +314,73 @@ of a second review of the crossing (DR-16 to DR-19).
        allowed). The integration notes give the drop at a 100 um and a
        400 um strap pitch.
      - The IR check of sign-off at both strap pitches (run r08)
+   * - ECO-1
+     - The new read-table entry changes bits 1:0 of both core register read
+       ports. The host read path of ``u_agent.response_q[1:0]`` reaches back
+       to all four 512x64 SRAM outputs, so a fan-in cone copied from a new
+       synthesis replaces repaired 1.0 gates with unrepaired ones and loads
+       the SRAM outputs, on the class of path that had +0.290 ns in 1.0. The
+       plan had no repair stage and locked the start cells.
+     - high
+     - No cone is copied. The nets that the change reads are found in the 1.0
+       layout by simulation against a synthesis of the 1.0 RTL that keeps them
+       by name, and each match is proved by a solver. The entry joins the
+       program's read data at its load register, and the host read path at the
+       gate input nearest the response register that lies off every SRAM
+       path and, as a solver proves, carries the entry there. Repair inserts
+       buffers only, with every start cell kept as it is. The added-cell goal
+       (80) was set from the patch's 29 cells before the run.
+     - The frozen check and goals of the 1.1 configuration (no cell moved,
+       removed or resized, 33 added), the SRAM path check (no net on an SRAM
+       path changed its driver or loads) and the register slack table of run
+       r10 (``response_q`` +0.283 to +0.284 ns, ``data_high_q`` +0.129 to
+       +0.130 ns, ``bundle_q`` +0.788 ns in both)
+   * - ECO-2
+     - Three new core flops near the west pins join chain 0, which grows by
+       three, so the chain lengths differ by two or more against the
+       specification's one. The floorplan and scan checks still read the 1.0
+       DEF and stitch log, so they pass whatever the ECO did.
+     - high
+     - One new flop goes into each of three of the four shortest chains,
+       after the chain flop nearest to it. The chain checks and the scan
+       flush read the ECO's DEF and the chain lengths that the ECO writes, and
+       the integration notes give the new lengths.
+     - The floorplan check (chains of 480 to 481 flops) and the scan flush of
+       all eight chains on the ECO layout (run r10)
+   * - ECO-3
+     - A few tens of new lines in about 6,500 leave 90% coverage unmoved, and
+       the 30 and 20 mutant draw seldom lands in them, so a testbench whose
+       collision test misses by one cycle passes with an RTL in which a clear
+       wins over a set.
+     - high
+     - The 1.1 configuration plants six faults: a clear that wins, an underrun
+       before the first sample, a fabric reset that clears the register, an
+       overrun set one edge late, a host write that is ignored, and ``ID`` left
+       at 0x48420100. The testbench must fail on each, and the coverage report
+       must list no line of the patch.
+     - The faults check of the 1.1 configuration (6 of 6 caught) and its
+       coverage report (two uncovered items, neither in the patch), run r10
+   * - ECO-4
+     - The 1.0 configuration compares ``views/dsp_core.lef`` and
+       ``views/dsp_core_*.lib`` with the built views. Built from the ECO
+       layout they differ, and versioned 1.1 names in the same folder match
+       the 1.0 pattern with no built counterpart.
+     - medium
+     - ``make views`` stays the 1.0 target. ``make eco-views`` builds the 1.1
+       views into ``build/eco/views``, and they are committed under
+       ``views/1.1/``, with rebuilt entries in the ECO configuration only.
+     - The rebuilt checks of both configurations in the release run
+   * - ECO-5
+     - The abstract carries antenna figures from the routed port nets
+       (``mic_valid`` and ``core_clk`` among them). The ECO routes beside the
+       west pins and takes its clock from the tree, and the router moves
+       neighbouring nets, so a correct ECO can change those lines and fail an
+       equality check, while forcing equality would hand over stale antenna
+       figures.
+     - medium
+     - The 1.1 LEF stands under ``views/1.1/``. Pins, pin order and outline
+       are held by the frozen check, and the 1.0 and 1.1 pin tables are
+       compared for place and layer, with changed antenna figures listed in
+       the integration notes.
+     - The frozen check and the pin comparison (``make check-eco-pins``: all
+       151 pins equal, no antenna figure changed), run r10
