@@ -80,6 +80,7 @@ eco-layout: $(ECO_LAYOUT)/eco_final.gds
 # Each corner is timed in a session of its own, on the sign-off extraction.
 SLACK_REGISTERS := u_agent.response_q* u_dma.data_high_q* u_core.u_fetch.bundle_q* u_core.register_data_m_q* \
 	u_bridge.hrdata_q* u_regs.stream_status_q* u_regs.rcv_started_q*
+SLACK_FROM := u_regs.stream_status_q* u_regs.rcv_started_q*
 SLACK_LAYOUTS := $(LAYOUT_DIR):eco_third $(ECO_LAYOUT):eco_final
 SLACK_CORNERS := setup:slow_1p08V_125C:slow_1p08V_125C:slow_1p08V_125C hold:fast_1p32V_m40C:fast_1p32V_m40C:fast_1p32V_m55C
 
@@ -93,7 +94,7 @@ eco-register-slack: $(ECO_LAYOUT)/eco_final.odb $(call eco_extraction,eco_final)
 			table=$(ECO_BUILD)/register_slack_$${layout#*:}_$$check.tsv; \
 			$(LAYOUT_ENV) RESULTS_DIR=$${layout%%:*} VIEW_LAYOUT=$${layout#*:} VIEW_CORNER=$$corner VIEW_CELL_CORNER=$$cells \
 				VIEW_SRAM_CORNER=$$sram VIEW_SDC=constraints/$(TOP)_func.sdc SLACK_CHECK=$$check SLACK_TABLE=$$table \
-				SLACK_REGISTERS="$(SLACK_REGISTERS)" $(PNR_CMD) scripts/register_slack.tcl > $${table%.tsv}.log 2>&1 || \
+				SLACK_REGISTERS="$(SLACK_REGISTERS)" SLACK_FROM="$(SLACK_FROM)" $(PNR_CMD) scripts/register_slack.tcl > $${table%.tsv}.log 2>&1 || \
 				{ tail -20 $${table%.tsv}.log; exit 1; }; \
 			sed "s|^|$${layout#*:}\t|" $$table >> $(ECO_BUILD)/register_slack.tsv; \
 		done; \
@@ -113,3 +114,9 @@ check-eco-sram-paths: $(ECO_LAYOUT)/start.v $(ECO_GATE_NETLIST)
 		echo "sram paths: FAIL, the check passed a new load on an SRAM path"; exit 1; fi
 	@grep "FAIL " $(ECO_GATE_DIR)/fault_sram_load.log
 	@echo "sram paths: the check failed on the fault, as it must"
+
+# Picture of the cells that the ECO added, over the routed layout
+.PHONY: eco-picture
+
+eco-picture: $(ECO_LAYOUT)/eco_final.odb
+	$(LAYOUT_ENV) $(PYTHON_EXE) scripts/eco_picture.py $(ECO_START).def $(ECO_LAYOUT)/eco_final.def $(ECO_LAYOUT)/eco_final.png

@@ -23,6 +23,8 @@ r07   busy level of the          whole sign-off +0.130     0         +0.046    3
 r08   closure at the frozen      whole sign-off +0.130     0         +0.046    353 (1)   0       524,262
       outline, fresh clone
 r09   release 1.0, release bars  whole sign-off +0.130     0         +0.046    353 (1)   0 (3)   524,262
+r10   1.1 stream status ECO on   whole sign-off +0.131     0         +0.046    17 (4)    0       524,764
+      the r09 layout
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -34,7 +36,12 @@ overflow was read.
 (3) Main rules only: the release bars leave out the kit's extra rules for a
 block of over 10,000 cells. They passed in r08 on the same geometry.
 
+(4) Tracks over the adjusted capacity on 17 gcell edges after the incremental
+global route of the changed nets, all with free tracks; the 1.0 routes are
+kept, so the whole-layout figure of r09 is not measured again.
+
 Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r03-twelve-entries.rst``, ``r04-two-eco-rounds.rst``,
 ``r05-three-eco-rounds.rst``, ``r06-audio-corridor.rst``,
-``r07-busy-level.rst``, ``r08-closure.rst``, ``r09-release.rst``.
+``r07-busy-level.rst``, ``r08-closure.rst``, ``r09-release.rst``,
+``r10-eco.rst``.

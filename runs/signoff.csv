@@ -16,3 +16,20 @@ dsp_core,setup_slack_ns,0.129651
 dsp_core,synth_cells,28432
 dsp_core,timed_endpoints,16535
 dsp_core,wire_length_um,2.88998e+06
+dsp_core_eco,bench_cycles,129566
+dsp_core_eco,bench_program_end_ns,808630
+dsp_core_eco,bench_program_start_ns,595690
+dsp_core_eco,bench_simd_ops_per_cycle,1
+dsp_core_eco,cell_area_um2,524764
+dsp_core_eco,core_area_um2,1.64915e+06
+dsp_core_eco,die_area_um2,1.68913e+06
+dsp_core_eco,excepted_endpoints,1246
+dsp_core_eco,exceptions,10
+dsp_core_eco,hold_slack_ns,0.045866
+dsp_core_eco,max_delays_ns,8.7
+dsp_core_eco,period_ns,8.7
+dsp_core_eco,power_mw,26.8349
+dsp_core_eco,setup_slack_ns,0.130776
+dsp_core_eco,synth_cells,28407
+dsp_core_eco,timed_endpoints,16553
+dsp_core_eco,wire_length_um,2.89576e+06
