@@ -25,6 +25,8 @@ r08   closure at the frozen      whole sign-off +0.130     0         +0.046    3
 r09   release 1.0, release bars  whole sign-off +0.130     0         +0.046    353 (1)   0 (3)   524,262
 r10   1.1 stream status ECO on   whole sign-off +0.131     0         +0.046    17 (4)    0       524,764
       the r09 layout
+r11   release 1.1, both          whole sign-off +0.130 and 0         +0.046    as r09    0 (3)   524,262 and
+      releases, release bars                    +0.131                         and r10             524,764
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -44,4 +46,4 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r03-twelve-entries.rst``, ``r04-two-eco-rounds.rst``,
 ``r05-three-eco-rounds.rst``, ``r06-audio-corridor.rst``,
 ``r07-busy-level.rst``, ``r08-closure.rst``, ``r09-release.rst``,
-``r10-eco.rst``.
+``r10-eco.rst``, ``r11-release.rst``.
