@@ -839,6 +839,125 @@ description: the core clock, core reset and audio streams on the west edge, the
 fabric clock, fabric reset, AHB-Lite port and ``irq`` on the east edge, and the
 test ports on the south edge beside the data stack.
 
+Spare cells
+-----------
+
+Releases 1.0 and 1.1 have no spare cells, so every fix after tape-out changes
+the whole mask set. From release 1.2 on, groups of spare cells stand in the
+routed layout, so that a later functional fix can be made in Metal1 to Metal5
+and the vias alone. The groups are added to the routed 1.1 database, with every
+1.1 cell in its place.
+
+The mix of a group follows what the ECOs so far needed and the fixes most often
+made after tape-out. Release 1.1 took 26 two- to four-input gates of the AND,
+OR, NAND, NOR and AND-OR kinds, three scan flops and four buffers. The usual
+fixes are an added or inverted term in a decode, a gated enable, a few new
+register bits with a two-flop synchronizer on the fabric side, and a buffer on
+a long wire. A group therefore holds the design's own gate families in their
+two-times drive (four times for the inverter), which drive a few hundred um,
+and three of the design's scan flops with asynchronous reset:
+
+================== ============= ===== ============================================
+Kind               Cell          Count Use
+================== ============= ===== ============================================
+``inv``            inv_4         2     an inverted term, a strong inverter
+``buf``            buf_4, buf_8  1, 1  a buffer on a long wire
+``nand2``, ``nor2`` nand2_2,     3, 3  decode terms
+                   nor2_2
+``and2``, ``or2``  and2_2, or2_2 2, 2  decode terms, a gated enable
+``and3``, ``nor3`` and3_2,       1, 1  three-input terms
+                   nor3_2
+``a21oi``, ``a21o`` a21oi_2,     2, 1  an enable or a set term into a register
+                   a21o_2
+``xor2``           xor2_1        1     an inverted or compared bit
+``mux2``           mux2_2        1     a select or a load enable
+``flop``           sdfrbpq_2     3     new register bits, a two-flop synchronizer
+================== ============= ===== ============================================
+
+All cells are from the ``sg13g2`` library. A full group has 24 spare cells.
+The two 512x64 channels and the audio channel each get a group of their own,
+because a cell in a channel reaches anything outside only through the
+channel's mouths. Those groups are smaller, since the channels hold little free
+room after 1.1. The data channel has no free span of 17.3 um, the width of a
+scan flop, within 250 um of its middle, so its group has no flop (``channel``
+mix: nine gates, the full mix less the three-input, AND-OR, XOR and MUX kinds
+and one of each pair, with one ``a21oi``). The instruction channel's group has
+the same gates and one flop (``small`` mix). The audio channel is full to its
+ends, and its only free sites clear of the mouth blockages are two spans of 7.6
+and 4.7 um at its east end, which take a ``nand2_1``, a ``nor2_2`` and an
+``inv_2`` with their ties (``audio`` mix).
+
+Every spare input is tied low by an ``sg13g2_tielo`` of its own group. Each
+flop has a tie of its own, placed at the free site nearest its scan input, and
+the gates are taken in pairs, each pair sharing a tie placed between its two
+gates. No tie drives more than 8 inputs. A spare flop thus has its data, scan
+input, scan enable and reset inputs low, so it is held in reset and its output
+is known. Spare outputs are left unconnected. Each spare flop's clock pin is a
+new sink on a leaf of the free-running tree of its region (``fabric_clk`` for
+the group beside the bridge, ``core_clk`` elsewhere), on the nearest leaf that
+still has room under the fanout limit of 8. A tied clock pin would be an
+unclocked register, which the timing checks rightly fail. There is no spare
+clock gate. Spare cells are named by group and kind, ``spare_gNN_KIND_I``
+(``spare_g07_nand2_1``), and their ties ``spare_gNN_tielo_I``, so that a later
+change finds them by name.
+
+The groups are planned so that every logic cell has a group within a short wire.
+The reach is measured as a wire must run. The SRAMs block Metal1 to Metal4, so
+the distance is the shortest rectilinear path around the macro footprints, and a
+cell in a channel reaches a group only through the channel's mouths. A next-PC
+cell at the middle of the instruction channel, for example, is 236 um from a
+point south of the lower bank in a straight line, but about 1,050 um by wire.
+With the groups below, the largest reach at the planned points is 300 um, and
+that is the limit. The spare stage places each group at the free sites nearest
+its planned point, within 70 um of it in each direction, clear of the slice
+column, the mouth blockages and the cells on port nets (5 um around each).
+
+===== ============= ========== ====================================================== ==============
+Group Planned point Mix        Region                                                 Clock
+===== ============= ========== ====================================================== ==============
+g01   75, 230       full       strip west of the data stack                           ``core_clk``
+g02   550, 228      channel    data channel, middle                                   ``core_clk``
+g03   1025, 230     full       strip east of the data stack                           ``core_clk``
+g04   30, 590       full       control and status registers at the west audio ports   ``core_clk``
+g05   300, 520      full       band, south-west                                       ``core_clk``
+g06   600, 490      full       band, south of the slice column                        ``core_clk``
+g07   900, 520      full       band, south-east                                       ``core_clk``
+g08   430, 767      audio      audio channel, east end                                ``core_clk``
+g09   760, 760      full       read multiplexers, east of the slice column            ``core_clk``
+g10   1045, 760     full       bridge and fabric registers at the east edge           ``fabric_clk``
+g11   80, 990       full       band, north-west                                       ``core_clk``
+g12   420, 1020     full       band, north, west of the slice column                  ``core_clk``
+g13   830, 1030     full       band, north-east                                       ``core_clk``
+g14   75, 1300      full       strip west of the instruction stack                    ``core_clk``
+g15   550, 1305     small      instruction channel, middle                            ``core_clk``
+g16   1025, 1300    full       strip east of the instruction stack                    ``core_clk``
+===== ============= ========== ====================================================== ==============
+
+Points are in um from the die's lower left corner. The plan is kept in
+``flow/spare_plan.txt``, which the spare stage and the spare check both read.
+
+========================================== ===========================================
+Item                                       Value
+========================================== ===========================================
+Groups                                     16 (13 full, one each of the three others)
+Spare cells                                334
+Tie cells                                  195
+Cells added                                529, 1.5% of the 35,290 placed cells
+Area added                                 7,849 um2, 1.5% of the cell area
+Utilization of the placeable area          64.0% in 1.1, 65.0% with the spares
+Largest reach, planned points              300 um
+========================================== ===========================================
+
+The outline is frozen, so the utilization is given and kept.
+
+A later metal-only change uses a spare by cutting its inputs from their tie,
+routing its pins to the logic and leaving the base layers alone. Its sign-off
+configuration then keeps ``base_layers``, ``pins``, ``outline`` and
+``placement`` under ``[frozen]``, against the routed database of the release
+it changes, and adds nothing. A spare flop that becomes a register takes a
+reset from the logic in place of its tie, and it joins no scan chain, so it is
+not tested by scan.
+
 Power grid
 ----------
 
@@ -912,8 +1031,11 @@ SIMD register file entry has its own. Groups of fewer than eight flops are not
 gated. The test enable of every clock gate is driven by ``scan_en`` or
 ``test_mode``. The fanout limit of 8 applies to the tree.
 
-Every flop is a scan flop. Each chain holds the flops of one clock, so no lockup
-latch is needed. The chains are stitched by location after the first global
+Every flop is a scan flop on a chain. The one exception is a spare flop (a
+cell named ``spare_*``) whose scan input and scan enable are on tie nets, as
+described under spare cells. The floorplan check leaves exactly those out of
+its chain and scan-enable counts, and prints how many it left out. Each chain
+holds the flops of one clock, so no lockup latch is needed. The chains are stitched by location after the first global
 placement and are balanced within each clock.
 
 ========= ============== ===============================================
@@ -1012,3 +1134,14 @@ the ECO's configuration also plants six faults in the patched RTL (a clear that
 wins, an underrun before the first sample, a fabric reset that clears the
 register, an overrun set one edge late, a host write that is ignored, and
 ``ID`` left at its 1.0 value), and the testbench must fail on each.
+
+Release 1.2 adds the spare cells described under the floorplan to the routed
+database of release 1.1, before its fill, and changes no function: the RTL is
+that of 1.1 and ``ID`` stays 0x48420101. The spare stage (``make
+spare-layout``) adds the cells with every 1.1 cell locked, legalizes the new
+cells alone, ties and clocks them, and routes the new nets. It first routes the
+ties on Metal1 and Metal2 with every other wire held as it is, then routes the
+opened clock leaves and mends what the first pass left, with the router free to
+move neighbouring wires. Its sign-off configuration has the same limits, a
+frozen table against the routed 1.1 database and its own goals. Release 1.2
+has no faults of its own, since its function is that of 1.1.
