@@ -857,22 +857,23 @@ a long wire. A group therefore holds the design's own gate families in their
 two-times drive (four times for the inverter), which drive a few hundred um,
 and three of the design's scan flops with asynchronous reset:
 
-================== ============= ===== ============================================
-Kind               Cell          Count Use
-================== ============= ===== ============================================
-``inv``            inv_4         2     an inverted term, a strong inverter
-``buf``            buf_4, buf_8  1, 1  a buffer on a long wire
-``nand2``, ``nor2`` nand2_2,     3, 3  decode terms
-                   nor2_2
-``and2``, ``or2``  and2_2, or2_2 2, 2  decode terms, a gated enable
-``and3``, ``nor3`` and3_2,       1, 1  three-input terms
-                   nor3_2
-``a21oi``, ``a21o`` a21oi_2,     2, 1  an enable or a set term into a register
-                   a21o_2
-``xor2``           xor2_1        1     an inverted or compared bit
-``mux2``           mux2_2        1     a select or a load enable
-``flop``           sdfrbpq_2     3     new register bits, a two-flop synchronizer
-================== ============= ===== ============================================
+=========== ============= ===== ==============================================
+Kind        Cell          Count Use
+=========== ============= ===== ==============================================
+``inv``     inv_4         2     an inverted term, a strong inverter
+``buf``     buf_4, buf_8  2     a buffer on a long wire
+``nand2``   nand2_2       3     a decode term
+``nor2``    nor2_2        3     a decode term
+``and2``    and2_2        2     a decode term, a gated enable
+``or2``     or2_2         2     a decode term
+``and3``    and3_2        1     a three-input term
+``nor3``    nor3_2        1     a three-input term
+``a21oi``   a21oi_2       2     an enable or a set term into a register
+``a21o``    a21o_2        1     an enable or a set term into a register
+``xor2``    xor2_1        1     an inverted or compared bit
+``mux2``    mux2_2        1     a select or a load enable
+``flop``    sdfrbpq_2     3     new register bits, a two-flop synchronizer
+=========== ============= ===== ==============================================
 
 All cells are from the ``sg13g2`` library. A full group has 24 spare cells.
 The two 512x64 channels and the audio channel each get a group of their own,
