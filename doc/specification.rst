@@ -855,7 +855,7 @@ fixes are an added or inverted term in a decode, a gated enable, a few new
 register bits with a two-flop synchronizer on the fabric side, and a buffer on
 a long wire. A group therefore holds the design's own gate families in their
 two-times drive (four times for the inverter), which drive a few hundred um,
-and three of the design's scan flops with asynchronous reset:
+and up to three of the design's scan flops with asynchronous reset:
 
 =========== ============= ===== ==============================================
 Kind        Cell          Count Use
@@ -872,31 +872,39 @@ Kind        Cell          Count Use
 ``a21o``    a21o_2        1     an enable or a set term into a register
 ``xor2``    xor2_1        1     an inverted or compared bit
 ``mux2``    mux2_2        1     a select or a load enable
-``flop``    sdfrbpq_2     3     new register bits, a two-flop synchronizer
+``flop``    sdfrbpq_2     0-3   new register bits, a two-flop synchronizer
 =========== ============= ===== ==============================================
 
-All cells are from the ``sg13g2`` library. A full group has 24 spare cells.
+All cells are from the ``sg13g2`` library. A full group has 21 spare gates.
+A spare flop's clock must come from a free-running leaf with room for one more
+sink, and most registers of the core sit behind clock gates, so such leaves are
+few (80 of the 97 free-running leaves of 1.1, with 260 free sinks in all) and
+unevenly spread. Each flop is therefore placed beside the nearest free-running
+leaf of its group's clock that has room, at most 120 um from the group's point,
+and a group whose region has no such leaf within 100 um has no flops. The
+group table gives the count of each group, 24 flops in all.
+
 The two 512x64 channels and the audio channel each get a group of their own,
 because a cell in a channel reaches anything outside only through the
 channel's mouths. Those groups are smaller, since the channels hold little free
-room after 1.1. The data channel has no free span of 17.3 um, the width of a
-scan flop, within 250 um of its middle, so its group has no flop (``channel``
-mix: nine gates, the full mix less the three-input, AND-OR, XOR and MUX kinds
-and one of each pair, with one ``a21oi``). The instruction channel's group has
-the same gates and one flop (``small`` mix). The audio channel is full to its
-ends, and its only free sites clear of the mouth blockages are two spans of 7.6
-and 4.7 um at its east end, which take a ``nand2_1``, a ``nor2_2`` and an
-``inv_2`` with their ties (``audio`` mix).
+room after 1.1 (``channel`` mix: nine gates, the full mix less the three-input,
+AND-OR, XOR and MUX kinds and one of each pair, with one ``a21oi``). Neither has
+a flop. The data channel has no free span of 17.3 um, the width of a scan flop,
+within 250 um of its middle, and the instruction channel has no free-running
+leaf with room within 150 um. The audio channel is full to its ends, and its
+only free sites clear of the mouth blockages are two spans of 7.6 and 4.7 um at
+its east end, which take a ``nand2_1``, a ``nor2_2`` and an ``inv_2`` with their
+ties (``audio`` mix).
 
 Every spare input is tied low by an ``sg13g2_tielo`` of its own group. Each
 flop has a tie of its own, placed at the free site nearest its scan input, and
-the gates are taken in pairs, each pair sharing a tie placed between its two
-gates. No tie drives more than 8 inputs. A spare flop thus has its data, scan
+the gates, widest first, are taken in pairs, each pair sharing a tie placed
+between its two gates. No tie drives more than 8 inputs. A spare flop thus has its data, scan
 input, scan enable and reset inputs low, so it is held in reset and its output
 is known. Spare outputs are left unconnected. Each spare flop's clock pin is a
 new sink on a leaf of the free-running tree of its region (``fabric_clk`` for
 the group beside the bridge, ``core_clk`` elsewhere), on the nearest leaf that
-still has room under the fanout limit of 8. A tied clock pin would be an
+still has room under the fanout limit of 8, as placed above. A tied clock pin would be an
 unclocked register, which the timing checks rightly fail. There is no spare
 clock gate. Spare cells are named by group and kind, ``spare_gNN_KIND_I``
 (``spare_g07_nand2_1``), and their ties ``spare_gNN_tielo_I``, so that a later
@@ -909,30 +917,31 @@ cell in a channel reaches a group only through the channel's mouths. A next-PC
 cell at the middle of the instruction channel, for example, is 236 um from a
 point south of the lower bank in a straight line, but about 1,050 um by wire.
 With the groups below, the largest reach at the planned points is 300 um, and
-that is the limit. The spare stage places each group at the free sites nearest
-its planned point, within 70 um of it in each direction, clear of the slice
-column, the mouth blockages and the cells on port nets (5 um around each).
+that is the limit. The spare stage places the gates and ties of each group at
+the free sites nearest its planned point, within 70 um of it in each direction,
+clear of the slice column, the mouth blockages and the cells on port nets (5 um
+around each).
 
-===== ============= ========== ====================================================== ==============
-Group Planned point Mix        Region                                                 Clock
-===== ============= ========== ====================================================== ==============
-g01   75, 230       full       strip west of the data stack                           ``core_clk``
-g02   550, 228      channel    data channel, middle                                   ``core_clk``
-g03   1025, 230     full       strip east of the data stack                           ``core_clk``
-g04   30, 590       full       control and status registers at the west audio ports   ``core_clk``
-g05   300, 520      full       band, south-west                                       ``core_clk``
-g06   600, 490      full       band, south of the slice column                        ``core_clk``
-g07   900, 520      full       band, south-east                                       ``core_clk``
-g08   430, 767      audio      audio channel, east end                                ``core_clk``
-g09   760, 760      full       read multiplexers, east of the slice column            ``core_clk``
-g10   1045, 760     full       bridge and fabric registers at the east edge           ``fabric_clk``
-g11   80, 990       full       band, north-west                                       ``core_clk``
-g12   420, 1020     full       band, north, west of the slice column                  ``core_clk``
-g13   830, 1030     full       band, north-east                                       ``core_clk``
-g14   75, 1300      full       strip west of the instruction stack                    ``core_clk``
-g15   550, 1305     small      instruction channel, middle                            ``core_clk``
-g16   1025, 1300    full       strip east of the instruction stack                    ``core_clk``
-===== ============= ========== ====================================================== ==============
+===== ============= ======= ===================================================== ============== =====
+Group Planned point Mix     Region                                                Clock          Flops
+===== ============= ======= ===================================================== ============== =====
+g01   75, 230       full    strip west of the data stack                          ``core_clk``   3
+g02   550, 228      channel data channel, middle                                  ``core_clk``   0
+g03   1025, 230     full    strip east of the data stack                          ``core_clk``   0
+g04   30, 590       full    control and status registers at the west audio ports  ``core_clk``   3
+g05   300, 520      full    band, south-west                                      ``core_clk``   3
+g06   600, 490      full    band, south of the slice column                       ``core_clk``   1
+g07   900, 520      full    band, south-east                                      ``core_clk``   0
+g08   430, 767      audio   audio channel, east end                               ``core_clk``   0
+g09   760, 760      full    read multiplexers, east of the slice column           ``core_clk``   3
+g10   1045, 800     full    bridge and fabric registers at the east edge          ``fabric_clk`` 2
+g11   80, 990       full    band, north-west                                      ``core_clk``   0
+g12   420, 1020     full    band, north, west of the slice column                 ``core_clk``   3
+g13   830, 1030     full    band, north-east                                      ``core_clk``   3
+g14   75, 1300      full    strip west of the instruction stack                   ``core_clk``   3
+g15   550, 1305     channel instruction channel, middle                           ``core_clk``   0
+g16   1025, 1300    full    strip east of the instruction stack                   ``core_clk``   0
+===== ============= ======= ===================================================== ============== =====
 
 Points are in um from the die's lower left corner. The plan is kept in
 ``flow/spare_plan.txt``, which the spare stage and the spare check both read.
@@ -940,12 +949,12 @@ Points are in um from the die's lower left corner. The plan is kept in
 ========================================== ===========================================
 Item                                       Value
 ========================================== ===========================================
-Groups                                     16 (13 full, one each of the three others)
-Spare cells                                334
-Tie cells                                  195
-Cells added                                529, 1.5% of the 35,290 placed cells
-Area added                                 7,849 um2, 1.5% of the cell area
-Utilization of the placeable area          64.0% in 1.1, 65.0% with the spares
+Groups                                     16 (13 full, two channel, one audio)
+Spare cells                                318 (294 gates, 24 flops)
+Tie cells                                  179
+Cells added                                497, 1.4% of the 35,290 placed cells
+Area added                                 6,688 um2, 1.3% of the cell area
+Utilization of the placeable area          64.0% in 1.1, 64.8% with the spares
 Largest reach, planned points              300 um
 ========================================== ===========================================
 
