@@ -311,13 +311,37 @@ proc scan_loads {net} {
     return $loads
 }
 
-# Trace every chain from its scan input to its scan output
+# Return whether a pin is on a net driven by a tie cell
+proc tied {pin} {
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return 0
+    }
+    foreach driver [[$pin getNet] getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Count the scan flops, less the spare flops held out of scan
+# The specification's scan rule leaves out a spare_* cell only when both its SCD
+# and its SCE are on tie nets, so a spare flop with either pin elsewhere still counts.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]] && [tied [$inst findITerm SCD]] && [tied [$inst findITerm SCE]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
+puts "check floorplan: $spare_flops spare flops with tied SCD and SCE left out of the scan counts"
+
+# Trace every chain from its scan input to its scan output
 set chained 0
 set lengths {}
 for {set chain 0} {$chain <= $core_chain_count} {incr chain} {
