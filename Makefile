@@ -97,6 +97,11 @@ include flow/stages.mk
 include flow/release_eco.mk
 include flow/eco_layout.mk
 
+# Release 1.2 spare cells
+include flow/release_spare.mk
+include flow/spare_layout.mk
+include flow/spare_checks.mk
+
 clean:
 	rm -rf $(BUILD)
 
@@ -105,9 +110,12 @@ clean:
 # make of their own with -k, so a failed step stops only the steps that need
 # its results, and the summary counts the rest.
 CI_DIR := build/ci
-CI_STEPS := signoff model cases crossing synth place flow equivalence early floorplan slices eco
+CI_STEPS := signoff model cases crossing synth place flow equivalence early floorplan slices eco spare
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 ECO_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+# The 1.2 step runs the lock alone, because design and bench would repeat the 1.1
+# step on the same design description.
+SPARE_SIGNOFF_CHECKS ?= lock
 SIGNOFF_THREADS ?= 4
 TEST_PYTHON ?= python3
 FLOW_CHECK_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
@@ -188,6 +196,9 @@ ci-eco:
 	$(call ci_step,eco,$(MAKE) --no-print-directory eco-source && \
 		signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --only $(ECO_SIGNOFF_CHECKS) --out $(CI_DIR)/eco_signoff)
 
+ci-spare:
+	$(call ci_step,spare,signoff run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) --only $(SPARE_SIGNOFF_CHECKS) --out $(CI_DIR)/spare_signoff)
+
 # Test cases as the generator writes them
 # The generator rewrites tests/cases in place, so it runs on a copy and the
 # copy is compared with the committed cases.
@@ -252,8 +263,8 @@ check-x: $(GATE_NETLIST)
 # Whole sign-off
 # Rebuilds every stage from the sources, writes the supply feed points for the
 # routed grid, runs the sign-off command and then the project's own checks.
-# Release 1.0 comes first, then the ECO of release 1.1 on its layout, and a
-# failure of the first still lets the second run.
+# Release 1.0 comes first, then the ECO of release 1.1 on its layout, then the
+# spare cells of release 1.2 on that, and a failure of one still lets the next run.
 SIGNOFF_DIR ?= build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
 
@@ -263,6 +274,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory spare-signoff || status=1; \
 	test $$status -eq 0
 
 power-sources: $(LAYOUT_DIR)/eco_third.odb
