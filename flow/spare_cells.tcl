@@ -195,6 +195,18 @@ proc input_pins {inst} {
     return $pins
 }
 
+# Whether a clock net drives a further buffer of its tree
+# Some nets named as leaves feed other leaf buffers, and a flop on one of those
+# would be clocked well ahead of the registers.
+proc drives_buffer {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Leaf nets of each free-running clock tree, with their sink counts
 proc leaf_nets {clock} {
     if {[dict exists $::leaf_cache $clock]} {
@@ -206,7 +218,7 @@ proc leaf_nets {clock} {
             continue
         }
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
+            if {[$iterm isOutputSignal] && ![drives_buffer [$iterm getNet]]} {
                 lappend leaves [$iterm getNet]
             }
         }
