@@ -366,6 +366,11 @@ def main():
                 or not re.fullmatch(rf"clkbuf_leaf_\d+_{clock}", sources[0][0]):
             bad_clocks.append(f"{name}/CLK on {net} driven by {' '.join(inst for inst, _ in sources) or 'nothing'}, planned {clock}")
             continue
+        buffers = [inst for inst, pin in loads(design["nets"][net])
+                   if inst != "PIN" and re.match(r"sg13g2_(buf|inv)", components[inst]["master"])]
+        if buffers:
+            bad_clocks.append(f"{name}/CLK on {net}, which drives the buffer {buffers[0]} and is no leaf")
+            continue
         leaves[net] += 1
     for net in leaves:
         sinks = len(loads(design["nets"][net]))
