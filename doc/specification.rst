@@ -878,7 +878,7 @@ Kind        Cell          Count Use
 All cells are from the ``sg13g2`` library. A full group has 21 spare gates.
 A spare flop's clock must come from a free-running leaf with room for one more
 sink, and most registers of the core sit behind clock gates, so such leaves are
-few (80 of the 97 free-running leaves of 1.1, with 260 free sinks in all) and
+few (73 of the 90 free-running leaves of 1.1, with 242 free sinks in all) and
 unevenly spread. Each flop is therefore placed beside the nearest free-running
 leaf of its group's clock that has room, at most 120 um from the group's point,
 and a group whose region has no such leaf within 100 um has no flops. The
