@@ -47,6 +47,72 @@ The 1.1 views are built by ``make eco-views`` from the ECO layout into
 1.1 are committed under ``views/1.1/``, and the ECO's sign-off configuration
 compares them with the rebuilt ones. ``make views`` stays the 1.0 target.
 
+Release 1.2
+-----------
+
+Release 1.2 adds groups of spare cells to the routed layout of release 1.1, so
+that later functional fixes can be made in Metal1 to Metal5 and the vias alone.
+Its function is that of 1.1: the RTL, the ports, the registers and ``ID``
+(0x48420101) are unchanged, and so are the outline, the pin shapes and order,
+the power grid, the clock buffers and the place of every 1.1 cell. The spare
+and tie cells are new cells, so 1.2 is a new mask set. For the chip, 1.2
+differs from 1.1 as follows (run r12):
+
+=============================== ====================================================================
+Item                            Change from 1.1
+=============================== ====================================================================
+Spare cells                     318 (294 gates, 24 scan flops with asynchronous reset) and 179 tie
+                                cells in 16 groups; inputs tied low, flops held in reset, outputs
+                                unconnected, flops clocked from 13 free-running leaves
+Cell area                       531,450 um2, 6,688 um2 more than 1.1 (1.3%); utilization of the
+                                placeable area 64.8% (64.0% in 1.1), in the same outline
+Leakage and power               leakage 8.73 uW at the typical corner, of which the spare and tie
+                                cells take 0.095 uW; the spare flops' clock pins add 0.11 mW of
+                                internal power, 27.0 mW in all on the workload window (26.8 mW in
+                                1.1)
+Pins                            positions, layers and shapes of all 151 pins equal to 1.1, and no
+                                pin's antenna figures changed (``make check-spare-pins``)
+Scan chains                     unchanged, 481 or 480 flops on ``core_clk`` and 134 on
+                                ``fabric_clk``; no spare flop is on a chain
+``core_clk`` insertion          earliest and latest sinks within 1 ps of 1.1 at both corners
+Timing model figures            port arcs within 10 ps of 1.1 (``mic_valid`` setup and
+                                ``scan_out[5]`` at the slow corner)
+=============================== ====================================================================
+
+The groups stand where the specification's floorplan part plans them. Each has
+a full mix of 21 gates in the strips beside the 512x64 stacks and in the band,
+nine gates in each 512x64 channel and three in the audio channel. Their names
+give group and kind (``spare_g07_nand2_1``), so a later change finds them by
+name:
+
+====================== ========================================== ========================
+Groups                 Place                                      Flops
+====================== ========================================== ========================
+g01, g03, g14, g16     strips beside the data and instruction     3, 0, 3, 0
+                       stacks
+g02, g15               middle of the data and instruction         none
+                       channels
+g04                    control and status registers at the west   3
+                       audio ports
+g05, g06, g07          band, south of the slice column and beside 3, 1, 0
+                       it
+g08                    east end of the audio channel              none
+g09                    read multiplexers east of the slice column 3
+g10                    bridge and fabric registers at the east    2, on ``fabric_clk``
+                       edge
+g11, g12, g13          band, north                                0, 3, 3
+====================== ========================================== ========================
+
+A fix that uses spare cells changes only Metal1 to Metal5 and the vias of this
+block. Its views are built again and compared with these pin tables, as for
+1.1 and 1.2. The spare flops are not on a scan chain, so a register made from
+one is not covered by the block's scan test.
+
+The 1.2 views are built by ``make spare-views`` from the spare layout into
+``build/spare/views``, and ``make check-spare-views`` checks them. The LEF
+abstract and the timing models of 1.2 are committed under ``views/1.2/``, and
+the 1.2 sign-off configuration compares them with the rebuilt ones.
+
 Views
 -----
 
