@@ -9,7 +9,9 @@ with the test case where the run loads one) or the layout run that covers the
 finding, and its status at run r03 or at the run named. Later changes to the
 architecture are reviewed in the same way and added here, among them the cases
 of a second review of the crossing (DR-16 to DR-19) and the review of the
-release 1.1 change (ECO-1 to ECO-5), made as an ECO on the routed 1.0 layout.
+release 1.1 change (ECO-1 to ECO-5), made as an ECO on the routed 1.0 layout,
+and of the release 1.2 change (SP-1 to SP-5), spare cells added to the routed
+1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -384,3 +386,61 @@ release 1.1 change (ECO-1 to ECO-5), made as an ECO on the routed 1.0 layout.
        the integration notes.
      - The frozen check and the pin comparison (``make check-eco-pins``: all
        151 pins equal, no antenna figure changed), run r10
+   * - SP-1
+     - The floorplan check counts every instance with a scan input as a scan
+       flop and requires each one on a chain and reached by the ``scan_en``
+       tree. Spare scan flops are on neither, so a correct 1.2 layout fails
+       both items, and the specification's scan rule is broken the same way.
+     - high
+     - The scan rule has one stated exception, a cell named ``spare_*`` whose
+       scan input and scan enable are on tie nets. The check leaves exactly
+       those out, prints how many, and still fails with one logic flop off its
+       chain. There is no spare clock gate.
+     - The floorplan check on the 1.2 layout (24 spare flops left out, 3,500
+       of 3,500 in chains) and its two planted faults (``make
+       check-spare-floorplan-fault``: a logic flop off its chain, a spare flop
+       with its scan enable on ``scan_en``), run r12
+   * - SP-2
+     - A spare flop with its clock pin on a tie cell is a register with no
+       clock. The timer reports it as unclocked, and the sign-off command's
+       constrained check rightly fails every mode at every corner.
+     - high
+     - Each spare flop's clock is a new sink on a free-running leaf of its
+       region with room under the fanout limit of 8, and the flop is placed
+       beside that leaf. The frozen check's clock-tree exception names the
+       spare cells, with that reason.
+     - The constrained, clocks and frozen checks of the 1.2 configuration and
+       the spare check's clock items, run r12
+   * - SP-3
+     - Reach measured in a straight line runs through the SRAMs, which block
+       Metal1 to Metal4. A next-PC cell at the middle of the instruction
+       channel is 236 um from a group south of the lower bank, but about
+       1,050 um by wire, and groups kept away from the macro halos leave the
+       channel logic on the SRAM read paths with no spare in reach.
+     - medium
+     - Reach is a routed distance around the macro footprints, out through
+       the channel mouths. Each 512x64 channel and the audio channel has a
+       group of its own, and the spare check measures reach the same way.
+     - The spare check's reach item on the 1.2 layout (288 um against the
+       limit of 300 um), run r12
+   * - SP-4
+     - The plan let an item that the sign-off command cannot judge stand in
+       the pending list and still defined release 1.2 as a SIGNOFF PASS under
+       the release bars, which allow nothing open. With one such row no commit
+       could become 1.2.
+     - medium
+     - With a tool row standing, the release run's record gives its verdict,
+       the row and the own check that stands in, the release goes on from that
+       database, and the README says that 1.2 is not signed off.
+     - The release record of 1.2, run r13 (no tool row was needed: the
+       command judged the spare cells as they are)
+   * - SP-5
+     - The plan added the spares, legalized, then added the ties. The flow's
+       tie placer snaps a tie to a row rather than to a free site, and the
+       spare stage has no later legalization, so ties would overlap locked
+       1.1 cells.
+     - medium
+     - The ties are added with the spares, at free sites found by query, and
+       all new cells are legalized together with every 1.1 cell locked.
+     - The placement check of the 1.2 configuration (legalization moved no
+       new cell), run r12
