@@ -27,6 +27,8 @@ r10   1.1 stream status ECO on   whole sign-off +0.131     0         +0.046    1
       the r09 layout
 r11   release 1.1, both          whole sign-off +0.130 and 0         +0.046    as r09    0 (3)   524,262 and
       releases, release bars                    +0.131                         and r10             524,764
+r12   1.2 spare cells on the     whole sign-off +0.131     0         +0.046    17 (5)    0       531,452
+      r11 layout
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -42,8 +44,13 @@ block of over 10,000 cells. They passed in r08 on the same geometry.
 global route of the changed nets, all with free tracks; the 1.0 routes are
 kept, so the whole-layout figure of r09 is not measured again.
 
+(5) Tracks over the adjusted capacity on 17 gcell edges after the global route
+of the ties on Metal1 and Metal2 with every other wire held, all with free
+tracks. The incremental global route that followed stored no congestion of its
+own.
+
 Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r03-twelve-entries.rst``, ``r04-two-eco-rounds.rst``,
 ``r05-three-eco-rounds.rst``, ``r06-audio-corridor.rst``,
 ``r07-busy-level.rst``, ``r08-closure.rst``, ``r09-release.rst``,
-``r10-eco.rst``, ``r11-release.rst``.
+``r10-eco.rst``, ``r11-release.rst``, ``r12-spare.rst``.

@@ -33,3 +33,20 @@ dsp_core_eco,setup_slack_ns,0.130776
 dsp_core_eco,synth_cells,28407
 dsp_core_eco,timed_endpoints,16553
 dsp_core_eco,wire_length_um,2.89576e+06
+dsp_core_spare,bench_cycles,129566
+dsp_core_spare,bench_program_end_ns,808630
+dsp_core_spare,bench_program_start_ns,595690
+dsp_core_spare,bench_simd_ops_per_cycle,1
+dsp_core_spare,cell_area_um2,531452
+dsp_core_spare,core_area_um2,1.64915e+06
+dsp_core_spare,die_area_um2,1.68913e+06
+dsp_core_spare,excepted_endpoints,1246
+dsp_core_spare,exceptions,10
+dsp_core_spare,hold_slack_ns,0.045871
+dsp_core_spare,max_delays_ns,8.7
+dsp_core_spare,period_ns,8.7
+dsp_core_spare,power_mw,26.968
+dsp_core_spare,setup_slack_ns,0.130844
+dsp_core_spare,synth_cells,28407
+dsp_core_spare,timed_endpoints,16553
+dsp_core_spare,wire_length_um,2.89818e+06
