@@ -80,6 +80,15 @@ then released, the 13 leaves that gained flops and the 97 detoured ties are
 opened, and incremental global and detailed routing route them on Metal2 to
 Metal5 and clear the violations, moving neighbouring wires where they must.
 
+The router's closing check of the first pass reports about 310,000 violations
+(``spare_tie_drc.rpt``), of which 307,621 are cut shorts of a single net on
+Via1 to Via4 on held nets, such as a via of ``net2271`` beside a west pin.
+That points to the check reading each held net twice, as its special-wire copy
+and as its own wire, so that each held via meets its copy; this was not
+traced further. The copies are removed before the second pass, which ends with
+no violation, and the sign-off routing check, which reads the final DEF
+afresh, passes.
+
 ========================== ================================================================
 Figure                     Value
 ========================== ================================================================
