@@ -66,10 +66,10 @@ Spare cells                     318 (294 gates, 24 scan flops with asynchronous 
                                 unconnected, flops clocked from 13 free-running leaves
 Cell area                       531,450 um2, 6,688 um2 more than 1.1 (1.3%); utilization of the
                                 placeable area 64.8% (64.0% in 1.1), in the same outline
-Leakage and power               leakage 8.73 uW at the typical corner, of which the spare and tie
-                                cells take 0.095 uW; the spare flops' clock pins add 0.11 mW of
-                                internal power, 27.0 mW in all on the workload window (26.8 mW in
-                                1.1)
+Leakage and power               leakage 8.73 uW at the typical corner (8.63 uW in 1.1), of which
+                                the spare and tie cells take 0.095 uW; the spare flops' clock pins
+                                add 0.11 mW of internal power, 26.97 mW in all on the workload
+                                window (26.83 mW in 1.1, run r13)
 Pins                            positions, layers and shapes of all 151 pins equal to 1.1, and no
                                 pin's antenna figures changed (``make check-spare-pins``)
 Scan chains                     unchanged, 481 or 480 flops on ``core_clk`` and 134 on

@@ -130,7 +130,7 @@ Placed cells                        35,290                   35,787
 Utilization of the placeable area   64.0%                    64.8%
 Static IR drop, 100 um straps       0.070% VDD, 0.066% VSS   0.070% VDD, 0.066% VSS
 Power on the workload window        26.8 mW                  27.0 mW
-Leakage, typical corner             not recorded             8.73 uW (spares and ties
+Leakage, typical corner             8.63 uW (r13)            8.73 uW (spares and ties
                                                              0.095 uW)
 DRC                                 clean (all 862 rules,    clean (all 862 rules)
                                     r10)

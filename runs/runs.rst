@@ -29,6 +29,9 @@ r11   release 1.1, both          whole sign-off +0.130 and 0         +0.046    a
       releases, release bars                    +0.131                         and r10             524,764
 r12   1.2 spare cells on the     whole sign-off +0.131     0         +0.046    17 (5)    0       531,452
       r11 layout
+r13   release 1.2, all three     whole sign-off +0.130,    0         +0.046    as r09,   0 (3)   as r11 and
+      releases, release bars                    +0.131,                        r10, r12          531,452
+                                                +0.131
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -53,4 +56,4 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r03-twelve-entries.rst``, ``r04-two-eco-rounds.rst``,
 ``r05-three-eco-rounds.rst``, ``r06-audio-corridor.rst``,
 ``r07-busy-level.rst``, ``r08-closure.rst``, ``r09-release.rst``,
-``r10-eco.rst``, ``r11-release.rst``, ``r12-spare.rst``.
+``r10-eco.rst``, ``r11-release.rst``, ``r12-spare.rst``, ``r13-release.rst``.
