@@ -281,10 +281,12 @@ power-sources: $(LAYOUT_DIR)/eco_third.odb
 	$(TEST_PYTHON) scripts/power_sources.py $(LAYOUT_DIR)/eco_third.def signoff/power_sources.toml
 
 # The views are built first, so that the run compares the committed ones with them.
+# The sign-off command stands on a line of its own, which make -n only prints;
+# make runs every line that calls make, even under -n.
 signoff-1.0: $(LAYOUT_DIR)/eco_third.gds power-sources views
 	@echo "signoff: whole run, report in $(SIGNOFF_DIR)"
-	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || status=1; \
+	@mkdir -p $(dir $(SIGNOFF_DIR)); signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR); echo $$? > $(SIGNOFF_DIR).status
+	@status=$$(cat $(SIGNOFF_DIR).status 2> /dev/null); test "$$status" = 0 || status=1; \
 	for check in check-crossing check-floorplan check-slices-final check-scan check-x check-views; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || status=1; \

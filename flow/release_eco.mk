@@ -174,10 +174,12 @@ ECO_CHECKS := check-eco-crossing check-eco-floorplan check-eco-slices check-eco-
 
 .PHONY: eco-signoff
 
+# The sign-off command stands on a line of its own, which make -n only prints;
+# make runs every line that calls make, even under -n.
 eco-signoff: eco-layout eco-power-sources eco-views
 	@echo "eco signoff: whole run, report in $(ECO_SIGNOFF_DIR)"
-	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	@mkdir -p $(dir $(ECO_SIGNOFF_DIR)); signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR); echo $$? > $(ECO_SIGNOFF_DIR).status
+	@status=$$(cat $(ECO_SIGNOFF_DIR).status 2> /dev/null); test "$$status" = 0 || status=1; \
 	for check in $(ECO_CHECKS); do \
 		echo "eco signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || status=1; \

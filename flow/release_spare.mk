@@ -133,10 +133,12 @@ SPARE_CHECKS := check-eco-crossing check-spare-floorplan check-spare-floorplan-f
 
 .PHONY: spare-signoff
 
+# The sign-off command stands on a line of its own, which make -n only prints;
+# make runs every line that calls make, even under -n.
 spare-signoff: spare-layout spare-power-sources spare-views
 	@echo "spare signoff: whole run, report in $(SPARE_SIGNOFF_DIR)"
-	@status=0; \
-	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SPARE_SIGNOFF_DIR) || status=1; \
+	@mkdir -p $(dir $(SPARE_SIGNOFF_DIR)); signoff run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SPARE_SIGNOFF_DIR); echo $$? > $(SPARE_SIGNOFF_DIR).status
+	@status=$$(cat $(SPARE_SIGNOFF_DIR).status 2> /dev/null); test "$$status" = 0 || status=1; \
 	for check in $(SPARE_CHECKS); do \
 		echo "spare signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || status=1; \
