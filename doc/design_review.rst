@@ -10,8 +10,9 @@ finding, and its status at run r03 or at the run named. Later changes to the
 architecture are reviewed in the same way and added here, among them the cases
 of a second review of the crossing (DR-16 to DR-19) and the review of the
 release 1.1 change (ECO-1 to ECO-5), made as an ECO on the routed 1.0 layout,
-and of the release 1.2 change (SP-1 to SP-5), spare cells added to the routed
-1.1 layout.
+of the release 1.2 change (SP-1 to SP-5), spare cells added to the routed 1.1
+layout, and of the release 1.3 change (MO-1 to MO-4), a metal-only change made
+with those spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -444,3 +445,62 @@ and of the release 1.2 change (SP-1 to SP-5), spare cells added to the routed
        all new cells are legalized together with every 1.1 cell locked.
      - The placement check of the 1.2 configuration (legalization moved no
        new cell), run r12
+   * - MO-1
+     - The plan gave every used spare flop its domain's reset. With
+       ``MIC_OVERRUN`` and its enable set and ``PROG_IRQ`` low, a
+       ``fabric_rst_n`` pulse cleared both new synchronizer stages while the
+       previous-state flop reset to 1. Two edges after the release the
+       synchronized level rose and set bit 2, against the rule that a
+       condition already true at the release is not recorded again. The
+       crossing check admits only the design's resets as gates.
+     - high
+     - The new synchronizer has no reset, like the three interrupt
+       synchronizers beside it. Its reset pins are held inactive by a spare
+       inverter on its group's tie. The stream part of bit 2 is level-set
+       (MO-2), so the interface description states its behaviour after a bus
+       reset as a level's: set again at once while the request is high.
+     - The 1.3 testbench's case of a bus reset alone with the request high,
+       the crossing check of the 1.3 configuration, and the four-state reset
+       check on the 1.3 layout (not yet run)
+   * - MO-2
+     - A host clear of ``MIC_OVERRUN`` takes effect at edge N and the
+       decimator loses a sample at N+1. The request register is low for one
+       8.70 ns cycle, which the 20 ns synchronizer misses in about 57% of the
+       phases. With an edge-set stream part the synchronized level never
+       falls, no edge sets bit 2, and neither clearing order brings it back,
+       so the overrun goes unreported.
+     - high
+     - The stream part of bit 2 is set at every ``fabric_clk`` edge at which
+       the synchronized request is high, ORed into the bit's next state after
+       the edge detector. The ``PROG_IRQ`` part stays edge-set. The handler
+       clears the source, then bit 2, then reads both sources again, and the
+       interface description states the window of the one race left, a
+       repeated set with no source.
+     - The 1.3 testbench's cases of an event one edge after a clear at several
+       phases of the two clocks and of the handler race, and the planted fault
+       that edge-sets the stream part (not yet run)
+   * - MO-3
+     - The core chains hold 481 flops except chain 5 (480), and the floorplan
+       check fails when lengths differ by more than one. Three spare flops of
+       one group, all within 120 um of one point and each stitched after its
+       nearest chain flop, can land on one chain (484 against 480). The
+       check's rule on synchronizer first stages finds them by the name
+       pattern ``stage1``, which a spare that keeps its name never matches.
+     - medium
+     - The three ``core_clk`` flops go on three different core chains, one of
+       them chain 5, and the two synchronizer flops on chain 7. The floorplan
+       check reads the synchronizer stages from the used-spare table.
+     - The floorplan check and the scan flush on the 1.3 layout, and the
+       floorplan check's planted fault of a used flop left off its chain
+       without being listed (not yet run)
+   * - MO-4
+     - The plan listed the request register without its core reset as a bench
+       fault. All its inputs (both status bits and both enables) are cleared
+       by the same reset, so it falls one edge later anyway, and nothing can
+       set bit 2 before ``BRIDGE`` bit 0 lets the host in. The fault could
+       never turn a passing run into a failing one.
+     - medium
+     - The planted faults of 1.3 are ones that the ports show, among them the
+       stream part edge-set and the enables not cleared by the core reset.
+     - The fault entries of the 1.3 configuration, each of which the
+       testbench must catch (not yet run)

@@ -125,10 +125,12 @@ Fabric registers
 ====== ================ ====== =========== ==========================================================
 Offset Name             Access Reset       Contents
 ====== ================ ====== =========== ==========================================================
-0x4000 ``ID``           R      0x48420101  identification, constant; bits 15:0 are the
-                                           release (0x0101 for 1.1, 0x0100 for 1.0)
+0x4000 ``ID``           R      0x48420103  identification, constant; bits 15:0 are the
+                                           release (0x0103 for 1.3, 0x0101 for 1.1 and 1.2,
+                                           0x0100 for 1.0)
 0x4004 ``IRQ_STATUS``   R/W1C  0           bit 0 halted by ``EBREAK``, bit 1 halted by an illegal
-                                           instruction, bit 2 program interrupt request
+                                           instruction, bit 2 program interrupt request or an
+                                           enabled stream fault
 0x4008 ``IRQ_ENABLE``   RW     0           one enable bit for each status bit
 0x400C ``BRIDGE``       R      see text    bit 0 core domain out of reset
 ====== ================ ====== =========== ==========================================================
@@ -139,13 +141,15 @@ rises again after the core domain has left reset, as described under
 `Resets`_.
 
 A status bit is set by the rising edge of its condition in the core domain, at
-most four ``fabric_clk`` cycles after the condition rises there. Writing 1 to a
-status bit clears it. When a rising edge and a clearing write meet on one bit in
-the same cycle, the bit is set. ``irq`` is a flop, high while any status bit and
-its enable bit are both set. It follows a change of either register one
-``fabric_clk`` cycle later. Only a rising edge seen after ``fabric_rst_n`` is
-released sets a status bit, so a condition that is already true at the release
-is not recorded again.
+most four ``fabric_clk`` cycles after the condition rises there. Bit 2 is also
+set, as a level, while an enabled stream fault is pending (see `Stream
+interrupt`_). Writing 1 to a status bit clears it. When a set and a clearing
+write meet on one bit in the same cycle, the bit is set. ``irq`` is a flop,
+high while any status bit and its enable bit are both set. It follows a change
+of either register one ``fabric_clk`` cycle later. Only a rising edge seen
+after ``fabric_rst_n`` is released sets a status bit, so a condition that is
+already true at the release is not recorded again. The stream part of bit 2 is
+the one exception, since it is a level.
 
 Transfers
 ---------
@@ -347,6 +351,149 @@ A decimator that keeps ``mic_valid`` high through a core reset therefore finds
 ``MIC_OVERRUN`` set when the program starts. The program reads the register
 from its first bundle on, and the host once ``BRIDGE`` bit 0 has risen.
 
+Stream interrupt
+~~~~~~~~~~~~~~~~
+
+Release 1.3 lets a lost sample raise ``irq``, so the host no longer has to poll
+``STREAM_STATUS``. ``STREAM_IRQ_ENABLE`` at 0x417C among the core registers
+selects the bits of ``STREAM_STATUS`` that count as a stream fault, and an
+enabled bit that is set sets ``IRQ_STATUS`` bit 2.
+
+====== ===================== ====== ===== ==================================================
+Offset Name                  Access Reset Contents
+====== ===================== ====== ===== ==================================================
+0x417C ``STREAM_IRQ_ENABLE`` RW     0     bit 0 enables ``MIC_OVERRUN``, bit 1 enables
+                                          ``RCV_UNDERRUN``, bits 31:2 read as zero
+====== ===================== ====== ===== ==================================================
+
+The program writes the register with a 32-bit store and the host with a 32-bit
+write. As for every core register, a narrower store from the program writes
+nothing and a narrower load returns the selected bytes. A narrower host
+transfer ends with ERROR, as in every register window. The register is cleared
+by the core reset alone, and ``fabric_rst_n`` leaves it. The enables are kept
+apart from ``STREAM_STATUS`` because that register is written 1 to clear. With
+RW enables in the same word, every write that clears a status bit would also
+rewrite the enables.
+
+From release 1.3, ``IRQ_STATUS`` bit 2 means "program interrupt request or an
+enabled stream fault", and it has two parts:
+
+- The ``PROG_IRQ`` part is set by the rising edge of ``PROG_IRQ`` bit 0, as
+  before.
+- The stream part is set at every ``fabric_clk`` edge at which the
+  synchronized stream request is high. The request is high while
+  ``MIC_OVERRUN`` and enable bit 0 are both set, or ``RCV_UNDERRUN`` and enable
+  bit 1.
+
+The stream part is ORed into the next state of the bit after the edge detector,
+so a set still wins over a clearing write at the same edge. A clear of bit 2
+therefore holds only once the request has fallen and its fall has crossed.
+
+The stream part is level-set because an edge-set part would lose events.
+Suppose that a host clear of ``MIC_OVERRUN`` takes effect at ``core_clk`` edge
+N and the decimator loses another sample at edge N+1. The request then drops
+for one ``core_clk`` cycle of 8.70 ns, which the synchronizer, sampling every
+20 ns, misses in more than half of the phases. No rising edge would reach bit
+2, and no order of clearing writes would bring it back. As a level, the stream
+part sets bit 2 again once the request is high on the fabric side.
+
+To tell the two sources apart, read ``PROG_IRQ`` (0x4120) and
+``STREAM_STATUS`` (0x4178), together with ``STREAM_IRQ_ENABLE`` if the program
+changes it.
+
+A stream event passes four registers before it reaches bit 2. The bound
+allows one ``fabric_clk`` period for the first synchronizer stage to resolve.
+With ``Tcore`` the ``core_clk`` period and ``Tfabric`` = 20 ns:
+
+=========================================== ================================================
+Register                                    Set at the latest, after the event's edge
+=========================================== ================================================
+``STREAM_STATUS`` bit                       at the event's ``core_clk`` edge
+Stream request                              ``Tcore``
+First synchronizer stage                    ``Tcore + 2 Tfabric``
+Second synchronizer stage                   ``Tcore + 3 Tfabric``
+``IRQ_STATUS`` bit 2                        ``Tcore + 4 Tfabric``
+``irq``, with ``IRQ_ENABLE`` bit 2 set      ``Tcore + 5 Tfabric``
+=========================================== ================================================
+
+Bit 2 is therefore set at most ``Tcore + 4 Tfabric`` after the event's
+``core_clk`` edge, at any ``core_clk`` period:
+
+=============== ===================== ==================
+``core_clk``    ``IRQ_STATUS`` bit 2  ``irq``
+=============== ===================== ==================
+8.70 ns         88.7 ns               108.7 ns
+139.2 ns        219.2 ns              239.2 ns
+=============== ===================== ==================
+
+Serve bit 2 in this order:
+
+1. Read ``PROG_IRQ`` and ``STREAM_STATUS`` to find the sources.
+2. Serve each source, and clear each served stream bit in ``STREAM_STATUS``,
+   or its enable in ``STREAM_IRQ_ENABLE``.
+3. Write 1 to ``IRQ_STATUS`` bit 2.
+4. Read ``PROG_IRQ`` and ``STREAM_STATUS`` again, and serve from step 2 any
+   source that has been raised since step 1.
+
+This order leaves one benign race. The write that clears ``STREAM_STATUS`` ends
+with OKAY once the core side has performed it, but the request falls only at
+the next ``core_clk`` edge, and its fall then passes the synchronizer. Bit 2 can
+be set until ``Tcore + 3 Tfabric`` after the ``core_clk`` edge at which the
+core side performed the write (68.7 ns at 8.70 ns, 199.2 ns at 139.2 ns). At a
+slow core clock this outlasts the bus response. A host that clears bit 2 within
+that window finds it set once more, and ``irq`` raised again if enabled, with
+no source. The handler then finds no source and clears bit 2 again. That second
+clear holds, because a read through the crossing takes longer than the window.
+
+Where the stream part meets other events:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Meeting
+     - Outcome
+   * - An enabled stream event while ``PROG_IRQ`` is already high
+     - Bit 2 is set by the stream part, also when the host has cleared it after
+       the ``PROG_IRQ`` edge. Both sources read as set.
+   * - ``PROG_IRQ`` falls while the stream request stays high
+     - Nothing changes. Bit 2 stays set by the stream part.
+   * - An enable bit is set while its ``STREAM_STATUS`` bit is already set
+     - The request rises at the next ``core_clk`` edge and bit 2 is set within
+       the bound, counted from the write's edge. Clear ``STREAM_STATUS`` first
+       if an earlier fault should not be reported.
+   * - An event and a clearing write meet on one ``STREAM_STATUS`` bit in the
+       same cycle
+     - The status bit is set, so the request stays high and bit 2 stays set.
+   * - The host clears bit 2 while the synchronized request is high
+     - The set wins, and bit 2 stays set.
+   * - A clear of ``MIC_OVERRUN`` at edge N and a new overrun at edge N+1
+     - Bit 2 is set within the bound of the new event, whether or not the
+       synchronizer saw the request drop.
+
+Each reset acts on the stream interrupt as follows:
+
+- ``core_rst_n`` alone clears ``STREAM_IRQ_ENABLE``, ``STREAM_STATUS`` and the
+  request when the internal reset asserts, at the second ``core_clk`` edge
+  after ``core_rst_n`` falls. ``IRQ_STATUS`` bit 2 keeps its value, and a clear
+  of it holds once the request's fall has crossed. A request that rose less
+  than one ``fabric_clk`` period before the internal reset cleared it may or
+  may not set bit 2.
+- ``fabric_rst_n`` alone clears ``IRQ_STATUS`` and ``IRQ_ENABLE`` and leaves
+  ``STREAM_IRQ_ENABLE``, ``STREAM_STATUS``, the request and its synchronizer.
+  With the request high, bit 2 is set again at the first ``fabric_clk`` edge
+  after the release, because the stream part is a level. ``irq`` stays low
+  until ``IRQ_ENABLE`` bit 2 is written.
+- An access to 0x417C whose address phase comes in the first cycle after
+  ``fabric_rst_n`` is released is performed, and a read returns the enables of
+  before the reset. After ``core_rst_n`` such an access ends with ERROR and is
+  not performed while ``BRIDGE`` bit 0 is 0, as for every core-domain access.
+  Once ``BRIDGE`` bit 0 has risen, the register reads as zero.
+- A read of ``IRQ_STATUS`` in the first cycle after ``fabric_rst_n`` is
+  released returns bit 2 set if the request is high, and a write of 1 to bit 2
+  with its address phase in that cycle leaves it set. After ``core_rst_n`` alone, ``IRQ_STATUS`` reads
+  and writes as at any other time.
+
 Resets
 ------
 
@@ -364,6 +511,8 @@ Program           halted, ``pc`` at 0, core registers at reset,     continues
 Streams           both buffers emptied, ``mic_ready`` and           continue
                   ``rcv_valid`` low while the reset is asserted
 Stream status     both bits and the first-sample flag cleared       kept
+Stream interrupt  enables and request cleared, ``IRQ_STATUS`` bit   enables, request and synchronizer kept, bit 2
+                  2 kept                                            set again at once while the request is high
 DMA               both channels idle, a word is moved whole or      continues
                   not at all
 Bridge            core side idle, a request already high when the   fabric side idle, holding registers and
@@ -404,17 +553,27 @@ access is performed at most once and gets no response, since the master is reset
 too. The first core-domain access after the release waits until the acknowledge
 of the earlier one has fallen, and then proceeds normally.
 
-Release 1.0
------------
+Earlier releases
+----------------
 
-This description is of release 1.1. Release 1.0 remains a released view of the
-block and differs from it only as follows.
+This description is of release 1.3. Releases 1.2, 1.1 and 1.0 remain released
+views of the block and differ from it only as follows. Release 1.2 has the
+function of 1.1 and differs from it in the layout alone.
 
-================== =========================================== ==========================================
-Item               Release 1.1                                 Release 1.0
-================== =========================================== ==========================================
-``ID``             0x48420101                                  0x48420100
-``STREAM_STATUS``  core register at 0x4178, as described       not present: 0x4178 reads as zero and
-                   under `Stream status`_                      ignores writes, as an unlisted offset
-Scan chains        chains 0, 1 and 3 hold one flop more        see the integration notes
-================== =========================================== ==========================================
+======================= ============================ ============================ ============================
+Item                    Release 1.3                  Releases 1.1 and 1.2         Release 1.0
+======================= ============================ ============================ ============================
+``ID``                  0x48420103                   0x48420101                   0x48420100
+``STREAM_STATUS``       core register at 0x4178, as  as in 1.3                    not present: 0x4178 reads as
+                        described under `Stream                                   zero and ignores writes, as
+                        status`_                                                  an unlisted offset
+``STREAM_IRQ_ENABLE``   core register at 0x417C, as  not present: 0x417C reads as not present
+                        described under `Stream      zero and ignores writes
+                        interrupt`_
+``IRQ_STATUS`` bit 2    program interrupt request    program interrupt request    program interrupt request
+                        or an enabled stream fault   alone                        alone
+Scan chains             chain 5 and two other core   chains 0, 1 and 3 hold one   see the integration notes
+                        chains hold one flop more    flop more than in 1.0
+                        than in 1.2, chain 7 two
+                        more
+======================= ============================ ============================ ============================

@@ -254,34 +254,36 @@ These registers sit in the core clock domain. The program reaches them with
 store from the program writes nothing, and a narrower load returns the selected
 bytes.
 
-====== ================= ====== ========================================================
-Offset Name              Access Contents
-====== ================= ====== ========================================================
-0x4100 ``CORE_CTRL``     W      bit 0 ``START``, bit 1 ``HALT`` (host only, write 1)
-0x4104 ``CORE_STATUS``   R      bit 0 running, bit 1 halted by ``EBREAK``, bit 2 halted
-                                by an illegal instruction, bit 3 halted by the host
-0x4108 ``CORE_PC``       RW     ``pc`` in bits 12:3, other bits zero. The host writes it
-                                while halted.
-0x410C ``COUNT_CTRL``    RW     bit 0 counters enabled, bit 1 clear both counters (write 1,
-                                reads 0, wins over a count in the same cycle)
-0x4110 ``CYCLE_COUNT``   R      cycles counted while enabled
-0x4114 ``SIMD_COUNT``    R      SIMD operations counted while enabled
-0x4118 ``MASK0``         RW     bits 15:0 ``mask0``
-0x411C ``MASK1``         RW     bits 15:0 ``mask1``
-0x4120 ``PROG_IRQ``      RW     bit 0 program interrupt request (level)
-0x4140 ``CORDIC_NUM``    W      dividend, unsigned 32 bits
-0x4144 ``CORDIC_DEN``    W      divisor, unsigned 32 bits; the store starts a division
-0x4148 ``CORDIC_SQRT``   W      radicand, unsigned 32 bits; the store starts a square root
-0x414C ``CORDIC_RESULT`` R      bits 15:0 the partial result, bits 20:16 iterations done
-0x4160 ``MIC_DMA_ADDR``  RW     data-memory byte address of the next microphone word
-0x4164 ``MIC_DMA_COUNT`` RW     64-bit words still to move; a store starts the channel
-0x4168 ``RCV_DMA_ADDR``  RW     data-memory byte address of the next receiver word
-0x416C ``RCV_DMA_COUNT`` RW     64-bit words still to move; a store starts the channel
-0x4170 ``MIC_LEVEL``     R      samples waiting in the microphone buffer, 0 to 512
-0x4174 ``RCV_LEVEL``     R      samples waiting in the receiver buffer, 0 to 512
-0x4178 ``STREAM_STATUS`` R/W1C  bit 0 ``MIC_OVERRUN``, bit 1 ``RCV_UNDERRUN`` (release 1.1;
-                                see the interface description)
-====== ================= ====== ========================================================
+====== ===================== ====== ========================================================
+Offset Name                  Access Contents
+====== ===================== ====== ========================================================
+0x4100 ``CORE_CTRL``         W      bit 0 ``START``, bit 1 ``HALT`` (host only, write 1)
+0x4104 ``CORE_STATUS``       R      bit 0 running, bit 1 halted by ``EBREAK``, bit 2 halted
+                                    by an illegal instruction, bit 3 halted by the host
+0x4108 ``CORE_PC``           RW     ``pc`` in bits 12:3, other bits zero. The host writes it
+                                    while halted.
+0x410C ``COUNT_CTRL``        RW     bit 0 counters enabled, bit 1 clear both counters (write 1,
+                                    reads 0, wins over a count in the same cycle)
+0x4110 ``CYCLE_COUNT``       R      cycles counted while enabled
+0x4114 ``SIMD_COUNT``        R      SIMD operations counted while enabled
+0x4118 ``MASK0``             RW     bits 15:0 ``mask0``
+0x411C ``MASK1``             RW     bits 15:0 ``mask1``
+0x4120 ``PROG_IRQ``          RW     bit 0 program interrupt request (level)
+0x4140 ``CORDIC_NUM``        W      dividend, unsigned 32 bits
+0x4144 ``CORDIC_DEN``        W      divisor, unsigned 32 bits; the store starts a division
+0x4148 ``CORDIC_SQRT``       W      radicand, unsigned 32 bits; the store starts a square root
+0x414C ``CORDIC_RESULT``     R      bits 15:0 the partial result, bits 20:16 iterations done
+0x4160 ``MIC_DMA_ADDR``      RW     data-memory byte address of the next microphone word
+0x4164 ``MIC_DMA_COUNT``     RW     64-bit words still to move; a store starts the channel
+0x4168 ``RCV_DMA_ADDR``      RW     data-memory byte address of the next receiver word
+0x416C ``RCV_DMA_COUNT``     RW     64-bit words still to move; a store starts the channel
+0x4170 ``MIC_LEVEL``         R      samples waiting in the microphone buffer, 0 to 512
+0x4174 ``RCV_LEVEL``         R      samples waiting in the receiver buffer, 0 to 512
+0x4178 ``STREAM_STATUS``     R/W1C  bit 0 ``MIC_OVERRUN``, bit 1 ``RCV_UNDERRUN`` (release 1.1;
+                                    see the interface description)
+0x417C ``STREAM_IRQ_ENABLE`` RW     bit 0 enables ``MIC_OVERRUN``, bit 1 ``RCV_UNDERRUN`` as a
+                                    stream fault (release 1.3; see the interface description)
+====== ===================== ====== ========================================================
 
 Reserved bits read as zero. Offsets not listed read as zero and ignore writes.
 ``CORE_CTRL`` writes from the program are ignored.
@@ -444,7 +446,10 @@ Interrupts
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in
 ``IRQ_ENABLE`` is set (see the interface description). The status bits record
 the rising edges of three core-domain conditions: halted by ``EBREAK``, halted
-by an illegal instruction, and ``PROG_IRQ`` bit 0.
+by an illegal instruction, and ``PROG_IRQ`` bit 0. From release 1.3, bit 2 is
+also set, as a level, while a ``STREAM_STATUS`` bit and its enable in
+``STREAM_IRQ_ENABLE`` are both set, as described under `Changes made as an
+ECO`_.
 
 Clocks, modes and resets
 ------------------------
@@ -566,7 +571,8 @@ side has seen the withdrawal, so no late acknowledge can meet a new request,
 however slow ``core_clk`` runs.
 The three interrupt sources of the core domain (halted by ``EBREAK``, halted by an
 illegal instruction, ``PROG_IRQ`` bit 0) each pass a two-flop synchronizer into
-the fabric domain.
+the fabric domain. From release 1.3 the stream request passes a fourth, which
+has no reset either.
 
 Timing budgets
 --------------
@@ -965,8 +971,10 @@ routing its pins to the logic and leaving the base layers alone. Its sign-off
 configuration then keeps ``base_layers``, ``pins``, ``outline`` and
 ``placement`` under ``[frozen]``, against the routed database of the release
 it changes, and adds nothing. A spare flop that becomes a register takes a
-reset from the logic in place of its tie, and it joins no scan chain, so it is
-not tested by scan.
+reset from the logic in place of its tie, or none where it is a synchronizer
+stage. From release 1.3 it also joins a scan chain by a stitch in the metal
+layers, as described under `Changes made as an ECO`_, so it is tested by scan
+like every other register.
 
 Power grid
 ----------
@@ -1041,10 +1049,12 @@ SIMD register file entry has its own. Groups of fewer than eight flops are not
 gated. The test enable of every clock gate is driven by ``scan_en`` or
 ``test_mode``. The fanout limit of 8 applies to the tree.
 
-Every flop is a scan flop on a chain. The one exception is a spare flop (a
-cell named ``spare_*``) whose scan input and scan enable are on tie nets, as
-described under spare cells. The floorplan check leaves exactly those out of
-its chain and scan-enable counts, and prints how many it left out. Each chain
+Every flop is a scan flop on a chain. The one exception is an unused spare
+flop (a cell named ``spare_*``) whose scan input and scan enable are on tie
+nets, as described under spare cells. The floorplan check leaves exactly those
+out of its chain and scan-enable counts, and prints how many it left out. A
+spare flop that a later change uses is stitched into a chain and counted as a
+logic flop (release 1.3, under `Changes made as an ECO`_). Each chain
 holds the flops of one clock, so no lockup latch is needed. The chains are stitched by location after the first global
 placement and are balanced within each clock.
 
@@ -1155,3 +1165,157 @@ opened clock leaves and mends what the first pass left, with the router free to
 move neighbouring wires. Its sign-off configuration has the same limits, a
 frozen table against the routed 1.1 database and its own goals. Release 1.2
 has no faults of its own, since its function is that of 1.1.
+
+Release 1.3 adds the stream-fault interrupt (``STREAM_IRQ_ENABLE`` at 0x417C,
+the wider meaning of ``IRQ_STATUS`` bit 2 and ``ID`` 0x48420103, described in
+the interface description) as a metal-only change on the routed database of
+release 1.2, made with the 1.2 spare cells alone. The base layers of 1.2 stay
+exactly as they are: every cell with its place and orientation, the filler
+cells and the SRAMs. Only Metal1 to Metal5 and Via1 to Via4 change, and
+TopMetal1, TopVia1 and the power grid stay as well. The RTL, model and test
+changes are patches in ``metal/``, which ``make metal-source`` applies after
+those of ``eco/`` to a copy of their own in ``build/metal/src``. The stage
+(``make metal-layout``) rewires spare cells on the routed 1.2 database. Its
+sign-off configuration has the same limits, a frozen table against the routed
+1.2 database that keeps the ports, pins, pin order, outline, placement, clock
+tree and base layers, and goals of no cell added, moved, removed or resized.
+
+The change adds three flops in the core domain and a synchronizer in the fabric
+domain:
+
+- ``STREAM_IRQ_ENABLE``, two flops on ``core_clk``, loaded with bits 1:0 of a
+  32-bit store or host write to offset 0x7C through the write port that every
+  core register shares, and cleared by the internal core reset.
+- The stream request register, one flop on ``core_clk`` whose next state is
+  ``(MIC_OVERRUN and enable bit 0) or (RCV_UNDERRUN and enable bit 1)``,
+  cleared by the internal core reset. The request is registered so that a
+  single flop feeds the crossing, and it adds one ``core_clk`` period to the
+  bound that the interface description derives.
+- A two-flop synchronizer of its own on ``fabric_clk``, with no reset. The
+  groups hold only tie-low cells, so a spare inverter whose input stays on its
+  group's tie holds both reset pins inactive. Resetting the stages with
+  ``fabric_rst_n`` would make a request that is already high look like a new
+  one after every bus reset, and the three interrupt synchronizers beside it
+  have no reset for the same reason.
+
+The synchronized request is ORed into the next state of ``IRQ_STATUS`` bit 2
+after the edge detector of ``PROG_IRQ``, so a set still wins over a clear at
+the same edge. The stream fault shares bit 2 with ``PROG_IRQ`` because a status
+bit of its own would need five ``fabric_clk`` flops (two synchronizer stages, a
+previous-state flop, a status flop and an enable flop), and the spare plan has
+two ``fabric_clk`` spare flops, both in g10. The path from the request flop to
+the first synchronizer stage is a crossing, bounded by the 8.70 ns maximum
+delay like the other interrupt sources.
+
+The synchronizer holds an unknown value after power-up until the cleared
+request has passed both stages, and the stream part of bit 2 is a level. At
+power-up, ``fabric_rst_n`` must therefore be released no earlier than two
+``core_clk`` periods plus three ``fabric_clk`` periods after ``core_rst_n``
+falls, with both clocks running (77.4 ns at 8.70 ns). The internal core reset
+clears the request at the second ``core_clk`` edge, and the two stages take the
+cleared value at the following ``fabric_clk`` edges, with one period allowed
+for resolution. The four-state reset check holds each reset for six periods of
+its clock, which meets this length, and must still find no control output and
+no read data unknown with the unreset synchronizer in.
+
+The change takes these spare cells, by group and kind, against what each
+group holds. Instance names follow the spare plan (``spare_g05_flop_3``), and
+the used-spare table ``flow/metal_spares.txt`` records each cell that the stage
+uses, with every pin, and each existing pin that it moves.
+
+===== ========= ==== ==== ======================================================
+Group Kind      Held Used Use
+===== ========= ==== ==== ======================================================
+g04   ``and3``  1    1    program read of offset 0x7C, address decode
+g04   ``a21o``  1    1    program read bit 0, into the load register
+g04   ``and2``  2    1    program read bit 1
+g04   ``or2``   2    1    program read bit 1, into the load register
+g05   ``flop``  3    3    ``STREAM_IRQ_ENABLE`` bits 0 and 1, stream request
+g05   ``and2``  2    2    write decode of offset 0x7C, request term of bit 0
+g05   ``inv``   2    2    hold of both enable bits between writes
+g05   ``nor2``  3    2    hold of enable bit 0
+g05   ``a21oi`` 2    1    hold of enable bit 0
+g05   ``nand2`` 3    3    hold of enable bit 1
+g05   ``a21o``  1    1    stream request
+g05   ``buf``   2    1    ``MIC_OVERRUN`` towards the request and the host read
+g05   ``mux2``  1    1    host read bit 1, ``STREAM_STATUS`` or the enable
+g06   ``mux2``  1    1    host read bit 0, ``STREAM_STATUS`` or the enable
+g06   tie       12   1    holds address bit 2 of the 1.1 host decode low
+g08   ``nor2``  1    1    write decode, port enable and index bit 0
+g08   ``nand2`` 1    1    write decode, index bits 1 to 5
+g08   ``inv``   1    1    drives the index decode to g05
+g09   ``buf``   2    1    request wire into g10
+g10   ``flop``  2    2    synchronizer stages 1 and 2
+g10   ``inv``   2    1    on its tie, holds both synchronizer reset pins high
+g10   ``or2``   2    1    level set of ``IRQ_STATUS`` bit 2
+g10   ``and2``  2    1    ``ID`` bit 1
+===== ========= ==== ==== ======================================================
+
+The three ``core_clk`` flops stand in g05, not in g09 beside the read
+multiplexers. The core-side logic that the change reads and feeds (the
+``STREAM_STATUS`` flops in the west, the program's load register, the host
+response register and the 1.1 write decode) lies within about 350 um of g05
+and 550 to 900 um from g09, so g05 needs about half the new wire. Only the
+request wire into g10 is longer, about 1 mm, and a buffer of g09 on its route
+drives the second half.
+
+The write decode starts in g08, beside the drivers of the write port's index
+and enable, because those nets have about 1 ns of slack, and a branch of 300 um
+to g05 from their small drivers broke the slew limit and setup on the paths
+through them. The host read reads neither the host's address bit 2 nor its
+region bit 1 directly, since both registers have under 0.6 ns of slack. It
+reuses the 1.1 decode of offset 0x78 instead: with that decode's address bit 2
+input tied low, it takes both offsets, and each bit's term then selects
+``STREAM_STATUS`` or ``STREAM_IRQ_ENABLE`` by a buffered copy of address bit 2
+that has slack. Every net that the change reads is proved equal to its net in a
+reference synthesis of the 1.1 RTL, as for release 1.1.
+
+The change cuts the output of no existing gate. It moves seven input pins of
+existing cells: the D pins of the program's load register bits 0 and 1 and of
+``IRQ_STATUS`` bit 2, and the 1.1 read and ``ID`` gates' inputs that now take a
+spare gate's output or a tie.
+
+The change leaves 269 of the 294 spare gates and 19 of the 24 spare flops for
+the next change. Every flop left is on ``core_clk``, so the next change can add
+no ``fabric_clk`` register in the metal layers alone.
+
+====== ================================================================================== ===========
+Group  Gates left                                                                         Flops left
+====== ================================================================================== ===========
+g04    17 of 21: all but ``and3``, ``a21o``, one ``and2`` and one ``or2``                 3
+g05    8 of 21: ``buf_8``, ``nor2``, two ``or2``, ``and3``, ``nor3``, ``a21oi``, ``xor2`` none
+g06    20 of 21: all but ``mux2``                                                         1
+g08    none of 3                                                                          none
+g09    20 of 21: all but ``buf_4``                                                        3
+g10    18 of 21: all but one each of ``inv``, ``or2`` and ``and2``                        none
+others as in 1.2                                                                          as in 1.2
+====== ================================================================================== ===========
+
+Each used spare flop joins a scan chain by a stitch in the metal layers, so
+that its register is tested by scan like every other register. Its scan input
+takes the output of the chain's previous flop, the flop that followed takes its
+scan input from the spare, and its scan enable comes from a leaf of the
+``scan_en`` tree that has room under the fanout limit. Chain lengths must stay
+within one flop, so the three ``core_clk`` flops go on three different core
+chains, one of them chain 5, and the two ``fabric_clk`` flops go on chain 7,
+with the first stage not at the chain's end. The enable and request flops take
+the core domain's internal reset on their reset pins in place of their tie, and
+the synchronizer flops take none. Unused spares join no chain and keep every
+input on its tie. A spare keeps its name, so the floorplan check reads the
+synchronizer stages from the used-spare table. If a stitch could be made only
+in the base layers, the flop would stay off its chain, and this part would name
+it with the reason.
+
+============================= ============ ============
+Chains                        1.2 length   1.3 length
+============================= ============ ============
+5                             480          481
+two other core chains         481          482
+the four other core chains    481          481
+7                             134          136
+============================= ============ ============
+
+The checks of 1.3 are written from the interface description. The 1.3
+configuration plants faults of its own in the patched RTL, each of which the
+testbench must catch. A fault that no port can show, such as the request
+register without its reset, is not among them (design review, MO-4).
