@@ -407,63 +407,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
     puts "metal: chain $index, [llength [dict get $chain_flops $index]] flops before the change"
 }
 
-# Give each flop marked auto a core chain of its own, the shortest chain among them
-# Of the pairings that do so, the one with the shortest total distance to the flops before them is taken.
-set auto {}
-foreach entry $chains {
-    if {[lindex $entry 1] eq "auto"} {
-        lappend auto [named_inst [lindex $entry 0]]
-    }
-}
-set lengths {}
-for {set index 0} {$index < $core_chain_count} {incr index} {
-    lappend lengths [llength [dict get $chain_flops $index]]
-}
-set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
-proc pairings {count choices} {
-    if {$count == 0} {
-        return [list {}]
-    }
-    set result {}
-    foreach choice $choices {
-        set rest [lsearch -all -inline -not -exact $choices $choice]
-        foreach tail [pairings [expr {$count - 1}] $rest] {
-            lappend result [concat [list $choice] $tail]
-        }
-    }
-    return $result
-}
-set best_pairing {}
-set best_total 1e30
-set core_chains {}
-for {set index 0} {$index < $core_chain_count} {incr index} {
-    lappend core_chains $index
-}
-foreach pairing [pairings [llength $auto] $core_chains] {
-    if {[llength $auto] > 0 && [lsearch -exact $pairing $shortest] < 0} {
-        continue
-    }
-    set total 0
-    foreach flop $auto index $pairing {
-        set total [expr {$total + [lindex [chain_slot [dict get $chain_flops $index] [inst_point $flop]] 1]}]
-    }
-    if {$total < $best_total} {
-        set best_total $total
-        set best_pairing $pairing
-    }
-}
-set chosen [dict create]
-foreach flop $auto index $best_pairing {
-    dict set chosen [$flop getName] $index
-}
-
 # Stitch each flop after the nearest flop of its chain
 foreach entry $chains {
     lassign $entry name index
     set flop [named_inst $name]
-    if {$index eq "auto"} {
-        set index [dict get $chosen [$flop getName]]
-    }
     set flops [dict get $chain_flops $index]
     lassign [chain_slot $flops [inst_point $flop]] before gap
     lassign [scan_next [[$before findITerm Q] getNet]] kind next_scan
