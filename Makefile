@@ -102,6 +102,12 @@ include flow/release_spare.mk
 include flow/spare_layout.mk
 include flow/spare_checks.mk
 
+# Release 1.3 stream-fault interrupt, a metal-only change
+include flow/metal_source.mk
+include flow/release_metal.mk
+include flow/metal_layout.mk
+include flow/metal_checks.mk
+
 clean:
 	rm -rf $(BUILD)
 
@@ -275,6 +281,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	test $$status -eq 0
 
 power-sources: $(LAYOUT_DIR)/eco_third.odb

@@ -324,22 +324,72 @@ proc tied {pin} {
     return 0
 }
 
+# Read the used spares, their chains and the synchronizer first stages of a metal-only change
+# Used spares keep their spare names, so the first stages are taken from the table
+# as well as from the name pattern.
+set used_spares {}
+set used_chains {}
+set first_stages {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set file [open $::env(USED_SPARES)]
+    set number 0
+    while {[gets $file line] >= 0} {
+        incr number
+        set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+        switch -- [lindex $words 0] {
+            use {
+                lappend used_spares [lindex $words 1]
+            }
+            sync {
+                if {[lindex $words 2] eq "1"} {
+                    lappend first_stages [lindex $words 1]
+                }
+            }
+            chain {
+                dict set used_chains [lindex $words 1] [lindex $words 2]
+            }
+            join - "" {}
+            default {
+                puts "check floorplan: FAIL, cannot read $::env(USED_SPARES) line $number: $line"
+                exit 1
+            }
+        }
+    }
+    close $file
+    set absent {}
+    foreach name $used_spares {
+        if {[$block findInst $name] eq "NULL"} {
+            lappend absent $name
+        }
+    }
+    result "used spares" [expr {[llength $used_spares] > 0 && [llength $absent] == 0}] \
+        "[llength $used_spares] in $::env(USED_SPARES), synchronizer first stages $first_stages, missing: $absent"
+}
+
 # Count the scan flops, less the spare flops held out of scan
 # The specification's scan rule leaves out a spare_* cell only when both its SCD
 # and its SCE are on tie nets, so a spare flop with either pin elsewhere still counts.
+# A used spare flop is a logic flop and always counts.
 set scan_flops 0
 set spare_flops 0
+set used_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} {
         continue
     }
-    if {[string match spare_* [$inst getName]] && [tied [$inst findITerm SCD]] && [tied [$inst findITerm SCE]]} {
+    if {[$inst getName] in $used_spares} {
+        lappend used_flops [$inst getName]
+        incr scan_flops
+    } elseif {[string match spare_* [$inst getName]] && [tied [$inst findITerm SCD]] && [tied [$inst findITerm SCE]]} {
         incr spare_flops
     } else {
         incr scan_flops
     }
 }
 puts "check floorplan: $spare_flops spare flops with tied SCD and SCE left out of the scan counts"
+if {[llength $used_spares] > 0} {
+    puts "check floorplan: [llength $used_flops] used spare flops counted as logic flops: $used_flops"
+}
 
 # Trace every chain from its scan input to its scan output
 set chained 0
@@ -356,13 +406,14 @@ for {set chain 0} {$chain <= $core_chain_count} {incr chain} {
             break
         }
         incr length
+        set chain_of([$last getName]) $chain
         lappend clocks [clock_port [[$last findITerm CLK] getNet]]
         set loads [scan_loads [[$last findITerm Q] getNet]]
     }
     set complete [expr {[llength $loads] == 1 && [lindex $loads 0] eq "$scan_out_port\[$chain\]"}]
     set clocks [lsort -unique $clocks]
     set last_name [expr {$last eq "" ? "none" : [$last getName]}]
-    set clean_end [expr {![regexp $synchronizer_first_stage $last_name]}]
+    set clean_end [expr {![regexp $synchronizer_first_stage $last_name] && $last_name ni $first_stages}]
     result "chain $chain" [expr {$complete && $clocks eq $expected_clock && $clean_end}] \
         "$length flops on [join $clocks ,], [expr {$complete ? "reaches" : "does not reach"}] $scan_out_port\[$chain\], ends on $last_name"
     incr chained $length
@@ -371,6 +422,21 @@ for {set chain 0} {$chain <= $core_chain_count} {incr chain} {
     }
 }
 result "chain coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains"
+
+# Check every used spare flop on the chain that the table gives
+if {[llength $used_spares] > 0} {
+    set misplaced {}
+    foreach name $used_flops {
+        set found [expr {[info exists chain_of($name)] ? $chain_of($name) : "none"}]
+        set listed [expr {[dict exists $used_chains $name] ? [dict get $used_chains $name] : "none"}]
+        # A flop marked auto may take any core chain
+        if {$found eq "none" || ($listed eq "auto" ? $found >= $core_chain_count : $found ne $listed)} {
+            lappend misplaced "$name on chain $found, table $listed"
+        }
+    }
+    result "used flops on their chains" [expr {[llength $used_flops] > 0 && [llength $misplaced] == 0}] \
+        "[llength $used_flops] used spare flops, misplaced: [join $misplaced {; }]"
+}
 set lengths [lsort -integer $lengths]
 result "chain balance" [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1}] "core chains of [lindex $lengths 0] to [lindex $lengths end] flops"
 

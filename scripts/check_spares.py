@@ -55,6 +55,79 @@ def read_plan(path):
     return plan
 
 
+def read_used(path):
+    used = {"use": {}, "join": [], "sync": {}, "chain": {}}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            keyword = words[0]
+            where = f"{path}:{number}"
+            if keyword == "use" and len(words) >= 4:
+                name, role = plain(words[1]), words[2]
+                if name in used["use"]:
+                    raise ParseError(f"{where}: {name} used twice")
+                pins = {}
+                for entry in words[3:]:
+                    pin, _, signal = entry.partition("=")
+                    if not pin or not signal or pin in pins:
+                        raise ParseError(f"{where}: bad or repeated pin entry {entry}")
+                    pins[pin] = signal
+                used["use"][name] = {"role": role, "pins": pins, "line": number}
+            elif keyword == "join" and len(words) == 4:
+                used["join"].append({"inst": plain(words[1]), "pin": words[2], "word": words[3], "line": number})
+            elif keyword == "sync" and len(words) == 3 and words[2] in ("1", "2"):
+                if words[1] in used["sync"]:
+                    raise ParseError(f"{where}: {words[1]} has two sync lines")
+                used["sync"][words[1]] = int(words[2])
+            elif keyword == "chain" and len(words) == 3 and (words[2].isdigit() or words[2] == "auto"):
+                if words[1] in used["chain"]:
+                    raise ParseError(f"{where}: {words[1]} has two chain lines")
+                used["chain"][words[1]] = words[2] if words[2] == "auto" else int(words[2])
+            else:
+                raise ParseError(f"{where}: unexpected line: {line.strip()}")
+    if not used["use"]:
+        raise ParseError(f"{path}: no use lines")
+    return used
+
+
+# Nets that the metal stage gave to the table's signals: a line holds either an
+# instance, a pin, the signal and its net, or a label and its net
+def read_labels(path):
+    labels = {"pins": {}, "labels": {}}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = [field.strip() for field in line.rstrip("\n").split("\t")]
+            if len(fields) == 4 and all(fields):
+                key = (plain(fields[0]), fields[1])
+                if key in labels["pins"]:
+                    raise ParseError(f"{path}:{number}: {fields[0]}/{fields[1]} given twice")
+                labels["pins"][key] = (fields[2], plain(fields[3]))
+            elif len(fields) == 2 and all(fields):
+                if fields[0] in labels["labels"]:
+                    raise ParseError(f"{path}:{number}: label {fields[0]} given twice")
+                labels["labels"][fields[0]] = plain(fields[1])
+            else:
+                raise ParseError(f"{path}:{number}: expected instance, pin, signal and net, or label and net, "
+                                 f"separated by tabs: {line.strip()}")
+    return labels
+
+
+# Find the net of a pin's label, recorded for the pin itself or for the label alone
+def label_net(labels, inst, pin, signal):
+    if (inst, pin) in labels["pins"]:
+        recorded, net = labels["pins"][(inst, pin)]
+        return net if recorded == signal else None
+    bare = signal[1:] if signal.startswith("@") else signal.split(":", 1)[1]
+    for key in (signal, bare, bare.split(":")[0]):
+        if key in labels["labels"]:
+            return labels["labels"][key]
+    return None
+
+
 def read_lef(paths):
     macros = {}
     for path in paths:
@@ -248,6 +321,163 @@ def outputs(macros, master):
     return sorted(pin for pin, info in macros[master]["pins"].items() if info["direction"] == "OUTPUT" and info["use"] == "SIGNAL")
 
 
+def signal_pins(macros, master):
+    return {pin: info["direction"] for pin, info in macros[master]["pins"].items()
+            if info["use"] in ("SIGNAL", "CLOCK") and info["direction"] in ("INPUT", "OUTPUT")}
+
+
+def new_word(signal):
+    return re.fullmatch(r"[A-Za-z0-9_]+", signal) is not None and signal not in ("tie", "open")
+
+
+# Used spares of a metal-only change against the used-spare table
+def check_used(report, used, labels, design, components, macros, net_of, drivers, loads, logic_spares, flops, plan,
+               group_cells, core_chains):
+    nets = design["nets"]
+
+    # Table against the plan and the layout
+    problems = []
+    for name, entry in used["use"].items():
+        if name not in logic_spares:
+            problems.append(f"{name} is no spare logic cell of the layout")
+            continue
+        pins = signal_pins(macros, components[name]["master"])
+        absent = sorted(set(pins) - set(entry["pins"]))
+        unknown = sorted(set(entry["pins"]) - set(pins))
+        if absent or unknown:
+            problems.append(f"{name} ({components[name]['master']}) pins not listed {' '.join(absent) or 'none'}, unknown {' '.join(unknown) or 'none'}")
+        for pin, signal in entry["pins"].items():
+            if signal.startswith("@") or signal.startswith("match:"):
+                net = label_net(labels, name, pin, signal)
+                if net is None or net not in nets:
+                    problems.append(f"{name}/{pin}={signal} has {'no net recorded' if net is None else 'a net absent from the layout'}")
+            elif signal.startswith("net:"):
+                if plain(signal[4:]) not in nets:
+                    problems.append(f"{name}/{pin}={signal} names a net absent from the layout")
+            elif not new_word(signal) and signal not in ("tie", "open"):
+                problems.append(f"{name}/{pin}={signal} is no signal of the table")
+    for join in used["join"]:
+        inst, pin = join["inst"], join["pin"]
+        if inst not in components or pin not in macros[components[inst]["master"]]["pins"]:
+            problems.append(f"join {inst} {pin}: no such cell pin")
+        elif inst in used["use"]:
+            problems.append(f"join {inst} {pin}: a used spare's pins belong on its use line")
+        tie_group = join["word"][4:] if join["word"].startswith("tie:") else None
+        if tie_group is not None and tie_group not in plan["groups"]:
+            problems.append(f"join {inst} {pin}: {join['word']} names no planned group")
+        elif tie_group is None and not new_word(join["word"]):
+            problems.append(f"join {inst} {pin}: {join['word']} is no new net word")
+    for kind in ("sync", "chain"):
+        for name in used[kind]:
+            if name not in used["use"] or name not in flops:
+                problems.append(f"{kind} {name}: no used spare flop")
+    for name, chain in used["chain"].items():
+        if name in flops and chain != "auto":
+            clock = plan["groups"][SPARE_NAME.match(name).group(1)]["clock"]
+            allowed = range(core_chains) if clock == "core_clk" else [core_chains]
+            if chain not in allowed:
+                problems.append(f"chain {name} {chain}: a {clock} flop belongs on chain {allowed[0]}{'' if len(allowed) == 1 else f' to {allowed[-1]}'}")
+    if sorted(used["sync"].values()) and 1 not in used["sync"].values():
+        problems.append("synchronizer stages without a first stage")
+    report.result("used-spare table", not problems,
+                  f"{len(used['use'])} used spares, {len(used['join'])} joined pins {'; '.join(problems[:6])}")
+
+    # Every pin of a used spare on the net that the table gives
+    wrong = []
+    checked = 0
+    words = collections.defaultdict(set)
+    for name, entry in sorted(used["use"].items()):
+        if name not in logic_spares:
+            continue
+        group = SPARE_NAME.match(name).group(1)
+        pins = signal_pins(macros, components[name]["master"])
+        for pin, signal in sorted(entry["pins"].items()):
+            if pin not in pins:
+                continue
+            checked += 1
+            net = net_of[name].get(pin)
+            output = pins[pin] == "OUTPUT"
+            where = f"{name}/{pin} on {net}"
+            if signal == "tie":
+                sources = drivers(nets[net]) if net else []
+                if output:
+                    wrong.append(f"{name}/{pin}: an output cannot be tied")
+                elif len(sources) != 1 or not re.fullmatch(rf"spare_{group}_tielo_\d+", sources[0][0]):
+                    wrong.append(f"{where}, driven by {' '.join(inst for inst, _ in sources) or 'nothing'}, table says tie")
+            elif signal == "open":
+                if not output:
+                    wrong.append(f"{name}/{pin}: an input cannot be left open")
+                elif net is not None and loads(nets[net]):
+                    wrong.append(f"{where} with {len(loads(nets[net]))} loads, table says open")
+            else:
+                if signal.startswith("@") or signal.startswith("match:"):
+                    wanted = label_net(labels, name, pin, signal)
+                elif signal.startswith("net:"):
+                    wanted = plain(signal[4:])
+                else:
+                    wanted = f"metal_net_{signal}"
+                    words[signal].add((name, pin))
+                if net != wanted:
+                    wrong.append(f"{where}, table says {signal} ({wanted})")
+    for join in used["join"]:
+        checked += 1
+        net = net_of[join["inst"]].get(join["pin"])
+        if join["word"].startswith("tie:"):
+            group = join["word"][4:]
+            sources = drivers(nets[net]) if net else []
+            if len(sources) != 1 or not re.fullmatch(rf"spare_{group}_tielo_\d+", sources[0][0]):
+                wrong.append(f"{join['inst']}/{join['pin']} on {net}, driven by {' '.join(inst for inst, _ in sources) or 'nothing'}, table says a tie of {group}")
+            continue
+        wanted = f"metal_net_{join['word']}"
+        words[join["word"]].add((join["inst"], join["pin"]))
+        if net != wanted:
+            wrong.append(f"{join['inst']}/{join['pin']} on {net}, table says join {wanted}")
+
+    # Scan inputs that follow a used flop, moved by the stitch onto its output
+    for (inst, pin), (signal, recorded) in sorted(labels["pins"].items()):
+        if not signal.startswith("scan_out:"):
+            continue
+        checked += 1
+        flop = plain(signal.split(":", 1)[1])
+        net = net_of[inst].get(pin)
+        if flop not in used["use"] or net != recorded or net != net_of[flop].get("Q"):
+            wrong.append(f"{inst}/{pin} on {net}, recorded after {flop} on {recorded}")
+        elif recorded.startswith("metal_net_"):
+            words[recorded[len("metal_net_"):]].add((inst, pin))
+    report.result("used spare pins", not wrong, f"{checked} pins against the table {'; '.join(wrong[:6])}")
+
+    # New nets carry exactly the pins that the table puts on them
+    bad_nets = []
+    for word in sorted(words):
+        net = f"metal_net_{word}"
+        if net not in nets:
+            bad_nets.append(f"{net} missing")
+            continue
+        sources = drivers(nets[net])
+        sinks = loads(nets[net])
+        strangers = sorted(f"{inst}/{pin}" for inst, pin in set(sources) | set(sinks) if (inst, pin) not in words[word])
+        if len(sources) != 1 or not sinks or strangers:
+            bad_nets.append(f"{net}: {len(sources)} drivers, {len(sinks)} loads, pins not in the table {' '.join(strangers[:4]) or 'none'}")
+    unlisted = sorted(net for net in nets if net.startswith("metal_net_") and net[len("metal_net_"):] not in words)
+    if unlisted:
+        bad_nets.append(f"{len(unlisted)} new nets not in the table ({' '.join(unlisted[:4])})")
+    report.result("new nets", not bad_nets, f"{len(words)} nets of the table {'; '.join(bad_nets[:6])}")
+
+    # What each group has left for the next change
+    for group in sorted(plan["groups"]):
+        left = collections.Counter()
+        taken = collections.Counter()
+        for name in group_cells[group]:
+            if name in logic_spares:
+                kind = f"{SPARE_NAME.match(name).group(2)} ({components[name]['master'].removeprefix('sg13g2_')})"
+                (taken if name in used["use"] else left)[kind] += 1
+        report.say(f"left in {group}: {sum(left.values())} cells, " + (", ".join(f"{count} {kind}" for kind, count in left.items()) or "none")
+                   + (f"; used {', '.join(f'{count} {kind}' for kind, count in taken.items())}" if taken else ""))
+    off_chain = sorted(name for name in used["use"] if name in flops and name not in used["chain"])
+    if off_chain:
+        report.say(f"used flops without a chain line: {' '.join(off_chain)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the spare cells of a layout against the spare plan")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -259,7 +489,12 @@ def main():
     parser.add_argument("--clock-wire", type=float, default=60.0,
                         help="largest distance in um from a spare flop to the nearest other pin of its clock leaf")
     parser.add_argument("--grid", type=float, default=1.0, help="grid step in um of the reach search")
+    parser.add_argument("--used", help="used-spare table of a metal-only change")
+    parser.add_argument("--nets", help="labels and nets of the layout that the used-spare table names")
+    parser.add_argument("--core-chains", type=int, default=7, help="number of core_clk scan chains; the fabric_clk chain follows them")
     arguments = parser.parse_args()
+    if bool(arguments.used) != bool(arguments.nets):
+        parser.error("--used and --nets go together")
     report = Report()
 
     # Read the inputs
@@ -271,6 +506,13 @@ def main():
     components = design["components"]
     report.say(f"{arguments.def_file}: {len(components)} components, {len(design['nets'])} nets")
     report.say(f"{arguments.netlist}: {len(netlist)} instances")
+    used = None
+    if arguments.used:
+        used = read_used(arguments.used)
+        labels = read_labels(arguments.nets)
+        report.say(f"{arguments.used}: {len(used['use'])} used spares, {len(used['join'])} joined pins, "
+                   f"{len(used['sync'])} synchronizer stages, {len(used['chain'])} chain lines")
+        report.say(f"{arguments.nets}: {len(labels['pins'])} pins and {len(labels['labels'])} labels")
     missing = sorted({info["master"] for info in components.values()} - set(macros))
     if missing:
         raise ParseError(f"masters without a LEF macro: {' '.join(missing[:10])}")
@@ -297,11 +539,14 @@ def main():
     spares = {name for name in components if name.startswith("spare_")}
     planned = set()
     group_cells = {}
+    flop_ties = set()
     for group in sorted(plan["groups"]):
         cells = expected_cells(plan, group)
         inputs = sum(len(tied_inputs(macros, master)) for master in cells.values())
         ties = expected_ties(plan, macros, cells)
         cells.update({f"spare_{group}_{tie_kind}_{index}": tie_master for index in range(1, ties + 1)})
+        flops_planned = plan["groups"][group]["flops"]
+        flop_ties |= {f"spare_{group}_{tie_kind}_{index}" for index in range(ties - flops_planned + 1, ties + 1)}
         planned |= set(cells)
         absent = sorted(name for name in cells if name not in components)
         wrong = sorted(f"{name} is {components[name]['master']}" for name in cells if name in components and components[name]["master"] != cells[name])
@@ -319,9 +564,14 @@ def main():
     tie_cells = sorted(name for name in spares & planned if components[name]["master"] in TIE_MASTERS)
     report.say(f"{len(logic_spares)} spare cells and {len(tie_cells)} tie cells in {len(plan['groups'])} planned groups")
 
+    # Spares that the used-spare table does not name must stay as the spare stage left them
+    used_names = set(used["use"]) if used else set()
+    free_spares = [name for name in logic_spares if name not in used_names]
+    unused = "unused " if used else ""
+
     # Tied inputs
     untied = []
-    for name in logic_spares:
+    for name in free_spares:
         group = SPARE_NAME.match(name).group(1)
         for pin in tied_inputs(macros, components[name]["master"]):
             net = net_of[name].get(pin)
@@ -331,27 +581,36 @@ def main():
             sources = drivers(design["nets"][net])
             if len(sources) != 1 or not re.fullmatch(rf"spare_{group}_{tie_kind}_\d+", sources[0][0]):
                 untied.append(f"{name}/{pin} on {net} driven by {' '.join(inst for inst, _ in sources) or 'nothing'}")
-    report.result("spare inputs tied", not untied, f"{len(untied)} spare inputs off their group's ties {'; '.join(untied[:6])}")
+    report.result(f"{unused}spare inputs tied", not untied, f"{len(untied)} spare inputs off their group's ties {'; '.join(untied[:6])}")
     bad_ties = []
+    idle_ties = []
     widest = 0
+    tie_joins = {(join["inst"], join["pin"], join["word"]) for join in used["join"]} if used else set()
     for name in tie_cells:
         group = SPARE_NAME.match(name).group(1)
         index = SPARE_NAME.match(name).group(3)
         pin = outputs(macros, components[name]["master"])[0]
         net = net_of[name].get(pin)
+        if net is None and used:
+            idle_ties.append(name)
+            continue
         if net is None:
             bad_ties.append(f"{name} unconnected")
             continue
         sinks = loads(design["nets"][net])
+        if used and not sinks:
+            idle_ties.append(name)
         widest = max(widest, len(sinks))
         strangers = [f"{inst}/{sink}" for inst, sink in sinks
                      if not (inst.startswith(f"spare_{group}_") and inst in logic_spares
-                             and sink in tied_inputs(macros, components[inst]["master"]))]
+                             and sink in tied_inputs(macros, components[inst]["master"]))
+                     and (inst, sink, f"tie:{group}") not in tie_joins]
         if net != f"spare_{group}_tie_{index}":
             bad_ties.append(f"{name} drives {net}, not spare_{group}_tie_{index}")
         if len(sinks) > fanout_limit or strangers or len(drivers(design["nets"][net])) != 1:
             bad_ties.append(f"{name} on {net}: {len(sinks)} loads, {len(drivers(design['nets'][net]))} drivers, other loads {' '.join(strangers[:4])}")
-    report.result("tie nets", not bad_ties, f"{len(tie_cells)} ties, largest fanout {widest} of {fanout_limit} {'; '.join(bad_ties[:6])}")
+    idle = f", {len(idle_ties)} without a load" if used else ""
+    report.result("tie nets", not bad_ties, f"{len(tie_cells)} ties{idle}, largest fanout {widest} of {fanout_limit} {'; '.join(bad_ties[:6])}")
 
     # Spare flop clocks
     bad_clocks = []
@@ -382,15 +641,16 @@ def main():
 
     # Unloaded outputs and no scan
     loaded = []
-    for name in logic_spares:
+    for name in free_spares:
         for pin in outputs(macros, components[name]["master"]):
             net = net_of[name].get(pin)
             if net is not None and loads(design["nets"][net]):
                 sinks = loads(design["nets"][net])
                 loaded.append(f"{name}/{pin} on {net} with {len(sinks)} loads ({' '.join(f'{inst}/{sink}' for inst, sink in sinks[:3])})")
-    report.result("spare outputs unloaded", not loaded, f"{len(loaded)} loaded {'; '.join(loaded[:6])}")
+    report.result(f"{unused}spare outputs unloaded", not loaded, f"{len(loaded)} loaded {'; '.join(loaded[:6])}")
     chained = []
-    for name in flops:
+    free_flops = [name for name in flops if name not in used_names]
+    for name in free_flops:
         for pin in ("SCD", "SCE"):
             net = net_of[name].get(pin)
             sources = drivers(design["nets"][net]) if net else []
@@ -399,7 +659,11 @@ def main():
         net = net_of[name].get("Q")
         if net is not None and loads(design["nets"][net]):
             chained.append(f"{name}/Q drives {net}")
-    report.result("spare flops off scan", not chained, f"{len(flops)} flops, {len(chained)} scan pins off ties or loaded {'; '.join(chained[:6])}")
+    report.result(f"{unused}spare flops off scan", not chained, f"{len(free_flops)} flops, {len(chained)} scan pins off ties or loaded {'; '.join(chained[:6])}")
+
+    if used:
+        check_used(report, used, labels, design, components, macros, net_of, drivers, loads, logic_spares, flops, plan,
+                   group_cells, arguments.core_chains)
 
     # Layout and netlist agree on the spare cells and their nets
     differences = []
@@ -445,6 +709,8 @@ def main():
     # Flops stand beside their clock leaves, so they and their ties are judged apart
     def flop_side(name):
         if "_flop_" in name:
+            return True
+        if used and name in flop_ties:
             return True
         net = net_of[name].get("L_LO") or net_of[name].get("L_HI")
         return net is not None and any("_flop_" in inst for inst, _ in design["nets"].get(net, []))
