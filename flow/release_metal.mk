@@ -178,3 +178,26 @@ metal-register-slack: $(SPARE_ODB) $(SPARE_SPEF) $(METAL_ODB) $(METAL_SPEF)
 		done; \
 	done
 	@column -t -s "$$(printf '\t')" $(METAL_SLACK_DIR)/register_slack.tsv | cut -c1-160
+
+# Committed views of release 1.3, with their pin table and what changed against 1.2
+# The LEF abstract and the timing models are copied as built; the listing of
+# pins and arcs against the 1.2 views is written beside them.
+METAL_VIEWS_RECORD := views/1.3
+METAL_VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: metal-view-record
+
+metal-view-record:
+	@test -s $(METAL_VIEWS_DIR)/$(TOP).lef || { echo "metal view record: run make metal-views first"; exit 1; }
+	@mkdir -p $(METAL_VIEWS_RECORD)
+	@cp $(METAL_VIEWS_DIR)/$(TOP).lef $(addprefix $(METAL_VIEWS_DIR)/$(TOP)_,$(addsuffix .lib,$(METAL_VIEW_CORNERS))) $(METAL_VIEWS_RECORD)/
+	@python3 scripts/lef_pins.py $(METAL_VIEWS_RECORD)/$(TOP).lef > $(METAL_VIEWS_RECORD)/$(TOP)_pins.txt
+	@{ echo "# Written by make metal-view-record with scripts/compare_pins.py and scripts/compare_arcs.py,"; \
+		echo "# from views/1.2 and views/1.3. Do not edit."; \
+		echo; echo "## Pins against views/1.2/$(TOP).lef"; \
+		$(TEST_PYTHON) scripts/compare_pins.py views/1.2/$(TOP).lef $(METAL_VIEWS_RECORD)/$(TOP).lef || exit 1; \
+		for corner in $(METAL_VIEW_CORNERS); do \
+			echo; echo "## Arcs at $$corner against views/1.2"; \
+			python3 scripts/compare_arcs.py views/1.2/$(TOP)_$$corner.lib $(METAL_VIEWS_RECORD)/$(TOP)_$$corner.lib || exit 1; \
+		done; } > $(METAL_VIEWS_RECORD)/$(TOP)_changes.txt
+	@grep "PASS\|tables moved" $(METAL_VIEWS_RECORD)/$(TOP)_changes.txt
