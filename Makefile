@@ -116,12 +116,15 @@ clean:
 # make of their own with -k, so a failed step stops only the steps that need
 # its results, and the summary counts the rest.
 CI_DIR := build/ci
-CI_STEPS := signoff model cases crossing synth place flow equivalence early floorplan slices eco spare
+CI_STEPS := signoff model cases crossing synth place flow equivalence early floorplan slices eco spare metal
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 ECO_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 # The 1.2 step runs the lock alone, because design and bench would repeat the 1.1
 # step on the same design description.
 SPARE_SIGNOFF_CHECKS ?= lock
+# The 1.3 step runs its own crossing testbench too, and leaves out the checks of
+# the layout, which needs the routed 1.2 layout that CI does not build.
+METAL_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_THREADS ?= 4
 TEST_PYTHON ?= python3
 FLOW_CHECK_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
@@ -204,6 +207,10 @@ ci-eco:
 
 ci-spare:
 	$(call ci_step,spare,signoff run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) --only $(SPARE_SIGNOFF_CHECKS) --out $(CI_DIR)/spare_signoff)
+
+ci-metal:
+	$(call ci_step,metal,$(MAKE) --no-print-directory metal-source && $(MAKE) --no-print-directory check-metal-crossing && \
+		signoff run $(METAL_CONFIG) -j $(SIGNOFF_THREADS) --only $(METAL_SIGNOFF_CHECKS) --out $(CI_DIR)/metal_signoff)
 
 # Test cases as the generator writes them
 # The generator rewrites tests/cases in place, so it runs on a copy and the

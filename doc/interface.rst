@@ -435,15 +435,20 @@ Serve bit 2 in this order:
 4. Read ``PROG_IRQ`` and ``STREAM_STATUS`` again, and serve from step 2 any
    source that has been raised since step 1.
 
-This order leaves one benign race. The write that clears ``STREAM_STATUS`` ends
-with OKAY once the core side has performed it, but the request falls only at
-the next ``core_clk`` edge, and its fall then passes the synchronizer. Bit 2 can
-be set until ``Tcore + 3 Tfabric`` after the ``core_clk`` edge at which the
-core side performed the write (68.7 ns at 8.70 ns, 199.2 ns at 139.2 ns). At a
-slow core clock this outlasts the bus response. A host that clears bit 2 within
-that window finds it set once more, and ``irq`` raised again if enabled, with
-no source. The handler then finds no source and clears bit 2 again. That second
-clear holds, because a read through the crossing takes longer than the window.
+This order leaves one benign race. After the core side performs a write that
+drops the request (a clear of ``STREAM_STATUS`` or of an enable), the request
+falls at the next ``core_clk`` edge, and its fall then passes the
+synchronizer. Bit 2 can be set until ``Tcore + 3 Tfabric`` after the
+``core_clk`` edge at which the core side performed the write (68.7 ns at
+8.70 ns, 199.2 ns at 139.2 ns). At a slow core clock this window is longer than
+a bus transfer. A clear of bit 2 that comes within the window finds bit 2 set
+once more, and ``irq`` raised again if enabled, with no source. The handler then
+finds no source and clears bit 2 again, and that clear holds. For the host's own
+clearing write, the acknowledge leaves the core side at the edge at which the
+request falls and crosses through two flops as well, so a clear of bit 2
+written after that write's response meets the window only when the two
+synchronizers resolve on different edges. A clear of ``STREAM_STATUS`` or of an
+enable by the program can meet it for the whole window.
 
 Where the stream part meets other events:
 
