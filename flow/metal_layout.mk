@@ -10,7 +10,7 @@ METAL_ENV := $(LAYOUT_ENV) METAL_START_DB=$(METAL_START).odb METAL_RESULTS=$(MET
 	METAL_START_SPEF=$(SPARE_LAYOUT)/extraction_spare_final/parasitics/slow_1p08V_125C.spef
 metal_extraction = $(METAL_LAYOUT)/extraction_$(1)/parasitics/slow_1p08V_125C.spef $(METAL_LAYOUT)/extraction_$(1)/parasitics/fast_1p32V_m40C.spef
 
-.PHONY: metal-match metal-logic metal-layout metal-picture
+.PHONY: metal-match metal-logic metal-layout metal-picture metal-mask-layers
 
 # Synthesize the 1.1 RTL, whose function the 1.2 layout holds, with the nets that the change reads kept by name
 $(METAL_REFERENCE)/$(TOP).v: $(ECO_DESIGN) flow/metal_keep.txt scripts/keep_nets.py tools/synth.tcl
@@ -63,3 +63,7 @@ metal-layout: $(METAL_LAYOUT)/metal_final.gds
 metal-picture: $(METAL_LAYOUT)/metal_final.odb scripts/metal_picture.py
 	$(LAYOUT_ENV) $(PYTHON_EXE) scripts/metal_picture.py $(METAL_LAYOUT)/metal_final.def $(METAL_SPARES) \
 		$(METAL_LAYOUT)/metal_changed_nets.txt $(METAL_LAYOUT)/metal_final.png
+
+# Layers whose wiring differs from the routed 1.2 layout, for the integration notes
+metal-mask-layers: $(METAL_LAYOUT)/metal_final.odb scripts/mask_layers.py
+	python3 scripts/mask_layers.py $(METAL_START).def $(METAL_LAYOUT)/metal_final.def
