@@ -33,6 +33,23 @@ dsp_core_eco,setup_slack_ns,0.130776
 dsp_core_eco,synth_cells,28407
 dsp_core_eco,timed_endpoints,16553
 dsp_core_eco,wire_length_um,2.89576e+06
+dsp_core_metal,bench_cycles,129566
+dsp_core_metal,bench_program_end_ns,808630
+dsp_core_metal,bench_program_start_ns,595690
+dsp_core_metal,bench_simd_ops_per_cycle,1
+dsp_core_metal,cell_area_um2,531452
+dsp_core_metal,core_area_um2,1.64915e+06
+dsp_core_metal,die_area_um2,1.68913e+06
+dsp_core_metal,excepted_endpoints,1256
+dsp_core_metal,exceptions,10
+dsp_core_metal,hold_slack_ns,0.045881
+dsp_core_metal,max_delays_ns,8.7
+dsp_core_metal,period_ns,8.7
+dsp_core_metal,power_mw,26.985
+dsp_core_metal,setup_slack_ns,0.131866
+dsp_core_metal,synth_cells,28473
+dsp_core_metal,timed_endpoints,16579
+dsp_core_metal,wire_length_um,2.90527e+06
 dsp_core_spare,bench_cycles,129566
 dsp_core_spare,bench_program_end_ns,808630
 dsp_core_spare,bench_program_start_ns,595690
