@@ -461,7 +461,7 @@ with those spare cells.
        reset as a level's: set again at once while the request is high.
      - The 1.3 testbench's case of a bus reset alone with the request high,
        the crossing check of the 1.3 configuration, and the four-state reset
-       check on the 1.3 layout (not yet run)
+       check on the 1.3 layout (all pass, run r14)
    * - MO-2
      - A host clear of ``MIC_OVERRUN`` takes effect at edge N and the
        decimator loses a sample at N+1. The request register is low for one
@@ -478,7 +478,7 @@ with those spare cells.
        repeated set with no source.
      - The 1.3 testbench's cases of an event one edge after a clear at several
        phases of the two clocks and of the handler race, and the planted fault
-       that edge-sets the stream part (not yet run)
+       that edge-sets the stream part (all pass or catch, run r14)
    * - MO-3
      - The core chains hold 481 flops except chain 5 (480), and the floorplan
        check fails when lengths differ by more than one. Three spare flops of
@@ -492,7 +492,7 @@ with those spare cells.
        check reads the synchronizer stages from the used-spare table.
      - The floorplan check and the scan flush on the 1.3 layout, and the
        floorplan check's planted fault of a used flop left off its chain
-       without being listed (not yet run)
+       without being listed (all pass or catch, run r14)
    * - MO-4
      - The plan listed the request register without its core reset as a bench
        fault. All its inputs (both status bits and both enables) are cleared
@@ -503,4 +503,4 @@ with those spare cells.
      - The planted faults of 1.3 are ones that the ports show, among them the
        stream part edge-set and the enables not cleared by the core reset.
      - The fault entries of the 1.3 configuration, each of which the
-       testbench must catch (not yet run)
+       testbench must catch (seven of seven caught, run r14)

@@ -105,13 +105,67 @@ g11, g12, g13          band, north                                0, 3, 3
 
 A fix that uses spare cells changes only Metal1 to Metal5 and the vias of this
 block. Its views are built again and compared with these pin tables, as for
-1.1 and 1.2. The spare flops are not on a scan chain, so a register made from
-one is not covered by the block's scan test.
+1.1 and 1.2. An unused spare flop is not on a scan chain. A spare flop that a
+change uses is stitched into a chain in the metal layers, as in release 1.3.
 
 The 1.2 views are built by ``make spare-views`` from the spare layout into
 ``build/spare/views``, and ``make check-spare-views`` checks them. The LEF
 abstract and the timing models of 1.2 are committed under ``views/1.2/``, and
 the 1.2 sign-off configuration compares them with the rebuilt ones.
+
+Release 1.3
+-----------
+
+Release 1.3 lets a lost stream sample raise ``irq``. It adds the core register
+``STREAM_IRQ_ENABLE`` at 0x417C, widens ``IRQ_STATUS`` bit 2 to "program
+interrupt request or an enabled stream fault", and raises ``ID`` to 0x48420103
+(see the interface description). It was made in the metal layers of the
+routed 1.2 layout with the 1.2 spare cells alone: every cell, its place and
+orientation, the filler cells, the SRAMs, TopMetal1, TopVia1 and the power
+grid are those of 1.2. For the chip, 1.3 differs from 1.2 as follows (run
+r14):
+
+=============================== ====================================================================
+Item                            Change from 1.2
+=============================== ====================================================================
+Masks                           new Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
+                                Metal5 (``make metal-mask-layers``); every other mask is that of
+                                1.2
+``ID``                          0x48420103, was 0x48420101
+``STREAM_IRQ_ENABLE``           new core register at 0x417C, reached through the existing core
+                                register path
+``IRQ_STATUS`` bit 2            set by a rising ``PROG_IRQ`` as before, and also, as a level,
+                                while an enabled stream fault is pending; the host tells the two
+                                apart by ``PROG_IRQ`` and ``STREAM_STATUS``
+Power-up                        release ``fabric_rst_n`` no earlier than two ``core_clk`` periods
+                                plus three ``fabric_clk`` periods after ``core_rst_n`` falls, with
+                                both clocks running (77.4 ns at 8.70 ns)
+Pins                            positions, layers and shapes of all 151 pins equal to 1.2, and no
+                                pin's antenna figures changed (``make check-metal-pins``)
+Scan chains                     the five used spare flops are on chains: core chains 2 and 3 hold
+                                482 flops and chain 5 481, the others 481, and chain 7 136
+``core_clk`` insertion          the timing models' clock tree arcs within 8.2 ps of 1.2
+                                (``core_clk`` at the fast corner), ``fabric_clk`` within 1.8 ps
+Timing model figures            ``hwdata[2]`` setup 348 ps longer at the slow corner and 129 ps at
+                                the fast corner, through the new OR before ``IRQ_STATUS`` bit 2;
+                                ``core_clk`` minimum period 33 ps longer at the fast corner; every
+                                other arc within 21 ps of 1.2; eight ``hrdata`` transition tables
+                                written with one more index value, not compared
+                                (``views/1.3/dsp_core_changes.txt``)
+Power and leakage               26.99 mW on the workload window and 8.73 uW of leakage at the
+                                typical corner, as in 1.2 within 0.02 mW
+=============================== ====================================================================
+
+The stage uses 30 of the 318 spare cells and leaves 269 gates and 19 flops, all
+of these flops on ``core_clk``, for a later change; the specification's part on
+changes made as an ECO lists them by group. The used spares keep their names,
+and ``flow/metal_spares.txt`` gives each one's function and pins.
+
+The 1.3 views are built by ``make metal-views`` from the 1.3 layout into
+``build/metal/views``, and ``make check-metal-views`` checks them. The LEF
+abstract and the timing models of 1.3 are committed under ``views/1.3/``, with
+their pin table and the listing of pins and arcs against 1.2, and the 1.3
+sign-off configuration compares them with the rebuilt ones.
 
 Views
 -----
