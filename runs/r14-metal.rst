@@ -143,6 +143,24 @@ against 1.2 (``views/1.3/dsp_core_changes.txt``): the ``hwdata[2]`` setup arc
 by 348 ps at the slow corner, through the new OR before ``IRQ_STATUS`` bit 2,
 and every other arc by at most 33 ps.
 
+``make metal-register-slack`` times the registers of each block on the 1.2 and
+1.3 layouts on sign-off's extraction, one corner a session (run after r14 on
+the same layouts). Only the control registers lost setup slack, through the
+write index nets that the new decode loads:
+
+=========== ================== ================== =================== ===================
+Registers   Setup 1.2 (ns)     Setup 1.3 (ns)     Hold 1.2 (ns)       Hold 1.3 (ns)
+=========== ================== ================== =================== ===================
+u_core      +0.311             +0.319             +0.117              +0.114
+u_cordic    +1.032             +1.045             +0.248              +0.248
+u_rcv       +1.539             +1.545             +0.184              +0.184
+u_dma       +0.130             +0.131             +0.249              +0.249
+u_mic       +1.441             +1.441             +0.074              +0.067
+u_regs      +1.351             +1.115             +0.215              +0.215
+u_agent     +6.667             +6.665             +0.191              +0.191
+u_bridge    +7.187             +7.187             +0.046              +0.046
+=========== ================== ================== =================== ===================
+
 .. image:: r14-metal.png
    :width: 400
    :alt: Used spare cells and changed nets of release 1.3
