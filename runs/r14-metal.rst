@@ -106,6 +106,9 @@ Wire of the changed nets   13,233 um, the request wire into g10 the longest at 9
 Routes with a detour       3: ``enable_index`` 727 um for a limit of 549 um,
                            ``enable_port`` 553 um for 534 um, and the opened ``net7610``
                            892 um, 808 um in 1.2
+New crossing               request flop to first synchronizer stage 1.379 ns at the slow
+                           corner, through the g09 buffer, against the 8.70 ns bound (slack
+                           6.955 ns, the router's timer on sign-off's extraction)
 Chains                     spares stitched into chains 3, 5 and 2 (core) and 7 (both
                            synchronizer stages); chain 2, 3: 482, chain 5: 481, others 481,
                            chain 7: 136

@@ -34,6 +34,10 @@ r13   release 1.2, all three     whole sign-off +0.130,    0         +0.046    a
                                                 +0.131
 r14   1.3 stream-fault           whole sign-off +0.132     0         +0.046    n/a (6)   0       531,452
       interrupt, metal only
+r15   release 1.3, all four      whole sign-off +0.130,    0         +0.046    as r09,   0 (3)   as r13 and
+      releases, release bars                    +0.131,                        r10, r12,         531,452
+                                                +0.131,                        r14
+                                                +0.132
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -61,4 +65,5 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r03-twelve-entries.rst``, ``r04-two-eco-rounds.rst``,
 ``r05-three-eco-rounds.rst``, ``r06-audio-corridor.rst``,
 ``r07-busy-level.rst``, ``r08-closure.rst``, ``r09-release.rst``,
-``r10-eco.rst``, ``r11-release.rst``, ``r12-spare.rst``, ``r13-release.rst``, ``r14-metal.rst``.
+``r10-eco.rst``, ``r11-release.rst``, ``r12-spare.rst``, ``r13-release.rst``, ``r14-metal.rst``,
+``r15-release.rst``.
