@@ -3,8 +3,8 @@ Release 1.3, stream-fault interrupt in the metal layers of the 1.2 layout (r14)
 
 Run r14 is the first whole sign-off of the 1.3 configuration
 (``signoff/dsp_core_metal.toml``). It was made in the working checkout of
-commit ``2da08bb``, on the 1.2 layout, which the make rules had rebuilt earlier
-in the session with a DEF equal byte for byte to that of r12 and r13, with::
+commit ``2da08bb``, on the 1.2 layout, which the make rules had rebuilt before
+the run with a DEF equal byte for byte to that of r12 and r13, with::
 
     make metal-signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=8
 
