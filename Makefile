@@ -108,6 +108,9 @@ include flow/release_metal.mk
 include flow/metal_layout.mk
 include flow/metal_checks.mk
 
+# Power analysis of the routed 1.3 layout, the reason for the 1.4 changes
+include flow/power_analysis.mk
+
 clean:
 	rm -rf $(BUILD)
 

@@ -38,6 +38,8 @@ r15   release 1.3, all four      whole sign-off +0.130,    0         +0.046    a
       releases, release bars                    +0.131,                        r10, r12,         531,452
                                                 +0.131,                        r14
                                                 +0.132
+r16   power analysis of the 1.3  power check    n/a        n/a       n/a       n/a       n/a     531,452
+      layout (26.985 mW)         only
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -66,4 +68,4 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r05-three-eco-rounds.rst``, ``r06-audio-corridor.rst``,
 ``r07-busy-level.rst``, ``r08-closure.rst``, ``r09-release.rst``,
 ``r10-eco.rst``, ``r11-release.rst``, ``r12-spare.rst``, ``r13-release.rst``, ``r14-metal.rst``,
-``r15-release.rst``.
+``r15-release.rst``, ``r16-power-analysis.rst``.
