@@ -1319,3 +1319,159 @@ The checks of 1.3 are written from the interface description. The 1.3
 configuration plants faults of its own in the patched RTL, each of which the
 testbench must catch. A fault that no port can show, such as the request
 register without its reset, is not among them (design review, MO-4).
+
+Power recovery in release 1.4
+-----------------------------
+
+Release 1.4 is a new implementation of the 1.3 function on every layer. It
+keeps the programmer's model of 1.3 exactly: every instruction, register,
+access outcome, cycle count, latency and port behaviour, and ``ID``
+(0x48420103). The outline, the SRAM places, the pins, the grid, the slices,
+the chains and every timing target are those of 1.3. Its workload power, as the
+sign-off power check measures it (the final netlist with its extracted
+parasitics, the workload run's activity between ``program_start_ns`` and
+``program_end_ns``, 24,476 cycles, at the typical corner), must be at most
+24.0 mW, 11% below the 26.985 mW of 1.3. The activity comes from a simulation
+without cell delays, so glitch power is not counted and no saving is claimed
+from it.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The power analysis of the routed 1.3 layout (``make power-analysis``, run r16)
+gives the breakdown below. The SRAM figures follow from the accesses counted in
+the workload run and the kit's energies: 68.9 pJ a read and 80.0 pJ a write of
+a 512x64 macro, so one read every cycle costs 7.9 mW. The wrappers drive
+exactly one strobe on every edge (the read strobe is the inverse of the write
+strobe), and an edge with the memory enable low then costs 0.35 pJ (0.55 pJ
+with the write strobe), against nothing with both strobes low. Idle edges of
+all six SRAMs together are worth about 0.2 mW, so SRAM power falls only with
+fewer real accesses.
+
+=========================== ======== ============================================================
+Part                        mW       Largest items
+=========================== ======== ============================================================
+Instruction banks           8.249    25,218 reads in 24,476 cycles: 927 of a stalled bundle, 754 of
+                                     the bank not addressed while a branch is in E
+Data banks                  3.528    5,890 reads and 4,152 writes, no repeated read worth a change
+Audio buffers               0.266    mostly idle edges and data pin toggles
+Clock tree and gates        3.841    762 buffers (189 of the 511 leaves ``buf_8``, 6.8 sinks a leaf),
+                                     60 gates
+Registers                   6.304    431 free-running ``core_clk`` flops 2.170 (338 of them change on
+                                     fewer than 2% of the cycles), 363 behind gates open more than
+                                     half the time 1.824
+Logic                       4.797    multiply array 1.233, of which about two thirds follow
+                                     operand toggles in cycles without a multiply
+Total                       26.985
+=========================== ======== ============================================================
+
+Changes
+~~~~~~~
+
+Each change below was chosen from the analysis. The savings are estimates from
+the 1.3 figures (a free-running flop costs about 4.95 uW, a gated flop 0.38 uW
+while its gate is closed, and a closed ``sg13g2_slgcp_1`` about 1.7 uW, so a new
+gate pays only for a group of flops that stays closed most of the time). The
+costs are given at 8.70 ns and the slow corner, where 1.3 has 0.132 ns of setup
+slack. The function of every change is shown by the locked 1.3 testbench, which
+must pass unchanged on the 1.4 RTL and netlists, and by assertions of the power
+logic in the changed modules, which every run of that testbench evaluates. The
+saving is shown by the sign-off power check of 1.4 and the same breakdown
+against r16.
+
+====== ================================================================ ======= ========================================== ==========================================
+Change What changes                                                     Saves   Cost                                       Function shown by
+====== ================================================================ ======= ========================================== ==========================================
+PR-1   Quiet free-running registers go behind clock gates that open     1.36 mW about 12 gates; enables from the           testbench; assertions that each gate is
+       on their load condition or a superset of it: the host read              registers' own load conditions, most from  closed when its registers would keep
+       data of the scalar registers, the buffer ports, pointers and            flops (2 to 5.5 ns of slack in 1.3); the   their values and open when any would
+       queues of ``u_mic`` and ``u_rcv``, the DMA channel and step             DMA channel and microphone read pointer    change
+       registers, the arbiter's wait counters, the CORDIC's quotient           enables start at the E-stage address and
+       and count (on its existing operand gate), the SIMD M and W              the arbiter grant (about 1 ns expected)
+       destination fields, and the decode PC (on the bundle gate)
+PR-2   The microphone sample register loads only when a sample is      0.15 mW a load enable on the port register, whose  testbench; assertion that the sample
+       taken, so that neither it nor the buffer's write data follow            clock stays free so that the port budget   register keeps its value unless a sample
+       ``mic_data`` while no sample is offered                                 and its clock arrival are those of 1.3     is taken
+PR-3   The multiplier operands of the multiply array are held at zero  0.75 mW one more input on the existing operand    testbench; assertions that the operands
+       while no multiply is in E, so that no Booth digit, partial              mask, from a register                      are zero in every idle cycle and equal
+       product or compressor changes                                                                                       the forwarded operands in every busy one
+PR-4   An instruction bank is read only for a new bundle: none while    0.54 mW the bank enables wait for the branch       testbench; assertions that no bank is
+       decode stalls and the address is held, and only the bank that           decision, one more level after the         enabled while the fetch is held and that
+       the next address names while a branch is in E                           redirect multiplexer, as the address       the named bank is enabled for every new
+                                                                               already has                                bundle
+PR-5   Both strobes of every SRAM are low while its enable is low      0.20 mW two gates a macro, on pins whose setup     testbench; assertion in each wrapper
+                                                                               is that of the enable
+PR-6   The memory and write-back pipeline registers of ``u_core``      0.54 mW two more gates in each of M and W,         testbench; assertions that each new
+       load their result fields only for an instruction that writes            enables from flops and ``hold`` as the     gate is closed for an instruction that
+       a register and their load data only for a load                          present gates                              does not use its fields
+PR-7   The SIMD operand and store registers load only from the          0.25 mW one more AND on each of the present        testbench; assertions that the registers
+       register file when E will read them there, not when a                   operand and store gate enables             keep their values when E takes the
+       forwarded value replaces them                                                                                       operand from a forward
+PI-1   Clock tree with smaller buffers and fewer levels: a 0.25 ns     1.1 mW  register skew about 150 ps against 80;     sign-off timing and clock checks; the
+       slew aim at the registers and buffers of sizes 2 to 8, so that          about 10 more hold buffers; the SRAM       tree stage stops when an SRAM stack
+       size-2 and size-4 buffers drive the leaves that took size 8             advance must still fall within 0.70 to     leaves its advance window
+                                                                               0.80 ns
+PI-2   Cells sized down where routed slack allows, in the last ECO      not     setup margin of the ECO rounds             sign-off timing
+       round                                                            counted
+====== ================================================================ ======= ========================================== ==========================================
+
+The changes add up to about 4.9 mW, which would bring the workload to about
+22.1 mW, 1.9 mW below the goal. With only half of each of PI-1 and PR-3 the sum
+is still 4.0 mW. PI-1 was measured at global route on the placed 1.0 database,
+where it took the clock network from 4.00 to 2.81 mW with setup and hold met at
+both corners. The gating figures count neither the tree buffers below a new gate
+nor the logic behind registers that no longer change.
+
+Several candidates were left out. Moving each clock gate to the centroid of its
+registers before the tree was tried at global route and dropped: most gates are
+closed nearly always, and the moves lengthened the free-running tree and put an
+SRAM stack outside its advance window. Splitting the execute gate of ``u_core``
+and tightening the SIMD result and load gates (0.46 mW together) would need
+enables with the depth of ``issue_d``, about 1 ns of slack, and the goal does not
+need them. The program counters, the fetch address and the halt cause registers
+load in 90% or more of the cycles, so a gate would cost what it saves. The
+CORDIC's idle operand toggles reach logic of only 0.049 mW, and the data banks'
+165 repeated reads cost 0.05 mW, so neither is worth a change. The 699
+instruction reads that a redirect cancels cannot be saved without knowing the
+branch a cycle earlier, which would change the pipeline. The synchronizers, the
+stream and interrupt flops, the handshake flops of ``u_agent`` and the spare
+flops stay on free clocks.
+
+Rules of the changes
+~~~~~~~~~~~~~~~~~~~~
+
+Every new clock gate is an instance of the clock-gate wrapper, and its test
+enable is ``test_en`` like that of every other gate, so scan and ``test_mode``
+see every register clocked. A gate's enable comes from registers or from the
+load condition that the register used before, and it must reach the gate's
+latch before the rising edge at the slow corner. Groups of fewer than eight
+flops stay ungated unless they share an enable with a larger group. The
+synchronizers, the reset synchronizer and the spare flops stay on free clocks.
+No change adds a cycle, removes one or moves an access to another cycle, and
+none renames a module, instance or register that the testbenches, the crossing
+entries, the slice plan or the flow's queries use. Some gates open on a superset
+of their registers' load condition, and the registers keep that condition
+inside. A register without a reset that loaded every cycle in 1.3 stays unknown
+until its first load in 1.4, so each of its readers must be qualified by a flag
+with a reset, and the four-state reset check must still see every control output
+known after reset. A gated net of ten flops or fewer gets a buffer in the layout,
+so that the tree reaches it.
+
+``ID`` stays 0x48420103, because the programming model is that of 1.3, as 1.2
+kept the ``ID`` of 1.1. A chip tells the 1.3 and 1.4 masks apart by the views
+it was built from and by its own revision, not by the core's ``ID``.
+
+The RTL changes are patches in ``power/``, applied after those of ``eco/`` and
+``metal/`` to a copy of their own in ``build/power/src`` (``make
+power-source``), and they change RTL files and the design description's file
+list only. Each change carries its assertions in the module it changes, and the
+1.4 configuration plants faults of each kind (a gate left open, a strobe left
+on, an operand not held, a gate closed one cycle early), each of which must fail
+the testbench through a result or an assertion.
+
+The layout of 1.4 runs the stage scripts of 1.0 on the 1.4 netlist in a build
+folder of its own. The spare cells of the 1.2 plan are placed by the flow after
+the first global placement at their planned points, their flops clocked from
+the tree and stitched into the chains from the start, so that a later
+metal-only change needs no clock or scan rewiring. A setting that differs for
+1.4 stands in its stage with the reason.

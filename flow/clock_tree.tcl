@@ -23,7 +23,13 @@ foreach inst [$block getInsts] {
 puts "clock tree: [llength $macro_pins] SRAM clock pins taken off [$port_net getName]"
 
 # Build one tree for each clock from its port
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size
+if {$power_release} {
+    set_max_transition -clock_path $power_clock_slew [all_clocks]
+    clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $power_clock_buffers \
+        -root_buf $power_clock_root
+} else {
+    clock_tree_synthesis -sink_clustering_size $clock_cluster_size
+}
 
 # Return the centre of a box in microns
 proc centre {box} {
@@ -291,7 +297,11 @@ foreach scene {slow fast} {
 }
 dict for {stack advance} [stack_advances slow] {
     if {[lindex $advance 0] < $least_advance || [lindex $advance 1] > $most_advance} {
-        puts "clock tree: stack $stack is outside the advance of $least_advance to $most_advance ns at the slow corner"
+        set message "clock tree: stack $stack is outside the advance of $least_advance to $most_advance ns at the slow corner"
+        if {$power_release} {
+            error $message
+        }
+        puts $message
     }
 }
 

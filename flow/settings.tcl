@@ -84,6 +84,15 @@ set macro_stack_reach 100.0
 set macro_clock_grid 10.0
 set macro_clock_spacing 800.0
 
+# Clock tree of release 1.4
+# The slew aim at the registers rises to the tree builder's cap of twice the libraries' pace (167 ps for the
+# 0.25 ns asked), so size-2 and size-4 buffers drive leaves that took size 8 at 84 ps. Leaving out sizes 1 and 16
+# saves a further 45 buffers.
+set power_release [expr {[info exists ::env(POWER_RELEASE)] && $::env(POWER_RELEASE) eq "1"}]
+set power_clock_slew 0.25
+set power_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set power_clock_root sg13g2_buf_8
+
 # Repair after the clock tree
 set post_tree_setup_margin 0.30
 set post_tree_hold_margin 0.05
