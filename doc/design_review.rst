@@ -11,8 +11,10 @@ architecture are reviewed in the same way and added here, among them the cases
 of a second review of the crossing (DR-16 to DR-19) and the review of the
 release 1.1 change (ECO-1 to ECO-5), made as an ECO on the routed 1.0 layout,
 of the release 1.2 change (SP-1 to SP-5), spare cells added to the routed 1.1
-layout, and of the release 1.3 change (MO-1 to MO-4), a metal-only change made
-with those spare cells.
+layout, of the release 1.3 change (MO-1 to MO-4), a metal-only change made
+with those spare cells, and of the release 1.4 plan (PW-1 to PW-5 from the
+review of the request, PV-1 to PV-7 from the review of the plan), a new
+implementation of the 1.3 function for lower power.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +78,8 @@ with those spare cells.
      - ``rcv_ready`` enables the ``rcv_valid`` and ``rcv_data`` registers
        directly, and ``hsel``, ``htrans[1]`` and ``hready`` form the next
        ``hreadyout``.
-     - ``+test=streams`` with random ``rcv_ready`` patterns, every sample once and
+     - ``+test=streams`` with random ``rcv_ready`` patterns, every sample once
+       and
        in order, and ``ahb`` with back-to-back transfers and transfers after
        idle cycles in ``+test=bus`` (passes)
    * - DR-6
@@ -86,7 +89,8 @@ with those spare cells.
      - medium
      - The bound is 256 cycles. Audio needs one data-bank access in several
        thousand cycles, and each buffer holds 32 ms of samples.
-     - ``+test=arbitration`` with one bank held busy while the DMA and the host wait,
+     - ``+test=arbitration`` with one bank held busy while the DMA and the host
+       wait,
        checking the bound, and ``+test=workload`` with no stall in its window
        while host reads run alongside (passes)
    * - DR-7
@@ -142,7 +146,8 @@ with those spare cells.
        differs (passes), and the recovery and removal checks of the sign-off
        timing (pass in r03)
    * - DR-11
-     - The halos take about 126,000 um2 of the core, so 560,000 um2 of cells filled
+     - The halos take about 126,000 um2 of the core, so 560,000 um2 of cells
+       filled
        64% of the placeable area and the band alone reached 78% before the
        clock tree. The 484 um slice column, centered, fell 34 um into the audio
        buffer at 16 entries and 67 um at 20.
@@ -504,3 +509,134 @@ with those spare cells.
        stream part edge-set and the enables not cleared by the core reset.
      - The fault entries of the 1.3 configuration, each of which the
        testbench must catch (seven of seven caught, run r14)
+   * - PW-1
+     - A planted fault ties a new clock gate's enable high. Every run of the
+       locked testbench passes, since a gate left open changes no result. A
+       power testbench of its own could see the gate only by reaching inside
+       the core, which the bench rules forbid, and an extra bench counts for
+       nothing at a release.
+     - high
+     - The assertions of the power logic stand inside the changed RTL modules,
+       in the power patches, where every run of the locked testbench evaluates
+       them. Each planted fault fails the testbench through a result or an
+       assertion.
+     - The faults check of the 1.4 configuration
+   * - PW-2
+     - The SRAM path check takes every net from an SRAM output to the next
+       register in the start's gate netlist and requires the same driver, cell
+       and loads in the final netlist. 1.4 is synthesized, placed and sized
+       anew with generated net names, so the first bank multiplexer net fails.
+     - high
+     - The check stays with the ECO and metal-only configurations. The 1.4
+       record gives the SRAM read-path slack by class at both corners against
+       1.3.
+     - The 1.4 run record
+   * - PW-3
+     - 1.3 lists the stream request register by its spare name,
+       ``spare_g05_flop_3``. In 1.4 it is synthesized as
+       ``u_regs.stream_request_q``, which the common settings do not list, and
+       ``spare_g05_flop_3`` exists again as an unused spare, so a copied entry
+       would match the wrong flop.
+     - medium
+     - The 1.4 configuration has its own synchronizer entry from
+       ``u_regs.stream_request_q`` with the 1.3 reason, kept out of the common
+       settings.
+     - The crossings check of the 1.4 configuration
+   * - PW-4
+     - The request lets a ``tool:`` row, a bench item or a missed power goal
+       stand in a pending list, and still defines release 1.4 as SIGNOFF PASS
+       with the release bars, which allow nothing open (SP-4 again).
+     - medium
+     - With a row standing, the release record gives its verdict, each row and
+       the own check that stands in, the release is made from that database,
+       and the README says that 1.4 is not signed off.
+     - The release record of 1.4
+   * - PW-5
+     - The request first costed an edge with the memory enable low and both
+       strobes high at 2.1 pJ. The wrappers tie the read strobe to the inverse
+       of the write strobe, so that state never occurs; an idle edge costs 0.35
+       pJ (0.55 pJ with the write strobe), and all six SRAMs idle on every edge
+       are worth about 0.4 mW.
+     - low
+     - The plan uses the kit's idle energies and states that SRAM power falls
+       only with fewer real accesses.
+     - The power analysis r16 and the plan in the specification
+   * - PV-1
+     - The plan first read an instruction bank only when the next address named
+       it while a branch is in E, and skipped a stalled read on
+       ``!fetch_advance``. The bank enable pins need about 1.05 ns more setup
+       than the address pins at the slow corner (0.40 and 0.53 ns against -0.66
+       and -0.52 ns), and the address already carries the branch decision with
+       0.90 ns of slack, so the enable would miss by about 0.25 ns. With a load
+       in M, a branch in E and a use in D, decode stalls while E redirects, so
+       a skip on ``!fetch_advance`` alone would keep the old bundle.
+     - high
+     - A stalled read is skipped only when no branch is in E (``!fetch_advance
+       && !fetch_start && !redirect_possible``), from terms already in the
+       enable's cone. Reading only the named bank during a branch is left out
+       (0.24 mW).
+     - The slack of the instruction banks' enable and strobe pins in the 1.4
+       sign-off run; the PR-4 assertions and the planted fault of a read
+       skipped while a branch is in E
+   * - PV-2
+     - Driving ``A_WEN`` of an instruction bank as enable and write puts it on
+       the fetch enable's path, with the setup of ``A_MEN``, where it has 2.09
+       ns of slack from host flops in 1.3.
+     - medium
+     - The write strobe of an instruction bank stays driven by the host's write
+       terms, which are low whenever the core fetches, and only the read strobe
+       is gated by the enable. The data banks and audio buffers gate both.
+     - The slack of the SRAM strobe pins in the 1.4 sign-off run; the wrapper
+       assertions
+   * - PV-3
+     - The existing operand mask of the multiply array acts only in the
+       multiply-accumulate branch and only on the multiplier. After a complex
+       multiply whose operand is forwarded from a load, bundles with vector
+       loads keep ``complex_e_q`` set behind the closed operand gate, and the
+       twiddle follows each new load into the Booth digits. Row 16 follows
+       operand A after an accumulator write in the same way.
+     - medium
+     - Both operands are held at zero at the array's inputs, in every mode, by
+       the multiply flag of E.
+     - The PR-3 assertions on the array's inputs and the planted fault of an
+       operand not held
+   * - PV-4
+     - One more AND on the present SIMD operand gate would also hold the
+       forward selects and control fields that share it. A SIMD add whose
+       operand A is forwarded would then run with the previous operation's
+       selects.
+     - medium
+     - The operand and store data registers get three gates of their own, and
+       the selects and control fields stay on the present gates.
+     - The testbench; the PR-7 assertions and planted fault
+   * - PV-5
+     - The plan first gave PR-6 0.54 mW. The M and W stages hold 155 flops, and
+       the control, destination and result fields must still load for every
+       instruction that writes a register, so about 0.3 to 0.4 mW is within
+       reach.
+     - low
+     - PR-6 is restated at 0.35 mW, and the sum at about 4.5 mW against the
+       2.985 mW needed.
+     - The 1.4 power breakdown against r16
+   * - PV-6
+     - Mutants are drawn from the RTL without its assertions. A mutant of a
+       power enable changes no output, so it is proved harmless and replaced,
+       or set aside as a change of idle memory pins. The mutant check can never
+       show that a power assertion works.
+     - low
+     - Every change, PR-1 to PR-7, has a planted fault of its own, and some of
+       them only an assertion can see. The specification says that mutants do
+       not cover the power logic.
+     - The faults check of the 1.4 configuration
+   * - PV-7
+     - PR-4 serves a stalled bundle from the macro's output after edges with
+       its enable low. The kit's behavioural model holds its output then, but
+       the Liberty has no arc that states it, and every simulation uses the
+       same model.
+     - low
+     - The specification and the integration notes name the held output as a
+       property of the kit's model, not checked against a datasheet. No switch
+       back to the 1.3 read was added, since it would be logic that nothing
+       uses.
+     - None in simulation; the caveat in the specification and the integration
+       notes

@@ -126,8 +126,8 @@ Fabric registers
 Offset Name             Access Reset       Contents
 ====== ================ ====== =========== ==========================================================
 0x4000 ``ID``           R      0x48420103  identification, constant; bits 15:0 are the
-                                           release (0x0103 for 1.3, 0x0101 for 1.1 and 1.2,
-                                           0x0100 for 1.0)
+                                           release (0x0103 for 1.3 and 1.4, 0x0101 for 1.1
+                                           and 1.2, 0x0100 for 1.0)
 0x4004 ``IRQ_STATUS``   R/W1C  0           bit 0 halted by ``EBREAK``, bit 1 halted by an illegal
                                            instruction, bit 2 program interrupt request or an
                                            enabled stream fault
@@ -561,9 +561,13 @@ of the earlier one has fallen, and then proceeds normally.
 Earlier releases
 ----------------
 
-This description is of release 1.3. Releases 1.2, 1.1 and 1.0 remain released
-views of the block and differ from it only as follows. Release 1.2 has the
-function of 1.1 and differs from it in the layout alone.
+This description is of releases 1.3 and 1.4. Release 1.4 has the function of
+1.3 exactly, with the same registers, access outcomes, cycle counts and
+``ID`` (0x48420103), and differs from it in the layout and the power alone, so
+software cannot tell the two apart. A chip tells the 1.3 and 1.4 masks apart by
+the views it was built from and by its own revision register. Releases 1.2, 1.1
+and 1.0 remain released views of the block and differ from 1.3 only as follows.
+Release 1.2 has the function of 1.1 and differs from it in the layout alone.
 
 ======================= ============================ ============================ ============================
 Item                    Release 1.3                  Releases 1.1 and 1.2         Release 1.0

@@ -1379,50 +1379,111 @@ logic in the changed modules, which every run of that testbench evaluates. The
 saving is shown by the sign-off power check of 1.4 and the same breakdown
 against r16.
 
-====== ================================================================ ======= ========================================== ==========================================
-Change What changes                                                     Saves   Cost                                       Function shown by
-====== ================================================================ ======= ========================================== ==========================================
-PR-1   Quiet free-running registers go behind clock gates that open     1.36 mW about 12 gates; enables from the           testbench; assertions that each gate is
-       on their load condition or a superset of it: the host read              registers' own load conditions, most from  closed when its registers would keep
-       data of the scalar registers, the buffer ports, pointers and            flops (2 to 5.5 ns of slack in 1.3); the   their values and open when any would
-       queues of ``u_mic`` and ``u_rcv``, the DMA channel and step             DMA channel and microphone read pointer    change
-       registers, the arbiter's wait counters, the CORDIC's quotient           enables start at the E-stage address and
-       and count (on its existing operand gate), the SIMD M and W              the arbiter grant (about 1 ns expected)
-       destination fields, and the decode PC (on the bundle gate)
-PR-2   The microphone sample register loads only when a sample is      0.15 mW a load enable on the port register, whose  testbench; assertion that the sample
-       taken, so that neither it nor the buffer's write data follow            clock stays free so that the port budget   register keeps its value unless a sample
-       ``mic_data`` while no sample is offered                                 and its clock arrival are those of 1.3     is taken
-PR-3   The multiplier operands of the multiply array are held at zero  0.75 mW one more input on the existing operand    testbench; assertions that the operands
-       while no multiply is in E, so that no Booth digit, partial              mask, from a register                      are zero in every idle cycle and equal
-       product or compressor changes                                                                                       the forwarded operands in every busy one
-PR-4   An instruction bank is read only for a new bundle: none while    0.54 mW the bank enables wait for the branch       testbench; assertions that no bank is
-       decode stalls and the address is held, and only the bank that           decision, one more level after the         enabled while the fetch is held and that
-       the next address names while a branch is in E                           redirect multiplexer, as the address       the named bank is enabled for every new
-                                                                               already has                                bundle
-PR-5   Both strobes of every SRAM are low while its enable is low      0.20 mW two gates a macro, on pins whose setup     testbench; assertion in each wrapper
-                                                                               is that of the enable
-PR-6   The memory and write-back pipeline registers of ``u_core``      0.54 mW two more gates in each of M and W,         testbench; assertions that each new
-       load their result fields only for an instruction that writes            enables from flops and ``hold`` as the     gate is closed for an instruction that
-       a register and their load data only for a load                          present gates                              does not use its fields
-PR-7   The SIMD operand and store registers load only from the          0.25 mW one more AND on each of the present        testbench; assertions that the registers
-       register file when E will read them there, not when a                   operand and store gate enables             keep their values when E takes the
-       forwarded value replaces them                                                                                       operand from a forward
-PI-1   Clock tree with smaller buffers and fewer levels: a 0.25 ns     1.1 mW  register skew about 150 ps against 80;     sign-off timing and clock checks; the
-       slew aim at the registers and buffers of sizes 2 to 8, so that          about 10 more hold buffers; the SRAM       tree stage stops when an SRAM stack
-       size-2 and size-4 buffers drive the leaves that took size 8             advance must still fall within 0.70 to     leaves its advance window
-                                                                               0.80 ns
-PI-2   Cells sized down where routed slack allows, in the last ECO      not     setup margin of the ECO rounds             sign-off timing
-       round                                                            counted
-====== ================================================================ ======= ========================================== ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 26 26
 
-The changes add up to about 4.9 mW, which would bring the workload to about
-22.1 mW, 1.9 mW below the goal. With only half of each of PI-1 and PR-3 the sum
-is still 4.0 mW. PI-1 was measured at global route on the placed 1.0 database,
+   * - Change
+     - What changes
+     - Saves
+     - Cost
+     - Function shown by
+   * - PR-1
+     - Quiet free-running registers go behind clock gates that open on their
+       load condition or a superset of it: the host read data of the scalar
+       registers, the buffer ports, pointers and queues of ``u_mic`` and
+       ``u_rcv``, the DMA channel and step registers, the arbiter's wait
+       counters, the CORDIC's quotient and count (on its existing operand
+       gate), the SIMD M and W destination fields, and the decode PC (on the
+       bundle gate)
+     - 1.36 mW
+     - About 12 gates. Most enables come from flops, with 2 to 5.5 ns of slack
+       in 1.3. The enables of the DMA channel and of the microphone read
+       pointer start at the E-stage address and the arbiter grant (about 1 ns
+       expected).
+     - Testbench; assertions that each gate is closed when its registers would
+       keep their values and open when any would change
+   * - PR-2
+     - The microphone sample register loads only when a sample is taken, so
+       that neither it nor the buffer's write data follow ``mic_data`` while no
+       sample is offered
+     - 0.15 mW
+     - A load enable on the port register, whose clock stays free, so that its
+       port budget and clock arrival are those of 1.3
+     - Testbench; assertion that the sample register keeps its value unless a
+       sample is taken
+   * - PR-3
+     - Both operands of the multiply array are held at zero at its inputs while
+       no multiply is in E, in every mode, so that no Booth digit, partial
+       product or compressor changes
+     - 0.75 mW
+     - 128 AND gates at the array's inputs, from the multiply flag of E (a
+       register). The product registers have 1.19 ns of slack.
+     - Testbench; assertions that the array's operands are zero in every idle
+       cycle and equal the forwarded operands in every busy one
+   * - PR-4
+     - No instruction bank is read while decode stalls, the fetch address is
+       held and no branch is in E, because the macro still holds the bundle
+       read before
+     - 0.30 mW at most
+     - One AND on the bank enables, from terms already in their cone
+       (``fetch_advance``, ``fetch_start`` and the branch flag of E)
+     - Testbench; assertions that no bank is enabled while the fetch is held
+       and that a bank is enabled for every new bundle
+   * - PR-5
+     - Both strobes of every SRAM are low while its enable is low. The write
+       strobe of an instruction bank stays driven by the host's write terms
+       alone, which are low whenever the core fetches.
+     - 0.20 mW
+     - One or two gates a macro. ``A_REN`` needs 0.33 ns less setup than
+       ``A_MEN``, so it fits wherever the enable fits.
+     - Testbench; assertion in each wrapper
+   * - PR-6
+     - The memory and write-back pipeline registers of ``u_core`` load their
+       result fields only for an instruction that writes a register, and their
+       load data only for a load
+     - 0.35 mW
+     - Two more gates in each of M and W, with enables from flops and ``hold``
+       like the present gates
+     - Testbench; assertions that each new gate is closed for an instruction
+       that does not use its fields
+   * - PR-7
+     - The SIMD operand and store data registers load from the register file
+       only when E will read them there, not when a forwarded value replaces
+       them. Their select and control fields stay on the present gates.
+     - 0.25 mW
+     - Three gates of their own, each enabled by the present enable and the
+       operand's forward select, one AND deeper than the present gates (1.12 ns
+       of slack in 1.3)
+     - Testbench; assertions that the registers keep their values when E takes
+       the operand from a forward
+   * - PI-1
+     - Clock tree with smaller buffers and fewer levels: a 0.25 ns slew aim at
+       the registers and buffers of sizes 2 to 8, so that size-2 and size-4
+       buffers drive the leaves that took size 8
+     - 1.1 mW
+     - Register skew about 150 ps against 80, about 10 more hold buffers. The
+       SRAM advance must still fall within 0.70 to 0.80 ns.
+     - Sign-off timing and clock checks; the tree stage stops when an SRAM
+       stack leaves its advance window
+   * - PI-2
+     - Cells sized down where routed slack allows, in the last ECO round
+     - not counted
+     - Setup margin of the ECO rounds
+     - Sign-off timing
+
+The changes add up to about 4.5 mW, which would bring the workload to about
+22.5 mW, 1.5 mW below the goal. With only half of each of PI-1 and PR-3 the sum
+is still 3.6 mW. PI-1 was measured at global route on the placed 1.0 database,
 where it took the clock network from 4.00 to 2.81 mW with setup and hold met at
 both corners. The gating figures count neither the tree buffers below a new gate
 nor the logic behind registers that no longer change.
 
-Several candidates were left out. Moving each clock gate to the centroid of its
+Several candidates were left out. Reading only the bank that the next address
+names while a branch is in E (754 reads, 0.24 mW) would make the enable wait for
+the branch decision, and the enable pins need about 1.05 ns more setup than the
+address pins, which already carry that decision with 0.9 ns of slack (design
+review, PV-1). Moving each clock gate to the centroid of its
 registers before the tree was tried at global route and dropped: most gates are
 closed nearly always, and the moves lengthened the free-running tree and put an
 SRAM stack outside its advance window. Splitting the execute gate of ``u_core``
@@ -1456,6 +1517,14 @@ until its first load in 1.4, so each of its readers must be qualified by a flag
 with a reset, and the four-state reset check must still see every control output
 known after reset. A gated net of ten flops or fewer gets a buffer in the layout,
 so that the tree reaches it.
+
+PR-4 rests on the macro keeping its read data on edges with its enable low. The
+kit's behavioural model does, but its Liberty has no arc that states it, and
+this was not checked against a datasheet, so it is a caveat of 1.4 (design
+review, PV-7). Mutants are drawn from the RTL without its assertions, and a
+mutant of a power enable changes no output, so the mutant check cannot judge the
+power logic. Every change therefore has a planted fault of its own, and some of
+them only an assertion can see (PV-6).
 
 ``ID`` stays 0x48420103, because the programming model is that of 1.3, as 1.2
 kept the ``ID`` of 1.1. A chip tells the 1.3 and 1.4 masks apart by the views
