@@ -248,7 +248,10 @@ SCAN_STITCH_LOG := $(LAYOUT_DIR)/scan_stitch.log
 
 .PHONY: check-scan check-x
 
-$(GATE_DIR)/$(TOP).v: $(GATE_DB) scripts/write_netlist.tcl
+$(GATE_DIR)/netlist.sha: $(GATE_DB) FORCE
+	$(call content_stamp,$(GATE_DB) scripts/write_netlist.tcl)
+
+$(GATE_DIR)/$(TOP).v: $(GATE_DIR)/netlist.sha
 	@mkdir -p $(@D)
 	@$(LAYOUT_ENV) CHECKED_DB=$(GATE_DB) NETLIST_OUT=$@ $(PNR_CMD) scripts/write_netlist.tcl > $(GATE_DIR)/netlist.log 2>&1 || \
 		{ tail -20 $(GATE_DIR)/netlist.log; exit 1; }

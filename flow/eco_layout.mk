@@ -7,11 +7,16 @@ ECO_ENV := $(LAYOUT_ENV) ECO_START_DB=$(ECO_START).odb ECO_RESULTS=$(ECO_LAYOUT)
 ECO_REFERENCE := $(ECO_BUILD)/reference
 eco_extraction = $(ECO_LAYOUT)/extraction_$(1)/parasitics/slow_1p08V_125C.spef $(ECO_LAYOUT)/extraction_$(1)/parasitics/fast_1p32V_m40C.spef
 KIT_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_STAMPS := $(ECO_BUILD)/stamps
 
 .PHONY: eco-layout eco-logic
 
 # Synthesize the 1.0 RTL again with the nets that the ECO reads kept by name
-$(ECO_REFERENCE)/$(TOP).v: $(RTL_FILES) flow/stream_keep.txt scripts/keep_nets.py tools/synth.tcl
+$(ECO_STAMPS)/reference.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) flow/stream_keep.txt scripts/keep_nets.py $(wildcard constraints/*.sdc) \
+		tools/synth.tcl tools/tools.mk,NUM_SIMD_REGS=$(NUM_SIMD_REGS))
+
+$(ECO_REFERENCE)/$(TOP).v: $(ECO_STAMPS)/reference.sha
 	@rm -rf $(ECO_REFERENCE) && mkdir -p $(ECO_REFERENCE)
 	@python3 scripts/keep_nets.py flow/stream_keep.txt $(ECO_REFERENCE)/source $(RTL_FILES) > $(ECO_REFERENCE)/keep.log
 	@echo "eco reference: 1.0 RTL with kept nets, log in $(ECO_REFERENCE)/synth.log"
@@ -19,13 +24,19 @@ $(ECO_REFERENCE)/$(TOP).v: $(RTL_FILES) flow/stream_keep.txt scripts/keep_nets.p
 		> $(ECO_REFERENCE)/synth.log 2>&1 || { tail -20 $(ECO_REFERENCE)/synth.log; exit 1; }
 
 # Write the netlist of the routed 1.0 database
-$(ECO_LAYOUT)/start.v: $(ECO_START).odb scripts/write_netlist.tcl
+$(ECO_STAMPS)/start.sha: $(ECO_START).odb FORCE
+	$(call content_stamp,$(ECO_START).odb scripts/write_netlist.tcl)
+
+$(ECO_LAYOUT)/start.v: $(ECO_STAMPS)/start.sha
 	@mkdir -p $(@D)
 	@$(LAYOUT_ENV) CHECKED_DB=$(ECO_START).odb NETLIST_OUT=$@ $(PNR_CMD) scripts/write_netlist.tcl > $(ECO_LAYOUT)/start_netlist.log 2>&1 || \
 		{ tail -20 $(ECO_LAYOUT)/start_netlist.log; exit 1; }
 
 # Find the layout's nets that the change reads, each proved equal to its reference net
-$(ECO_LAYOUT)/stream_matches.tcl: $(ECO_REFERENCE)/$(TOP).v $(ECO_LAYOUT)/start.v flow/stream_matches.txt scripts/eco_match.py
+$(ECO_STAMPS)/stream_matches.sha: $(ECO_REFERENCE)/$(TOP).v $(ECO_LAYOUT)/start.v FORCE
+	$(call content_stamp,$(ECO_REFERENCE)/$(TOP).v $(ECO_LAYOUT)/start.v flow/stream_matches.txt scripts/eco_match.py)
+
+$(ECO_LAYOUT)/stream_matches.tcl: $(ECO_STAMPS)/stream_matches.sha
 	@echo "eco: matching nets, log in $(ECO_LAYOUT)/stream_matches.log"
 	@python3 scripts/eco_match.py --liberty $(KIT_SLOW_LIB) --reference $(ECO_REFERENCE)/$(TOP).v \
 		--layout $(ECO_LAYOUT)/start.v --spec flow/stream_matches.txt --output $@.new > $(ECO_LAYOUT)/stream_matches.log 2>&1 || \
@@ -34,7 +45,10 @@ $(ECO_LAYOUT)/stream_matches.tcl: $(ECO_REFERENCE)/$(TOP).v $(ECO_LAYOUT)/start.
 	@mv $@.new $@
 
 # Add the logic, place it, clock it and stitch it into the chains
-$(ECO_LAYOUT)/stream_logic.odb: $(ECO_START).odb $(ECO_LAYOUT)/stream_matches.tcl flow/stream_logic.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON)
+$(ECO_STAMPS)/stream_logic.sha: $(ECO_START).odb $(ECO_LAYOUT)/stream_matches.tcl FORCE
+	$(call content_stamp,$(ECO_START).odb $(ECO_LAYOUT)/stream_matches.tcl flow/stream_logic.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON))
+
+$(ECO_LAYOUT)/stream_logic.odb: $(ECO_STAMPS)/stream_logic.sha
 	@echo "eco: stream logic, log in $(ECO_LAYOUT)/stream_logic.log"
 	@$(ECO_ENV) $(PNR_CMD) flow/stream_logic.tcl > $(ECO_LAYOUT)/stream_logic.log 2>&1 || \
 		{ tail -30 $(ECO_LAYOUT)/stream_logic.log; exit 1; }
@@ -48,27 +62,44 @@ eco-logic: $(ECO_LAYOUT)/stream_logic.odb
 # Route the changed nets, then repair with buffers on sign-off's extraction and route again
 STREAM_ROUTE_INPUTS := flow/stream_route.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON)
 
-$(ECO_LAYOUT)/stream_route.odb: $(ECO_LAYOUT)/stream_logic.odb $(STREAM_ROUTE_INPUTS)
+$(ECO_STAMPS)/stream_route.sha: $(ECO_LAYOUT)/stream_logic.odb FORCE
+	$(call content_stamp,$(ECO_LAYOUT)/stream_logic.odb $(ECO_LAYOUT)/stream_logic_nets.txt $(STREAM_ROUTE_INPUTS))
+
+$(ECO_LAYOUT)/stream_route.odb: $(ECO_STAMPS)/stream_route.sha
 	@echo "eco: routing the changed nets, log in $(ECO_LAYOUT)/stream_route.log"
 	@$(ECO_ENV) ECO_FROM=stream_logic ECO_TO=stream_route ECO_REPAIR=0 ECO_CHANGED_NETS=$(ECO_LAYOUT)/stream_logic_nets.txt \
 		$(PNR_CMD) flow/stream_route.tcl > $(ECO_LAYOUT)/stream_route.log 2>&1 || { tail -30 $(ECO_LAYOUT)/stream_route.log; exit 1; }
 	@grep "^eco: \|^worst slack" $(ECO_LAYOUT)/stream_route.log
 
-$(ECO_LAYOUT)/eco_final.odb: $(ECO_LAYOUT)/stream_route.odb $(call eco_extraction,stream_route) $(STREAM_ROUTE_INPUTS)
+$(ECO_STAMPS)/eco_final.sha: $(ECO_LAYOUT)/stream_route.odb $(call eco_extraction,stream_route) FORCE
+	$(call content_stamp,$(ECO_LAYOUT)/stream_route.odb $(call eco_extraction,stream_route) $(STREAM_ROUTE_INPUTS))
+
+$(ECO_LAYOUT)/eco_final.odb: $(ECO_STAMPS)/eco_final.sha
 	@echo "eco: buffer repair and routing, log in $(ECO_LAYOUT)/eco_final.log"
 	@$(ECO_ENV) ECO_FROM=stream_route ECO_TO=eco_final ECO_REPAIR=1 \
 		$(PNR_CMD) flow/stream_route.tcl > $(ECO_LAYOUT)/eco_final.log 2>&1 || { tail -30 $(ECO_LAYOUT)/eco_final.log; exit 1; }
 	@grep "^eco: \|^worst slack" $(ECO_LAYOUT)/eco_final.log
 
 # Merge a routed DEF of the ECO with the cell and SRAM layouts
-$(ECO_LAYOUT)/%.gds: $(ECO_LAYOUT)/%.odb scripts/merge_gds.py
+.PRECIOUS: $(ECO_STAMPS)/gds_%.sha $(ECO_STAMPS)/extraction_%.sha
+
+$(ECO_STAMPS)/gds_%.sha: $(ECO_LAYOUT)/%.odb FORCE
+	$(call content_stamp,$(ECO_LAYOUT)/$*.def scripts/merge_gds.py)
+
+$(ECO_LAYOUT)/%.gds: $(ECO_STAMPS)/gds_%.sha
 	@echo "eco: $(@F)"
 	@$(LAYOUT_ENV) $(PYTHON_EXE) scripts/merge_gds.py $(ECO_LAYOUT)/$*.def $@ > $(ECO_LAYOUT)/merge_gds_$*.log 2>&1 || \
 		(tail -20 $(ECO_LAYOUT)/merge_gds_$*.log; exit 1)
 	@tail -3 $(ECO_LAYOUT)/merge_gds_$*.log
 
 # Sign-off extraction of an ECO layout
-$(ECO_LAYOUT)/extraction_%/parasitics/slow_1p08V_125C.spef $(ECO_LAYOUT)/extraction_%/parasitics/fast_1p32V_m40C.spef &: $(ECO_LAYOUT)/%.gds $(ECO_DESIGN) $(ECO_NETLIST)
+ECO_EXTRACTION_INPUTS := signoff/$(TOP)_eco.toml $(EXTRACTION_COMMON)
+$(ECO_STAMPS)/extraction_stream_route.sha $(ECO_STAMPS)/extraction_eco_final.sha:
+
+$(ECO_STAMPS)/extraction_%.sha: $(ECO_LAYOUT)/%.gds $(ECO_DESIGN) $(ECO_NETLIST) FORCE
+	$(call content_stamp,$(ECO_LAYOUT)/$*.def $(ECO_STAMPS)/gds_$*.sha $(ECO_DESIGN) $(ECO_NETLIST) $(ECO_EXTRACTION_INPUTS),$(SIGNOFF_VERSION))
+
+$(ECO_LAYOUT)/extraction_%/parasitics/slow_1p08V_125C.spef $(ECO_LAYOUT)/extraction_%/parasitics/fast_1p32V_m40C.spef &: $(ECO_STAMPS)/extraction_%.sha
 	@echo "eco: sign-off extraction of $*"
 	@signoff run signoff/dsp_core_eco.toml -D layout=$* --only parasitics --out $(ECO_LAYOUT)/extraction_$* > $(ECO_LAYOUT)/extraction_$*.log 2>&1; \
 		tail -3 $(ECO_LAYOUT)/extraction_$*.log

@@ -9,11 +9,16 @@ METAL_ENV := $(LAYOUT_ENV) METAL_START_DB=$(METAL_START).odb METAL_RESULTS=$(MET
 	METAL_SPARES=$(METAL_SPARES) METAL_MATCHES=$(METAL_LAYOUT)/metal_matches.tcl \
 	METAL_START_SPEF=$(SPARE_LAYOUT)/extraction_spare_final/parasitics/slow_1p08V_125C.spef
 metal_extraction = $(METAL_LAYOUT)/extraction_$(1)/parasitics/slow_1p08V_125C.spef $(METAL_LAYOUT)/extraction_$(1)/parasitics/fast_1p32V_m40C.spef
+METAL_STAMPS := $(METAL_BUILD)/stamps
 
 .PHONY: metal-match metal-logic metal-layout metal-picture metal-mask-layers
 
 # Synthesize the 1.1 RTL, whose function the 1.2 layout holds, with the nets that the change reads kept by name
-$(METAL_REFERENCE)/$(TOP).v: $(ECO_DESIGN) flow/metal_keep.txt scripts/keep_nets.py tools/synth.tcl
+$(METAL_STAMPS)/reference.sha: $(ECO_DESIGN) FORCE
+	$(call content_stamp,$(ECO_RTL_FILES) flow/metal_keep.txt scripts/keep_nets.py $(wildcard constraints/*.sdc) \
+		tools/synth.tcl tools/tools.mk,NUM_SIMD_REGS=$(NUM_SIMD_REGS))
+
+$(METAL_REFERENCE)/$(TOP).v: $(METAL_STAMPS)/reference.sha
 	@rm -rf $(METAL_REFERENCE) && mkdir -p $(METAL_REFERENCE)
 	@python3 scripts/keep_nets.py flow/metal_keep.txt $(METAL_REFERENCE)/source $(ECO_RTL_FILES) > $(METAL_REFERENCE)/keep.log
 	@echo "metal reference: 1.1 RTL with kept nets, log in $(METAL_REFERENCE)/synth.log"
@@ -21,7 +26,10 @@ $(METAL_REFERENCE)/$(TOP).v: $(ECO_DESIGN) flow/metal_keep.txt scripts/keep_nets
 		> $(METAL_REFERENCE)/synth.log 2>&1 || { tail -20 $(METAL_REFERENCE)/synth.log; exit 1; }
 
 # Find the layout's nets that the change reads, each proved equal to its reference net
-$(METAL_LAYOUT)/metal_matches.tcl: $(METAL_REFERENCE)/$(TOP).v $(SPARE_GATE_NETLIST) flow/metal_matches.txt scripts/eco_match.py
+$(METAL_STAMPS)/metal_matches.sha: $(METAL_REFERENCE)/$(TOP).v $(SPARE_GATE_NETLIST) FORCE
+	$(call content_stamp,$(METAL_REFERENCE)/$(TOP).v $(SPARE_GATE_NETLIST) flow/metal_matches.txt scripts/eco_match.py)
+
+$(METAL_LAYOUT)/metal_matches.tcl: $(METAL_STAMPS)/metal_matches.sha
 	@mkdir -p $(@D)
 	@echo "metal: matching nets, log in $(METAL_LAYOUT)/metal_matches.log"
 	@python3 scripts/eco_match.py --liberty $(KIT_SLOW_LIB) --reference $(METAL_REFERENCE)/$(TOP).v \
@@ -33,9 +41,12 @@ $(METAL_LAYOUT)/metal_matches.tcl: $(METAL_REFERENCE)/$(TOP).v $(SPARE_GATE_NETL
 metal-match: $(METAL_LAYOUT)/metal_matches.tcl
 
 # Rewire the used spare cells, stitch their flops into the chains, and take the changed nets off their wires
-$(METAL_LAYOUT)/metal_logic.odb: $(METAL_START).odb $(METAL_LAYOUT)/metal_matches.tcl $(METAL_SPARES) flow/metal_logic.tcl \
-		$(SPARE_LAYOUT)/extraction_spare_final/parasitics/slow_1p08V_125C.spef \
-		$(LAYOUT_COMMON) $(ROUTE_COMMON)
+$(METAL_STAMPS)/metal_logic.sha: $(METAL_START).odb $(METAL_LAYOUT)/metal_matches.tcl \
+		$(SPARE_LAYOUT)/extraction_spare_final/parasitics/slow_1p08V_125C.spef FORCE
+	$(call content_stamp,$(METAL_START).odb $(METAL_LAYOUT)/metal_matches.tcl $(METAL_SPARES) flow/metal_logic.tcl \
+		$(SPARE_LAYOUT)/extraction_spare_final/parasitics/slow_1p08V_125C.spef $(LAYOUT_COMMON) $(ROUTE_COMMON))
+
+$(METAL_LAYOUT)/metal_logic.odb: $(METAL_STAMPS)/metal_logic.sha
 	@echo "metal: spare cells, log in $(METAL_LAYOUT)/metal_logic.log"
 	@$(METAL_ENV) $(PNR_CMD) flow/metal_logic.tcl > $(METAL_LAYOUT)/metal_logic.log 2>&1 || \
 		{ tail -30 $(METAL_LAYOUT)/metal_logic.log; exit 1; }
@@ -44,14 +55,21 @@ $(METAL_LAYOUT)/metal_logic.odb: $(METAL_START).odb $(METAL_LAYOUT)/metal_matche
 metal-logic: $(METAL_LAYOUT)/metal_logic.odb
 
 # Route the changed nets with every other net held
-$(METAL_LAYOUT)/metal_final.odb: $(METAL_LAYOUT)/metal_logic.odb flow/metal_route.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON)
+$(METAL_STAMPS)/metal_final.sha: $(METAL_LAYOUT)/metal_logic.odb FORCE
+	$(call content_stamp,$(METAL_LAYOUT)/metal_logic.odb $(METAL_LAYOUT)/metal_changed_nets.txt flow/metal_route.tcl \
+		$(LAYOUT_COMMON) $(ROUTE_COMMON))
+
+$(METAL_LAYOUT)/metal_final.odb: $(METAL_STAMPS)/metal_final.sha
 	@echo "metal: routing, log in $(METAL_LAYOUT)/metal_final.log"
 	@$(METAL_ENV) METAL_FROM=metal_logic METAL_TO=metal_final $(PNR_CMD) flow/metal_route.tcl > $(METAL_LAYOUT)/metal_final.log 2>&1 || \
 		{ tail -30 $(METAL_LAYOUT)/metal_final.log; exit 1; }
 	@grep "^metal: [0-9]" $(METAL_LAYOUT)/metal_final.log
 
 # Merge a routed DEF with the cell and SRAM layouts
-$(METAL_LAYOUT)/metal_final.gds: $(METAL_LAYOUT)/metal_final.odb scripts/merge_gds.py
+$(METAL_STAMPS)/gds_metal_final.sha: $(METAL_LAYOUT)/metal_final.odb FORCE
+	$(call content_stamp,$(METAL_LAYOUT)/metal_final.def scripts/merge_gds.py)
+
+$(METAL_LAYOUT)/metal_final.gds: $(METAL_STAMPS)/gds_metal_final.sha
 	@echo "metal: $(@F)"
 	@$(LAYOUT_ENV) $(PYTHON_EXE) scripts/merge_gds.py $(METAL_LAYOUT)/metal_final.def $@ > $(METAL_LAYOUT)/merge_gds.log 2>&1 || \
 		(tail -20 $(METAL_LAYOUT)/merge_gds.log; exit 1)

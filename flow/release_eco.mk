@@ -139,7 +139,10 @@ check-eco-slices: $(ECO_ODB)
 	$(TEST_PYTHON) scripts/check_slices.py $(ECO_BASE_DIR)/slices.tsv $(ECO_DEF)
 	$(TEST_PYTHON) scripts/check_slices.py $(ECO_BASE_DIR)/audio_capture.tsv $(ECO_DEF)
 
-$(ECO_GATE_NETLIST): $(ECO_ODB) scripts/write_netlist.tcl
+$(ECO_GATE_DIR)/netlist.sha: $(ECO_ODB) FORCE
+	$(call content_stamp,$(ECO_ODB) scripts/write_netlist.tcl)
+
+$(ECO_GATE_NETLIST): $(ECO_GATE_DIR)/netlist.sha
 	@mkdir -p $(@D)
 	@$(LAYOUT_ENV) CHECKED_DB=$(ECO_ODB) NETLIST_OUT=$@ $(PNR_CMD) scripts/write_netlist.tcl > $(ECO_GATE_DIR)/netlist.log 2>&1 || \
 		{ tail -20 $(ECO_GATE_DIR)/netlist.log; exit 1; }

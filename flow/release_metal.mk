@@ -26,7 +26,16 @@ METAL_SPEF := $(METAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef $(METAL_EXTRAC
 # Extract a metal layout with the 1.3 configuration
 # The configuration names its DEF and GDS under build/metal/layout, so the rule
 # serves only the layouts of that folder.
-$(METAL_LAYOUT_DIR)/extraction_%/parasitics/slow_1p08V_125C.spef $(METAL_LAYOUT_DIR)/extraction_%/parasitics/fast_1p32V_m40C.spef &: $(METAL_LAYOUT_DIR)/%.gds $(METAL_DESIGN) $(METAL_NETLIST)
+# It reruns only when the DEF, the merge, the design or the configuration changes.
+METAL_STAMPS := $(METAL_BUILD)/stamps
+.PRECIOUS: $(METAL_STAMPS)/extraction_%.sha
+$(METAL_STAMPS)/extraction_$(METAL_LAYOUT_NAME).sha:
+
+$(METAL_STAMPS)/extraction_%.sha: $(METAL_LAYOUT_DIR)/%.gds $(METAL_DESIGN) $(METAL_NETLIST) FORCE
+	$(call content_stamp,$(METAL_LAYOUT_DIR)/$*.def $(METAL_STAMPS)/gds_$*.sha $(METAL_DESIGN) $(METAL_NETLIST) \
+		$(METAL_CONFIG) $(EXTRACTION_COMMON),$(SIGNOFF_VERSION))
+
+$(METAL_LAYOUT_DIR)/extraction_%/parasitics/slow_1p08V_125C.spef $(METAL_LAYOUT_DIR)/extraction_%/parasitics/fast_1p32V_m40C.spef &: $(METAL_STAMPS)/extraction_%.sha
 	@echo "metal: sign-off extraction of $*"
 	@signoff run $(METAL_CONFIG) -D layout=$* --only parasitics --out $(METAL_LAYOUT_DIR)/extraction_$* > $(METAL_LAYOUT_DIR)/extraction_$*.log 2>&1; \
 		tail -3 $(METAL_LAYOUT_DIR)/extraction_$*.log
@@ -105,7 +114,10 @@ check-metal-slices: $(METAL_ODB)
 	$(TEST_PYTHON) scripts/check_slices.py $(METAL_BASE_DIR)/slices.tsv $(METAL_DEF) $(METAL_SLICE_LIMIT)
 	$(TEST_PYTHON) scripts/check_slices.py $(METAL_BASE_DIR)/audio_capture.tsv $(METAL_DEF) $(METAL_SLICE_LIMIT)
 
-$(METAL_GATE_NETLIST): $(METAL_ODB) scripts/write_netlist.tcl
+$(METAL_GATE_DIR)/netlist.sha: $(METAL_ODB) FORCE
+	$(call content_stamp,$(METAL_ODB) scripts/write_netlist.tcl)
+
+$(METAL_GATE_NETLIST): $(METAL_GATE_DIR)/netlist.sha
 	@mkdir -p $(@D)
 	@$(LAYOUT_ENV) CHECKED_DB=$(METAL_ODB) NETLIST_OUT=$@ $(PNR_CMD) scripts/write_netlist.tcl > $(METAL_GATE_DIR)/netlist.log 2>&1 || \
 		{ tail -20 $(METAL_GATE_DIR)/netlist.log; exit 1; }

@@ -19,7 +19,16 @@ SPARE_SPEF := $(SPARE_EXTRACTION)/parasitics/slow_1p08V_125C.spef $(SPARE_EXTRAC
 # Extract a spare layout with the 1.2 configuration
 # The configuration names its DEF and GDS under build/spare/layout, so the rule
 # serves only the layouts of that folder.
-$(SPARE_LAYOUT_DIR)/extraction_%/parasitics/slow_1p08V_125C.spef $(SPARE_LAYOUT_DIR)/extraction_%/parasitics/fast_1p32V_m40C.spef &: $(SPARE_LAYOUT_DIR)/%.gds $(ECO_DESIGN) $(ECO_NETLIST)
+# It reruns only when the DEF, the merge, the design or the configuration changes.
+SPARE_STAMPS := $(SPARE_BUILD)/stamps
+.PRECIOUS: $(SPARE_STAMPS)/extraction_%.sha
+$(SPARE_STAMPS)/extraction_$(SPARE_LAYOUT_NAME).sha:
+
+$(SPARE_STAMPS)/extraction_%.sha: $(SPARE_LAYOUT_DIR)/%.gds $(ECO_DESIGN) $(ECO_NETLIST) FORCE
+	$(call content_stamp,$(SPARE_LAYOUT_DIR)/$*.def $(SPARE_STAMPS)/gds_$*.sha $(ECO_DESIGN) $(ECO_NETLIST) \
+		$(SPARE_CONFIG) $(EXTRACTION_COMMON),$(SIGNOFF_VERSION))
+
+$(SPARE_LAYOUT_DIR)/extraction_%/parasitics/slow_1p08V_125C.spef $(SPARE_LAYOUT_DIR)/extraction_%/parasitics/fast_1p32V_m40C.spef &: $(SPARE_STAMPS)/extraction_%.sha
 	@echo "spare: sign-off extraction of $*"
 	@signoff run $(SPARE_CONFIG) -D layout=$* --only parasitics --out $(SPARE_LAYOUT_DIR)/extraction_$* > $(SPARE_LAYOUT_DIR)/extraction_$*.log 2>&1; \
 		tail -3 $(SPARE_LAYOUT_DIR)/extraction_$*.log
@@ -96,7 +105,10 @@ check-spare-slices: $(SPARE_ODB)
 	$(TEST_PYTHON) scripts/check_slices.py $(SPARE_BASE_DIR)/slices.tsv $(SPARE_DEF) $(SPARE_SLICE_LIMIT)
 	$(TEST_PYTHON) scripts/check_slices.py $(SPARE_BASE_DIR)/audio_capture.tsv $(SPARE_DEF) $(SPARE_SLICE_LIMIT)
 
-$(SPARE_GATE_NETLIST): $(SPARE_ODB) scripts/write_netlist.tcl
+$(SPARE_GATE_DIR)/netlist.sha: $(SPARE_ODB) FORCE
+	$(call content_stamp,$(SPARE_ODB) scripts/write_netlist.tcl)
+
+$(SPARE_GATE_NETLIST): $(SPARE_GATE_DIR)/netlist.sha
 	@mkdir -p $(@D)
 	@$(LAYOUT_ENV) CHECKED_DB=$(SPARE_ODB) NETLIST_OUT=$@ $(PNR_CMD) scripts/write_netlist.tcl > $(SPARE_GATE_DIR)/netlist.log 2>&1 || \
 		{ tail -20 $(SPARE_GATE_DIR)/netlist.log; exit 1; }

@@ -21,12 +21,28 @@ global_place_INPUTS := $(LAYOUT_DIR)/scan_stitch.odb flow/timing.tcl $(LAYOUT_SD
 detail_place_INPUTS := $(LAYOUT_DIR)/global_place.odb flow/timing.tcl $(LAYOUT_SDC_FILES)
 LAYOUT_STAGES := floorplan macros pins power_grid slices scan_stitch global_place detail_place
 
+# Content stamps of the layout
+# A stamp lists the hash of each input and is rewritten only when one changes.
+# A SPEF is hashed without its *DATE line, which every extraction rewrites.
+hash_files = for file in $(1); do \
+		test -f $$file || { echo "stamp: $$file is missing" >&2; exit 1; }; \
+		case $$file in \
+		*.spef) echo "$$(sed '/^\*DATE /d' $$file | sha256sum | cut -c1-64)  $$file" ;; \
+		*) sha256sum $$file ;; \
+		esac; \
+	done
+
+# Stamp files and an optional line of text, such as a tool version
+define content_stamp
+	@mkdir -p $(@D)
+	@( $(call hash_files,$(1)); $(if $(2),echo '$(2)';) ) > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
 # Rerun a stage only when the content of its inputs changes
 define layout_stage
 $(LAYOUT_DIR)/stamps/$(1).sha: layout_inputs $$($(1)_INPUTS) flow/$(1).tcl $(LAYOUT_COMMON)
-	@mkdir -p $$(@D)
-	@sha256sum $$(filter-out layout_inputs,$$^) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	$$(call content_stamp,$$(filter-out layout_inputs,$$^))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/stamps/$(1).sha
 	@echo "layout: $(1)"
@@ -73,7 +89,21 @@ $(eval $(call layout_stage,eco))
 $(eval $(call layout_stage,eco_second))
 $(eval $(call layout_stage,eco_third))
 
-$(LAYOUT_DIR)/extraction_%/parasitics/slow_1p08V_125C.spef $(LAYOUT_DIR)/extraction_%/parasitics/fast_1p32V_m40C.spef &: $(LAYOUT_DIR)/%.gds
+# Extract again only when the DEF, the merge or the configuration changes
+# The GDS holds the date of its merge, so the merge's stamp stands in for it.
+SIGNOFF_VERSION = $(shell signoff --version 2>&1 | head -1)
+EXTRACTION_COMMON := signoff/$(TOP)_common.toml signoff/$(TOP).limits.toml signoff/power_sources.toml $(LAYOUT_SDC_FILES)
+EXTRACTION_INPUTS := signoff/$(TOP).toml design.json $(EXTRACTION_COMMON)
+.PRECIOUS: $(LAYOUT_DIR)/stamps/gds_%.sha $(LAYOUT_DIR)/stamps/extraction_%.sha
+
+# Name the stamps of the extracted layouts, or make takes them for intermediate
+# files and extracts a second time for the fast-corner SPEF.
+$(foreach layout,final eco eco_second eco_third,$(LAYOUT_DIR)/stamps/extraction_$(layout).sha):
+
+$(LAYOUT_DIR)/stamps/extraction_%.sha: $(LAYOUT_DIR)/%.gds FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/$*.def $(LAYOUT_DIR)/stamps/gds_$*.sha $(EXTRACTION_INPUTS),$(SIGNOFF_VERSION))
+
+$(LAYOUT_DIR)/extraction_%/parasitics/slow_1p08V_125C.spef $(LAYOUT_DIR)/extraction_%/parasitics/fast_1p32V_m40C.spef &: $(LAYOUT_DIR)/stamps/extraction_%.sha
 	@echo "layout: sign-off extraction of $*"
 	@signoff run signoff/$(TOP).toml -D layout=$* --only parasitics --out $(LAYOUT_DIR)/extraction_$* > $(LAYOUT_DIR)/extraction_$*.log 2>&1; \
 		tail -3 $(LAYOUT_DIR)/extraction_$*.log
@@ -86,7 +116,10 @@ eco: $(LAYOUT_DIR)/eco_third.odb
 gds: $(LAYOUT_DIR)/eco_third.gds
 
 # Merge a routed DEF with the cell and SRAM layouts
-$(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.odb scripts/merge_gds.py
+$(LAYOUT_DIR)/stamps/gds_%.sha: $(LAYOUT_DIR)/%.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/$*.def scripts/merge_gds.py)
+
+$(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/stamps/gds_%.sha
 	@echo "layout: $(@F)"
 	@$(LAYOUT_ENV) $(PYTHON_EXE) scripts/merge_gds.py $(LAYOUT_DIR)/$*.def $@ > $(LAYOUT_DIR)/merge_gds_$*.log 2>&1 || \
 		(tail -20 $(LAYOUT_DIR)/merge_gds_$*.log; exit 1)
