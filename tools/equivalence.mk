@@ -10,12 +10,21 @@ EQUIV_REFERENCE_CMD = gatesyn ref --top $(TOP) -G NUM_SIMD_REGS=$(NUM_SIMD_REGS)
 equiv_comma := ,
 equiv_space := $(subst ,, )
 
-.PHONY: check-equivalence
+.PHONY: check-equivalence check-power-equivalence
+
+# The same proof on the placed layout of release 1.4 and its RTL
+# The settings are private, so the layout that the check needs is built with its own.
+check-power-equivalence: private EQUIV_DIR = $(POWER_BUILD)/equivalence
+check-power-equivalence: private LAYOUT_DIR = $(POWER_LAYOUT)
+check-power-equivalence: private LAYOUT_ENV = $(POWER_LAYOUT_ENV) PNR_THREADS=$(PNR_THREADS)
+check-power-equivalence: private RTL_FILES = $(POWER_RTL_FILES_14)
+check-power-equivalence: $(POWER_LAYOUT)/detail_place.odb
 
 # Prove the netlist of the last layout stage equal to the RTL
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level down.
 check-equivalence: $(LAYOUT_DIR)/detail_place.odb
+check-equivalence check-power-equivalence:
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/inputs
 	@echo "equivalence: writing the netlist of $(LAYOUT_DIR)/detail_place.odb"
