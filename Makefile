@@ -111,6 +111,12 @@ include flow/metal_checks.mk
 # Power analysis of the routed 1.3 layout, the reason for the 1.4 changes
 include flow/power_analysis.mk
 
+# Release 1.4 power-recovery respin, a new implementation of the 1.3 function
+include flow/power_source.mk
+include flow/power_layout.mk
+include flow/power_checks.mk
+include flow/release_power.mk
+
 clean:
 	rm -rf $(BUILD)
 
@@ -119,7 +125,8 @@ clean:
 # make of their own with -k, so a failed step stops only the steps that need
 # its results, and the summary counts the rest.
 CI_DIR := build/ci
-CI_STEPS := signoff model cases crossing synth place flow equivalence early floorplan slices eco spare metal
+CI_STEPS := signoff model cases crossing synth place flow equivalence early floorplan slices eco spare metal \
+	power power-place power-equivalence
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 ECO_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 # The 1.2 step runs the lock alone, because design and bench would repeat the 1.1
@@ -128,6 +135,9 @@ SPARE_SIGNOFF_CHECKS ?= lock
 # The 1.3 step runs its own crossing testbench too, and leaves out the checks of
 # the layout, which needs the routed 1.2 layout that CI does not build.
 METAL_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+# Release 1.4 is the design now being worked on: its lock, design and bench, its
+# crossing testbench, and its flow through placement with the equivalence check.
+POWER_SIGNOFF_CHECKS ?= lock,design,bench
 SIGNOFF_THREADS ?= 4
 TEST_PYTHON ?= python3
 FLOW_CHECK_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
@@ -215,6 +225,16 @@ ci-metal:
 	$(call ci_step,metal,$(MAKE) --no-print-directory metal-source && $(MAKE) --no-print-directory check-metal-crossing && \
 		signoff run $(METAL_CONFIG) -j $(SIGNOFF_THREADS) --only $(METAL_SIGNOFF_CHECKS) --out $(CI_DIR)/metal_signoff)
 
+ci-power:
+	$(call ci_step,power,$(MAKE) --no-print-directory power-source && $(MAKE) --no-print-directory check-power-crossing && \
+		signoff run $(POWER_CONFIG) -j $(SIGNOFF_THREADS) --only $(POWER_SIGNOFF_CHECKS) --out $(CI_DIR)/power_signoff)
+
+ci-power-place:
+	$(call ci_step,power-place,$(MAKE) --no-print-directory power-place)
+
+ci-power-equivalence: ci-power-place
+	$(call ci_step,power-equivalence,$(MAKE) --no-print-directory check-power-equivalence)
+
 # Test cases as the generator writes them
 # The generator rewrites tests/cases in place, so it runs on a copy and the
 # copy is compared with the committed cases.
@@ -283,7 +303,9 @@ check-x: $(GATE_NETLIST)
 # Rebuilds every stage from the sources, writes the supply feed points for the
 # routed grid, runs the sign-off command and then the project's own checks.
 # Release 1.0 comes first, then the ECO of release 1.1 on its layout, then the
-# spare cells of release 1.2 on that, and a failure of one still lets the next run.
+# spare cells of release 1.2 on that, the metal-only change of release 1.3 on
+# that, and the new implementation of release 1.4 last. A failure of one still
+# lets the next run.
 SIGNOFF_DIR ?= build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
 
@@ -295,6 +317,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
+	$(MAKE) --no-print-directory power-signoff || status=1; \
 	test $$status -eq 0
 
 power-sources: $(LAYOUT_DIR)/eco_third.odb

@@ -248,7 +248,7 @@ global_route -allow_congestion
 set ::clock_tree_built 1
 set clock_name [get_name [lindex [get_property [get_ports [$port_net getName]] clocks] 0]]
 lassign $macro_clock_advance least_advance most_advance
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < $macro_clock_rounds} {incr round} {
     estimate_parasitics -global_routing
     set advances [stack_advances slow]
     set moved 0

@@ -84,6 +84,23 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set core_width [expr {ceil($width / $site_width) * $site_width}]
 set core_height [expr {ceil($aspect_ratio * $core_width / $row_height) * $row_height}]
+
+# Keep the outline of the layout named by FLOORPLAN_OUTLINE, when the 1.4 rules give one
+# A new netlist of the same function sizes to a slightly different core, and the
+# outline, the SRAM places and the pins of release 1.3 are frozen.
+if {[info exists ::env(FLOORPLAN_OUTLINE)]} {
+    set outline [open $::env(FLOORPLAN_OUTLINE)]
+    while {[gets $outline line] >= 0} {
+        regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> outline_units
+        if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> die_x die_y]} {
+            break
+        }
+    }
+    close $outline
+    set core_width [expr {$die_x / double($outline_units) - 2 * $core_margin_x}]
+    set core_height [expr {$die_y / double($outline_units) - 2 * $core_margin_y}]
+    puts [format "floorplan: outline of %s, core %.2f x %.2f um" $::env(FLOORPLAN_OUTLINE) $core_width $core_height]
+}
 set blocked [blocked_area $core_width]
 set placeable [expr {$core_width * $core_height - $blocked}]
 

@@ -40,7 +40,49 @@ set_io_pin_constraint -region bottom:0-$west_end \
 set_io_pin_constraint -region bottom:$east_start-[microns [[$block getDieArea] xMax]] \
     -pin_names [get_ports [list scan_in[$core_chain_count] scan_out[$core_chain_count]]]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10
+# Copy the signal pins of the layout named by PINS_FROM, when the 1.4 rules give one
+# The placer orders pins by the places of their cells, which a new netlist
+# changes, and the pins of release 1.3 are frozen in place and layer.
+if {[info exists ::env(PINS_FROM)]} {
+    set tech [ord::get_db_tech]
+    set copied 0
+    set inside 0
+    set name ""
+    set boxes {}
+    set file [open $::env(PINS_FROM)]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units] && $units != [$block getDefUnits]} {
+            error "pins: $::env(PINS_FROM) has $units units to the micron, the database [$block getDefUnits]"
+        } elseif {[string match "PINS *" $line]} {
+            set inside 1
+        } elseif {[string match "END PINS*" $line]} {
+            break
+        } elseif {!$inside} {
+            continue
+        } elseif {[regexp {^\s*- (\S+) } $line -> name]} {
+            set boxes {}
+            set signal [expr {![string match "*+ SPECIAL*" $line]}]
+        } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+            lappend boxes [list $layer $x0 $y0 $x1 $y1]
+        } elseif {$signal && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $line -> status x y]} {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "pins: no port $name in the design"
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            foreach box $boxes {
+                lassign $box layer x0 y0 x1 y1
+                odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+            }
+            $bpin setPlacementStatus $status
+            incr copied
+        }
+    }
+    close $file
+    puts "pins: $copied signal pins copied from $::env(PINS_FROM)"
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10
+}
 
 write_db $results/pins.odb
 write_def $results/pins.def

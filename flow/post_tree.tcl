@@ -155,6 +155,10 @@ foreach inst [$block getInsts] {
         if {$value eq "" || $repeater} {
             continue
         }
+        # Leave the designed-in spare cells of release 1.4 on the ties of their group
+        if {[info exists ::env(DESIGNED_SPARES)] && [string match spare_* [$inst getName]]} {
+            continue
+        }
         lassign [$pin getAvgXY] found x y
         set tile [list $value [expr {int($x / ($tie_reach * $dbu))}] [expr {int($y / ($tie_reach * $dbu))}]]
         dict lappend groups $tile [list $pin $x $y]

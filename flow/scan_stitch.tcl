@@ -8,6 +8,12 @@ set block [ord::get_db_block]
 # Place roughly so that the chains can follow the cells
 global_placement -density $place_density
 
+# Add the designed-in spare cells of release 1.4 before the flops are sorted
+# Only the 1.4 rules set DESIGNED_SPARES, so earlier layouts stitch as before.
+if {[info exists ::env(DESIGNED_SPARES)]} {
+    source [file join [file dirname [info script]] spare_designed.tcl]
+}
+
 # Return the clock port behind a clock net, through buffers and clock gates
 proc clock_port {net} {
     global clock_of_net

@@ -83,6 +83,8 @@ set macro_clock_advance {0.70 0.80}
 set macro_stack_reach 100.0
 set macro_clock_grid 10.0
 set macro_clock_spacing 800.0
+# Rounds of the SRAM advance loop. 1.0 settles in three, and the deeper tree of 1.4 needs more.
+set macro_clock_rounds 12
 
 # Clock tree of release 1.4
 # The slew aim at the registers rises to the tree builder's cap of twice the libraries' pace (167 ps for the

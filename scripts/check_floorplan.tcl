@@ -369,10 +369,13 @@ if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
 # Count the scan flops, less the spare flops held out of scan
 # The specification's scan rule leaves out a spare_* cell only when both its SCD
 # and its SCE are on tie nets, so a spare flop with either pin elsewhere still counts.
-# A used spare flop is a logic flop and always counts.
+# A used spare flop is a logic flop and always counts. Spares designed in by the
+# flow are chained from the start, so each of their flops counts too.
+set designed [expr {[info exists ::env(DESIGNED_SPARES)] && $::env(DESIGNED_SPARES) ne ""}]
 set scan_flops 0
 set spare_flops 0
 set used_flops {}
+set designed_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} {
         continue
@@ -380,13 +383,20 @@ foreach inst [$block getInsts] {
     if {[$inst getName] in $used_spares} {
         lappend used_flops [$inst getName]
         incr scan_flops
+    } elseif {$designed && [string match spare_* [$inst getName]]} {
+        lappend designed_flops [$inst getName]
+        incr scan_flops
     } elseif {[string match spare_* [$inst getName]] && [tied [$inst findITerm SCD]] && [tied [$inst findITerm SCE]]} {
         incr spare_flops
     } else {
         incr scan_flops
     }
 }
-puts "check floorplan: $spare_flops spare flops with tied SCD and SCE left out of the scan counts"
+if {$designed} {
+    puts "check floorplan: [llength $designed_flops] designed-in spare flops counted as logic flops"
+} else {
+    puts "check floorplan: $spare_flops spare flops with tied SCD and SCE left out of the scan counts"
+}
 if {[llength $used_spares] > 0} {
     puts "check floorplan: [llength $used_flops] used spare flops counted as logic flops: $used_flops"
 }
@@ -394,6 +404,7 @@ if {[llength $used_spares] > 0} {
 # Trace every chain from its scan input to its scan output
 set chained 0
 set lengths {}
+set clock_lengths [dict create]
 for {set chain 0} {$chain <= $core_chain_count} {incr chain} {
     set expected_clock [expr {$chain < $core_chain_count ? "core_clk" : "fabric_clk"}]
     set loads [scan_loads [[$block findBTerm $scan_in_port\[$chain\]] getNet]]
@@ -420,8 +431,21 @@ for {set chain 0} {$chain <= $core_chain_count} {incr chain} {
     if {$chain < $core_chain_count} {
         lappend lengths $length
     }
+    dict lappend clock_lengths $expected_clock $length
 }
 result "chain coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains"
+
+# Check every designed-in spare flop on a chain
+if {$designed} {
+    set off_chain {}
+    foreach name $designed_flops {
+        if {![info exists chain_of($name)]} {
+            lappend off_chain $name
+        }
+    }
+    result "designed spare flops on chains" [expr {[llength $designed_flops] > 0 && [llength $off_chain] == 0}] \
+        "[llength $designed_flops] spare flops, off every chain: $off_chain"
+}
 
 # Check every used spare flop on the chain that the table gives
 if {[llength $used_spares] > 0} {
@@ -438,7 +462,15 @@ if {[llength $used_spares] > 0} {
         "[llength $used_flops] used spare flops, misplaced: [join $misplaced {; }]"
 }
 set lengths [lsort -integer $lengths]
-result "chain balance" [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1}] "core chains of [lindex $lengths 0] to [lindex $lengths end] flops"
+if {$designed} {
+    dict for {clock clock_chains} $clock_lengths {
+        set clock_chains [lsort -integer $clock_chains]
+        result "chain balance $clock" [expr {[lindex $clock_chains end] - [lindex $clock_chains 0] <= 1}] \
+            "shortest [lindex $clock_chains 0] and longest [lindex $clock_chains end] flops in [llength $clock_chains] chains"
+    }
+} else {
+    result "chain balance" [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1}] "core chains of [lindex $lengths 0] to [lindex $lengths end] flops"
+}
 
 # Check the scan enable tree and the clock gates' test enable
 set enable_sinks 0

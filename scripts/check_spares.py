@@ -12,6 +12,8 @@ import numpy as np
 TIE_MASTERS = ("sg13g2_tielo", "sg13g2_tiehi")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 SPARE_NAME = re.compile(r"^spare_(g\d+)_([a-z0-9]+)_(\d+)$")
+REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+RESET_PORTS = {"fabric_clk": "fabric_rst_n"}
 
 
 class ParseError(Exception):
@@ -478,6 +480,182 @@ def check_used(report, used, labels, design, components, macros, net_of, drivers
         report.say(f"used flops without a chain line: {' '.join(off_chain)}")
 
 
+# Check the spares that the flow designs in, whose flops are wired like the registers of their domain
+def check_designed(report, design, components, macros, net_of, drivers, loads, plan, free_spares, flops, used_names, core_chains):
+    nets = design["nets"]
+    port_net = {pin: net for net, connections in nets.items() for inst, pin in connections if inst == "PIN"}
+    free_flops = [name for name in flops if name not in used_names]
+    gates = [name for name in free_spares if name not in flops]
+
+    def repeater(inst):
+        return inst != "PIN" and REPEATER.match(components[inst]["master"]) is not None
+
+    def output_net(inst):
+        pins = outputs(macros, components[inst]["master"])
+        return net_of[inst].get(pins[0]) if len(pins) == 1 else None
+
+    # Follow a net back through buffers and inverters to the net that a port or another cell drives
+    def source(net):
+        inversions = 0
+        for _ in range(64):
+            sources = drivers(nets[net])
+            if len(sources) != 1 or not repeater(sources[0][0]):
+                return net, sources, inversions
+            inversions += components[sources[0][0]]["master"].startswith("sg13g2_inv")
+            net = net_of[sources[0][0]].get("A")
+            if net is None:
+                return None, [], inversions
+        raise ParseError(f"no source within 64 repeaters of {net}")
+
+    def describe(sources):
+        return " ".join(f"{inst}/{pin}" for inst, pin in sources) or "nothing"
+
+    # Return the clock port behind a clock net, through buffers, inverters and clock gates
+    clock_ports = {}
+
+    def clock_port(net):
+        if net not in clock_ports:
+            root, sources, _ = source(net)
+            clock_ports[net] = None
+            ports = [pin for inst, pin in nets[root] if inst == "PIN"] if root else []
+            if ports:
+                clock_ports[net] = ports[0]
+            elif len(sources) == 1 and sources[0][1] == "GCLK" and net_of[sources[0][0]].get("CLK"):
+                clock_ports[net] = clock_port(net_of[sources[0][0]]["CLK"])
+        return clock_ports[net]
+
+    # Return the scan inputs and scan output ports that a net reaches through repeaters
+    def scan_sinks(net):
+        sinks = []
+        for inst, pin in loads(nets[net]):
+            if inst == "PIN":
+                if pin.startswith("scan_out["):
+                    sinks.append((inst, pin))
+            elif pin == "SCD":
+                sinks.append((inst, pin))
+            elif repeater(inst) and output_net(inst):
+                sinks.extend(scan_sinks(output_net(inst)))
+        return sinks
+
+    # Gate outputs unloaded
+    loaded = []
+    for name in gates:
+        for pin in outputs(macros, components[name]["master"]):
+            net = net_of[name].get(pin)
+            if net is not None and loads(nets[net]):
+                sinks = loads(nets[net])
+                loaded.append(f"{name}/{pin} on {net} with {len(sinks)} loads ({' '.join(f'{inst}/{sink}' for inst, sink in sinks[:3])})")
+    report.result("spare gate outputs unloaded", not loaded, f"{len(gates)} gates, {len(loaded)} loaded {'; '.join(loaded[:6])}")
+
+    # Flop clocks straight from the group's clock port
+    gated = []
+    for name in free_flops:
+        clock = plan["groups"][SPARE_NAME.match(name).group(1)]["clock"]
+        net = net_of[name].get("CLK")
+        root, sources, inversions = source(net) if net else (None, [], 0)
+        if root is None or sources or ("PIN", clock) not in nets[root] or inversions % 2:
+            gated.append(f"{name}/CLK on {net} comes from {describe(sources) if sources else root} "
+                         f"through {inversions} inverters, planned {clock}")
+    report.result("spare flop clocks free-running", not gated,
+                  f"{len(free_flops)} flops on buffers and inverter pairs from their clock port {'; '.join(gated[:6])}")
+
+    # Scan enables on the scan_en tree
+    enable = port_net.get("scan_en")
+    if enable is None:
+        raise ParseError("no net on the scan_en port")
+    off_tree = []
+    for name in free_flops:
+        net = net_of[name].get("SCE")
+        root, sources, inversions = source(net) if net else (None, [], 0)
+        if root != enable or inversions % 2:
+            off_tree.append(f"{name}/SCE on {net} from {describe(sources) if sources else root}, {inversions} inverters")
+    report.result("spare flop scan enables", not off_tree, f"{len(free_flops)} flops, {len(off_tree)} off the scan_en tree {'; '.join(off_tree[:6])}")
+
+    # Trace the chains from their scan inputs
+    previous_of = {}
+    chain_of = {}
+    broken = []
+    for chain in range(core_chains + 1):
+        port = f"scan_in[{chain}]"
+        if port not in port_net:
+            raise ParseError(f"no net on the {port} port")
+        previous = ("PIN", port)
+        sinks = scan_sinks(port_net[port])
+        while len(sinks) == 1 and sinks[0][0] != "PIN" and sinks[0][0] not in chain_of:
+            inst = sinks[0][0]
+            chain_of[inst] = chain
+            previous_of[inst] = previous
+            previous = (inst, "Q")
+            sinks = scan_sinks(net_of[inst]["Q"]) if net_of[inst].get("Q") else []
+        if sinks != [("PIN", f"scan_out[{chain}]")]:
+            broken.append(f"chain {chain} ends after {previous[0]} on {describe(sinks)}")
+
+    # Spare flops on a chain of their clock, Q loaded by the next scan input alone
+    misplaced = []
+    for name in free_flops:
+        clock = plan["groups"][SPARE_NAME.match(name).group(1)]["clock"]
+        allowed = range(core_chains) if clock == "core_clk" else [core_chains]
+        if name not in chain_of:
+            misplaced.append(f"{name} on no chain")
+            continue
+        if chain_of[name] not in allowed:
+            misplaced.append(f"{name} on chain {chain_of[name]}, a {clock} flop")
+        root, sources, _ = source(net_of[name]["SCD"]) if net_of[name].get("SCD") else (None, [], 0)
+        inst, pin = previous_of[name]
+        if root is None or (inst == "PIN" and ("PIN", pin) not in nets[root]) or (inst != "PIN" and sources != [(inst, pin)]):
+            misplaced.append(f"{name}/SCD from {describe(sources) if sources else root}, chain has {inst}/{pin} before it")
+        pending = [net_of[name]["Q"]] if net_of[name].get("Q") else []
+        ends = []
+        strangers = []
+        while pending:
+            for inst, pin in loads(nets[pending.pop()]):
+                if (inst == "PIN" and pin.startswith("scan_out[")) or (inst != "PIN" and pin == "SCD"):
+                    ends.append(f"{inst}/{pin}")
+                elif inst != "PIN" and repeater(inst) and output_net(inst):
+                    pending.append(output_net(inst))
+                else:
+                    strangers.append(f"{inst}/{pin}")
+        if len(ends) != 1 or strangers:
+            misplaced.append(f"{name}/Q drives {' '.join(ends) or 'no scan input'}, other loads {' '.join(strangers[:4]) or 'none'}")
+    report.result("spare flops on scan chains", not misplaced and not broken,
+                  f"{len(free_flops)} flops, {len(chain_of)} flops on {core_chains + 1} chains {'; '.join((broken + misplaced)[:6])}")
+
+    # Reset of each clock domain, from the other registers of that clock
+    # The bus domain resets from its own port. The core's reset is the root that
+    # most of its reset registers share, found through the buffers of its tree.
+    counts = collections.defaultdict(collections.Counter)
+    for name, info in components.items():
+        pins = macros[info["master"]]["pins"]
+        if name.startswith("spare_") or "CLK" not in pins or "RESET_B" not in pins:
+            continue
+        clock = clock_port(net_of[name]["CLK"]) if net_of[name].get("CLK") else None
+        root, sources, inversions = source(net_of[name]["RESET_B"]) if net_of[name].get("RESET_B") else (None, [], 0)
+        if clock is None or root is None or (sources and components[sources[0][0]]["master"] in TIE_MASTERS):
+            continue
+        counts[clock][(root, inversions % 2)] += 1
+    resets = {}
+    for clock in sorted({group["clock"] for group in plan["groups"].values()}):
+        if not counts[clock]:
+            raise ParseError(f"no reset register on {clock}")
+        if clock in RESET_PORTS:
+            if RESET_PORTS[clock] not in port_net:
+                raise ParseError(f"no net on the {RESET_PORTS[clock]} port")
+            resets[clock] = (port_net[RESET_PORTS[clock]], 0)
+        else:
+            resets[clock] = counts[clock].most_common(1)[0][0]
+        share = counts[clock][resets[clock]]
+        report.say(f"{clock}: reset {resets[clock][0]}, on {share} of {sum(counts[clock].values())} reset registers")
+    off_reset = []
+    for name in free_flops:
+        clock = plan["groups"][SPARE_NAME.match(name).group(1)]["clock"]
+        net = net_of[name].get("RESET_B")
+        root, sources, inversions = source(net) if net else (None, [], 0)
+        if (root, inversions % 2) != resets[clock]:
+            off_reset.append(f"{name}/RESET_B on {net} from {describe(sources) if sources else root}, {inversions} inverters, "
+                             f"{clock} resets from {resets[clock][0]}")
+    report.result("spare flop resets", not off_reset, f"{len(free_flops)} flops on their domain's reset {'; '.join(off_reset[:6])}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the spare cells of a layout against the spare plan")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -492,6 +670,8 @@ def main():
     parser.add_argument("--used", help="used-spare table of a metal-only change")
     parser.add_argument("--nets", help="labels and nets of the layout that the used-spare table names")
     parser.add_argument("--core-chains", type=int, default=7, help="number of core_clk scan chains; the fabric_clk chain follows them")
+    parser.add_argument("--designed", action="store_true",
+                        help="spares designed in by the flow: flops clocked by the tree, on the chains and on their domain's reset")
     arguments = parser.parse_args()
     if bool(arguments.used) != bool(arguments.nets):
         parser.error("--used and --nets go together")
@@ -570,10 +750,16 @@ def main():
     unused = "unused " if used else ""
 
     # Tied inputs
+    # A designed-in flop keeps only D on its tie, since its scan and reset pins are wired like a register's.
+    def held_inputs(name):
+        if arguments.designed and "CLK" in macros[components[name]["master"]]["pins"]:
+            return ["D"]
+        return tied_inputs(macros, components[name]["master"])
+
     untied = []
     for name in free_spares:
         group = SPARE_NAME.match(name).group(1)
-        for pin in tied_inputs(macros, components[name]["master"]):
+        for pin in held_inputs(name):
             net = net_of[name].get(pin)
             if net is None:
                 untied.append(f"{name}/{pin} unconnected")
@@ -639,27 +825,31 @@ def main():
     report.result("spare flop clocks", not bad_clocks,
                   f"{len(flops)} flops on {len(leaves)} leaves, largest leaf {widest_leaf} sinks {'; '.join(bad_clocks[:6])}")
 
-    # Unloaded outputs and no scan
-    loaded = []
-    for name in free_spares:
-        for pin in outputs(macros, components[name]["master"]):
-            net = net_of[name].get(pin)
+    # Unloaded outputs and scan pins
+    if arguments.designed:
+        check_designed(report, design, components, macros, net_of, drivers, loads, plan, free_spares, flops, used_names,
+                       arguments.core_chains)
+    else:
+        loaded = []
+        for name in free_spares:
+            for pin in outputs(macros, components[name]["master"]):
+                net = net_of[name].get(pin)
+                if net is not None and loads(design["nets"][net]):
+                    sinks = loads(design["nets"][net])
+                    loaded.append(f"{name}/{pin} on {net} with {len(sinks)} loads ({' '.join(f'{inst}/{sink}' for inst, sink in sinks[:3])})")
+        report.result(f"{unused}spare outputs unloaded", not loaded, f"{len(loaded)} loaded {'; '.join(loaded[:6])}")
+        chained = []
+        free_flops = [name for name in flops if name not in used_names]
+        for name in free_flops:
+            for pin in ("SCD", "SCE"):
+                net = net_of[name].get(pin)
+                sources = drivers(design["nets"][net]) if net else []
+                if net is None or len(sources) != 1 or components[sources[0][0]]["master"] not in TIE_MASTERS:
+                    chained.append(f"{name}/{pin} on {net}")
+            net = net_of[name].get("Q")
             if net is not None and loads(design["nets"][net]):
-                sinks = loads(design["nets"][net])
-                loaded.append(f"{name}/{pin} on {net} with {len(sinks)} loads ({' '.join(f'{inst}/{sink}' for inst, sink in sinks[:3])})")
-    report.result(f"{unused}spare outputs unloaded", not loaded, f"{len(loaded)} loaded {'; '.join(loaded[:6])}")
-    chained = []
-    free_flops = [name for name in flops if name not in used_names]
-    for name in free_flops:
-        for pin in ("SCD", "SCE"):
-            net = net_of[name].get(pin)
-            sources = drivers(design["nets"][net]) if net else []
-            if net is None or len(sources) != 1 or components[sources[0][0]]["master"] not in TIE_MASTERS:
-                chained.append(f"{name}/{pin} on {net}")
-        net = net_of[name].get("Q")
-        if net is not None and loads(design["nets"][net]):
-            chained.append(f"{name}/Q drives {net}")
-    report.result(f"{unused}spare flops off scan", not chained, f"{len(free_flops)} flops, {len(chained)} scan pins off ties or loaded {'; '.join(chained[:6])}")
+                chained.append(f"{name}/Q drives {net}")
+        report.result(f"{unused}spare flops off scan", not chained, f"{len(free_flops)} flops, {len(chained)} scan pins off ties or loaded {'; '.join(chained[:6])}")
 
     if used:
         check_used(report, used, labels, design, components, macros, net_of, drivers, loads, logic_spares, flops, plan,
