@@ -13,7 +13,8 @@ release 1.1 change (ECO-1 to ECO-5), made as an ECO on the routed 1.0 layout,
 of the release 1.2 change (SP-1 to SP-5), spare cells added to the routed 1.1
 layout, of the release 1.3 change (MO-1 to MO-4), a metal-only change made
 with those spare cells, and of the release 1.4 plan (PW-1 to PW-5 from the
-review of the request, PV-1 to PV-7 from the review of the plan), a new
+review of the request, PV-1 to PV-7 from the review of the plan, PV-8 from a
+run), a new
 implementation of the 1.3 function for lower power.
 
 .. list-table::
@@ -640,3 +641,17 @@ implementation of the 1.3 function for lower power.
        uses.
      - None in simulation; the caveat in the specification and the integration
        notes
+   * - PV-8
+     - Found in run r18, after the review. With both strobes following the
+       enable (PR-5), the sign-off power check counted the six SRAMs at 5.54 mW
+       against 12.04 mW in 1.3 with the same accesses: it weighs each strobe
+       state of the macro by the product of the pins' own duties, and a read
+       strobe derived from the enable breaks that product (a data bank's reads
+       came out at about a third). The goal would be met on a saving of 6 mW
+       that the silicon does not make.
+     - high
+     - PR-5 is taken out, and the strobes stay as in 1.3, where the check's
+       SRAM figures agree with the accesses counted in the workload within
+       0.5%. The 1.4 record compares the check's SRAM figures with the counted
+       accesses again.
+     - Run r18; the SRAM table of the 1.4 power breakdown against the counts

@@ -976,6 +976,23 @@ stage. From release 1.3 it also joins a scan chain by a stitch in the metal
 layers, as described under `Changes made as an ECO`_, so it is tested by scan
 like every other register.
 
+In release 1.4 the spare cells are designed in by the flow rather than added to
+a routed layout. The scan stitch stage adds the groups of the spare plan after
+the first global placement, at their planned points, and fixes them there, so
+that the timing-driven placement builds the design around them. Gates keep
+every input on their group's ties, as in 1.2. Each spare flop is clocked from
+its group's clock tree with no clock gate in its path and is on a scan chain of
+that clock from the start: its scan input comes from the previous flop of the
+chain or from ``scan_in``, its output drives only the next flop's scan input or
+a ``scan_out`` port, and its scan enable is on the ``scan_en`` tree. Its reset
+is its domain's reset (the core's internal reset for ``core_clk`` flops,
+``fabric_rst_n`` for ``fabric_clk`` flops), and only its data input stays tied.
+A later metal-only change on 1.4 therefore needs no new clock, scan or reset
+wiring. The spare check in its 1.4 mode requires all of this on the layout and
+its netlist, beside the mix, ties, places and reach of 1.2, and the floorplan
+check counts every spare flop as a logic flop, so a spare flop off its chain
+fails the chain coverage.
+
 Power grid
 ----------
 
@@ -1430,14 +1447,6 @@ against r16.
        (``fetch_advance``, ``fetch_start`` and the branch flag of E)
      - Testbench; assertions that no bank is enabled while the fetch is held
        and that a bank is enabled for every new bundle
-   * - PR-5
-     - Both strobes of every SRAM are low while its enable is low. The write
-       strobe of an instruction bank stays driven by the host's write terms
-       alone, which are low whenever the core fetches.
-     - 0.20 mW
-     - One or two gates a macro. ``A_REN`` needs 0.33 ns less setup than
-       ``A_MEN``, so it fits wherever the enable fits.
-     - Testbench; assertion in each wrapper
    * - PR-6
      - The memory and write-back pipeline registers of ``u_core`` load their
        result fields only for an instruction that writes a register, and their
@@ -1472,14 +1481,23 @@ against r16.
      - Setup margin of the ECO rounds
      - Sign-off timing
 
-The changes add up to about 4.5 mW, which would bring the workload to about
-22.5 mW, 1.5 mW below the goal. With only half of each of PI-1 and PR-3 the sum
-is still 3.6 mW. PI-1 was measured at global route on the placed 1.0 database,
+The changes add up to about 4.3 mW, which would bring the workload to about
+22.7 mW, 1.3 mW below the goal. With only half of each of PI-1 and PR-3 the sum
+is still 3.4 mW. PI-1 was measured at global route on the placed 1.0 database,
 where it took the clock network from 4.00 to 2.81 mW with setup and hold met at
 both corners. The gating figures count neither the tree buffers below a new gate
 nor the logic behind registers that no longer change.
 
-Several candidates were left out. Reading only the bank that the next address
+Several candidates were left out. Driving both strobes of an SRAM low while its
+enable is low (PR-5 of the first plan, 0.20 mW) was built and taken out again.
+The sign-off power check weighs the macro's energies by the probability of each
+strobe state, taken from each pin's own duty as if the pins were independent.
+With the read strobe derived from the enable, the check counted a data bank's
+reads at a third of their number, and the six SRAMs at 5.54 mW against the
+12.04 mW of 1.3 with the same accesses (run r18). The figure would then show a
+saving of 6 mW that the silicon does not make, so the strobes stay as in 1.3,
+where the check's SRAM figures agree with the counted accesses within 0.5%
+(r16, design review PV-8). Reading only the bank that the next address
 names while a branch is in E (754 reads, 0.24 mW) would make the enable wait for
 the branch decision, and the enable pins need about 1.05 ns more setup than the
 address pins, which already carry that decision with 0.9 ns of slack (design

@@ -40,6 +40,10 @@ r15   release 1.3, all four      whole sign-off +0.130,    0         +0.046    a
                                                 +0.132
 r16   power analysis of the 1.3  power check    n/a        n/a       n/a       n/a       n/a     531,452
       layout (26.985 mW)         only
+r17   1.4 flow on the 1.3 RTL,   ECO, partial   +0.309     0         +0.057    n/a       n/a     n/a
+      26.865 mW                  sign-off
+r18   1.4 clock tree, RTL        ECO, partial   +0.199     0         +0.050    n/a       n/a     n/a
+      patches in progress        sign-off
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -68,4 +72,5 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r05-three-eco-rounds.rst``, ``r06-audio-corridor.rst``,
 ``r07-busy-level.rst``, ``r08-closure.rst``, ``r09-release.rst``,
 ``r10-eco.rst``, ``r11-release.rst``, ``r12-spare.rst``, ``r13-release.rst``, ``r14-metal.rst``,
-``r15-release.rst``, ``r16-power-analysis.rst``.
+``r15-release.rst``, ``r16-power-analysis.rst``, ``r17-power-baseline.rst``,
+``r18-power-first.rst``.
