@@ -22,6 +22,87 @@ keep = ["ports", "pins", "pin_order", "outline"]
 figure = "power_mw"
 max = 24.0
 
+# Faults of the 1.4 changes, one or more for each change, each a bug on top of the
+# patched RTL that the bench must catch through a result or an assertion
+
+# PR-1, the scalar host read data gate left open
+[[fault]]
+patch = "tests/faults/power_host_read_open.patch"
+build = "make power-source"
+fails = "bench"
+
+# PR-1, the SIMD M destination fields' gate left open
+[[fault]]
+patch = "tests/faults/power_simd_fields_open.patch"
+build = "make power-source"
+fails = "bench"
+
+# PR-1, the SIMD load destination gate closed one cycle early
+[[fault]]
+patch = "tests/faults/power_simd_load_dest_early.patch"
+build = "make power-source"
+fails = "bench"
+
+# PR-1, the DMA channel gate left open
+[[fault]]
+patch = "tests/faults/power_dma_channel_open.patch"
+build = "make power-source"
+fails = "bench"
+
+# PR-1, the receive queue gate closed one cycle early
+[[fault]]
+patch = "tests/faults/power_rcv_queue_early.patch"
+build = "make power-source"
+fails = "bench"
+
+# PR-2, the microphone sample register loaded on every edge
+[[fault]]
+patch = "tests/faults/power_mic_sample_free.patch"
+build = "make power-source"
+fails = "bench"
+
+# PR-3, a multiply-array operand not held
+[[fault]]
+patch = "tests/faults/power_operand_not_held.patch"
+build = "make power-source"
+fails = "bench"
+
+# PR-4, an instruction bank read while the fetch is held
+[[fault]]
+patch = "tests/faults/power_fetch_read_held.patch"
+build = "make power-source"
+fails = "bench"
+
+# PR-4, a read skipped on a stall while a branch is in E
+[[fault]]
+patch = "tests/faults/power_fetch_skip_on_stall.patch"
+build = "make power-source"
+fails = "bench"
+
+# PR-6, the memory result gate left open
+[[fault]]
+patch = "tests/faults/power_memory_result_open.patch"
+build = "make power-source"
+fails = "bench"
+
+# PR-6, the write-back load data gate opened by the flag of E
+[[fault]]
+patch = "tests/faults/power_write_back_load_early.patch"
+build = "make power-source"
+fails = "bench"
+
+# PR-7, the SIMD store data gate left open
+[[fault]]
+patch = "tests/faults/power_simd_store_data_open.patch"
+build = "make power-source"
+fails = "bench"
+
+# PR-7, the SIMD operand gate closed for an operand from the file
+[[fault]]
+patch = "tests/faults/power_simd_operand_file_closed.patch"
+build = "make power-source"
+fails = "bench"
+
 # Stream request into the bus domain
 [[crossing]]
 scheme = "synchroniser"
