@@ -521,7 +521,7 @@ implementation of the 1.3 function for lower power.
        in the power patches, where every run of the locked testbench evaluates
        them. Each planted fault fails the testbench through a result or an
        assertion.
-     - The faults check of the 1.4 configuration
+     - The faults check of the 1.4 configuration (13 of 13 caught, run r20)
    * - PW-2
      - The SRAM path check takes every net from an SRAM output to the next
        register in the start's gate netlist and requires the same driver, cell
@@ -531,7 +531,7 @@ implementation of the 1.3 function for lower power.
      - The check stays with the ECO and metal-only configurations. The 1.4
        record gives the SRAM read-path slack by class at both corners against
        1.3.
-     - The 1.4 run record
+     - The 1.4 run record (r20)
    * - PW-3
      - 1.3 lists the stream request register by its spare name,
        ``spare_g05_flop_3``. In 1.4 it is synthesized as
@@ -542,7 +542,7 @@ implementation of the 1.3 function for lower power.
      - The 1.4 configuration has its own synchronizer entry from
        ``u_regs.stream_request_q`` with the 1.3 reason, kept out of the common
        settings.
-     - The crossings check of the 1.4 configuration
+     - The crossings check of the 1.4 configuration (passes, run r20)
    * - PW-4
      - The request lets a ``tool:`` row, a bench item or a missed power goal
        stand in a pending list, and still defines release 1.4 as SIGNOFF PASS
@@ -576,19 +576,18 @@ implementation of the 1.3 function for lower power.
        && !fetch_start && !redirect_possible``), from terms already in the
        enable's cone. Reading only the named bank during a branch is left out
        (0.24 mW).
-     - The slack of the instruction banks' enable and strobe pins in the 1.4
-       sign-off run; the PR-4 assertions and the planted fault of a read
-       skipped while a branch is in E
+     - The slack check of the 1.4 sign-off run, which times the instruction
+       banks' enable pins; the PR-4 assertions and the planted fault of a read
+       skipped while a branch is in E (passes and caught, run r20)
    * - PV-2
      - Driving ``A_WEN`` of an instruction bank as enable and write puts it on
        the fetch enable's path, with the setup of ``A_MEN``, where it has 2.09
        ns of slack from host flops in 1.3.
      - medium
-     - The write strobe of an instruction bank stays driven by the host's write
-       terms, which are low whenever the core fetches, and only the read strobe
-       is gated by the enable. The data banks and audio buffers gate both.
-     - The slack of the SRAM strobe pins in the 1.4 sign-off run; the wrapper
-       assertions
+     - The write strobe of an instruction bank was to stay driven by the host's
+       write terms, and only the read strobe gated by the enable. PR-5 was then
+       taken out altogether (PV-8), so every strobe is driven as in 1.3.
+     - Nothing left to cover; the strobes are those of 1.3
    * - PV-3
      - The existing operand mask of the multiply array acts only in the
        multiply-accumulate branch and only on the multiplier. After a complex

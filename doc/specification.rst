@@ -989,9 +989,11 @@ is its domain's reset (the core's internal reset for ``core_clk`` flops,
 ``fabric_rst_n`` for ``fabric_clk`` flops), and only its data input stays tied.
 A later metal-only change on 1.4 therefore needs no new clock, scan or reset
 wiring. The spare check in its 1.4 mode requires all of this on the layout and
-its netlist, beside the mix, ties, places and reach of 1.2, and the floorplan
-check counts every spare flop as a logic flop, so a spare flop off its chain
-fails the chain coverage.
+its netlist, beside the mix, ties, places and reach of 1.2. The tree builder
+picks each spare flop's leaf, so the check bounds only a flop's distance from
+its group's point (120 um), and sign-off's clock checks judge its clock wire.
+The floorplan check counts every spare flop as a logic flop, so a spare flop
+off its chain fails the chain coverage.
 
 Power grid
 ----------

@@ -56,7 +56,7 @@ check-power-pins:
 
 # Whole sign-off of release 1.4
 # The floorplan and pins of 1.4 are read from the 1.3 layout, so this part runs after it.
-POWER_SIGNOFF_DIR ?= build/signoff/$(TOP)_power
+POWER_WHOLE_DIR ?= build/signoff/$(TOP)_power
 POWER_CHECKS ?= check-power-frame check-power-crossing check-power-floorplan check-power-floorplan-fault check-power-slices check-power-scan check-power-x \
 	check-power-views check-power-pins check-power-spares check-power-spares-fault
 
@@ -65,9 +65,9 @@ POWER_CHECKS ?= check-power-frame check-power-crossing check-power-floorplan che
 # The sign-off command stands on a line of its own, which make -n only prints;
 # make runs every line that calls make, even under -n.
 power-signoff: power-layout power-power-sources power-views
-	@echo "power signoff: whole run, report in $(POWER_SIGNOFF_DIR)"
-	@mkdir -p $(dir $(POWER_SIGNOFF_DIR)); signoff run $(POWER_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(POWER_SIGNOFF_DIR); echo $$? > $(POWER_SIGNOFF_DIR).status
-	@status=$$(cat $(POWER_SIGNOFF_DIR).status 2> /dev/null); test "$$status" = 0 || status=1; \
+	@echo "power signoff: whole run, report in $(POWER_WHOLE_DIR)"
+	@mkdir -p $(dir $(POWER_WHOLE_DIR)); signoff run $(POWER_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(POWER_WHOLE_DIR); echo $$? > $(POWER_WHOLE_DIR).status
+	@status=$$(cat $(POWER_WHOLE_DIR).status 2> /dev/null); test "$$status" = 0 || status=1; \
 	for check in $(POWER_CHECKS); do \
 		echo "power signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || status=1; \
@@ -111,13 +111,13 @@ POWER_RTL_FILES_14 = $(shell python3 -c 'import json; print(" ".join(json.load(o
 .PHONY: power-analysis-1.4
 
 power-analysis-1.4: $(POWER_DESIGN)
-	@test -f $(POWER_SIGNOFF_DIR)/power/instances.tsv && test -f $(POWER_SIGNOFF_DIR)/activity/run.log || \
-		{ echo "power analysis: no power report in $(POWER_SIGNOFF_DIR), run make power-signoff first"; exit 1; }
+	@test -f $(POWER_WHOLE_DIR)/power/instances.tsv && test -f $(POWER_WHOLE_DIR)/activity/run.log || \
+		{ echo "power analysis: no power report in $(POWER_WHOLE_DIR), run make power-signoff first"; exit 1; }
 	@test -n "$(POWER_WORKLOAD_14)" || { echo "power analysis: $(POWER_DESIGN) names no workload run"; exit 1; }
 	@mkdir -p $(POWER_ANALYSIS_DIR)
-	@from=$$(sed -n 's/^FIGURE program_start_ns //p' $(POWER_SIGNOFF_DIR)/activity/run.log); \
-	to=$$(sed -n 's/^FIGURE program_end_ns //p' $(POWER_SIGNOFF_DIR)/activity/run.log); \
-	test -n "$$from" && test -n "$$to" || { echo "power analysis: no FIGURE window in $(POWER_SIGNOFF_DIR)/activity/run.log"; exit 1; }; \
+	@from=$$(sed -n 's/^FIGURE program_start_ns //p' $(POWER_WHOLE_DIR)/activity/run.log); \
+	to=$$(sed -n 's/^FIGURE program_end_ns //p' $(POWER_WHOLE_DIR)/activity/run.log); \
+	test -n "$$from" && test -n "$$to" || { echo "power analysis: no FIGURE window in $(POWER_WHOLE_DIR)/activity/run.log"; exit 1; }; \
 	echo "power analysis: counting simulation of 1.4, window $$from to $$to ns, log in $(POWER_ANALYSIS_DIR)/counts_1.4.log"; \
 	$(SIM_CMD) --top $(BENCH_TOP) -I $(POWER_SOURCE)/tb $(POWER_RTL_FILES_14) $(POWER_SOURCE)/tb/dsp_core_tb.sv \
 		scripts/power_counters.sv $(POWER_WORKLOAD_14) +period_ns=$(CORE_PERIOD) +power_from_ns=$$from +power_to_ns=$$to \
@@ -126,7 +126,7 @@ power-analysis-1.4: $(POWER_DESIGN)
 	grep -qx "FIGURE program_start_ns $$from" $(POWER_ANALYSIS_DIR)/counts_1.4.log && grep -qx "FIGURE program_end_ns $$to" $(POWER_ANALYSIS_DIR)/counts_1.4.log || \
 		{ echo "power analysis: the counting run's window differs from the sign-off run's"; exit 1; }; \
 	{ echo "window_ns $$from $$to"; sed -n 's/^POWER //p' $(POWER_ANALYSIS_DIR)/counts_1.4.log; } > $(POWER_COUNTS_14)
-	@$(TEST_PYTHON) scripts/power_breakdown.py --signoff $(POWER_SIGNOFF_DIR) --def $(POWER_DEF) \
+	@$(TEST_PYTHON) scripts/power_breakdown.py --signoff $(POWER_WHOLE_DIR) --def $(POWER_DEF) \
 		--counts $(POWER_COUNTS_14) --output $(POWER_ANALYSIS_14) --commit $$(git rev-parse HEAD) --label 1.4 || \
 		{ rm -f $(POWER_ANALYSIS_14); exit 1; }
 	@head -n 20 $(POWER_ANALYSIS_14)

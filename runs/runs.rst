@@ -44,6 +44,10 @@ r17   1.4 flow on the 1.3 RTL,   ECO, partial   +0.309     0         +0.057    n
       26.865 mW                  sign-off
 r18   1.4 clock tree, RTL        ECO, partial   +0.199     0         +0.050    n/a       n/a     n/a
       patches in progress        sign-off
+r19   release 1.4 layout,        ECO, partial   +0.134     0         +0.041    n/a       n/a     530,904
+      21.888 mW                  sign-off
+r20   release 1.4, first whole   whole sign-off +0.134     0         +0.041    n/a       0       530,904
+      run
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -73,4 +77,4 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r07-busy-level.rst``, ``r08-closure.rst``, ``r09-release.rst``,
 ``r10-eco.rst``, ``r11-release.rst``, ``r12-spare.rst``, ``r13-release.rst``, ``r14-metal.rst``,
 ``r15-release.rst``, ``r16-power-analysis.rst``, ``r17-power-baseline.rst``,
-``r18-power-first.rst``.
+``r18-power-first.rst``, ``r20-power.rst``.

@@ -905,6 +905,9 @@ def main():
         net = net_of[name].get("L_LO") or net_of[name].get("L_HI")
         return net is not None and any("_flop_" in inst for inst, _ in design["nets"].get(net, []))
 
+    # The tree builder picks the leaf of a designed-in flop, and sign-off's clock
+    # checks judge its wire, so then only the distance from the point is bounded.
+    clock_wire = math.inf if arguments.designed else arguments.clock_wire
     far_flops = []
     for name in flops:
         group = SPARE_NAME.match(name).group(1)
@@ -915,10 +918,11 @@ def main():
         others = [centre(inst) for inst, pin in design["nets"].get(net, []) if inst != name and inst != "PIN"]
         wire = min(abs(x - other_x) + abs(y - other_y) for other_x, other_y in others) if others else float("inf")
         report.say(f"{name}: {away:.1f} um from the group's point, {wire:.1f} um from the nearest other pin of {net}")
-        if away > plan["flop"][1] or wire > arguments.clock_wire:
+        if away > plan["flop"][1] or wire > clock_wire:
             far_flops.append(f"{name} {away:.1f} um from its point, {wire:.1f} um from its leaf")
     report.result("spare flop places", not far_flops,
-                  f"{len(flops)} flops, bounds {plan['flop'][1]:g} um from the point and {arguments.clock_wire:g} um from the leaf "
+                  f"{len(flops)} flops, bounds {plan['flop'][1]:g} um from the point and "
+                  f"{'none' if arguments.designed else f'{clock_wire:g} um'} from the leaf "
                   f"{'; '.join(far_flops[:6])}")
 
     for group in sorted(plan["groups"]):

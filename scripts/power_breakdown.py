@@ -221,7 +221,9 @@ def read_instances(path):
                 values = [float(field) for field in fields[2:]]
             except ValueError:
                 fail(f"{path}:{number}: a power is not a number: {line.strip()!r}")
-            if not all(math.isfinite(value) and value >= 0 for value in values):
+            # Liberty allows negative internal energy on some arcs, so only the other parts must be positive
+            internal, switching, leakage, total = values
+            if not all(math.isfinite(value) for value in values) or min(switching, leakage) < 0 or total < 0:
                 fail(f"{path}:{number}: a power is negative or not finite: {line.strip()!r}")
             if abs(values[0] + values[1] + values[2] - values[3]) > 1e-9 + 1e-6 * abs(values[3]):
                 fail(f"{path}:{number}: total is not the sum of its parts")
