@@ -114,5 +114,31 @@ and the tree builder picks their leaf. The 1.4 mode now bounds only a flop's
 distance from its group's point (120 um), and sign-off's clock checks judge
 its clock wire, as the specification's spare-cell part states.
 
+Mutants
+-------
+
+The mutants check passed both bars. Of its survivors, three lie in the 1.4
+logic and one in the fetch's branch flag, which PR-4 now reads::
+
+    note: survivor 27 (all): simd_slot.sv:355: 'accept_d & operation_d' stuck at 1, in the logic of u_core.u_simd.operand_a_enable
+    note: survivor 97 (control): bank_arbiter.sv:75: 'dma_wait_q != 8'd0' stuck at 0, in the logic of u_core.u_data.u_arbiter.wait_enable
+    note: survivor 99 (control): simd_slot.sv:537: u_core.u_data.u_arbiter.hold stuck at 0 in '~hold', in the logic of u_core.u_simd.result_fields_enable
+    note: survivor 100 (control): core_pipeline.sv:246: u_core.jump_e stuck at 1 in 'branch_e_q || jump_e', in the logic of u_core.u_fetch.redirect_possible
+
+Mutants are drawn from the RTL without its assertions, so a power enable that
+is wrong changes no result they can see (PV-6). Each of the four was planted
+after the run as a fault, in a scratch configuration with the faults check
+alone. The operand gate (27) and the result fields (99) failed on the existing
+assertions. The branch flag (100) passed: both banks are then read in every
+cycle with an instruction in E, and no held read is skipped, which changes no
+result. A new assertion in the pipeline, that the fetch reads both banks only
+while a branch or jump is in E, fails on it. The three are planted faults of
+the 1.4 configuration since. The arbiter's wait gate (97) cannot be caught by
+the bench: the DMA count is cleared by a grant while the request is still up,
+and the request drops only when granted, which a new assertion in the arbiter
+states and every run passes, so the gate's DMA count term never decides
+anything that the bench reaches. The two assertions leave the synthesized
+netlist as it was, byte for byte, so the layout of r20 stands.
+
 .. image:: r20-power.png
    :width: 300

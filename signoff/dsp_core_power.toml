@@ -103,6 +103,26 @@ patch = "tests/faults/power_simd_operand_file_closed.patch"
 build = "make power-source"
 fails = "bench"
 
+# Faults in the logic of the mutants that survived run r20, each caught by an assertion
+
+# PR-7, the SIMD operand A gate opened without an accepted operation (mutant 27)
+[[fault]]
+patch = "tests/faults/power_simd_operand_unaccepted.patch"
+build = "make power-source"
+fails = "bench"
+
+# PR-1, the SIMD M result fields loaded during a hold (mutant 99)
+[[fault]]
+patch = "tests/faults/power_simd_fields_in_hold.patch"
+build = "make power-source"
+fails = "bench"
+
+# PR-4, both banks read and no held read skipped, as if a branch were always in E (mutant 100)
+[[fault]]
+patch = "tests/faults/power_redirect_always_possible.patch"
+build = "make power-source"
+fails = "bench"
+
 # Stream request into the bus domain
 [[crossing]]
 scheme = "synchroniser"
