@@ -171,7 +171,9 @@ Release 1.4
 -----------
 
 Release 1.4 is a new implementation of the 1.3 function on every layer, for
-lower power. Its function, registers, access outcomes, cycle counts and ``ID``
+lower power. It is not signed off: its sign-off configuration passes with the
+release bars (run r21), but the check of its timing models fails on one figure,
+given at the end of this part. Its function, registers, access outcomes, cycle counts and ``ID``
 (0x48420103) are those of 1.3, so software cannot tell the two apart: a chip
 tells the 1.3 and 1.4 masks apart by the views it was built from and by its own
 revision register. The outline, the pins and every timing target are those of

@@ -102,10 +102,14 @@ The view check failed on one figure and stays failing::
 The slow ``func`` model gives ``scan_out[5]`` a clock to output 3.4 ps above
 flat timing, 0.4 ps over the check's tolerance. The model writer's table has
 load points at 0.0016 and 0.0234 pF, and the port's 0.015 pF load plus the pin's
-own 0.0016 pF falls between them, where the linear table reads above the
-curve; in 1.3 the same figure agreed within 0.5 ps. The model is later than
-the layout, so it errs on the safe side for setup at the chip, and the fast
-model and every other figure passed. No change was made to the check.
+own 0.0016 pF falls between them, where the check reads the table linearly, as
+a chip's timer would. The chain that ends there runs from a flop about 1.2 mm
+away (``u_core.u_simd.store_e_q[6]`` at 722, 525 um) to the port's output
+buffer, which stands where it stood in 1.3, when the same figure agreed within
+0.5 ps. Whether the difference comes from the interpolation or from that long
+path was not measured. The model is later than the layout, so it errs on the
+safe side for setup at the chip, and the fast model and every other figure
+passed. No change was made to the check.
 
 The spare check's 1.4 mode first failed on two spare flops 135 and 267 um from
 the nearest other pin of their clock leaf, against the 60 um of 1.2. In 1.2 the

@@ -48,6 +48,9 @@ r19   release 1.4 layout,        ECO, partial   +0.134     0         +0.041    n
       21.888 mW                  sign-off
 r20   release 1.4, first whole   whole sign-off +0.134     0         +0.041    n/a       0       530,904
       run
+r21   all five releases,         whole sign-off +0.130 to  0         +0.041 to as r09,   0 (3)   as r15 and
+      release bars                              +0.134               +0.046    r10, r12,         530,904
+                                                                               r14, r19
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -77,4 +80,4 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r07-busy-level.rst``, ``r08-closure.rst``, ``r09-release.rst``,
 ``r10-eco.rst``, ``r11-release.rst``, ``r12-spare.rst``, ``r13-release.rst``, ``r14-metal.rst``,
 ``r15-release.rst``, ``r16-power-analysis.rst``, ``r17-power-baseline.rst``,
-``r18-power-first.rst``, ``r20-power.rst``.
+``r18-power-first.rst``, ``r20-power.rst``, ``r21-release.rst``.
