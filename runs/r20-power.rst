@@ -106,10 +106,15 @@ own 0.0016 pF falls between them, where the check reads the table linearly, as
 a chip's timer would. The chain that ends there runs from a flop about 1.2 mm
 away (``u_core.u_simd.store_e_q[6]`` at 722, 525 um) to the port's output
 buffer, which stands where it stood in 1.3, when the same figure agreed within
-0.5 ps. Whether the difference comes from the interpolation or from that long
-path was not measured. The model is later than the layout, so it errs on the
-safe side for setup at the chip, and the fast model and every other figure
-passed. No change was made to the check.
+0.5 ps. A probe after the release run (flat timing of the same path at port
+loads of 0, 0.015 and 0.0218 pF, in the view check's session) found the flat
+delay linear in the load, 5.11 ns/pF on both segments, while the model's first
+table segment rises 4.86 ns/pF and stands 6.9 ps above flat timing at its first
+load point and 1.8 ps at its second. The difference therefore lies in the
+table that the model writer made for this path, not in the check's linear
+reading of it. The model is later than the layout, so it errs on the safe side
+for setup at the chip, and the fast model and every other figure passed. No
+change was made to the check.
 
 The spare check's 1.4 mode first failed on two spare flops 135 and 267 um from
 the nearest other pin of their clock leaf, against the 60 um of 1.2. In 1.2 the
