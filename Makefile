@@ -229,8 +229,10 @@ ci-power:
 	$(call ci_step,power,$(MAKE) --no-print-directory power-source && $(MAKE) --no-print-directory check-power-crossing && \
 		signoff run $(POWER_CONFIG) -j $(SIGNOFF_THREADS) --only $(POWER_SIGNOFF_CHECKS) --out $(CI_DIR)/power_signoff)
 
+# The scan rules of 1.4, chain ends among them, judged on the placed layout
 ci-power-place:
-	$(call ci_step,power-place,$(MAKE) --no-print-directory power-place)
+	$(call ci_step,power-place,$(MAKE) --no-print-directory power-place && \
+		$(MAKE) --no-print-directory check-power-floorplan check-power-floorplan-fault POWER_LAYOUT_NAME=detail_place)
 
 ci-power-equivalence: ci-power-place
 	$(call ci_step,power-equivalence,$(MAKE) --no-print-directory check-power-equivalence)

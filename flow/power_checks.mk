@@ -26,8 +26,11 @@ check-power-floorplan: $(POWER_ODB)
 # A spare flop taken off its chain with SCD and SCE on its tie passes the 1.2 rule
 # as an unused spare when the chain it leaves was one of the longer ones. Under the
 # 1.4 rule it must fail the chain coverage, as a logic flop off its chain does.
-POWER_FLOORPLAN_FAULTS ?= scan_flop_off_chain power_spare_flop_off_chain
+# The last flop of a chain moved far from its scan output must fail the chain ends.
+POWER_FLOORPLAN_FAULTS ?= scan_flop_off_chain power_spare_flop_off_chain power_chain_end_far
 POWER_OFF_CHAIN_FLOP ?= spare_g05_flop_2
+POWER_FAR_CHAIN ?= 5
+POWER_FAR_FLOP = $$(sed -n 's/^scan stitch: chain $(POWER_FAR_CHAIN), [0-9]* flops, ends on //p' $(POWER_SCAN_LOG))
 
 check-power-floorplan-fault: $(POWER_ODB)
 	@mkdir -p $(POWER_FAULT_DIR)
@@ -35,13 +38,18 @@ check-power-floorplan-fault: $(POWER_ODB)
 	for fault in $(POWER_FLOORPLAN_FAULTS); do \
 		copy=$(POWER_FAULT_DIR)/$$fault.def; \
 		log=$(POWER_FAULT_DIR)/$$fault.log; \
+		case $$fault in \
+			power_chain_end_far) flop=$(POWER_FAR_FLOP); item="chain $(POWER_FAR_CHAIN) ends" ;; \
+			*) flop=$(POWER_OFF_CHAIN_FLOP); item="chain coverage" ;; \
+		esac; \
+		test -n "$$flop" || { echo "power floorplan fault: $$fault has no flop to plant on"; status=1; continue; }; \
 		echo "power floorplan fault: $$fault on a copy of $(POWER_DEF), log in $$log"; \
-		$(TEST_PYTHON) tests/faults/$$fault.py $(POWER_DEF) $$copy $(POWER_OFF_CHAIN_FLOP) || { status=1; continue; }; \
+		$(TEST_PYTHON) tests/faults/$$fault.py $(POWER_DEF) $$copy "$$flop" || { status=1; continue; }; \
 		$(POWER_CHECK_ENV) FLOORPLAN_DEF=$(POWER_LAYOUT)/floorplan.def CHECKED_DEF=$$copy \
 			$(PNR_CMD) scripts/check_floorplan.tcl > $$log 2>&1; \
 		result=$$?; \
 		grep "^check floorplan: FAIL\|^check floorplan: .* spare flops" $$log; \
-		if [ $$result -ne 0 ] && grep -q "^check floorplan: FAIL  chain coverage" $$log && grep -q "^check floorplan: FAILED" $$log; then \
+		if [ $$result -ne 0 ] && grep -q "^check floorplan: FAIL  $$item" $$log && grep -q "^check floorplan: FAILED" $$log; then \
 			echo "power floorplan fault: $$fault caught"; \
 		else \
 			echo "power floorplan fault: $$fault NOT caught, check exit $$result"; status=1; \

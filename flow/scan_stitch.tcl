@@ -67,16 +67,86 @@ proc u_order {members} {
     return $chain
 }
 
+# Return the location of a port's pin
+proc port_location {name} {
+    lassign [[[ord::get_db_block] findBTerm $name] getFirstPinLocation] found x y
+    if {!$found} {
+        error "scan stitch: port $name has no placed pin"
+    }
+    return [list $x $y]
+}
+
+# Return whether a flop may end a chain
+# The first stage of a synchronizer would time the scan output from a flop that
+# samples the other clock, and a fixed slice flop drives a net that port buffering
+# leaves alone.
+proc may_end {inst} {
+    return [expr {![regexp $::synchronizer_first_stage [$inst getName]]
+                  && [$inst getPlacementStatus] ne "FIRM"}]
+}
+
+# Take from members the flop nearest to a port, one that may end a chain if asked
+# Returns the flop and the members left.
+proc take_nearest {members port for_end} {
+    lassign [port_location $port] port_x port_y
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach member $members {
+        lassign $member inst x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {(!$for_end || [may_end $inst]) && ($best < 0 || $distance < $best_distance)} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "scan stitch: no flop to take for $port"
+    }
+    return [list [lindex $members $best 0] [lreplace $members $best $best]]
+}
+
+# Release 1.4 takes each chain's first flop nearest its scan input and its last
+# flop nearest its scan output, so that the port paths are short (the chain ends
+# rule of the specification's scan section). Earlier layouts stitch as before.
+set ends [dict create]
+set core_flops [dict get $flops core_clk]
+set fabric_flops [dict get $flops fabric_clk]
+if {$power_release} {
+    for {set chain 0} {$chain <= $core_chain_count} {incr chain} {
+        set pool [expr {$chain < $core_chain_count ? "core_flops" : "fabric_flops"}]
+        lassign [take_nearest [set $pool] $scan_in_port\[$chain\] 0] first $pool
+        lassign [take_nearest [set $pool] $scan_out_port\[$chain\] 1] last $pool
+        dict set ends $chain [list $first $last]
+        lassign [$first getLocation] first_x first_y
+        lassign [$last getLocation] last_x last_y
+        puts [format "scan stitch: chain %d starts on %s at (%.1f, %.1f) um, ends on %s at (%.1f, %.1f) um" \
+            $chain [$first getName] [expr {$first_x / 1000.0}] [expr {$first_y / 1000.0}] \
+            [$last getName] [expr {$last_x / 1000.0}] [expr {$last_y / 1000.0}]]
+    }
+}
+
 # Cut the core flops into columns of equal count, one chain each, west to east
 set chains {}
-set core_flops [lsort -integer -index 1 [dict get $flops core_clk]]
+set core_flops [lsort -integer -index 1 $core_flops]
 set count [llength $core_flops]
 for {set chain 0} {$chain < $core_chain_count} {incr chain} {
     set first [expr {$chain * $count / $core_chain_count}]
     set last [expr {($chain + 1) * $count / $core_chain_count - 1}]
     lappend chains [u_order [lrange $core_flops $first $last]]
 }
-lappend chains [u_order [dict get $flops fabric_clk]]
+lappend chains [u_order $fabric_flops]
+
+# Put the chosen ends at both ends of their chains
+if {$power_release} {
+    set index 0
+    foreach chain $chains {
+        lassign [dict get $ends $index] first last
+        lset chains $index [concat [list $first] $chain [list $last]]
+        incr index
+    }
+}
 
 # Keep the first stage of a synchronizer and the sliced flops off the end of a chain
 # The scan output would otherwise be timed from a flop that samples the other clock,

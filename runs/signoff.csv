@@ -54,19 +54,19 @@ dsp_core_power,bench_cycles,129566
 dsp_core_power,bench_program_end_ns,808630
 dsp_core_power,bench_program_start_ns,595690
 dsp_core_power,bench_simd_ops_per_cycle,1
-dsp_core_power,cell_area_um2,530904
+dsp_core_power,cell_area_um2,534551
 dsp_core_power,core_area_um2,1.64915e+06
 dsp_core_power,die_area_um2,1.68913e+06
 dsp_core_power,excepted_endpoints,1300
 dsp_core_power,exceptions,10
-dsp_core_power,hold_slack_ns,0.041222
+dsp_core_power,hold_slack_ns,0.058614
 dsp_core_power,max_delays_ns,8.7
 dsp_core_power,period_ns,8.7
-dsp_core_power,power_mw,21.8885
-dsp_core_power,setup_slack_ns,0.133904
+dsp_core_power,power_mw,21.9485
+dsp_core_power,setup_slack_ns,0.391261
 dsp_core_power,synth_cells,28666
 dsp_core_power,timed_endpoints,16709
-dsp_core_power,wire_length_um,2.89928e+06
+dsp_core_power,wire_length_um,2.9005e+06
 dsp_core_spare,bench_cycles,129566
 dsp_core_spare,bench_program_end_ns,808630
 dsp_core_spare,bench_program_start_ns,595690

@@ -401,6 +401,42 @@ if {[llength $used_spares] > 0} {
     puts "check floorplan: [llength $used_flops] used spare flops counted as logic flops: $used_flops"
 }
 
+# Bound on the distance of a 1.4 chain's first and last flop from their ports, in um
+# Derived in the specification's scan section from the floorplan: a core chain's
+# ends lie beside the lower data bank, west of the data stack, where every point
+# is within 350 um of every core scan port; the bus-domain flops stand north of
+# the data stack, and the nearest of them to the bus chain's ports lies about
+# 550 um up: that chain is given the same 350 um from the top edge of the data
+# stack (465 um), 815 um.
+set core_end_bound 350.0
+set fabric_end_bound 815.0
+
+# Return the Manhattan distance in um from the centre of a flop to a port's pin
+proc port_distance {inst port} {
+    lassign [[[ord::get_db_block] findBTerm $port] getFirstPinLocation] found port_x port_y
+    if {!$found} {
+        return -1
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    return [microns [expr {abs($x - $port_x) + abs($y - $port_y)}]]
+}
+
+# Check that a chain starts and ends near its ports (release 1.4 only)
+proc chain_ends {chain first last complete} {
+    set bound [expr {$chain < $::core_chain_count ? $::core_end_bound : $::fabric_end_bound}]
+    if {!$complete || $first eq "" || $last eq ""} {
+        result "chain $chain ends" 0 "chain incomplete, its ends cannot be judged"
+        return
+    }
+    set in_distance [port_distance $first $::scan_in_port\[$chain\]]
+    set out_distance [port_distance $last $::scan_out_port\[$chain\]]
+    set passed [expr {$in_distance >= 0 && $out_distance >= 0 && $in_distance <= $bound && $out_distance <= $bound}]
+    result "chain $chain ends" $passed [format "first flop %s %.1f um from %s, last flop %s %.1f um from %s, bound %.0f um" \
+        [$first getName] $in_distance $::scan_in_port\[$chain\] [$last getName] $out_distance $::scan_out_port\[$chain\] $bound]
+}
+
 # Trace every chain from its scan input to its scan output
 set chained 0
 set lengths {}
@@ -411,10 +447,14 @@ for {set chain 0} {$chain <= $core_chain_count} {incr chain} {
     set length 0
     set clocks {}
     set last ""
+    set first ""
     while {[llength $loads] == 1 && [lindex $loads 0] ne "$scan_out_port\[$chain\]"} {
         set last [lindex $loads 0]
         if {[string match "scan_out*" $last]} {
             break
+        }
+        if {$first eq ""} {
+            set first $last
         }
         incr length
         set chain_of([$last getName]) $chain
@@ -432,6 +472,9 @@ for {set chain 0} {$chain <= $core_chain_count} {incr chain} {
         lappend lengths $length
     }
     dict lappend clock_lengths $expected_clock $length
+    if {$designed} {
+        chain_ends $chain $first $last $complete
+    }
 }
 result "chain coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains"
 
