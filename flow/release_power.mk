@@ -100,6 +100,23 @@ power-sram-slack: $(METAL_ODB) $(METAL_SPEF) $(POWER_ODB) $(POWER_SPEF)
 	done
 	@column -t -s "$$(printf '\t')" $(POWER_SLACK_DIR)/sram_slack.tsv | cut -c1-160
 
+# Slew and skew of the gated clock nets of ten flops or fewer, each corner in a session of its own
+POWER_GATED_DIR ?= $(POWER_BUILD)
+
+.PHONY: power-gated-nets
+
+power-gated-nets: $(POWER_ODB) $(POWER_SPEF)
+	@mkdir -p $(POWER_GATED_DIR)
+	@for entry in $(SLACK_CORNERS); do \
+		rest=$${entry#*:}; corner=$${rest%%:*}; rest=$${rest#*:}; cells=$${rest%%:*}; sram=$${rest#*:}; \
+		report=$(POWER_GATED_DIR)/gated_nets_$$corner.txt; \
+		echo "power gated nets: $$corner, log in $${report%.txt}.log"; \
+		$(POWER_CHECK_ENV) VIEW_LAYOUT=$(POWER_LAYOUT_NAME) VIEW_CORNER=$$corner VIEW_CELL_CORNER=$$cells VIEW_SRAM_CORNER=$$sram \
+			VIEW_SDC=constraints/$(TOP)_func.sdc GATED_NETS_REPORT=$$report $(PNR_CMD) scripts/gated_nets.tcl > $${report%.txt}.log 2>&1 || \
+			{ grep "^gated nets: FAIL" $${report%.txt}.log || tail -20 $${report%.txt}.log; exit 1; }; \
+		cat $$report; \
+	done
+
 # Power breakdown of the 1.4 sign-off run against that of 1.3
 # It reads the power folder of the whole 1.4 run and counts the SRAM accesses in
 # the 1.4 workload run, as make power-analysis does for 1.3.
