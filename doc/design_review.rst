@@ -14,7 +14,7 @@ of the release 1.2 change (SP-1 to SP-5), spare cells added to the routed 1.1
 layout, of the release 1.3 change (MO-1 to MO-4), a metal-only change made
 with those spare cells, and of the release 1.4 plan (PW-1 to PW-5 from the
 review of the request, PV-1 to PV-7 from the review of the plan, PV-8 from a
-run), a new
+run, PV-9 and PV-10 from a reading of the 1.4 candidate), a new
 implementation of the 1.3 function for lower power.
 
 .. list-table::
@@ -634,10 +634,15 @@ implementation of the 1.3 function for lower power.
        the Liberty has no arc that states it, and every simulation uses the
        same model.
      - low
-     - The specification and the integration notes name the held output as a
-       property of the kit's model, not checked against a datasheet. No switch
-       back to the 1.3 read was added, since it would be logic that nothing
-       uses.
+     - The kit's datasheet of the 512x64 macro was read. Its "Operation
+       Tables" call an edge with ``A_MEN`` low a no-operation of the memory,
+       its "Timing Diagrams" show no change on ``A_DOUT`` in such a cycle (with
+       ``A_REN`` low, and only up to half a clock-to-output delay), and no
+       section states that the output keeps the last read data or gives an
+       output hold time. The specification and the integration notes say so,
+       and name the held output as the model's behaviour, suggested but not
+       stated by the datasheet. No switch back to the 1.3 read was added, since
+       it would be logic that nothing uses.
      - None in simulation; the caveat in the specification and the integration
        notes
    * - PV-8
@@ -654,3 +659,29 @@ implementation of the 1.3 function for lower power.
        0.5%. The 1.4 record compares the check's SRAM figures with the counted
        accesses again.
      - Run r18; the SRAM table of the 1.4 power breakdown against the counts
+   * - PV-9
+     - The 1.4 stitch ran each core chain in a U over a column of flops, so
+       that the middle chains ended above the data stack, up to 1.2 mm of wire
+       from their pins on the south-west edge (chain 5 from
+       ``u_core.u_simd.store_e_q[6]``). The scan pins' arcs moved by up to
+       409 ps against 1.3, and the slow timing model's clock to output of
+       ``scan_out[5]`` stood 3.4 ps above flat timing, against the view check's
+       3 ps (run r21).
+     - medium
+     - From 1.4, each chain starts on the flop nearest its ``scan_in`` pin and
+       ends on the flop nearest its ``scan_out`` pin, with the lengths of 1.3.
+       The floorplan check's 1.4 rule bounds the distance of each chain's
+       ends from their pins (350 um for the core chains, 815 um for chain 7),
+       derived in the specification from the floorplan.
+     - The floorplan check and its planted fault of a chain end moved 1.25 mm
+       from its pin; the view check (passes, run r22)
+   * - PV-10
+     - The specification's rules of the 1.4 changes said that a gated net of ten
+       flops or fewer gets a buffer, and that groups of fewer than eight flops
+       stay ungated. PR-6 and PR-7 left three 1.3 gates with 3, 2 and 4 flops,
+       which the tree builder drives without a buffer.
+     - low
+     - The specification states what is built: the three gates stay, since
+       their flops load on the 1.3 condition and cost less gated, and it gives
+       the slew and arrival of those nets from the run.
+     - ``make power-gated-nets`` (run r22); sign-off's clock checks

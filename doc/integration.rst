@@ -171,14 +171,14 @@ Release 1.4
 -----------
 
 Release 1.4 is a new implementation of the 1.3 function on every layer, for
-lower power. It is not signed off: its sign-off configuration passes with the
-release bars (run r21), but the check of its timing models fails on one figure,
-given at the end of this part. Its function, registers, access outcomes, cycle counts and ``ID``
+lower power. Its function, registers, access outcomes, cycle counts and ``ID``
 (0x48420103) are those of 1.3, so software cannot tell the two apart: a chip
 tells the 1.3 and 1.4 masks apart by the views it was built from and by its own
 revision register. The outline, the pins and every timing target are those of
-1.3, so the chip takes 1.4 without a change at its top. For the chip, 1.4
-differs from 1.3 as follows (runs r19 and r20):
+1.3, so the block drops into the same place at the chip's top, but many arcs of
+its timing models moved (``views/1.4/dsp_core_changes.txt``). You must run the
+chip's own timing again with the 1.4 models, at both corners, before taking
+1.4. For the chip, 1.4 differs from 1.3 as follows (run r22):
 
 =============================== ====================================================================
 Item                            Change from 1.3
@@ -189,21 +189,22 @@ Outline, pins                   outline, positions, layers and shapes of all 151
                                 (``make check-power-pins``); the antenna figures of the pins
                                 changed with the new routing (``views/1.4/dsp_core_changes.txt``)
 Function, ``ID``                unchanged, 0x48420103
-Power on the workload window    21.89 mW at the typical corner, against 26.99 mW: SRAMs 11.59 mW,
-                                clock network 2.31 mW, registers 4.02 mW, logic 3.97 mW
-Leakage                         8.8 uW at the typical corner
-IR drop                         0.059% on ``VDD`` and 0.053% on ``VSS`` with the strap pairs every
+Power on the workload window    21.95 mW at the typical corner, against 26.99 mW: SRAMs 11.59 mW,
+                                clock network 2.26 mW, registers 4.02 mW, logic 4.07 mW
+Leakage                         8.69 uW at the typical corner, against 8.73 uW
+IR drop                         0.061% on ``VDD`` and 0.042% on ``VSS`` with the strap pairs every
                                 100 um of this page, against 0.070% and 0.066%
-Clock insertion                 in the slow timing model, ``core_clk`` up to 1.90 ns (1.72 in 1.3)
-                                and ``fabric_clk`` up to 0.98 ns (0.57), from a tree of smaller
-                                buffers; the SRAMs stay 0.71 to 0.76 ns ahead of their launching
-                                flops
-Timing model figures            ``mic_valid`` setup up to 1.06 ns longer at the slow corner (its
-                                new load enable), ``hrdata`` clock to output up to 0.92 ns longer
-                                at the slow corner, within the port budgets; the full listing is
-                                ``views/1.4/dsp_core_changes.txt``
+Clock insertion                 ``core_clk`` mean arrival 1.80 ns at the slow corner (1.70 in 1.3),
+                                from a tree of smaller buffers; the SRAMs stay 0.71 to 0.75 ns ahead
+                                of their launching flops at the tree stage
+Timing model figures            many arcs moved, among them ``mic_valid`` setup (its new load
+                                enable) and the ``hrdata`` clock to output, within the port budgets;
+                                the scan ports' clock to output now lies at 2.04 to 2.09 ns at the
+                                slow corner on every core chain (1.97 to 3.19 ns in 1.3); the full
+                                listing is ``views/1.4/dsp_core_changes.txt``
 Scan chains                     the 24 spare flops are on the chains: core chains 484 and 485
-                                flops, chain 7 138
+                                flops, chain 7 138; each chain starts and ends on the flops nearest
+                                its pins, within 134 um on the core chains
 Spare cells                     the 16 groups of 1.2 at their planned points, every flop clocked
                                 by the tree, chained and reset, so that a metal-only change needs
                                 no clock, scan or reset wiring
@@ -211,17 +212,22 @@ Spare cells                     the 16 groups of 1.2 at their planned points, ev
 
 The instruction fetch skips the read of a bundle that decode holds, and
 serves it from the SRAM's read data, which the kit's behavioural model keeps
-on clock edges with the enable low. The kit's Liberty has no arc that states
-this, and no datasheet was checked for it.
+on clock edges with the enable low. The kit's datasheet of the 512x64 macro
+calls such an edge a no-operation of the memory ("Operation Tables") and draws
+no change on ``A_DOUT`` in its one cycle with the enable low ("Timing
+Diagrams"), but no section states that the output keeps the last read data,
+and it gives no output hold time. The kit's Liberty has no arc that states it
+either, so the held read data is a property of the model that the datasheet
+suggests and does not state.
 
 The 1.4 views are built by ``make power-views`` from the 1.4 layout into
 ``build/power/views``, and ``make check-power-views`` checks them. The LEF
 abstract and the timing models of 1.4 are committed under ``views/1.4/``, with
 their pin table and the listing of pins and arcs against 1.3, and the 1.4
-sign-off configuration compares them with the rebuilt ones. The view check
-finds one figure of the slow timing model 0.4 ps outside its 3 ps tolerance:
-the clock to output of ``scan_out[5]`` in the ``func`` model reads 3.4 ps above
-flat timing, which is on the safe side for setup at the chip.
+sign-off configuration compares them with the rebuilt ones. The clock to
+output figures of the slow model stand up to 2.6 ps above flat timing, against
+the view check's 3 ps, which is on the safe side for setup at the chip and
+0.4 ps short of the check's limit for hold.
 
 Views
 -----

@@ -1086,7 +1086,21 @@ Chain     Clock          Contents
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain ends on the first
 stage of a synchronizer, so that stage drives only its second stage and the next
-scan input, and never a port. ``scan_en`` reaches every scan flop through a
+scan input, and never a port.
+
+From release 1.4, each chain starts on the flop nearest its ``scan_in`` pin and
+ends on the flop nearest its ``scan_out`` pin, taken at the stitch, so that the
+port paths are short and the timing models' port arcs rest on a short wire
+(design review, PV-9). The core scan pins stand on the south edge at x = 11 to
+77 um, beside the region west of the data stack, which is 143 um wide and
+reaches 214 um up to the end of the lower data bank's placement blockage. A flop
+anywhere in that region lies within 132 + 214 = 346 um of every core scan pin,
+so a core chain's first and last flop must each lie within 350 um of its pin.
+The ``fabric_clk`` flops stand north of the data stack, whose blockage ends
+465 um up, and chain 7's pins stand south of it at x = 958 um, so chain 7 is
+given the same 350 um above that edge: its ends must lie within 815 um of its
+pins. The floorplan check measures each distance from the flop's centre to its
+pin. ``scan_en`` reaches every scan flop through a
 buffer tree of its own. ``scan_en`` and ``test_mode`` are static in each mode,
 so they are set as constants in the timing of both modes and their tree is held
 to the slew, capacitance and fanout limits alone. ``scan_in`` and ``scan_out``
@@ -1346,7 +1360,7 @@ Release 1.4 is a new implementation of the 1.3 function on every layer. It
 keeps the programmer's model of 1.3 exactly: every instruction, register,
 access outcome, cycle count, latency and port behaviour, and ``ID``
 (0x48420103). The outline, the SRAM places, the pins, the grid, the slices,
-the chains and every timing target are those of 1.3. Its workload power, as the
+the chain lengths and every timing target are those of 1.3, and the chains are ordered anew so that they start and end beside their pins (see `Clock tree, scan and test`_). Its workload power, as the
 sign-off power check measures it (the final netlist with its extracted
 parasitics, the workload run's activity between ``program_start_ns`` and
 ``program_end_ns``, 24,476 cycles, at the typical corner), must be at most
@@ -1535,13 +1549,47 @@ of their registers' load condition, and the registers keep that condition
 inside. A register without a reset that loaded every cycle in 1.3 stays unknown
 until its first load in 1.4, so each of its readers must be qualified by a flag
 with a reset, and the four-state reset check must still see every control output
-known after reset. A gated net of ten flops or fewer gets a buffer in the layout,
-so that the tree reaches it.
+known after reset.
+
+PR-6 and PR-7 moved the wide fields of three 1.3 gates to gates of their own, and
+left the 1.3 gates with small groups: the memory-stage gate of ``u_core`` with
+its three control flags, the write-back gate with two and the SIMD store gate
+with the four store select flops. Each flop still loads on its 1.3 condition,
+so these gates stay. Three flops behind a closed gate cost about
+1.7 + 3 x 0.38 = 2.8 uW, against 14.9 uW free-running. The tree builder drives
+these nets from their gates without a buffer of their own, as it does every net
+small enough for one gate's drive, and the three gated nets of eight to ten flops
+got one to four buffers. The clock of these small nets is within the limits and
+adds no skew (``make power-gated-nets``, run r22):
+
+=================================== ===== ============ ============ ==================
+Gate                                Flops Worst slew   Worst slew   Mean arrival against
+                                          slow, ns     fast, ns     all ``core_clk``
+                                                                    registers, slow, ns
+=================================== ===== ============ ============ ==================
+``u_core.u_memory_gate``            3     0.096        0.042        -0.019
+``u_core.u_write_back_gate``        2     0.078        0.033        -0.034
+``u_core.u_simd.u_store_gate``      4     0.118        0.051        +0.011
+=================================== ===== ============ ============ ==================
+
+The ``core_clk`` registers' arrivals span 1.022 ns at the slow corner (1.053 to
+2.074 ns, worst slew 0.198 ns) with or without these nets.
 
 PR-4 rests on the macro keeping its read data on edges with its enable low. The
-kit's behavioural model does, but its Liberty has no arc that states it, and
-this was not checked against a datasheet, so it is a caveat of 1.4 (design
-review, PV-7). Mutants are drawn from the RTL without its assertions, and a
+kit's datasheet of the 512x64 macro (RM_IHPSG13_1P_512x64_c2_bm_bist datasheet)
+lists ``A_DOUT`` as clocked and never high-impedance under "Macro Interface
+Signal List", and calls every edge with ``A_MEN`` low a no-operation under
+"Operation Tables", but that table describes the memory array and not the
+output. Its only cycle with ``A_MEN`` low under "Timing Diagrams" shows no
+change on ``A_DOUT``, with ``A_REN`` low (the design holds it high on such
+edges) and a drawing that ends before one clock-to-output delay has passed. No
+section states that ``A_DOUT`` keeps the last read data while the macro is
+disabled, nor that it becomes unknown, and the datasheet gives no output hold
+time. The kit's behavioural model keeps ``A_DOUT`` on every edge without a read,
+and the Liberty view has a single unconditional clock-to-output arc. Holding the
+read data is therefore the model's behaviour and what the datasheet's
+no-operation entry suggests, not a stated property, and it stays a caveat of
+1.4 (design review, PV-7). Mutants are drawn from the RTL without its assertions, and a
 mutant of a power enable changes no output, so the mutant check cannot judge the
 power logic. Every change therefore has a planted fault of its own, and some of
 them only an assertion can see (PV-6).
