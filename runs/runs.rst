@@ -51,6 +51,8 @@ r20   release 1.4, first whole   whole sign-off +0.134     0         +0.041    n
 r21   all five releases,         whole sign-off +0.130 to  0         +0.041 to as r09,   0 (3)   as r15 and
       release bars                              +0.134               +0.046    r10, r12,         530,904
                                                                                r14, r19
+r22   1.4 chains ended beside    whole sign-off +0.391     0         +0.059    68 (7)    0       534,551
+      their pins
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -74,10 +76,15 @@ own.
 (6) The held route of the changed nets stores no whole-layout overflow; the
 1.2 routes are kept.
 
+(7) Tracks over the adjusted capacity on 66 gcell edges, 16 of them short of
+tracks, at the end of the global-route stage of r22; detailed routing ended with
+no violation.
+
 Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r03-twelve-entries.rst``, ``r04-two-eco-rounds.rst``,
 ``r05-three-eco-rounds.rst``, ``r06-audio-corridor.rst``,
 ``r07-busy-level.rst``, ``r08-closure.rst``, ``r09-release.rst``,
 ``r10-eco.rst``, ``r11-release.rst``, ``r12-spare.rst``, ``r13-release.rst``, ``r14-metal.rst``,
 ``r15-release.rst``, ``r16-power-analysis.rst``, ``r17-power-baseline.rst``,
-``r18-power-first.rst``, ``r20-power.rst``, ``r21-release.rst``.
+``r18-power-first.rst``, ``r20-power.rst``, ``r21-release.rst``,
+``r22-power.rst``.
