@@ -152,7 +152,8 @@ Cells placed, cell area            36,780, 530,904    36,673, 534,551
 Utilization                        74.6%              74.8%
 Global route overflow              n/a                68 tracks on 66
                                                       gcell edges
-DRC, LVS, antennas                 clean              clean
+DRC, LVS, antennas                 clean (590 rules,  clean (862 rules,
+                                   main rules)        extra rules too)
 ================================== ================== ==================
 
 The worst setup path of r20 ran from ``u_core.operand_b_e_q[10]`` to a data
