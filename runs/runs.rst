@@ -53,6 +53,9 @@ r21   all five releases,         whole sign-off +0.130 to  0         +0.041 to a
                                                                                r14, r19
 r22   1.4 chains ended beside    whole sign-off +0.391     0         +0.059    68 (7)    0       534,551
       their pins
+r23   all five releases,         whole sign-off +0.130 to  0         +0.046 to as r09,   0 (3)   as r15 and
+      release bars                              +0.391               +0.059    r10, r12,         534,551
+                                                                               r14, r22
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -87,4 +90,4 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r10-eco.rst``, ``r11-release.rst``, ``r12-spare.rst``, ``r13-release.rst``, ``r14-metal.rst``,
 ``r15-release.rst``, ``r16-power-analysis.rst``, ``r17-power-baseline.rst``,
 ``r18-power-first.rst``, ``r20-power.rst``, ``r21-release.rst``,
-``r22-power.rst``.
+``r22-power.rst``, ``r23-release.rst``.
