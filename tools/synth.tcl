@@ -1,21 +1,29 @@
-# Synthesis of dsp_core
+# Synthesis of dsp_core and its derivatives
 
 lassign $argv out_dir simd_regs sdc_file
 set rtl_files [lrange $argv 3 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set top dsp_core
+set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+if {[info exists ::env(SYNTH_TOP)]} {
+    set top $::env(SYNTH_TOP)
+    set srams $::env(SYNTH_SRAMS)
+}
 file mkdir $out_dir
 set_thread_count 4
 
 # Read the slow corner, standard cells first and macros last
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach sram $srams {
+    read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+}
 
 # Read the technology and cell views for wire estimates
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+foreach sram $srams {
+    read_lef $kit/sg13g2_sram/lef/$sram.lef
+}
 
 # Bar scan flops, clock gates and the cells that the layout platform bars
 # The scan swap after the floorplan expects plain flops, and every clock gate
@@ -32,8 +40,8 @@ set_design_rules -same_polarity
 
 # Read the design
 puts "synthesis: reading [llength $rtl_files] RTL files, NUM_SIMD_REGS = $simd_regs"
-read_rtl -top dsp_core -parameter NUM_SIMD_REGS=$simd_regs $rtl_files
-link_design dsp_core
+read_rtl -top $top -parameter NUM_SIMD_REGS=$simd_regs $rtl_files
+link_design $top
 
 # Keep the instantiated clock gates, enabled or not
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
@@ -46,7 +54,7 @@ puts "synthesis: mapping to the slow corner"
 synthesize
 
 # Write the netlist and reports
-write_netlist $out_dir/dsp_core.v
+write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.tsv
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
