@@ -10,6 +10,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
 include tools/tools.mk
@@ -116,6 +117,9 @@ include flow/power_source.mk
 include flow/power_layout.mk
 include flow/power_checks.mk
 include flow/release_power.mk
+
+# Release 2.0, the derivative dsp_core_2k with 2,048 bundles of instruction memory
+include flow/derivative_source.mk
 
 clean:
 	rm -rf $(BUILD)
