@@ -104,7 +104,10 @@ def split_operands(text):
 
 
 class Assembler:
-    def __init__(self, symbols=None):
+    def __init__(self, symbols=None, imem_bundles=isa.IMEM_BUNDLES):
+        if imem_bundles not in isa.IMEM_SIZES:
+            raise AsmError(f"no instruction memory of {imem_bundles} bundles")
+        self.imem_bundles = imem_bundles
         self.symbols = dict(symbols or {})
         self.bundles = {}
         self.data = {}
@@ -207,7 +210,9 @@ class Assembler:
             return isa.i_type(isa.OP_JALR, reg(ops[0]), 0, base, self.check_range(offset, 12, "offset"))
         if m in isa.BRANCH_FUNCT3:
             offset = self.value(ops[2]) - pc
-            self.check_range(offset, 13, "branch offset")
+            if not -4096 <= offset <= 4094:
+                raise AsmError(f"branch offset {offset} beyond 512 bundles back or 511 forward, "
+                               "a jump reaches it")
             return isa.b_type(isa.OP_BRANCH, isa.BRANCH_FUNCT3[m], reg(ops[0]), reg(ops[1]), offset)
         if m in isa.LOAD_FUNCT3:
             offset, base = self.memory_operand(ops[1])
@@ -374,7 +379,7 @@ class Assembler:
 
     def place(self, pc, bundle, text):
         index = pc >> 3
-        if index >= isa.IMEM_BUNDLES:
+        if index >= self.imem_bundles:
             raise AsmError(f"bundle {index} beyond instruction memory")
         if index in self.bundles:
             raise AsmError(f"bundle {index} written twice")
@@ -388,19 +393,23 @@ class Assembler:
         return [self.bundles.get(i, isa.NOP_BUNDLE) for i in range(last + 1)]
 
 
-def assemble(source, symbols=None):
+def assemble(source, symbols=None, imem_bundles=isa.IMEM_BUNDLES):
     """Return (bundles, data words, symbols, listing) for an assembly source text"""
-    assembler = Assembler(symbols)
+    assembler = Assembler(symbols, imem_bundles)
     assembler.passes(source)
     return assembler.image(), assembler.data, assembler.symbols, assembler.listing
 
 
 def main(argv):
+    imem_bundles = isa.IMEM_BUNDLES
+    if len(argv) == 4 and argv[1].startswith("--imem-bundles="):
+        imem_bundles = int(argv[1].split("=", 1)[1])
+        argv = argv[:1] + argv[2:]
     if len(argv) != 3:
-        print("usage: python3 -m model.asm SOURCE PROGRAM_HEX")
+        print("usage: python3 -m model.asm [--imem-bundles=2048] SOURCE PROGRAM_HEX")
         return 1
     with open(argv[1]) as handle:
-        bundles, _, _, _ = assemble(handle.read())
+        bundles, _, _, _ = assemble(handle.read(), imem_bundles=imem_bundles)
     with open(argv[2], "w") as handle:
         for bundle in bundles:
             handle.write(f"{bundle:016x}\n")

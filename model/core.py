@@ -311,9 +311,13 @@ READY_AFTER = {"alu": 1, "mul": 2, "load": 3}
 class Core:
     """Architectural state and a cycle model of the pipeline"""
 
-    def __init__(self, num_simd_regs=16):
+    def __init__(self, num_simd_regs=16, imem_bundles=isa.IMEM_BUNDLES):
+        if imem_bundles not in isa.IMEM_SIZES:
+            raise ModelError(f"no instruction memory of {imem_bundles} bundles")
         self.num_simd_regs = num_simd_regs
-        self.imem = [isa.NOP_BUNDLE] * isa.IMEM_BUNDLES
+        self.imem_bundles = imem_bundles
+        self.pc_mask = 8 * imem_bundles - 1
+        self.imem = [isa.NOP_BUNDLE] * imem_bundles
         self.dmem = [0] * isa.DMEM_WORDS
         self.pc = 0
         self.x = [0] + [None] * 15
@@ -527,7 +531,7 @@ class Core:
 
     def step(self):
         pc = self.pc
-        bundle = self.imem[(pc >> 3) & 0x3FF]
+        bundle = self.imem[(pc >> 3) & (self.imem_bundles - 1)]
         scalar, simd, reason = self.decode(bundle)
         if reason:
             self.halt(isa.STATUS_ILLEGAL, pc)
@@ -546,7 +550,7 @@ class Core:
         xs1 = self.read_x(scalar.rs1) if ("x", scalar.rs1) in scalar.reads else 0
         xs2 = self.read_x(scalar.rs2) if ("x", scalar.rs2) in scalar.reads else 0
         name = scalar.name
-        next_pc = (pc + 8) & 0x1FFF
+        next_pc = (pc + 8) & self.pc_mask
         x_writes = []
         v_writes = []
         self.cordic_start = None
@@ -566,7 +570,7 @@ class Core:
             if target & 7:
                 self.halt(isa.STATUS_ILLEGAL, pc)
             x_writes.append((scalar.rd, (pc + 8) & MASK32))
-            next_pc, taken = target & 0x1FFF, True
+            next_pc, taken = target & self.pc_mask, True
         elif name in isa.BRANCH_FUNCT3:
             s1, s2 = sign_extend(xs1, 32), sign_extend(xs2, 32)
             condition = {
@@ -577,7 +581,7 @@ class Core:
                 target = (pc + scalar.imm) & MASK32
                 if target & 7:
                     self.halt(isa.STATUS_ILLEGAL, pc)
-                next_pc, taken = target & 0x1FFF, True
+                next_pc, taken = target & self.pc_mask, True
         elif name in isa.LOAD_FUNCT3:
             size = {"lb": 1, "lbu": 1, "lh": 2, "lhu": 2, "lw": 4}[name]
             value = self.load_scalar(xs1 + scalar.imm, size, name in ("lb", "lh"), issue)
@@ -714,4 +718,20 @@ class Core:
         return self.cycle_count & MASK32, self.simd_count & MASK32
 
     def pc_register(self):
-        return self.pc & 0x1FF8
+        return self.pc & (self.pc_mask & ~7)
+
+    # Host view of the programmer's model
+    def write_pc_register(self, value):
+        self.pc = value & self.pc_mask & ~7
+
+    def host_imem_bundle(self, address):
+        """Bundle that a host address in an instruction window reaches, or None for ERROR"""
+        address &= 0xFFFF
+        if address < 0x2000:
+            return address >> 3
+        if self.imem_bundles > 1024 and address & 0xE000 == isa.IMEM_UPPER_BASE:
+            return 1024 + ((address - isa.IMEM_UPPER_BASE) >> 3)
+        return None
+
+    def id_value(self):
+        return isa.ID_VALUES[self.imem_bundles]

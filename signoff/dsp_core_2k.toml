@@ -21,3 +21,48 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 scheme = "synchroniser"
 from = ["u_regs.stream_request_q"]
 reason = "the stream request register is a core-domain level taken into the bus domain through a two-flop synchronizer without reset, like the other interrupt sources"
+
+# Faults of the 2.0 changes
+[[fault]]
+patch = "tests/faults/derivative_bank_on_bit_9.patch"
+build = "make derivative-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/derivative_upper_window_error.patch"
+build = "make derivative-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/derivative_upper_window_low.patch"
+build = "make derivative-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/derivative_pc_bit13_dropped.patch"
+build = "make derivative-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/derivative_fetch_wraps_1024.patch"
+build = "make derivative-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/derivative_target_13_bits.patch"
+build = "make derivative-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/derivative_id_unchanged.patch"
+build = "make derivative-source"
+fails = "bench"
+
+# Hand-off views of 2.0
+[[rebuilt]]
+committed = "views/2.0/dsp_core_2k.lef"
+built = "build/derivative/views/dsp_core_2k.lef"
+
+[[rebuilt]]
+committed = "views/2.0/dsp_core_2k_*.lib"
+built = "build/derivative/views/dsp_core_2k_*.lib"

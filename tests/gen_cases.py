@@ -64,7 +64,8 @@ def word32(low, high):
 
 class Case:
     def __init__(self, name, source, mic=(), flags=FLAG_DMEM | FLAG_X | FLAG_V,
-                 counters=True, resumes=0, notes="", handwritten=False, prologue=True):
+                 counters=True, resumes=0, notes="", handwritten=False, prologue=True,
+                 imem_bundles=isa.IMEM_BUNDLES, start=None):
         self.name = name
         self.source = source
         self.mic = list(mic)
@@ -74,6 +75,8 @@ class Case:
         self.notes = notes
         self.handwritten = handwritten
         self.prologue = prologue
+        self.imem_bundles = imem_bundles
+        self.start = start
 
 
 # Case builders that read a hand-written source
@@ -957,17 +960,90 @@ def check_workload(core, case):
         raise ModelError(f"workload output differs from the floating-point filter bank ({ratio:.1f} dB)")
 
 
+# Release 2.0 cases with 2,048 instruction bundles
+IMEM_2K = 2048
+
+
+def imem2k_random(num_simd_regs):
+    case, words = random_program(5, num_simd_regs, length=1100)
+    case.name = "imem2k_random_5"
+    case.imem_bundles = IMEM_2K
+    case.notes = ("A random program of about 1,200 bundles that runs on from bundle 1023 to 1024 and\n"
+                  "branches forward across that line.")
+    return case, words
+
+
+def imem2k_jumps():
+    lines = ["        li s0, 0x3000", "        li a0, 0", "        li a1, 0", "        li t0, 5",
+             "        li t1, 5"]
+
+    # Call into the upper half and return
+    lines += ["        jal ra, upper_call", "        sw ra, 0(s0)", "        sw a1, 4(s0)"]
+
+    # JALR into the upper half, with address bits above 13 dropped
+    lines += ["        la t2, upper_jalr", "        jalr ra, 0(t2)", "        sw ra, 8(s0)",
+              "        li t2, 0x12340000 + upper_jalr", "        jalr ra, 8(t2)", "        sw ra, 12(s0)",
+              "        sw a1, 16(s0)"]
+
+    # JALR and JAL targets beyond the memory
+    lines += ["        li t2, 0x4000 + wrapped_jalr", "        jalr ra, 0(t2)", "        li a0, 999",
+              "wrapped_jalr:", "        sw ra, 20(s0)", "        jal ra, 0x4000 + wrapped_jal",
+              "        li a0, 998", "wrapped_jal:", "        sw ra, 24(s0)"]
+
+    # Cross the line by branches both ways and sequentially
+    lines += ["        j line_low", "line_return:", "        sw a0, 28(s0)", "        j top_bundle"]
+    lines += [f".org {8 * 1008}", "line_low:", "        addi a0, a0, 1",
+              "        beq t0, t1, line_high", "        addi a0, a0, 100", "line_back:",
+              "        addi a0, a0, 4"]
+    lines += [f"        addi a0, a0, {16 * k}" for k in range(1, 20)]
+    lines += ["        j line_return"]
+    lines += [f".org {8 * 1040}", "line_high:", "        addi a0, a0, 2", "        bne t0, x0, line_back",
+              "        addi a0, a0, 200"]
+
+    # Upper half
+    lines += [f".org {8 * 1500}", "upper_call:", "        auipc a4, 0", "        sw a4, 36(s0)",
+              "        addi a1, a1, 3", "        ret"]
+    lines += [f".org {8 * 1600}", "upper_jalr:", "        addi a1, a1, 5", "        addi a1, a1, 7",
+              "        ret"]
+    lines += [f".org {8 * 1800}", "finish:", "        lw a2, 0(s0)", "        add a3, a2, a0",
+              "        ebreak"]
+    lines += [f".org {8 * 2040}", "top_return:", "        sw a5, 32(s0)", "        j finish"]
+    lines += [f".org {8 * 2047}", "top_bundle:", "        jal a5, top_return"]
+    notes = ("Calls, JALR and branches across bundles 1023 and 1024 in both directions, JAL and JALR\n"
+             "targets with pc bit 13 set, targets beyond the memory, the link of a JAL at bundle 2047\n"
+             "(0x4000) and a halt in the upper half.")
+    return Case("imem2k_jumps", "\n".join(lines) + "\n", imem_bundles=IMEM_2K, notes=notes)
+
+
+def imem2k_wrap(num_simd_regs):
+    first = 1900
+    lines = [f".org {8 * first}", prologue(num_simd_regs).rstrip("\n"), "        li s0, 0x3000",
+             "        li a0, 0", "        auipc a1, 0"]
+    body = 2047 - first - 40
+    lines += [f"        addi a0, a0, {k + 1}" if k % 8 else f"        sw a0, {k // 2}(s0)"
+              for k in range(body)]
+    lines += [f".org {8 * 2047}", "        sw a0, 1024(s0)"]
+    lines = [".org 0", "        addi a0, a0, 1000", "        auipc a2, 0", "        sw a0, 1028(s0)",
+             "        ebreak"] + lines
+    notes = ("The testbench writes CORE_PC from start.hex (bundle 1900) before START. The program runs\n"
+             "on past bundle 2047 into bundle 0, where it halts.")
+    return Case("imem2k_wrap", "\n".join(lines) + "\n", imem_bundles=IMEM_2K, start=8 * first,
+                prologue=False, notes=notes)
+
+
 # Building and writing
 def run_model(case, num_simd_regs, dmem_words):
     source = (prologue(num_simd_regs) if case.prologue else "") + case.source
-    bundles, data, symbols, listing = assemble(source, REGISTER_SYMBOLS)
-    if len(bundles) > isa.IMEM_BUNDLES:
+    bundles, data, symbols, listing = assemble(source, REGISTER_SYMBOLS, case.imem_bundles)
+    if len(bundles) > case.imem_bundles:
         raise SystemExit(f"{case.name}: {len(bundles)} bundles do not fit instruction memory")
     image = list(dmem_words) if dmem_words else [0] * isa.DMEM_WORDS
     for word, value in data.items():
         image[word] = value
-    core = Core(num_simd_regs)
+    core = Core(num_simd_regs, case.imem_bundles)
     core.load_program(bundles)
+    if case.start is not None:
+        core.write_pc_register(case.start)
     core.load_dmem(image)
     core.mic_input = list(case.mic)
     halts = core.run(max_bundles=200000, resumes=case.resumes)
@@ -1016,8 +1092,11 @@ def write_case(case, num_simd_regs, dmem_words=None):
     generated = ["program.hex", "dmem.hex", "mic.hex", "expect_dmem.hex", "expect_x.hex",
                  "expect_v.hex", "expect_rcv.hex", "meta.hex", "program.lst"]
     if case.resumes:
-        write_lines(folder / "resume.hex", [pc & 0x1FF8 for status, pc in halts[:-1]], 8)
+        write_lines(folder / "resume.hex", [pc & core.pc_mask & ~7 for status, pc in halts[:-1]], 8)
         generated.append("resume.hex")
+    if case.start is not None:
+        write_lines(folder / "start.hex", [case.start], 8)
+        generated.append("start.hex")
     if not case.handwritten:
         (folder / "program.s").write_text(case.source)
         generated.append("program.s")
@@ -1028,8 +1107,9 @@ def write_case(case, num_simd_regs, dmem_words=None):
     # README of the folder
     source_line = ("program.s is the hand-written source." if case.handwritten else
                    "program.s is generated as well.")
+    memory = "" if case.imem_bundles == isa.IMEM_BUNDLES else f" and {case.imem_bundles:,} instruction bundles"
     readme = [f"{case.name}", "",
-              f"Generated by {GENERATOR} for NUM_SIMD_REGS = {num_simd_regs}: "
+              f"Generated by {GENERATOR} for NUM_SIMD_REGS = {num_simd_regs}{memory}: "
               + ", ".join(sorted(generated)) + ".", source_line]
     if case.notes:
         readme += ["", case.notes]
@@ -1068,6 +1148,9 @@ def build_cases(num_simd_regs):
     cases.append(arbitration())
     cases.append(workload(num_simd_regs))
     cases.append(workload_stall(num_simd_regs))
+    cases.append(imem2k_random(num_simd_regs))
+    cases.append((imem2k_jumps(), None))
+    cases.append((imem2k_wrap(num_simd_regs), None))
     return cases
 
 

@@ -5,13 +5,13 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from model.asm import assemble  # noqa: E402
+from model.asm import AsmError, assemble  # noqa: E402
 from model.core import Core, circular, complex_multiply, cordic_value, subword_alu  # noqa: E402
 
 
-def run(source, data=None, num_simd_regs=16):
-    bundles, words, _, _ = assemble(source)
-    core = Core(num_simd_regs)
+def run(source, data=None, num_simd_regs=16, imem_bundles=1024, start=0):
+    bundles, words, _, _ = assemble(source, imem_bundles=imem_bundles)
+    core = Core(num_simd_regs, imem_bundles)
     core.load_program(bundles)
     image = [0] * 1024
     for word, value in {**(data or {}), **words}.items():
@@ -20,8 +20,130 @@ def run(source, data=None, num_simd_regs=16):
     core.x = [0] * 16
     core.v = [0] * num_simd_regs
     core.acc = [0, 0]
+    core.write_pc_register(start)
     core.run()
     return core
+
+
+# Instruction memory of 1,024 and 2,048 bundles
+CROSSING = """
+        li x5, 0
+        j before
+        .org 0x1FF0
+before: addi x5, x5, 1
+        addi x5, x5, 2
+        addi x5, x5, 4
+        ebreak
+"""
+
+
+def test_sequential_fetch_across_bundle_1023():
+    core = run(CROSSING, imem_bundles=2048)
+    assert core.x[5] == 7 and core.pc_register() == 0x2010
+    # 1,024 bundles wrap to bundle 0, which now falls through to the EBREAK
+    core = run("""
+        beq x5, x0, first
+        ebreak
+first:  addi x5, x5, 1
+        j 0x1FF8
+        .org 0x1FF8
+        nop
+    """)
+    assert core.x[5] == 1 and core.pc_register() == 0x10
+
+
+def test_fetch_wraps_past_last_bundle():
+    core = run("""
+        addi x6, x6, 1
+        ebreak
+        .org 0x3FF8
+        addi x6, x6, 10
+    """, imem_bundles=2048, start=0x3FF8)
+    assert core.x[6] == 11 and core.pc_register() == 0x10
+
+
+def test_jump_target_with_pc_bit_13():
+    source = """
+        jal x1, 0x2008
+        ebreak
+        .org 0x2008
+        addi x6, x0, 3
+        ebreak
+    """
+    with_2k = run(source, imem_bundles=2048)
+    assert with_2k.x[6] == 3 and with_2k.x[1] == 8 and with_2k.pc_register() == 0x2018
+    # 1,024 bundles: the same target reaches bundle 1 and halts there
+    bundles, _, _, _ = assemble("        jal x1, 0x2008\n        ebreak\n")
+    core = Core(16, 1024)
+    core.load_program(bundles)
+    core.x = [0] * 16
+    core.run()
+    assert core.x[1] == 8 and core.pc_register() == 0x10
+
+
+def test_jalr_keeps_pc_bits_13_to_0():
+    core = run("""
+        li x7, 0x7FFF6010
+        jalr x1, -7(x7)
+        ebreak
+        .org 0x2008
+        ebreak
+    """, imem_bundles=2048)
+    # 0x7FFF6009 with bit 0 cleared keeps 0x2008
+    assert core.x[1] == 0x18 and core.pc_register() == 0x2010
+
+
+def test_link_is_not_wrapped():
+    for imem_bundles in (1024, 2048):
+        top = 8 * imem_bundles - 8
+        core = run(f"""
+        j {top}
+        .org 0x40
+        ebreak
+        .org {top}
+        jal x2, 0x40
+        """, imem_bundles=imem_bundles)
+        assert core.x[2] == 8 * imem_bundles
+
+
+def test_core_pc_width():
+    core = Core(16, 2048)
+    core.write_pc_register(0xFFFF_FFFF)
+    assert core.pc_register() == 0x3FF8
+    core = Core(16, 1024)
+    core.write_pc_register(0xFFFF_FFFF)
+    assert core.pc_register() == 0x1FF8
+
+
+def test_host_instruction_windows_and_id():
+    small, large = Core(16, 1024), Core(16, 2048)
+    assert small.host_imem_bundle(0x1FFC) == 1023 and large.host_imem_bundle(0x1FFC) == 1023
+    assert small.host_imem_bundle(0x6000) is None
+    assert large.host_imem_bundle(0x6000) == 1024 and large.host_imem_bundle(0x7FFF) == 2047
+    assert large.host_imem_bundle(0x8000) is None and large.host_imem_bundle(0x2000) is None
+    assert small.id_value() == 0x48420103 and large.id_value() == 0x48420200
+
+
+def test_branch_reach():
+    # 512 bundles back and 511 forward, at either memory size
+    for imem_bundles in (1024, 2048):
+        assemble(".org 0x1000\n        beq x0, x0, 0\n", imem_bundles=imem_bundles)
+        assemble("        beq x0, x0, 0xFF8\n", imem_bundles=imem_bundles)
+        for source in (".org 0x1008\n        beq x0, x0, 0\n", "        beq x0, x0, 0x1000\n"):
+            try:
+                assemble(source, imem_bundles=imem_bundles)
+            except AsmError:
+                continue
+            raise AssertionError(f"branch accepted: {source.strip()}")
+
+
+def test_program_size_limit():
+    assemble(".org 0x3FF8\n        nop\n", imem_bundles=2048)
+    try:
+        assemble(".org 0x2000\n        nop\n")
+    except AsmError:
+        return
+    raise AssertionError("bundle 1024 accepted with 1,024 bundles")
 
 
 def test_complex_multiply_rounding():
