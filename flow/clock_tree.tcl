@@ -247,20 +247,34 @@ foreach {layers adjustment} $global_route_adjustments {
 global_route -allow_congestion
 set ::clock_tree_built 1
 set clock_name [get_name [lindex [get_property [get_ports [$port_net getName]] clocks] 0]]
+
+# Give each stack its advance window, the instruction stack its own where the settings have one
+set windows {}
+dict for {stack members} $stacks {
+    set window $macro_clock_advance
+    if {$instruction_clock_advance ne {}
+        && [regexp {u_imem_bank[01][./]} [[[lindex $members 0] getInst] getName]]} {
+        set window $instruction_clock_advance
+    }
+    dict set windows $stack $window
+    puts [format "clock tree: stack %d advance window %.2f to %.2f ns" $stack {*}$window]
+}
 lassign $macro_clock_advance least_advance most_advance
 for {set round 0} {$round < $macro_clock_rounds} {incr round} {
     estimate_parasitics -global_routing
     set advances [stack_advances slow]
     set moved 0
     global_route -start_incremental
-    if {[tcl::mathfunc::min {*}[lmap {stack advance} $advances {lindex $advance 0}]] < $least_advance} {
+    if {[tcl::mathfunc::min {*}[lmap {stack advance} $advances {expr {[lindex $advance 0] - [lindex [dict get $windows $stack] 0]}}]] < 0} {
+        # Chain a further delay behind the ones already in front of the root
         lassign [centre [$tree_root getBBox]] x y
+        set root_input [[$tree_root findITerm A] getNet]
         [$tree_root findITerm A] disconnect
-        [$tree_root findITerm A] connect [add_cell ${clock_name}_tree_delay_$round $macro_clock_delay $port_net $x $y]
+        [$tree_root findITerm A] connect [add_cell ${clock_name}_tree_delay_$round $macro_clock_delay $root_input $x $y]
         set moved 1
     } else {
         dict for {stack advance} $advances {
-            if {[lindex $advance 0] > $most_advance} {
+            if {[lindex $advance 0] > [lindex [dict get $windows $stack] 1]} {
                 set buffer [dict get $stack_buffers $stack]
                 set input [[$buffer findITerm A] getNet]
                 lassign [centre [$buffer getBBox]] x y
@@ -296,6 +310,7 @@ foreach scene {slow fast} {
     }
 }
 dict for {stack advance} [stack_advances slow] {
+    lassign [dict get $windows $stack] least_advance most_advance
     if {[lindex $advance 0] < $least_advance || [lindex $advance 1] > $most_advance} {
         set message "clock tree: stack $stack is outside the advance of $least_advance to $most_advance ns at the slow corner"
         if {$power_release} {

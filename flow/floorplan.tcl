@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] macro_plan.tcl]
 read_verilog $::env(NETLIST)
-link_design dsp_core
+link_design $design_top
 
 # Insert scan before sizing, since the outline is defined on the scan-inserted netlist
 source [file join [file dirname [info script]] scan_swap.tcl]
@@ -55,11 +55,14 @@ proc union_area {boxes} {
 }
 
 # Return the area that the SRAMs and their halos take from a core of the given width
-proc blocked_area {width} {
+proc blocked_area {width {height {}}} {
     global aspect_ratio macro_halo core_margin_x core_margin_y
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set core [list $core_margin_x $core_margin_y [expr {$core_margin_x + $width}] [expr {$core_margin_y + $aspect_ratio * $width}]]
+    if {$height eq {}} {
+        set height [expr {$aspect_ratio * $width}]
+    }
+    set core [list $core_margin_x $core_margin_y [expr {$core_margin_x + $width}] [expr {$core_margin_y + $height}]]
     lassign $core cx0 cy0 cx1 cy1
     set boxes {}
     foreach {name place} [plan_macros $core] {
@@ -85,6 +88,18 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set core_width [expr {ceil($width / $site_width) * $site_width}]
 set core_height [expr {ceil($aspect_ratio * $core_width / $row_height) * $row_height}]
 
+# Solve the height for a fixed core width instead
+if {$fixed_core_width ne {}} {
+    set core_width $fixed_core_width
+    set height [expr {($cell_area / $start_utilization + $sram_area) / $core_width}]
+    for {set step 0} {$step < 6} {incr step} {
+        set height [expr {($cell_area / $start_utilization + [blocked_area $core_width $height]) / $core_width}]
+    }
+    set core_height [expr {ceil($height / $row_height) * $row_height}]
+    puts [format "floorplan: core width fixed at %.2f um, height solved for %.0f %% start utilization" \
+        $core_width [expr {100.0 * $start_utilization}]]
+}
+
 # Keep the outline of the layout named by FLOORPLAN_OUTLINE, when the 1.4 rules give one
 # A new netlist of the same function sizes to a slightly different core, and the
 # outline, the SRAM places and the pins of release 1.3 are frozen.
@@ -101,7 +116,7 @@ if {[info exists ::env(FLOORPLAN_OUTLINE)]} {
     set core_height [expr {$die_y / double($outline_units) - 2 * $core_margin_y}]
     puts [format "floorplan: outline of %s, core %.2f x %.2f um" $::env(FLOORPLAN_OUTLINE) $core_width $core_height]
 }
-set blocked [blocked_area $core_width]
+set blocked [blocked_area $core_width [expr {$fixed_core_width ne {} ? $core_height : {}}]]
 set placeable [expr {$core_width * $core_height - $blocked}]
 
 puts [format "floorplan: standard cells %.0f um2, SRAMs %.0f um2" $cell_area $sram_area]

@@ -78,7 +78,8 @@ proc plan_macros {core} {
     set dmem0 [sram {u_dmem_bank0[./]}]
     set dmem1 [sram {u_dmem_bank1[./]}]
     lappend places {*}[stack $dmem1 $dmem0 $x $y0 $data_channel]
-    set data_top [expr {$y0 + 2 * $height + $data_channel}]
+    set data_height [expr {[[$dmem0 getMaster] getHeight] / double($dbu)}]
+    set data_top [expr {$y0 + 2 * $data_height + $data_channel}]
 
     set mic [sram {u_mic_buffer[./]}]
     set rcv [sram {u_rcv_buffer[./]}]

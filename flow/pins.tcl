@@ -45,6 +45,12 @@ set_io_pin_constraint -region bottom:$east_start-[microns [[$block getDieArea] x
 # changes, and the pins of release 1.3 are frozen in place and layer.
 if {[info exists ::env(PINS_FROM)]} {
     set tech [ord::get_db_tech]
+    set west_shift 0
+    if {$frame_audio_channel ne {}} {
+        set west_shift [expr {[$rcv yMax] - round($frame_audio_channel * [$block getDbUnitsPerMicron])}]
+        puts [format "pins: west pins moved by %.2f um with the audio channel" [microns $west_shift]]
+    }
+    set die [$block getDieArea]
     set copied 0
     set inside 0
     set name ""
@@ -68,6 +74,9 @@ if {[info exists ::env(PINS_FROM)]} {
             set bterm [$block findBTerm $name]
             if {$bterm eq "NULL"} {
                 error "pins: no port $name in the design"
+            }
+            if {$x < $y && $x < [$die xMax] - $x && $x < [$die yMax] - $y} {
+                set y [expr {$y + $west_shift}]
             }
             set bpin [odb::dbBPin_create $bterm]
             foreach box $boxes {

@@ -116,7 +116,7 @@ set fabric_flops [dict get $flops fabric_clk]
 if {$power_release} {
     for {set chain 0} {$chain <= $core_chain_count} {incr chain} {
         set pool [expr {$chain < $core_chain_count ? "core_flops" : "fabric_flops"}]
-        lassign [take_nearest [set $pool] $scan_in_port\[$chain\] 0] first $pool
+        lassign [take_nearest [set $pool] $scan_in_port\[$chain\] $chain_start_may_end] first $pool
         lassign [take_nearest [set $pool] $scan_out_port\[$chain\] 1] last $pool
         dict set ends $chain [list $first $last]
         lassign [$first getLocation] first_x first_y

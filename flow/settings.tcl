@@ -6,6 +6,15 @@ set sram_dir $::env(SRAM_DIR)
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set design_top dsp_core
+
+# Derivative dsp_core_2k of release 2.0
+# Only the 2.0 rules set DERIVATIVE_LAYOUT. Its netlist has its own top and 1024x64 instruction banks.
+set derivative_layout [expr {[info exists ::env(DERIVATIVE_LAYOUT)] && $::env(DERIVATIVE_LAYOUT) eq "1"}]
+if {$derivative_layout} {
+    set design_top dsp_core_2k
+    set sram_masters [linsert $sram_masters 0 RM_IHPSG13_1P_1024x64_c2_bm_bist]
+}
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $sram_masters {
     lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
@@ -19,6 +28,13 @@ set core_margin_y 7.56
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Keep the 1.x core width for 2.0 and solve the height for the start utilization
+# The taller instruction stack then stays inside the x grid of dsp_core, and only the height grows.
+set fixed_core_width {}
+if {$derivative_layout} {
+    set fixed_core_width 1085.28
+}
 
 # Macros
 set macro_halo 15.0
@@ -35,6 +51,14 @@ set audio_ports {mic_* rcv_*}
 set core_control_ports {core_clk core_rst_n}
 set bus_ports {fabric_clk fabric_rst_n h* irq}
 set test_ports {scan_en test_mode scan_in* scan_out*}
+
+# Move the copied west pins with the audio stack
+# The 1.4 frame has the audio channel's lower edge at 741.00 um. The 2.0 band is lower and shorter, so the
+# audio ports and the core clock and reset keep their offsets from that edge, and the other edges keep theirs.
+set frame_audio_channel {}
+if {$derivative_layout} {
+    set frame_audio_channel 741.00
+}
 
 # Power grid
 set power_net VDD
@@ -53,6 +77,14 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set synchronizer_first_stage {[./]stage1($|\$)}
+
+# Start a 2.0 chain on a flop that may also end one
+# A synchronizer's first stage follows its source in the other domain. In the first 2.0 placement the one
+# that began chain 7 moved 440 um after the stitch and ended 914 um from scan_in[7], past the 815 um bound.
+set chain_start_may_end 0
+if {$derivative_layout} {
+    set chain_start_may_end 1
+}
 
 # Slices
 set slice_count 64
@@ -80,6 +112,14 @@ set macro_clock_pin A_CLK
 set macro_clock_buffer sg13g2_buf_16
 set macro_clock_delay sg13g2_buf_4
 set macro_clock_advance {0.70 0.80}
+# Advance of the instruction stack alone, where it differs from the others
+# The 1024x64 banks of 2.0 give read data about 0.86 ns later at the slow corner than the 512x64 banks, so
+# their stack runs further ahead of the fetch registers. The window is the specification's 1.015 to 1.130 ns
+# of extracted advance, raised by the 0.11 ns that the tree's estimated wires read above extraction.
+set instruction_clock_advance {}
+if {$derivative_layout} {
+    set instruction_clock_advance {1.13 1.24}
+}
 set macro_stack_reach 100.0
 set macro_clock_grid 10.0
 set macro_clock_spacing 800.0

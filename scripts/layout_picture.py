@@ -18,7 +18,7 @@ config.lef_files = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),
     os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
 ] + [os.path.join(sram_dir, "lef", name) for name in sorted(os.listdir(os.path.join(sram_dir, "lef")))
-     if name.startswith(("RM_IHPSG13_1P_512x64_c2", "RM_IHPSG13_1P_256x32_c2"))]
+     if name.startswith(("RM_IHPSG13_1P_1024x64_c2", "RM_IHPSG13_1P_512x64_c2", "RM_IHPSG13_1P_256x32_c2"))]
 config.produce_cell_outlines = True
 config.macro_resolution_mode = 1
 config.read_lef_with_def = False

@@ -8,7 +8,7 @@ import klayout.db as db
 def_file, gds_file = sys.argv[1], sys.argv[2]
 platform = os.environ["PLATFORM_DIR"]
 sram_dir = os.environ["SRAM_DIR"]
-srams = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+srams = os.environ.get("MERGE_SRAMS", "RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist").split()
 top_metal2 = (134, 0)
 
 # Read the DEF with the technology, cell and SRAM abstracts
