@@ -90,9 +90,17 @@ proc cell_area {def_file} {
 }
 
 # Check the outline and the utilization by the plan's definition
+# Where the settings fix the core width, the height follows from the starting
+# utilization alone, so the width is checked in place of the ratio.
 set ratio [expr {double([$core dy]) / [$core dx]}]
-result outline [expr {abs($ratio - $aspect_ratio) < 0.01}] \
-    [format "core %.2f x %.2f um, height over width %.3f" [microns [$core dx]] [microns [$core dy]] $ratio]
+if {[info exists fixed_core_width] && $fixed_core_width ne {}} {
+    result outline [expr {abs([microns [$core dx]] - $fixed_core_width) < 0.01}] \
+        [format "core %.2f x %.2f um, height over width %.3f, width fixed at %.2f um" [microns [$core dx]] [microns [$core dy]] \
+            $ratio $fixed_core_width]
+} else {
+    result outline [expr {abs($ratio - $aspect_ratio) < 0.01}] \
+        [format "core %.2f x %.2f um, height over width %.3f" [microns [$core dx]] [microns [$core dy]] $ratio]
+}
 set start [expr {[cell_area $::env(FLOORPLAN_DEF)] / $placeable}]
 result start_utilization [expr {abs($start - $start_utilization) <= 0.005}] \
     [format "%.2f %% of %.0f um2 at the floorplan, target %.0f %%" [expr {100 * $start}] $placeable [expr {100 * $start_utilization}]]
@@ -410,6 +418,17 @@ if {[llength $used_spares] > 0} {
 # stack (465 um), 815 um.
 set core_end_bound 350.0
 set fabric_end_bound 815.0
+
+# Take the bounds of another outline from CHAIN_END_BOUNDS, core chains first, in um
+if {[info exists ::env(CHAIN_END_BOUNDS)] && $::env(CHAIN_END_BOUNDS) ne ""} {
+    if {[llength $::env(CHAIN_END_BOUNDS)] != 2 || ![string is double -strict [lindex $::env(CHAIN_END_BOUNDS) 0]]
+        || ![string is double -strict [lindex $::env(CHAIN_END_BOUNDS) 1]]} {
+        puts "check floorplan: FAIL, cannot read CHAIN_END_BOUNDS \"$::env(CHAIN_END_BOUNDS)\""
+        exit 1
+    }
+    lassign $::env(CHAIN_END_BOUNDS) core_end_bound fabric_end_bound
+    puts "check floorplan: chain end bounds $core_end_bound um for core chains, $fabric_end_bound um for chain $core_chain_count"
+}
 
 # Return the Manhattan distance in um from the centre of a flop to a port's pin
 proc port_distance {inst port} {

@@ -3,8 +3,15 @@
 import re
 import sys
 
-slots_file, def_file = sys.argv[1], sys.argv[2]
-tolerance = float(sys.argv[3]) if len(sys.argv) > 3 else 5.0
+# Take the slice count that the table must hold, when one is given
+arguments = sys.argv[1:]
+slice_count = None
+if "--slices" in arguments:
+    index = arguments.index("--slices")
+    slice_count = int(arguments[index + 1])
+    del arguments[index:index + 2]
+slots_file, def_file = arguments[0], arguments[1]
+tolerance = float(arguments[2]) if len(arguments) > 2 else 5.0
 
 
 def plain(name):
@@ -21,6 +28,9 @@ with open(slots_file) as table:
         slots[plain(row["instance"])] = (row["register"], int(row["bit"]), place,
                                          float(row["x_um"]), float(row["y_um"]))
 print(f"check slices: {len(slots)} slots from {slots_file}")
+slices = {place for _, _, place, _, _ in slots.values() if place.startswith("slice ")}
+if slice_count is not None:
+    print(f"check slices: {len(slices)} slices in the table, {slice_count} required")
 
 # Read the placed components
 with open(def_file) as layout:
@@ -49,7 +59,10 @@ for name, (register, bit, place, x, y) in sorted(slots.items()):
 for miss in misses[:20]:
     print(f"check slices: FAIL  {miss}")
 print(f"check slices: worst distance {worst:.2f} um, limit {tolerance:.2f} um")
-if not slots or misses:
+count_wrong = slice_count is not None and len(slices) != slice_count
+if count_wrong:
+    print(f"check slices: FAIL  {len(slices)} slices in {slots_file}, {slice_count} required")
+if not slots or misses or count_wrong:
     print(f"check slices: FAILED, {len(misses)} of {len(slots)} flops")
     sys.exit(1)
 print(f"check slices: passed, {len(slots)} flops")

@@ -1,0 +1,175 @@
+# Release 2.0: the derivative dsp_core_2k, its views and its sign-off
+
+# Supply feed points of the routed grid
+# The 2.0 grid is taller than that of 1.4, so its feed points are written anew.
+DERIV_SOURCES := signoff/power_sources_2k.toml
+DERIV_VIEW_LAYOUT ?= eco_third
+
+.PHONY: derivative-power-sources
+
+derivative-power-sources: $(DERIV_LAYOUT)/$(DERIV_VIEW_LAYOUT).odb
+	$(TEST_PYTHON) scripts/power_sources.py $(DERIV_LAYOUT)/$(DERIV_VIEW_LAYOUT).def $(DERIV_SOURCES)
+
+# Views of release 2.0
+# The view scripts of 1.x write files named dsp_core, so each is written in a
+# work folder and renamed. The LEF macro, the netlist module, the Liberty cell
+# and the GDS top cell take the block's name, dsp_core_2k. The Liberty library
+# is renamed too, so that a chip library can hold both macros.
+DERIV_GDS = $(DERIV_LAYOUT)/$(DERIV_VIEW_LAYOUT).gds
+DERIV_SPEF = $(DERIV_LAYOUT)/extraction_$(DERIV_VIEW_LAYOUT)/parasitics/slow_1p08V_125C.spef \
+	$(DERIV_LAYOUT)/extraction_$(DERIV_VIEW_LAYOUT)/parasitics/fast_1p32V_m40C.spef
+DERIV_VIEWS_DIR ?= $(DERIV_BUILD)/views
+DERIV_VIEW_WORK = $(DERIV_VIEWS_DIR)_work
+DERIV_VIEW_CHECK = $(DERIV_VIEWS_DIR)_check
+DERIV_VIEW_HEADER := release 2.0, written by make derivative-views from the 2.0 layout. Do not edit.
+
+# Shell lines that take a corner entry apart and set a timing session's environment
+define derivative_view_corner
+corner=$${entry%%:*}; rest=$${entry#*:}; cells=$${rest%%:*}; sram=$${rest#*:}; \
+session="$(DERIV_LAYOUT_ENV) PNR_THREADS=$(PNR_THREADS) VIEW_LAYOUT=$(DERIV_VIEW_LAYOUT) VIEW_CORNER=$$corner VIEW_CELL_CORNER=$$cells VIEW_SRAM_CORNER=$$sram"
+endef
+
+.PHONY: derivative-views check-derivative-views
+
+derivative-views: $(DERIV_GDS) $(DERIV_SPEF)
+	@rm -rf $(DERIV_VIEWS_DIR) $(DERIV_VIEW_WORK)
+	@mkdir -p $(DERIV_VIEWS_DIR) $(DERIV_VIEW_WORK)
+	@for entry in $(VIEW_CORNERS); do \
+		$(derivative_view_corner); \
+		for mode in $(VIEW_MODES); do \
+			echo "derivative views: $$mode constraints at $$corner"; \
+			env $$session VIEW_MODE=$$mode VIEW_SDC=constraints/$(TOP)_$$mode.sdc \
+				VIEW_OUTPUT=$(DERIV_VIEWS_DIR)/$(DERIV_TOP)_$${mode}_$$corner.sdc \
+				VIEW_MODEL_SDC=$(DERIV_VIEW_WORK)/model_$${mode}_$$corner.sdc \
+				$(PNR_CMD) scripts/sdc_view.tcl > $(DERIV_VIEW_WORK)/sdc_$${mode}_$$corner.log 2>&1 || \
+				{ tail -20 $(DERIV_VIEW_WORK)/sdc_$${mode}_$$corner.log; exit 1; }; \
+			grep "^sdc view: .* counts from" $(DERIV_VIEW_WORK)/sdc_$${mode}_$$corner.log; \
+		done; \
+		echo "derivative views: $$corner, log in $(DERIV_VIEW_WORK)/$$corner.log"; \
+		env $$session VIEWS_DIR=$(DERIV_VIEW_WORK) VIEW_SDC=$(DERIV_VIEW_WORK)/model_$(MODEL_MODE)_$$corner.sdc \
+			$(PNR_CMD) flow/views.tcl > $(DERIV_VIEW_WORK)/$$corner.log 2>&1 || { tail -20 $(DERIV_VIEW_WORK)/$$corner.log; exit 1; }; \
+		cp $(DERIV_LAYOUT)/extraction_$(DERIV_VIEW_LAYOUT)/parasitics/$$corner.spef $(DERIV_VIEWS_DIR)/$(DERIV_TOP)_$$corner.spef; \
+	done
+	@# Rename the abstract and the netlist, and require the block's name in each
+	@grep -qx "MACRO $(DERIV_TOP)" $(DERIV_VIEW_WORK)/$(TOP).lef || { echo "derivative views: no MACRO $(DERIV_TOP) in the abstract"; exit 1; }
+	@sed -e '1i # LEF abstract of $(DERIV_TOP), $(DERIV_VIEW_HEADER)' -e '1{/^# generated-by:/d}' \
+		$(DERIV_VIEW_WORK)/$(TOP).lef > $(DERIV_VIEWS_DIR)/$(DERIV_TOP).lef
+	@grep -q "^module $(DERIV_TOP) " $(DERIV_VIEW_WORK)/$(TOP).v || { echo "derivative views: no module $(DERIV_TOP) in the netlist"; exit 1; }
+	@cp $(DERIV_VIEW_WORK)/$(TOP).v $(DERIV_VIEWS_DIR)/$(DERIV_TOP).v
+	@# Rename each timing model and its library
+	@for entry in $(VIEW_CORNERS); do \
+		corner=$${entry%%:*}; \
+		model=$(DERIV_VIEW_WORK)/$(TOP)_$$corner.lib; \
+		test "$$(grep -c '^library ($(TOP)_'$$corner')' $$model)" = 1 && test "$$(grep -c '^  cell ("$(DERIV_TOP)")' $$model)" = 1 || \
+			{ echo "derivative views: $$model does not hold one library $(TOP)_$$corner with one cell $(DERIV_TOP)"; exit 1; }; \
+		sed -e '1i /* Timing model of $(DERIV_TOP), $(DERIV_VIEW_HEADER) */' -e '1{/^\/\* generated-by:/d}' \
+			-e 's/^library ($(TOP)_'$$corner')/library ($(DERIV_TOP)_'$$corner')/' $$model > $(DERIV_VIEWS_DIR)/$(DERIV_TOP)_$$corner.lib; \
+	done
+	@cp $(DERIV_GDS) $(DERIV_VIEWS_DIR)/$(DERIV_TOP).gds
+	@top=$$($(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); print(" ".join(cell.name for cell in layout.top_cells()))' \
+		$(DERIV_VIEWS_DIR)/$(DERIV_TOP).gds); \
+	test "$$top" = "$(DERIV_TOP)" || { echo "derivative views: the GDS top cells are '$$top', not $(DERIV_TOP)"; exit 1; }
+	@python3 scripts/lef_pins.py $(DERIV_VIEWS_DIR)/$(DERIV_TOP).lef > $(DERIV_VIEWS_DIR)/$(DERIV_TOP)_pins.txt
+	@tail -1 $(DERIV_VIEWS_DIR)/$(DERIV_TOP)_pins.txt
+	@ls $(DERIV_VIEWS_DIR)
+
+# Checks of the 2.0 views
+# The port slack of each SDC view on the view netlist and SPEF against the working
+# constraints on the routed database, at every mode and corner, and each corner's
+# timing model against flat timing of the view netlist, as for 1.0 to 1.4. Each
+# check is then run once on a view with a fault put in, and must fail there.
+check-derivative-views:
+	@mkdir -p $(DERIV_VIEW_CHECK)
+	@for file in $(DERIV_TOP).v $(foreach entry,$(VIEW_CORNERS),$(DERIV_TOP)_$(firstword $(subst :, ,$(entry))).lib \
+		$(DERIV_TOP)_$(firstword $(subst :, ,$(entry))).spef); do \
+		test -s $(DERIV_VIEWS_DIR)/$$file || { echo "derivative views: FAIL, $(DERIV_VIEWS_DIR)/$$file is missing, run make derivative-views"; exit 1; }; \
+	done
+	@tables=; for entry in $(VIEW_CORNERS); do \
+		$(derivative_view_corner); \
+		for mode in $(VIEW_MODES); do \
+			for source in working:constraints/$(TOP)_$$mode.sdc view:$(DERIV_VIEWS_DIR)/$(DERIV_TOP)_$${mode}_$$corner.sdc; do \
+				table=$(DERIV_VIEW_CHECK)/slack_$${mode}_$${corner}_$${source%%:*}.tsv; \
+				netlist=; spef=; test $${source%%:*} = view && netlist=$(DERIV_VIEWS_DIR)/$(DERIV_TOP).v spef=$(DERIV_VIEWS_DIR)/$(DERIV_TOP)_$$corner.spef; \
+				env $$session VIEW_MODE=$$mode VIEW_SDC=$${source#*:} SLACK_TABLE=$$table \
+					VIEW_NETLIST=$$netlist VIEW_SPEF=$$spef VIEW_TOP=$(DERIV_TOP) \
+					$(PNR_CMD) scripts/port_slack.tcl > $${table%.tsv}.log 2>&1 || { tail -20 $${table%.tsv}.log; exit 1; }; \
+				tables="$$tables $$table"; \
+			done; \
+		done; \
+	done; \
+	python3 scripts/check_sdc_view.py $$tables
+	@for entry in $(VIEW_CORNERS); do \
+		$(derivative_view_corner); \
+		table=$(DERIV_VIEW_CHECK)/model_figures_$$corner.tsv; \
+		env $$session VIEW_SDC=$(DERIV_VIEW_WORK)/model_$(MODEL_MODE)_$$corner.sdc FIGURE_TABLE=$$table \
+			VIEW_NETLIST=$(DERIV_VIEWS_DIR)/$(DERIV_TOP).v VIEW_SPEF=$(DERIV_VIEWS_DIR)/$(DERIV_TOP)_$$corner.spef VIEW_TOP=$(DERIV_TOP) \
+			$(PNR_CMD) scripts/timing_model_figures.tcl > $${table%.tsv}.log 2>&1 || { tail -20 $${table%.tsv}.log; exit 1; }; \
+		python3 scripts/check_timing_model.py $(DERIV_VIEWS_DIR)/$(DERIV_TOP)_$$corner.lib $$table \
+			$(DERIV_VIEW_WORK)/model_$(MODEL_MODE)_$$corner.sdc || exit 1; \
+	done
+	@entry=$(FAULT_CORNER); $(derivative_view_corner); \
+	fault=$(DERIV_VIEW_CHECK)/fault_func_$$corner.sdc; \
+	echo "derivative views: fault, one port delay changed in the func view at $$corner (tests/faults/sdc_view_delay.sed)"; \
+	sed -f tests/faults/sdc_view_delay.sed $(DERIV_VIEWS_DIR)/$(DERIV_TOP)_func_$$corner.sdc > $$fault; \
+	diff $(DERIV_VIEWS_DIR)/$(DERIV_TOP)_func_$$corner.sdc $$fault && { echo "derivative views: the fault changed nothing"; exit 1; }; \
+	env $$session VIEW_MODE=func VIEW_SDC=$$fault SLACK_TABLE=$${fault%.sdc}.tsv \
+		VIEW_NETLIST=$(DERIV_VIEWS_DIR)/$(DERIV_TOP).v VIEW_SPEF=$(DERIV_VIEWS_DIR)/$(DERIV_TOP)_$$corner.spef VIEW_TOP=$(DERIV_TOP) \
+		$(PNR_CMD) scripts/port_slack.tcl > $${fault%.sdc}.log 2>&1 || { tail -20 $${fault%.sdc}.log; exit 1; }; \
+	if python3 scripts/check_sdc_view.py $(DERIV_VIEW_CHECK)/slack_func_$${corner}_working.tsv $${fault%.sdc}.tsv; then \
+		echo "derivative views: FAIL, the SDC view check passed a changed port delay"; exit 1; fi; \
+	echo "derivative views: the SDC view check failed on the fault, as it must"
+	@entry=$(FAULT_CORNER); $(derivative_view_corner); \
+	fault=$(DERIV_VIEW_CHECK)/fault_$$corner.lib; \
+	echo "derivative views: fault, one arc edited in the timing model at $$corner (tests/faults/timing_model_arc.sed)"; \
+	sed -f tests/faults/timing_model_arc.sed $(DERIV_VIEWS_DIR)/$(DERIV_TOP)_$$corner.lib > $$fault; \
+	diff $(DERIV_VIEWS_DIR)/$(DERIV_TOP)_$$corner.lib $$fault && { echo "derivative views: the fault changed nothing"; exit 1; }; \
+	if python3 scripts/check_timing_model.py $$fault $(DERIV_VIEW_CHECK)/model_figures_$$corner.tsv \
+		$(DERIV_VIEW_WORK)/model_$(MODEL_MODE)_$$corner.sdc; then \
+		echo "derivative views: FAIL, the timing model check passed an edited arc"; exit 1; fi; \
+	echo "derivative views: the timing model check failed on the fault, as it must"
+	@echo "derivative views: checks PASS"
+
+# Committed views of release 2.0, with their pin table and what changed against 1.4
+# The 2.0 outline is taller than that of 1.4, so pins that move are listed, not failed.
+DERIV_VIEWS_RECORD := views/2.0
+
+.PHONY: derivative-view-record
+
+derivative-view-record:
+	@test -s $(DERIV_VIEWS_DIR)/$(DERIV_TOP).lef || { echo "derivative view record: run make derivative-views first"; exit 1; }
+	@mkdir -p $(DERIV_VIEWS_RECORD)
+	@cp $(DERIV_VIEWS_DIR)/$(DERIV_TOP).lef $(addprefix $(DERIV_VIEWS_DIR)/$(DERIV_TOP)_,$(addsuffix .lib,$(POWER_VIEW_CORNERS))) \
+		$(DERIV_VIEWS_RECORD)/
+	@python3 scripts/lef_pins.py $(DERIV_VIEWS_RECORD)/$(DERIV_TOP).lef > $(DERIV_VIEWS_RECORD)/$(DERIV_TOP)_pins.txt
+	@{ echo "# Written by make derivative-view-record with scripts/compare_pins.py and scripts/compare_arcs.py,"; \
+		echo "# from views/1.4 and $(DERIV_VIEWS_RECORD). Do not edit."; \
+		echo; echo "## Pins against views/1.4/$(TOP).lef"; \
+		$(TEST_PYTHON) scripts/compare_pins.py views/1.4/$(TOP).lef $(DERIV_VIEWS_RECORD)/$(DERIV_TOP).lef; \
+		for corner in $(POWER_VIEW_CORNERS); do \
+			echo; echo "## Arcs at $$corner against views/1.4"; \
+			python3 scripts/compare_arcs.py views/1.4/$(TOP)_$$corner.lib $(DERIV_VIEWS_RECORD)/$(DERIV_TOP)_$$corner.lib || exit 1; \
+		done; } > $(DERIV_VIEWS_RECORD)/$(DERIV_TOP)_changes.txt
+	@grep -q "^compare pins: PASS\|^compare pins: FAILED" $(DERIV_VIEWS_RECORD)/$(DERIV_TOP)_changes.txt || \
+		{ echo "derivative view record: the pin comparison gave no result"; exit 1; }
+	@grep "^compare pins: PASS\|^compare pins: FAILED\|tables moved" $(DERIV_VIEWS_RECORD)/$(DERIV_TOP)_changes.txt
+
+# Whole sign-off of release 2.0
+DERIV_WHOLE_DIR ?= build/signoff/$(DERIV_TOP)
+DERIV_CHECKS ?= check-derivative-crossing check-derivative-crossing-fault check-derivative-floorplan check-derivative-floorplan-fault \
+	check-derivative-slices check-derivative-slices-fault check-derivative-scan check-derivative-scan-fault \
+	check-derivative-x check-derivative-x-fault check-derivative-views check-derivative-spares check-derivative-spares-fault
+
+.PHONY: derivative-signoff
+
+# The views come first, so that the run compares the committed ones with them.
+# The sign-off command stands on a line of its own, which make -n only prints;
+# make runs every line that calls make, even under -n.
+derivative-signoff: derivative-layout derivative-power-sources derivative-views
+	@echo "derivative signoff: whole run, report in $(DERIV_WHOLE_DIR)"
+	@mkdir -p $(dir $(DERIV_WHOLE_DIR)); signoff run $(DERIV_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(DERIV_WHOLE_DIR); echo $$? > $(DERIV_WHOLE_DIR).status
+	@status=$$(cat $(DERIV_WHOLE_DIR).status 2> /dev/null); test "$$status" = 0 || status=1; \
+	for check in $(DERIV_CHECKS); do \
+		echo "derivative signoff: $$check"; \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	test $$status -eq 0
