@@ -120,6 +120,10 @@ include flow/release_power.mk
 
 # Release 2.0, the derivative dsp_core_2k with 2,048 bundles of instruction memory
 include flow/derivative_source.mk
+include flow/derivative_layout.mk
+include flow/derivative_checks.mk
+include flow/release_derivative.mk
+include flow/bank_paths.mk
 
 clean:
 	rm -rf $(BUILD)
@@ -130,7 +134,7 @@ clean:
 # its results, and the summary counts the rest.
 CI_DIR := build/ci
 CI_STEPS := signoff model cases crossing synth place flow equivalence early floorplan slices eco spare metal \
-	power power-place power-equivalence
+	power derivative derivative-place derivative-equivalence derivative-early
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 ECO_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 # The 1.2 step runs the lock alone, because design and bench would repeat the 1.1
@@ -139,9 +143,14 @@ SPARE_SIGNOFF_CHECKS ?= lock
 # The 1.3 step runs its own crossing testbench too, and leaves out the checks of
 # the layout, which needs the routed 1.2 layout that CI does not build.
 METAL_SIGNOFF_CHECKS ?= lock,design,bench,mutants
-# Release 1.4 is the design now being worked on: its lock, design and bench, its
-# crossing testbench, and its flow through placement with the equivalence check.
+# Release 1.4 is released: its lock, design and bench, and its crossing testbench.
+# Its placement and equivalence steps left CI for the 2.0 steps, since the
+# release run builds and checks the whole 1.4 layout.
 POWER_SIGNOFF_CHECKS ?= lock,design,bench
+# Release 2.0 is the design now being worked on: its lock, design, bench and
+# mutants, its crossing testbench, and its flow through placement with the
+# floorplan check, the equivalence check and the early sign-off.
+DERIV_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_THREADS ?= 4
 TEST_PYTHON ?= python3
 FLOW_CHECK_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
@@ -241,6 +250,22 @@ ci-power-place:
 ci-power-equivalence: ci-power-place
 	$(call ci_step,power-equivalence,$(MAKE) --no-print-directory check-power-equivalence)
 
+ci-derivative:
+	$(call ci_step,derivative,$(MAKE) --no-print-directory derivative-source && $(MAKE) --no-print-directory check-derivative-crossing && \
+		signoff run signoff/$(DERIV_TOP).toml -j $(SIGNOFF_THREADS) --only $(DERIV_SIGNOFF_CHECKS) --out $(CI_DIR)/derivative_signoff)
+
+# The floorplan and scan rules of 2.0, chain ends among them, judged on the placed layout
+ci-derivative-place:
+	$(call ci_step,derivative-place,$(MAKE) --no-print-directory derivative-place && \
+		$(MAKE) --no-print-directory check-derivative-floorplan check-derivative-floorplan-fault DERIV_LAYOUT_NAME=detail_place)
+
+ci-derivative-equivalence: ci-derivative-place
+	$(call ci_step,derivative-equivalence,$(MAKE) --no-print-directory check-derivative-equivalence)
+
+ci-derivative-early: ci-derivative-place
+	$(call ci_step,derivative-early,signoff run signoff/$(DERIV_TOP).toml -j $(SIGNOFF_THREADS) --early $(DERIV_LAYOUT)/detail_place.def \
+		--out $(CI_DIR)/derivative_early)
+
 # Test cases as the generator writes them
 # The generator rewrites tests/cases in place, so it runs on a copy and the
 # copy is compared with the committed cases.
@@ -324,6 +349,7 @@ signoff:
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory power-signoff || status=1; \
+	$(MAKE) --no-print-directory derivative-signoff || status=1; \
 	test $$status -eq 0
 
 power-sources: $(LAYOUT_DIR)/eco_third.odb
