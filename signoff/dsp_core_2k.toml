@@ -12,6 +12,11 @@ synth = "build/derivative/synth/dsp_core_2k.v"
 def = "build/derivative/layout/$layout.def"
 gds = "build/derivative/layout/$layout.gds"
 
+# Outline frozen at 56% starting utilization, core 1085.28 x 1742.58 um, die 1100.64 x 1757.70 um
+[[goal]]
+figure = "die_area_um2"
+max = 1934600
+
 # Instruction banks
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
