@@ -195,3 +195,13 @@ check-derivative-crossing-fault: $(DERIV_DESIGN)
 	else \
 		echo "derivative crossing fault: NOT caught, simulator exit $$result"; exit 1; \
 	fi
+
+# Starting density of each region at the first placement, read as cell area over row area
+.PHONY: derivative-region-density
+DENSITY_STAGE ?= global_place
+
+derivative-region-density: $(DERIV_LAYOUT)/$(DENSITY_STAGE).odb
+	@$(DERIV_LAYOUT_ENV) PNR_THREADS=$(PNR_THREADS) DENSITY_STAGE=$(DENSITY_STAGE) $(PNR_CMD) scripts/region_density.tcl \
+		> $(DERIV_LAYOUT)/region_density_$(DENSITY_STAGE).log 2>&1 || \
+		{ grep "^region density: FAIL" $(DERIV_LAYOUT)/region_density_$(DENSITY_STAGE).log || tail -20 $(DERIV_LAYOUT)/region_density_$(DENSITY_STAGE).log; exit 1; }
+	@grep "^regions:\|^region density:" $(DERIV_LAYOUT)/region_density_$(DENSITY_STAGE).log

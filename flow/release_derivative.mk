@@ -173,3 +173,27 @@ derivative-signoff: derivative-layout derivative-power-sources derivative-views
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	test $$status -eq 0
+
+# SRAM read paths by class on the 1.4 and 2.0 layouts, each corner in a session of its own
+DERIV_SLACK_DIR ?= $(DERIV_BUILD)/slack
+DERIV_SLACK_REGISTERS ?= $(POWER_SLACK_REGISTERS) u_dma.data_low_q* u_dma.data_high_q*
+
+.PHONY: derivative-sram-slack
+
+derivative-sram-slack: $(POWER_ODB) $(POWER_SPEF) $(DERIV_LAYOUT)/$(DERIV_VIEW_LAYOUT).odb $(DERIV_SPEF)
+	@mkdir -p $(DERIV_SLACK_DIR)
+	@rm -f $(DERIV_SLACK_DIR)/sram_slack.tsv
+	@for release in 1.4 2.0; do \
+		if [ $$release = 1.4 ]; then results=$(POWER_LAYOUT); name=$(POWER_LAYOUT_NAME); env="$(POWER_CHECK_ENV)"; \
+		else results=$(DERIV_LAYOUT); name=$(DERIV_VIEW_LAYOUT); env="$(DERIV_LAYOUT_ENV) PNR_THREADS=$(PNR_THREADS)"; fi; \
+		for entry in $(SLACK_CORNERS); do \
+			check=$${entry%%:*}; rest=$${entry#*:}; corner=$${rest%%:*}; rest=$${rest#*:}; cells=$${rest%%:*}; sram=$${rest#*:}; \
+			table=$(DERIV_SLACK_DIR)/sram_slack_$${release}_$$check.tsv; \
+			env $$env RESULTS_DIR=$$results VIEW_LAYOUT=$$name VIEW_CORNER=$$corner VIEW_CELL_CORNER=$$cells \
+				VIEW_SRAM_CORNER=$$sram VIEW_SDC=constraints/$(TOP)_func.sdc SLACK_CHECK=$$check SLACK_TABLE=$$table \
+				SLACK_REGISTERS="$(DERIV_SLACK_REGISTERS)" $(PNR_CMD) scripts/register_slack.tcl > $${table%.tsv}.log 2>&1 || \
+				{ tail -20 $${table%.tsv}.log; exit 1; }; \
+			sed "s|^|$$release\t|" $$table >> $(DERIV_SLACK_DIR)/sram_slack.tsv; \
+		done; \
+	done
+	@column -t -s "$$(printf '\t')" $(DERIV_SLACK_DIR)/sram_slack.tsv | cut -c1-160
