@@ -197,3 +197,55 @@ derivative-sram-slack: $(POWER_ODB) $(POWER_SPEF) $(DERIV_LAYOUT)/$(DERIV_VIEW_L
 		done; \
 	done
 	@column -t -s "$$(printf '\t')" $(DERIV_SLACK_DIR)/sram_slack.tsv | cut -c1-160
+
+# Power breakdown of the 2.0 sign-off run against that of 1.4
+# The counting run is that of make power-analysis-1.4 on the 2.0 sources. The
+# 1024x64 wrapper exists only in 2.0, so its counters are bound from a file of
+# their own. The 1.4 figures of the comparison are taken again from their own
+# inputs, and must equal power_1.4.txt but for its commit line.
+DERIV_ANALYSIS := $(POWER_ANALYSIS_DIR)/power_2.0.txt
+DERIV_COUNTS := $(POWER_ANALYSIS_DIR)/counts_2.0.txt
+DERIV_COUNTERS := scripts/power_counters.sv scripts/power_counters_2k.sv
+DERIV_WORKLOAD = $(shell python3 -c 'import json; print(next(entry for entry in json.load(open("$(DERIV_DESIGN)"))["bench"]["plusargs"] if "+test=workload" in entry))' 2> /dev/null)
+
+.PHONY: derivative-power-analysis
+
+derivative-power-analysis: $(DERIV_DESIGN)
+	@grep -qs '"verdict"' $(DERIV_WHOLE_DIR)/report.json && grep -qsx "[01]" $(DERIV_WHOLE_DIR).status && \
+		test ! $(DERIV_WHOLE_DIR)/report.json -nt $(DERIV_WHOLE_DIR).status || \
+		{ echo "derivative power analysis: no finished sign-off run in $(DERIV_WHOLE_DIR), run make derivative-signoff first"; exit 1; }
+	@for file in power/instances.tsv activity/activity.tcl activity/run.log; do \
+		test -f $(DERIV_WHOLE_DIR)/$$file || { echo "derivative power analysis: missing $(DERIV_WHOLE_DIR)/$$file"; exit 1; }; \
+	done
+	@test -f $(DERIV_DEF) || { echo "derivative power analysis: missing $(DERIV_DEF)"; exit 1; }
+	@test -n "$(DERIV_WORKLOAD)" || { echo "derivative power analysis: $(DERIV_DESIGN) names no workload run"; exit 1; }
+	@echo "derivative power analysis: sign-off run $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+		$(DERIV_WHOLE_DIR)/report.json), status $$(cat $(DERIV_WHOLE_DIR).status)"
+
+	@# Make the 1.4 breakdown only where it is missing
+	@test -f $(POWER_ANALYSIS_14) && test -f $(POWER_COUNTS_14) || $(MAKE) --no-print-directory power-analysis-1.4
+
+	@# Count the accesses of 2.0 in the window of its sign-off run
+	@mkdir -p $(POWER_ANALYSIS_DIR)
+	@from=$$(sed -n 's/^FIGURE program_start_ns //p' $(DERIV_WHOLE_DIR)/activity/run.log); \
+	to=$$(sed -n 's/^FIGURE program_end_ns //p' $(DERIV_WHOLE_DIR)/activity/run.log); \
+	test -n "$$from" && test -n "$$to" || { echo "derivative power analysis: no FIGURE window in $(DERIV_WHOLE_DIR)/activity/run.log"; exit 1; }; \
+	echo "derivative power analysis: counting simulation of 2.0, window $$from to $$to ns, log in $(POWER_ANALYSIS_DIR)/counts_2.0.log"; \
+	$(SIM_CMD) --top $(BENCH_TOP) -I $(DERIV_SOURCE)/tb $(DERIV_RTL_FILES) $(DERIV_SOURCE)/tb/dsp_core_tb.sv \
+		$(DERIV_COUNTERS) $(DERIV_WORKLOAD) +period_ns=$(CORE_PERIOD) +power_from_ns=$$from +power_to_ns=$$to \
+		> $(POWER_ANALYSIS_DIR)/counts_2.0.log 2>&1 || { tail -20 $(POWER_ANALYSIS_DIR)/counts_2.0.log; exit 1; }; \
+	grep -v "^POWER " $(POWER_ANALYSIS_DIR)/counts_2.0.log | tail -n 1 | grep -qx "BENCH PASS" || { echo "derivative power analysis: the workload run did not pass"; exit 1; }; \
+	grep -qx "FIGURE program_start_ns $$from" $(POWER_ANALYSIS_DIR)/counts_2.0.log && grep -qx "FIGURE program_end_ns $$to" $(POWER_ANALYSIS_DIR)/counts_2.0.log || \
+		{ echo "derivative power analysis: the counting run's window differs from the sign-off run's"; exit 1; }; \
+	{ echo "window_ns $$from $$to"; sed -n 's/^POWER //p' $(POWER_ANALYSIS_DIR)/counts_2.0.log; } > $(DERIV_COUNTS)
+	@test "$$(grep -c '\.u_core\.u_fetch\.u_imem_bank[01]\.u_power_count reads ' $(DERIV_COUNTS))" = 2 || \
+		{ echo "derivative power analysis: $(DERIV_COUNTS) lacks the counts of the two 1024x64 banks"; exit 1; }
+
+	@# Break 2.0 down and compare it with 1.4
+	@$(TEST_PYTHON) scripts/power_breakdown.py --signoff $(DERIV_WHOLE_DIR) --def $(DERIV_DEF) \
+		--counts $(DERIV_COUNTS) --output $(DERIV_ANALYSIS) --commit $$(git rev-parse HEAD) --label 2.0 \
+		--reference-signoff $(POWER_WHOLE_DIR) --reference-def $(POWER_DEF) --reference-counts $(POWER_COUNTS_14) \
+		--reference-report $(POWER_ANALYSIS_14) --reference-label 1.4 || \
+		{ rm -f $(DERIV_ANALYSIS); exit 1; }
+	@head -n 20 $(DERIV_ANALYSIS)
+	@sed -n '/^Against 1.4$$/,$$p' $(DERIV_ANALYSIS)

@@ -227,7 +227,7 @@ def read_instances(path):
                 fail(f"{path}:{number}: a power is negative or not finite: {line.strip()!r}")
             if abs(values[0] + values[1] + values[2] - values[3]) > 1e-9 + 1e-6 * abs(values[3]):
                 fail(f"{path}:{number}: total is not the sum of its parts")
-            rows[fields[0]] = (fields[1], values[3])
+            rows[fields[0]] = (fields[1], total, internal, switching, leakage)
     if not rows:
         fail(f"{path}: no instances")
     return rows
@@ -481,10 +481,20 @@ def main():
     parser.add_argument("--sram-liberty", default="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/{cell}_typ_1p20V_25C.lib",
                         help="Liberty of each SRAM macro, {cell} standing for its name")
     parser.add_argument("--clock-slew", type=float, default=0.1, help="clock slew in ns for the clock-pin estimate")
+    parser.add_argument("--reference-signoff", help="sign-off folder of the release to compare with")
+    parser.add_argument("--reference-def", help="routed DEF of the release to compare with")
+    parser.add_argument("--reference-counts", help="access counts of the release to compare with")
+    parser.add_argument("--reference-report", help="breakdown of the release to compare with, as written from these inputs")
+    parser.add_argument("--reference-label", default="reference", help="release to compare with, as named in the report")
     arguments = parser.parse_args()
+    reference = [arguments.reference_signoff, arguments.reference_def, arguments.reference_counts, arguments.reference_report]
+    if any(reference) and not all(reference):
+        parser.error("--reference-signoff, --reference-def, --reference-counts and --reference-report go together")
 
     try:
-        lines = report(arguments)
+        lines, summary = report(arguments)
+        if all(reference):
+            lines += compare(arguments, summary)
     except InputError as error:
         print(f"power breakdown: FAIL  {error}", file=sys.stderr)
         return 1
@@ -493,6 +503,96 @@ def main():
     os.replace(arguments.output + ".new", arguments.output)
     print(f"power breakdown: wrote {arguments.output}")
     return 0
+
+
+def compare(arguments, summary):
+    """Breakdown of the reference release from its own inputs, then the two side by side."""
+    print(f"power breakdown: breakdown of {arguments.reference_label} for the comparison")
+    base_arguments = argparse.Namespace(**vars(arguments))
+    base_arguments.signoff = arguments.reference_signoff
+    base_arguments.def_path = arguments.reference_def
+    base_arguments.counts = arguments.reference_counts
+    base_arguments.label = arguments.reference_label
+    base_lines, base = report(base_arguments)
+
+    # Require the reference report to be the one its inputs give
+    if not os.path.isfile(arguments.reference_report):
+        fail(f"missing {arguments.reference_report}")
+    written = open(arguments.reference_report).read().splitlines()
+    regenerated = ("\n".join(base_lines) + "\n").splitlines()
+    if len(written) != len(regenerated):
+        fail(f"{arguments.reference_report} has {len(written)} lines, its inputs give {len(regenerated)}")
+    for number, (old, new) in enumerate(zip(written, regenerated), 1):
+        if old != new and not (old.startswith("Commit ") and new.startswith("Commit ")):
+            fail(f"{arguments.reference_report}:{number} differs from the breakdown of its inputs: {old.strip()[:80]!r}")
+    print(f"power breakdown: {arguments.reference_report} equals the breakdown of its inputs but for the commit line")
+
+    old_label = base["label"]
+    new_label = summary["label"] or "this layout"
+    title = f"Against {old_label}"
+    lines = [title, "-" * len(title), ""]
+    lines.append(f"The {old_label} figures are a breakdown of {arguments.reference_signoff}, {arguments.reference_def} and"
+                 f" {arguments.reference_counts}, which equals {arguments.reference_report} but for its commit line.")
+    for entry in (base, summary):
+        lines.append(f"{entry['label'] or 'this layout'}: window {entry['window'][0]:.0f} to {entry['window'][1]:.0f} ns,"
+                     f" {entry['cycles']:.0f} core cycles.")
+    lines.append("")
+
+    # Power by kind and leakage
+    def change(old, new, scale=1e3, digits=3):
+        percent = f"{100 * (new - old) / old:+6.1f}" if old else "     -"
+        # Round before the sign is printed, to avoid "-0.000"
+        difference = round((new - old) * scale, digits) + 0.0
+        return [f"{old * scale:.{digits}f}", f"{new * scale:.{digits}f}", f"{difference:+.{digits}f}", percent]
+
+    names = ("SRAM macros", "clock network", "registers", "logic")
+    rows = [[name] + change(base["kinds"][name][1], summary["kinds"][name][1]) for name in names]
+    rows.append(["total"] + change(base["total"], summary["total"]))
+    rows.append(["clock network and register clock pins (estimate)"]
+                + change(base["kinds"]["clock network"][1] + base["clock_pins"],
+                         summary["kinds"]["clock network"][1] + summary["clock_pins"]))
+    table(lines, ["kind", f"{old_label} mW", f"{new_label} mW", "change mW", "change %"], rows)
+    rows = [[name] + change(base["kinds"][name][2], summary["kinds"][name][2], 1e6, 2) for name in names]
+    rows.append(["total"] + change(sum(entry[2] for entry in base["kinds"].values()),
+                                   sum(entry[2] for entry in summary["kinds"].values()), 1e6, 2))
+    table(lines, ["leakage", f"{old_label} uW", f"{new_label} uW", "change uW", "change %"], rows)
+
+    # SRAM macros by kind
+    rows = []
+    libraries = {}
+    for entry in (base, summary):
+        for cell in sorted({sram["cell"] for sram in entry["srams"]}):
+            macros = [sram for sram in entry["srams"] if sram["cell"] == cell]
+            libraries[cell] = macros[0]["liberty"]
+            rows.append([cell, entry["label"], len(macros), sum(sram["reads"] for sram in macros),
+                         sum(sram["writes"] for sram in macros), f"{macros[0]['read_pj']:.3f}", f"{macros[0]['write_pj']:.3f}",
+                         mw(sum(sram["signoff"] for sram in macros)), mw(sum(sram["computed"] for sram in macros)),
+                         f"{sum(sram['leakage'] for sram in macros) * 1e6:.2f}"])
+    table(lines, ["macro", "release", "macros", "reads", "writes", "read pJ", "write pJ", "sign-off mW", "computed mW",
+                  "leakage uW"], rows)
+    lines.append("Reads and writes are the counted enabled edges in the window. Energies per edge are those of the"
+                 " typical Liberty of each macro:")
+    lines += [f"  {cell}: {path}" for cell, path in sorted(libraries.items())]
+    lines.append("")
+
+    # SRAM macros by place
+    def size(cell):
+        found = re.search(r"_(\d+x\d+)_", cell)
+        return found.group(1) if found else cell
+
+    old_srams = {sram["name"]: sram for sram in base["srams"]}
+    new_srams = {sram["name"]: sram for sram in summary["srams"]}
+    rows = []
+    for name in sorted(set(old_srams) | set(new_srams)):
+        old = old_srams.get(name)
+        new = new_srams.get(name)
+        if old is None or new is None:
+            fail(f"SRAM {name} is in one release only")
+        rows.append([name, size(old["cell"]), size(new["cell"]), old["reads"], new["reads"], old["writes"], new["writes"],
+                     mw(old["signoff"]), mw(new["signoff"]), f"{round((new['signoff'] - old['signoff']) * 1e3, 3) + 0.0:+.3f}"])
+    table(lines, ["SRAM", f"{old_label} macro", f"{new_label} macro", f"{old_label} reads", f"{new_label} reads",
+                  f"{old_label} writes", f"{new_label} writes", f"{old_label} mW", f"{new_label} mW", "change mW"], rows)
+    return lines
 
 
 def report(arguments):
@@ -510,6 +610,7 @@ def report(arguments):
     print(f"power breakdown: reading {arguments.def_path}")
     components, nets = read_def(arguments.def_path)
     port_directions = read_port_directions(arguments.def_path)
+    INPUT_PORTS.clear()
     INPUT_PORTS.update(name for name, direction in port_directions.items() if direction == "INPUT")
     design = Design(components, nets, cells)
     srams = {}
@@ -521,7 +622,7 @@ def report(arguments):
     missing = sorted(set(components) ^ set(instances))
     if missing:
         fail(f"{len(missing)} instances differ between the DEF and instances.tsv, first {missing[0]}")
-    for instance, (cell, _) in instances.items():
+    for instance, (cell, *_) in instances.items():
         if components[instance] != cell:
             fail(f"{instance} is {components[instance]} in the DEF and {cell} in instances.tsv")
 
@@ -530,7 +631,7 @@ def report(arguments):
     fabric_rate = activity.get("fabric_clk", (0.0, 0.0))[0] / 2.0
     if core_rate <= 0 or fabric_rate <= 0:
         fail("activity.tcl gives no core_clk or fabric_clk rate")
-    power = {instance: watts for instance, (_, watts) in instances.items()}
+    power = {instance: row[1] for instance, row in instances.items()}
     total = sum(power.values())
 
     # Trace the clock trees
@@ -622,6 +723,11 @@ def report(arguments):
     lines += ["SRAM macros", "-----------", ""]
     sram_rows = []
     compare_rows = []
+    summary = {"label": arguments.label, "window": window, "cycles": window_s * core_rate, "total": total,
+               "kinds": {name: (count_kind[name], by_kind[name],
+                                sum(instances[instance][4] for instance in power if kind[instance] == name))
+                         for name in ("SRAM macros", "clock network", "registers", "logic")},
+               "clock_pins": clock_pin_total, "srams": []}
     for instance, cell in sorted(components.items()):
         if not cell.startswith("RM_IHPSG13"):
             continue
@@ -649,6 +755,10 @@ def report(arguments):
         pin_power = pin_energy * 1e-12 / window_s
         enabled = count["reads"] + count["writes"]
         idle = count["idle_write_low"] + count["idle_write_high"]
+        summary["srams"].append({"name": SRAM_SHORT.get(wrapper, wrapper), "cell": cell, "reads": count["reads"],
+                                 "writes": count["writes"], "idle": idle, "read_pj": edges["read"],
+                                 "write_pj": edges["write"], "computed": access + pin_power, "signoff": power[instance],
+                                 "leakage": instances[instance][4], "liberty": library.path})
         sram_rows.append([SRAM_SHORT.get(wrapper, wrapper), count["reads"], count["writes"], enabled, idle,
                           count["idle_write_low"], count["idle_write_high"], count["repeated_reads"]])
         duty = {pin: activity.get(f"{instance}.{pin}", (0.0, 0.0))[1] for pin in ("A_MEN", "A_WEN", "A_REN")}
@@ -659,8 +769,12 @@ def report(arguments):
     table(lines, ["SRAM", "reads", "writes", "enabled", "idle", "idle WEN=0", "idle WEN=1", "repeated"], sram_rows)
     lines.append("Energy per clock edge in pJ from the typical Liberty of the kit; computed power = counts times energy over"
                  " the window, pins = counted address, data and mask toggles times their Liberty energy.")
-    lines.append(f"An edge with enable and both strobes low costs {srams[min(srams)].edge['!A_MEN&!A_WEN&!A_REN']:.4f} pJ"
-                 f" ({min(srams)}), and {max(srams)}: {srams[max(srams)].edge['!A_MEN&!A_WEN&!A_REN']:.4f} pJ.")
+    kinds = sorted(srams)
+    idle_edges = [f"{srams[kinds[0]].edge['!A_MEN&!A_WEN&!A_REN']:.4f} pJ ({kinds[0]})"]
+    idle_edges += [f"{cell}: {srams[cell].edge['!A_MEN&!A_WEN&!A_REN']:.4f} pJ" for cell in kinds[1:]]
+    if len(idle_edges) > 1:
+        idle_edges[-1] = "and " + idle_edges[-1]
+    lines.append(f"An edge with enable and both strobes low costs {', '.join(idle_edges)}.")
     lines.append("")
     table(lines, ["SRAM", "read pJ", "write pJ", "idle REN pJ", "idle WEN pJ", "edges mW", "pins mW", "computed mW",
                   "sign-off mW", "MEN/WEN/REN duty"], compare_rows)
@@ -827,7 +941,7 @@ def report(arguments):
     if sub:
         table(lines, ["u_core.u_simd logic by sub-unit", "cells", "mW"],
               [[unit, sub_count[unit], mw(sub[unit])] for unit in sorted(sub, key=lambda unit: -sub[unit])])
-    return lines
+    return lines, summary
 
 
 def attribute_logic(design, logic, register_unit, tree):

@@ -101,13 +101,15 @@ endmodule
 // A read at one edge is used when the bundle register loads it at the next edge
 // without a clear. Both banks are enabled while a branch is in E, and the read
 // of the bank that the address does not select is never used.
-module power_fetch_count (
-    input logic       clk,
-    input logic [1:0] bank_enable,
-    input logic [9:0] access_bundle,
-    input logic       host_imem_enable,
-    input logic       decode_ready,
-    input logic       decode_clear
+module power_fetch_count #(
+    parameter int BUNDLE_BITS = 10
+) (
+    input logic                   clk,
+    input logic [1:0]             bank_enable,
+    input logic [BUNDLE_BITS-1:0] access_bundle,
+    input logic                   host_imem_enable,
+    input logic                   decode_ready,
+    input logic                   decode_clear
 );
 
     localparam int DEPTHS = 6;
@@ -277,7 +279,9 @@ endmodule
 bind sram_512x64 power_sram_count #(.ADDRESS_BITS(9), .DATA_BITS(64)) u_power_count (.*);
 bind sram_256x32 power_sram_count #(.ADDRESS_BITS(8), .DATA_BITS(32)) u_power_count (.*);
 
-bind fetch power_fetch_count u_power_count (.*);
+// The bundle width is taken from the fetch unit, which has 10 bits with two
+// 512x64 banks and 11 with two 1024x64 banks.
+bind fetch power_fetch_count #(.BUNDLE_BITS($bits(access_bundle))) u_power_count (.*);
 
 bind data_channel power_data_count u_power_count (.*);
 
