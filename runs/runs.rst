@@ -56,6 +56,12 @@ r22   1.4 chains ended beside    whole sign-off +0.391     0         +0.059    6
 r23   all five releases,         whole sign-off +0.130 to  0         +0.046 to as r09,   0 (3)   as r15 and
       release bars                              +0.391               +0.059    r10, r12,         534,551
                                                                                r14, r22
+r24   2.0 first floorplan,       global route   +0.430     n/a       n/a       333 (8)   n/a     n/a
+      chain 7 over its bound                    (flow)
+r25   2.0 chain start rule       global route   +0.500     0         +0.052    231 (8)   n/a     n/a
+                                                (flow)               (flow)
+r26   release 2.0, dsp_core_2k,  whole sign-off +0.126     0         +0.048    211 (8)   0       532,407
+      advance 1.13 to 1.24 ns
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -91,3 +97,8 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r15-release.rst``, ``r16-power-analysis.rst``, ``r17-power-baseline.rst``,
 ``r18-power-first.rst``, ``r20-power.rst``, ``r21-release.rst``,
 ``r22-power.rst``, ``r23-release.rst``.
+
+(8) Tracks over the adjusted capacity at global route, all edges with free
+tracks; detailed routing of r26 ended with no violation. In r24 and r25 the
+WNS is that of the F1 class at global route and of the whole design at global
+route.

@@ -16,6 +16,23 @@ dsp_core,setup_slack_ns,0.129651
 dsp_core,synth_cells,28432
 dsp_core,timed_endpoints,16535
 dsp_core,wire_length_um,2.88998e+06
+dsp_core_2k,bench_cycles,129566
+dsp_core_2k,bench_program_end_ns,808630
+dsp_core_2k,bench_program_start_ns,595690
+dsp_core_2k,bench_simd_ops_per_cycle,1
+dsp_core_2k,cell_area_um2,532407
+dsp_core_2k,core_area_um2,1.89119e+06
+dsp_core_2k,die_area_um2,1.93459e+06
+dsp_core_2k,excepted_endpoints,1306
+dsp_core_2k,exceptions,10
+dsp_core_2k,hold_slack_ns,0.047798
+dsp_core_2k,max_delays_ns,8.7
+dsp_core_2k,period_ns,8.7
+dsp_core_2k,power_mw,24.8768
+dsp_core_2k,setup_slack_ns,0.126065
+dsp_core_2k,synth_cells,28765
+dsp_core_2k,timed_endpoints,16743
+dsp_core_2k,wire_length_um,2.98067e+06
 dsp_core_eco,bench_cycles,129566
 dsp_core_eco,bench_program_end_ns,808630
 dsp_core_eco,bench_program_start_ns,595690
