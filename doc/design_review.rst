@@ -15,7 +15,12 @@ layout, of the release 1.3 change (MO-1 to MO-4), a metal-only change made
 with those spare cells, and of the release 1.4 plan (PW-1 to PW-5 from the
 review of the request, PV-1 to PV-7 from the review of the plan, PV-8 from a
 run, PV-9 and PV-10 from a reading of the 1.4 candidate), a new
-implementation of the 1.3 function for lower power.
+implementation of the 1.3 function for lower power. The plan of release 2.0,
+the derivative ``dsp_core_2k`` with two 1024x64 instruction banks, was read
+against the requirements, the locked testbench, the fetch and host-agent RTL,
+the specification, the interface description, the spare plan, the sign-off
+configurations and the kit's 512x64 and 1024x64 Liberty and LEF views, and
+gives DV-1 to DV-6.
 
 .. list-table::
    :header-rows: 1
@@ -685,3 +690,98 @@ implementation of the 1.3 function for lower power.
        their flops load on the 1.3 condition and cost less gated, and it gives
        the slew and arrival of those nets from the run.
      - ``make power-gated-nets`` (run r22); sign-off's clock checks
+   * - DV-1
+     - The bank mux of the instruction banks feeds the host agent directly,
+       which loads ``u_agent.response_q`` from it at the next edge, so every
+       host read of instruction memory is a one-period path from ``A_DOUT``.
+       The 1024x64 macro adds 0.91 ns to it with the derate, and an advance of
+       about 1.0 ns wins back only 0.20 to 0.30 ns. The host-read class had
+       +0.507 ns in run r22, so if its worst path starts at an instruction bank
+       it ends near -0.15 ns in 2.0. The plan derived the advance window from
+       the F1 and F2 paths alone, and its fallback, a bundle register per bank,
+       leaves this path as it is.
+     - high
+     - The advance window is derived from the F1 paths, the F2 read and the
+       host read at both corners. If the host read cannot close, its data is
+       captured in a register in the channel and taken one core cycle later,
+       which the interface description states.
+     - The 2.0 run records, with the three classes read on the 1.4 layout and
+       on each 2.0 layout; the slack check of the sign-off of
+       ``signoff/dsp_core_2k.toml`` (closed: on the 1.4 layout the host read from an instruction bank had
+       +0.641 ns and set the lower end of the window; on the routed 2.0 layout
+       of r26 it has +0.714 ns, F2 +0.738 ns and F1 +0.426 ns at the slow
+       corner, and the sign-off slack check passes)
+   * - DV-2
+     - The plan first placed bundles 1024 to 2047 at 0x8000. The locked
+       testbench uses 0x8000 as an unmapped address and expects ERROR for word
+       reads, word writes and byte reads right after reset with the core
+       halted, so a correct 2.0 would answer OKAY, its write would land in
+       bundle 1024, and the bench would fail. The four benches that instantiate
+       the core (main, crossing, four-state reset and scan flush) name
+       ``dsp_core``, so none of them elaborates on a top named
+       ``dsp_core_2k``. The plan also claimed that every 1.4 program and host
+       sequence runs unchanged, but 1.4 wraps sequential fetch past bundle
+       1023, and jump targets with ``pc`` bit 13 set, into bundles 0 to 1023.
+     - high
+     - The upper window is 0x6000 to 0x7FFF (``haddr[15:13]`` = 011), which no
+       unmapped case of the locked testbench uses. The test patches rename the
+       device under test in all four benches. The specification, the interface
+       description and the integration notes list the three changed outcomes
+       (the new window, fetch past bundle 1023 and jump targets with bit 13
+       set), and the 2.0 testbench runs test each of them.
+     - The 2.0 testbench runs, their new cases and the planted faults of the
+       2.0 configuration (closed: the 2.0 bench passes 16 of 16 runs in r26, and its seven
+       planted faults are caught)
+   * - DV-3
+     - The spare plan holds absolute points for the 1.4 die. At a core height
+       of about 1,750 um the lower instruction bank spans y = 1,024.6 to
+       1,361.1 um, so g15 (550, 1305) lies inside it, about 73 um from the first
+       free row and beyond the spare stage's search of 70 um, and the stage stops.
+       g12 and g13 lie in the bank's halo and footprint, and a decode cell at
+       (75, 1740) in the 733 um west strip is 440 um from g14, beyond the reach
+       of 300 um.
+     - medium
+     - The specification derives the spare plan again for the 2.0 outline with
+       the 1.4 mix. Points inside the taller stack or its halo move to its
+       channel or below it, and each instruction strip gets a second group.
+     - The spare stage and the spare check on the 2.0 layout
+       (closed: the spare stage placed all 18 groups of the 2.0 plan, and the
+       spare check passes on the routed layout of r26 with a largest reach of
+       293 um)
+   * - DV-4
+     - The plan overstated the band. 1,630 - 732.92 - 442.68 = 454 um, not
+       about 485. At a core height of about 1,750 um the band is about 574 um
+       between the macros and 544 um between the halos, not about 600, which
+       leaves about 61 um beside the 483.84 um slice column (120 um in 1.4).
+       The band's placeable area falls by about 13% while the added area lies
+       in the instruction strips, so a band that started above about 57% in
+       1.4 would pass the 65% limit of a region.
+     - low
+     - The plan gives the corrected figures. Units move from the band into the
+       taller instruction strips where the data flow allows, and every
+       region's starting density is read from the first 2.0 floorplan and held
+       at 65% or less before the outline is frozen.
+     - The first 2.0 floorplan record and the floorplan check
+       (r24 gives the figures: 536.98 um between the halos, 53.14 um beside the
+       slice column; every region starts at 65% or less except the slice
+       column and the audio channel, which hold scripted flops and start above
+       65% in 1.4 as well, so that part stays open)
+   * - DV-5
+     - B-type offsets run from -4,096 to +4,094 bytes, so with 8-byte bundles
+       a branch reaches 512 bundles back but only 511 forward. A test branch
+       from bundle 1000 to bundle 1512 cannot be assembled.
+     - low
+     - The plan and the specification state a reach of 512 bundles back and
+       511 forward.
+     - The assembler's range check and the 2.0 cases that branch across bundle
+       1023 (closed: the assembler rejects +4,096 bytes and takes +4,094, and
+       ``imem2k_jumps`` branches across the line both ways)
+   * - DV-6
+     - The requirements have CI run the early sign-off on every level, on the
+       DEF that CI placed. The plan's CI steps for 2.0 had no early run, so a
+       fault in the 2.0 constraints would first show in the release run.
+     - low
+     - CI runs the early sign-off on the placed 2.0 DEF.
+     - The 2.0 CI step that runs ``signoff run --early`` on the placed 2.0 DEF
+       (closed: the CI step ``derivative-early`` runs it; see the README for
+       the CI run)

@@ -6,6 +6,8 @@ whole core, its six SRAMs and its power grid up to TopMetal1, and it leaves
 TopMetal2 to the chip. Its outline is the one frozen in the area and outline
 section of the specification, and its ports are listed in the interface
 description. This note gives what you need to place it in the chip.
+Release 2.0 adds a second macro, ``dsp_core_2k``, with twice the instruction
+memory, described under `Release 2.0`_.
 
 Release 1.1
 -----------
@@ -228,6 +230,87 @@ sign-off configuration compares them with the rebuilt ones. The clock to
 output figures of the slow model stand up to 2.6 ps above flat timing, against
 the view check's 3 ps, which is on the safe side for setup at the chip and
 0.4 ps short of the check's limit for hold.
+
+Release 2.0
+-----------
+
+Release 2.0 is a second macro, ``dsp_core_2k``, for firmware that does not fit
+the 1,024 bundles of ``dsp_core``. It has two 1024x64 instruction banks, so
+2,048 bundles, and the function, power logic, data and audio memories, clocks,
+modes, port budgets and timing targets of release 1.4. Its macro, LEF macro,
+GDS top cell, Liberty cell and netlist top are all named ``dsp_core_2k``, so a
+chip library can hold it beside ``dsp_core``. It is not a drop-in replacement
+for 1.4: the outline is taller and the pins stand at new positions. For the
+chip, ``dsp_core_2k`` differs from ``dsp_core`` 1.4 as follows
+(runs r26 and r27):
+
+=============================== ====================================================================
+Item                            Change from ``dsp_core`` 1.4
+=============================== ====================================================================
+Name                            ``dsp_core_2k`` for the macro, every view and the top module
+Outline                         1100.64 x 1757.70 um, the width of 1.4 and 223.02 um taller
+Pins                            the 151 pins of 1.4 on the same edges, in the same order and on the
+                                same layers, at positions that follow the new outline
+                                (``views/2.0/dsp_core_2k_pins.txt``); the west pins lie
+                                34.02 um lower, the south and east pins where they were
+Supply pins                     ``VDD`` and ``VSS`` stripes on TopMetal1 north to south over the
+                                whole outline at the pitch of 1.4, 13 stripes on each net
+``ID``                          0x48420200, against 0x48420103
+Instruction memory              2,048 bundles; bundles 1024 to 2047 at 0x6000 to 0x7FFF
+``pc``, ``CORE_PC``             14 bits, ``CORE_PC`` bits 13:3
+Power on the workload window    24.88 mW at the typical corner, against 21.95 mW: the SRAMs
+                                draw 2.63 mW more (1024x64 reads at 91.8 pJ against 68.9 pJ)
+                                and the clock tree 0.25 mW more
+Leakage                         9.41 uW at the typical corner, against 8.69 uW
+IR drop                         0.077% on VDD and 0.046% on VSS with the strap pairs every
+                                100 um of this page
+Clock insertion                 1.962 ns at most on ``core_clk`` and 0.740 ns on
+                                ``fabric_clk`` (slow model); the instruction SRAMs run 1.188 ns
+                                (slow) and 0.455 ns (fast) ahead of their launching flops,
+                                the other SRAMs about 0.7 ns
+Timing model figures            stream clock to output up to 3.105 ns (slow), 0.59 ns later than
+                                1.4 on ``mic_ready`` and ``rcv_data``; 595 of 833 slow tables
+                                moved by 0.5 ps or more (``views/2.0/dsp_core_2k_changes.txt``)
+Scan chains                     seven core chains of 485 or 486 flops and chain 7 of 139, each
+                                starting and ending beside its pins
+Spare cells                     18 groups, 336 gates and 24 flops, designed in as in 1.4, with a
+                                second group in each strip beside the taller instruction stack
+                                (360 spare cells and 201 ties counted by the spare check)
+=============================== ====================================================================
+
+The host reaches the upper half of instruction memory at 0x6000 to 0x7FFF, an
+8 KB window that is unmapped in 1.4, under the condition of the lower half
+(core halted with the pipeline empty, else ERROR). Three outcomes of 1.4
+change. A host access to 0x6000 to 0x7FFF, which 1.4 refuses with ERROR,
+reaches bundles 1024 to 2047. Sequential fetch past bundle 1023, which wraps to
+bundle 0 in 1.4, continues at bundle 1024. A jump target with ``pc`` bit 13
+set, which 1.4 wraps into bundles 0 to 1023, reaches the upper half. A host
+write of ``CORE_PC`` also keeps bit 13. The interface description gives the
+whole map.
+
+What you do differently for ``dsp_core_2k``:
+
+- Place the taller outline, and run the chip's TopMetal2 straps over its full
+  height at the assumed pitch, or run the block's IR-drop analysis again with
+  your own crossings (the 2.0 sources are written for the taller die).
+- Connect the pins at their 2.0 positions. The audio ports and the core clock
+  and reset sit lower on the west edge, with the audio channel.
+- Run the chip's timing again with the 2.0 timing models at both corners, and
+  take its power budget with the 2.0 figure.
+- Load bundles 1024 to 2047 through 0x6000 to 0x7FFF. Software can tell the
+  two macros apart by ``ID``. Assemble programs for 2,048 bundles, and check
+  that a program written for 1.4 does not rely on the wraps above.
+- Build the scan patterns again for the 2.0 netlist and chains.
+
+Everything else on this page holds for ``dsp_core_2k``: the clocks, resets,
+port loads and drives, the neighbour budgets, the AHB-Lite window of 64 KB,
+the interrupt, the test ports and the keep-out over the outline.
+
+The 2.0 views are built by ``make derivative-views`` from the 2.0
+layout, and ``make check-derivative-views`` checks them. The LEF
+abstract, the timing models and the pin table of 2.0 are committed under
+``views/2.0/``, and the 2.0 sign-off configuration compares them with the
+rebuilt ones.
 
 Views
 -----

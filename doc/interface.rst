@@ -6,6 +6,8 @@ This document describes what you see at the ports and registers of
 domain, and the outcome wherever two requests meet on one address or resource.
 The instruction set, the core registers and the pipeline are defined in the
 specification.
+The derivative ``dsp_core_2k`` of release 2.0 differs from it only as
+described under `Derivative dsp_core_2k (release 2.0)`_.
 
 Ports
 -----
@@ -557,6 +559,70 @@ When ``fabric_rst_n`` is asserted while a core-domain access is pending, the
 access is performed at most once and gets no response, since the master is reset
 too. The first core-domain access after the release waits until the acknowledge
 of the earlier one has fallen, and then proceeds normally.
+
+Derivative ``dsp_core_2k`` (release 2.0)
+----------------------------------------
+
+``dsp_core_2k`` is a second macro with the function of release 1.4 and 2,048
+bundles of instruction memory in place of 1,024. Its ports, port budgets,
+fabric registers, core registers, access outcomes, cycle counts and latencies
+are those of 1.4 as this description gives them, apart from the items below.
+
+=========================== ================================= ==============================================
+Item                        ``dsp_core`` 1.4                  ``dsp_core_2k``
+=========================== ================================= ==============================================
+Macro and top module        ``dsp_core``                      ``dsp_core_2k``
+``ID``                      0x48420103                        0x48420200 (bits 15:0 read 0x0200)
+Instruction memory          bundles 0 to 1023 at 0x0000 to    bundles 0 to 1023 at 0x0000 to 0x1FFF, and
+                            0x1FFF                            bundles 1024 to 2047 at 0x6000 to 0x7FFF
+``pc``                      13 bits                           14 bits
+``CORE_PC``                 ``pc`` in bits 12:3               ``pc`` in bits 13:3
+=========================== ================================= ==============================================
+
+The AHB-Lite map of ``dsp_core_2k`` adds one window:
+
+=================== ============================ ==========================================================
+Address             Contents                     Condition
+=================== ============================ ==========================================================
+0x0000 to 0x1FFF    Instruction memory,          core halted with the pipeline empty, else ERROR
+                    bundles 0 to 1023
+0x2000 to 0x3FFF    Data memory                  any time
+0x4000 to 0x40FF    Fabric registers             any time, also while the core domain is in reset
+0x4100 to 0x41FF    Core registers               any time (see the specification)
+0x4200 to 0x423F    Scalar registers             core halted with the pipeline empty, else ERROR
+0x4400 to 0x449F    SIMD registers               core halted with the pipeline empty, else ERROR
+0x6000 to 0x7FFF    Instruction memory,          core halted with the pipeline empty, else ERROR
+                    bundles 1024 to 2047
+other               unmapped                     always ERROR
+=================== ============================ ==========================================================
+
+``haddr[15:13]`` selects the lower half of instruction memory (000), data
+memory (001), the register windows (010) and the upper half (011). Bundle ``n``
+of the upper half lies at ``0x6000 + 8 (n - 1024)``, with its scalar slot at
+that address and its SIMD slot 4 bytes above. Transfers of 8, 16 and 32 bits
+are accepted there, as in the lower half. Every other address keeps its 1.4
+outcome, so 0x4000 to 0x5FFF outside the register windows and 0x8000 to 0xFFFF
+still end with ERROR.
+
+Three outcomes differ from those of 1.4:
+
+=============================================== ================================ ================================
+Case                                            ``dsp_core`` 1.4                 ``dsp_core_2k``
+=============================================== ================================ ================================
+Host access to 0x6000 to 0x7FFF                 ERROR                            reaches bundles 1024 to 2047,
+                                                                                 under the condition above
+Sequential fetch past bundle 1023               wraps to bundle 0                continues at bundle 1024
+Branch or jump target with ``pc`` bit 13 set    wraps into bundles 0 to 1023     reaches the upper half
+=============================================== ================================ ================================
+
+Fetch past bundle 2047 wraps to bundle 0, and a ``JALR`` target keeps bits
+13:0, as the specification describes. ``CORE_PC`` is one bit wider, so a host
+write with bit 13 set starts the core in the upper half, where 1.4 ignores
+that bit. A 1.4 program that relies on none of these wraps runs unchanged, with
+the same cycle counts.
+
+A host read of instruction memory takes as many core cycles as in 1.4. The program never waits for it, because the host reads
+instruction memory only while the core is halted.
 
 Earlier releases
 ----------------

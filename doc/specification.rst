@@ -8,6 +8,8 @@ overlap-add filter bank (128-tap analysis window, 64-tap synthesis window,
 32-point complex FFT, 8-sample hop at 16 kHz) and adaptive-gain noise reduction
 over 17 bands. It is delivered as one flat hard macro, ``dsp_core``, on IHP
 SG13G2 and is timed for 115 MHz (8.70 ns) at the slow corner.
+Release 2.0 adds a derivative macro, ``dsp_core_2k``, with twice the
+instruction memory, described under `Derivative dsp_core_2k in release 2.0`_.
 
 A host loads the program and reads results over a 32-bit AHB-Lite slave port on
 the fabric clock. Microphone samples arrive on a 16-bit valid/ready stream and
@@ -1612,3 +1614,486 @@ the first global placement at their planned points, their flops clocked from
 the tree and stitched into the chains from the start, so that a later
 metal-only change needs no clock or scan rewiring. A setting that differs for
 1.4 stands in its stage with the reason.
+
+Derivative ``dsp_core_2k`` in release 2.0
+-----------------------------------------
+
+The workload program fills 920 of the 1,024 bundles of instruction memory, so
+the firmware that is to follow the filter bank and the noise reduction does not
+fit. Release 2.0 is a derivative, ``dsp_core_2k``, with two 1024x64
+instruction banks in place of the two 512x64 banks, which gives 2,048 bundles.
+Everything else is that of release 1.4: the function, the power logic, the
+data and audio memories, the clocks, the modes, the port budgets and every
+timing target. Releases 1.0 to 1.4 of ``dsp_core`` stay buildable and signed
+off as released.
+
+``dsp_core_2k`` is a flat hard macro of its own. Its top module, netlist top,
+LEF macro, GDS top cell and Liberty cell are all named ``dsp_core_2k``, so a
+chip library can hold both macros. Its sign-off configuration is
+``signoff/dsp_core_2k.toml``, which includes the locked limits of 2.0. Those
+are the limits of ``dsp_core`` without the die-area limit, which is added once
+the outline of 2.0 is frozen. The clocks ``core_clk`` and ``fabric_clk``, the
+modes ``func`` and ``shift``, the ports and the port prefixes are those of
+``dsp_core``, and ``ID`` reads 0x48420200.
+
+Memories
+~~~~~~~~
+
+================== =================================== ===================================== ======================
+Memory             Instances                           Macro (LEF size)                      Against 1.4
+================== =================================== ===================================== ======================
+Instruction memory ``u_imem_bank0``, ``u_imem_bank1``  RM_IHPSG13_1P_1024x64_c2_bm_bist,     1,024 rows a bank
+                                                       784.48 x 336.46 um                    instead of 512
+Data memory        ``u_dmem_bank0``, ``u_dmem_bank1``  RM_IHPSG13_1P_512x64_c2_bm_bist       unchanged
+Audio buffers      ``u_mic_buffer``, ``u_rcv_buffer``  RM_IHPSG13_1P_256x32_c2_bm_bist       unchanged
+================== =================================== ===================================== ======================
+
+The instruction banks stay inside the fetch unit under their 1.4 names, each
+behind a 1024x64 wrapper of its own. Bundle ``n`` lies in bank ``n[10]`` at row
+``n[9:0]``, which is ``pc[13]`` and ``pc[12:3]``.
+
+Four 512x64 instruction banks were the other choice. Their reads cost less
+(68.9 pJ against 91.8 pJ at the typical corner), but four banks need two
+instruction stacks about 450 um apart with a 4:1 bank mux across one of them,
+and about 72,500 um2 more macro area. The 1024x64 pair keeps the face-to-face stack
+and its channel.
+
+Programmer's model of ``dsp_core_2k``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The programmer's model is that of release 1.4 with these differences:
+
+============================ ======================================= =======================================
+Item                         ``dsp_core`` 1.4                        ``dsp_core_2k``
+============================ ======================================= =======================================
+``pc``                       13 bits                                 14 bits
+Instruction memory           1,024 bundles                           2,048 bundles
+``CORE_PC``                  ``pc`` in bits 12:3                     ``pc`` in bits 13:3
+``ID``                       0x48420103                              0x48420200
+============================ ======================================= =======================================
+
+Each rule of this specification that names the size of instruction memory
+reads as follows in 2.0:
+
+- Sequential fetch steps ``pc`` by 8 and wraps from bundle 2047 to bundle 0.
+- A branch or ``JAL`` target is ``pc`` plus the offset, taken to bits 13:0.
+  ``JALR`` keeps bits 13:0 of ``rs1 + imm``, with bit 0 cleared, and drops
+  the bits above 13, as 1.4 drops those above 12. The alignment check is
+  unchanged.
+- ``JAL`` and ``JALR`` link ``pc + 8`` as before, so a call in bundle 2047
+  links 0x4000, which a ``JALR`` takes back to bundle 0.
+- The host writes ``CORE_PC`` bits 13:3 while the core is halted. The other
+  bits are ignored, and a read returns zero in them.
+- A B-type offset spans -4,096 to +4,094 bytes, so a branch reaches 512
+  bundles back and 511 forward. A farther target needs ``JAL`` or ``JALR``,
+  and the assembler rejects a branch beyond that reach.
+
+The map of 2.0 adds the upper half of instruction memory at 0x6000 to 0x7FFF,
+an 8 KB window that is unmapped in 1.4. The program cannot reach it, as it
+cannot reach the lower half.
+
+=================== ============================ ==================================================
+Address             Contents                     Program access
+=================== ============================ ==================================================
+0x0000 to 0x1FFF    Bundles 0 to 1023            none (a load returns zero, a store is dropped)
+0x2000 to 0x3FFF    Data memory                  as in 1.4
+0x4100 to 0x41FF    Core registers               as in 1.4
+0x6000 to 0x7FFF    Bundles 1024 to 2047         none (a load returns zero, a store is dropped)
+other               unmapped                     a load returns zero, a store is dropped
+=================== ============================ ==================================================
+
+The host reaches both halves under the condition of instruction memory (core
+halted with the pipeline empty, else ERROR), bundle ``n`` of the upper half at
+``0x6000 + 8 (n - 1024)``. ``haddr[15:13]`` selects the lower half (000), data
+memory (001), the register windows (010) and the upper half (011). The rest of
+the map stays unmapped, so every address that the locked testbench uses for
+its unmapped accesses keeps its outcome. The interface description gives the
+host's view.
+
+Three outcomes of 1.4 change:
+
+=============================================== ================================ ================================
+Case                                            ``dsp_core`` 1.4                 ``dsp_core_2k``
+=============================================== ================================ ================================
+Host access to 0x6000 to 0x7FFF                 ERROR                            reaches bundles 1024 to 2047
+Sequential fetch past bundle 1023               wraps to bundle 0                continues at bundle 1024
+Branch or jump target with ``pc`` bit 13 set    wraps into bundles 0 to 1023     reaches the upper half
+=============================================== ================================ ================================
+
+Because ``CORE_PC`` is one bit wider, a host write with bit 13 set also starts
+the core in the upper half, where 1.4 ignores that bit. Every other address,
+register, access outcome, cycle count and latency is that of 1.4, so a 1.4
+program that relies on none of these wraps runs unchanged.
+
+Read path of the 1024x64 banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty views of the 1024x64 macro give these values, read at the
+same table points as the figures of the 512x64 under the timing budgets. The
+worse of rise and fall is quoted. At the fast corner the kit's tables use other
+index values, and the figures of both macros there are read at the fourth point
+of each axis (0.066 ns), not at 0.107 ns.
+
+================================= ============ ============ =====================
+Figure                            Slow         Fast         Against the 512x64
+================================= ============ ============ =====================
+Clock to ``A_DOUT`` at 10 fF      7.35 ns      2.70 ns      +0.86 ns, +0.32 ns
+Clock to ``A_DOUT`` at 34 fF      7.40 ns      2.72 ns      +0.86 ns, +0.32 ns
+Setup ``A_MEN``, ``A_WEN``        0.45 ns      0.21 ns      equal
+Setup ``A_ADDR``                  -0.60 ns     -0.18 ns     equal
+Setup ``A_DIN``, ``A_BM``         -0.77 ns     -0.22 ns     equal
+Hold ``A_ADDR``                   0.85 ns      0.34 ns      equal
+Hold ``A_DIN``, ``A_BM``          0.99 ns      0.37 ns      equal
+Hold ``A_MEN``, ``A_WEN``         0.38 ns      0.18 ns      equal
+================================= ============ ============ =====================
+
+Over the whole table the 1024x64 clock to output is 0.855 to 0.870 ns longer
+than that of the 512x64 at the slow corner (7.16 to 7.58 ns against 6.31 to
+6.73 ns) and 0.319 to 0.323 ns longer at the fast corner. The input pins'
+setup and hold tables of the two macros agree within 0.6 ps at every point,
+with one exception of 3.9 ps (``A_ADDR`` hold at the slow corner, clock
+transition 0.008 ns, data transition 0.595 ns).
+
+With the 5% late derate the clock to output at 34 fF becomes 7.77 ns, 0.91 ns
+more than the 6.86 ns of the 512x64. The setup uncertainty of 0.26 ns leaves
+8.70 - 0.26 - 7.77 = 0.67 ns for the bank mux, its wires and the setup of the
+capture flop before any clock advance, against 1.58 ns for the 512x64 (0.73
+and 1.63 ns at 10 fF). At the capture flops the longer output adds about
+0.82 ns of hold margin at the slow corner and 0.31 ns at the fast corner, with
+the 5% early derate.
+
+Two classes of path start at the instruction banks' outputs:
+
+- The fetch read in F2, through the bank mux into the bundle register. It had
+  +0.889 ns of setup slack on the 1.4 layout (run r22) with an advance of 0.70
+  to 0.80 ns, and would end near -0.02 ns at the same advance.
+- The host's read of instruction memory, through the bank mux into
+  ``u_agent.response_q``. The host-read class had +0.507 ns in r22, so its
+  paths from an instruction bank would end near -0.4 ns at the same advance.
+
+The instruction stack therefore gets an advance of its own, about 1.0 ns, from
+its own branch of the ``core_clk`` tree. The data and audio macros keep 0.70
+to 0.80 ns. A larger advance only adds hold margin at the macro inputs.
+
+Advance window of the instruction stack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The advance costs setup on the F1 paths into the instruction banks, the address
+and enables formed by the next-PC select with the E-stage redirect. The window
+is derived from the measured slack of three classes on the 1.4 layout, setup at
+the slow corner and hold at both corners:
+
+- F1: from the next-PC select into ``A_ADDR`` and ``A_MEN`` of
+  ``u_imem_bank0`` and ``u_imem_bank1``.
+- F2: from ``A_DOUT`` of the instruction banks through the bank mux into the
+  bundle register.
+- Host read: from ``A_DOUT`` of the instruction banks through the bank mux
+  into ``u_agent.response_q``, taken on its own and not as part of the whole
+  host-read class.
+
+With ``a0`` the advance of the instruction stack on the 1.4 layout and ``a``
+that of 2.0, both at the slow corner, and ``f0`` and ``f`` the same at the fast
+corner, the slack of each class moves as follows:
+
+================ ======== ===================== ======================================= ==========================
+Class            Check    1.4 slack, ns         Slack in 2.0                            Bound on the advance
+================ ======== ===================== ======================================= ==========================
+F1               setup    0.585                 ``S_F1 - (a - a0)``                     ``a <= a0 + S_F1``
+F2               setup    0.889                 ``S_F2 - 0.91 + (a - a0)``              ``a >= a0 + 0.91 - S_F2``
+Host read        setup    0.641                 ``S_H - 0.91 + (a - a0)``               ``a >= a0 + 0.91 - S_H``
+F2               hold     5.702 slow,           ``H_F2 + 0.82 - (a - a0)`` slow,        ``a <= a0 + H_F2 + 0.82``,
+                          2.099 fast            ``H_F2 + 0.31 - (f - f0)`` fast         ``f <= f0 + H_F2 + 0.31``
+Host read        hold     5.998 slow,           as F2                                   as F2
+                          2.235 fast
+F1               hold     0.636 slow,           grows with the advance                  none
+                          0.154 fast
+================ ======== ===================== ======================================= ==========================
+
+The slacks are those of the routed 1.4 layout with its sign-off extraction,
+each corner timed alone (``make bank-paths``). The worst F1 setup path starts
+at the bundle register and ends at ``A_MEN``, the E-stage registers follow at
+1.102 ns, and the worst F1 hold path (fast corner) runs from the host agent's
+write data into ``A_DIN``. The worst path of the whole host-read class (0.507 ns)
+starts at a data bank, so it does not move with this advance. The 1024x64
+output is 0.911 ns later than that of the 512x64 with the late derate at the
+layout's slews and loads, and the fast corner's advance moves by about 0.31 of
+the slow corner's.
+
+On the 1.4 layout ``a0`` is 0.645 ns and ``f0`` is 0.202 ns, measured as the
+mean clock arrival of the 269 launching flops less that of ``A_CLK``. With a
+margin of 0.10 ns on every class, the host read sets the lower bound,
+0.645 + 0.911 - 0.641 + 0.10 = 1.015 ns, and the F1 setup the upper bound,
+0.645 + 0.585 - 0.10 = 1.130 ns. The hold bounds lie several nanoseconds
+away. The window is therefore 1.015 to 1.130 ns of extracted advance at the
+slow corner. The tree stage measures the advance on estimated wires, which
+read about 0.11 ns above the extraction on the 1.4 layout, so it holds the
+instruction stack within 1.13 to 1.24 ns, and it stops if the stack leaves
+that window. The fetch and the host read are timed again on each 2.0 layout,
+by class, at both corners.
+
+If no advance closes the fetch, the next attempt keeps one bundle register per
+bank in the channel and moves the bank mux to the start of D, with the cycle
+counts of 1.4. If no advance closes the host read, the host's instruction read
+data is captured in a register in the channel and taken one core cycle later,
+as the interface description then states. No program cycle count changes,
+because the host reads instruction memory only while the core is halted.
+Outcome in this release:
+neither fallback was needed (run record r26).
+
+On the routed 2.0 layout of r26 the tree held the instruction stack at
+1.234 ns on estimated wires, which is 1.188 ns extracted (slow corner) and
+0.455 ns at the fast corner. The estimate lay only 0.046 ns above the
+extraction there, not the 0.11 ns of 1.4, so the extracted advance ended
+0.058 ns above the upper end of the window. The F1 paths of the 2.0 layout
+are shorter than those of 1.4 and keep +0.426 ns, so every class still has
+more than the margin:
+
+============================== ========== ========== ========== ==========
+Class, slack in ns             1.4 slow   2.0 slow   2.0 slow   2.0 fast
+                               setup      setup      hold       hold
+============================== ========== ========== ========== ==========
+F1 into the instruction banks  +0.585     +0.426     +1.068     +0.363
+F2, bank to bundle register    +0.889     +0.738     +5.922     +2.150
+Host read, instruction bank    +0.641     +0.714     +5.906     +2.151
+Host read, whole class         +0.507     +0.392     +1.173     +0.413
+============================== ========== ========== ========== ==========
+
+The worst path of the whole host-read class starts at a data bank in both
+releases. Measured on the 2.0 layout itself, the window with the same margin
+would be 0.574 to 1.514 ns.
+
+Area and outline of ``dsp_core_2k``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Starting utilization keeps the definition and the 56% of ``dsp_core``. The six
+macros cover 927,074 um2 (2 x 263,946 + 2 x 150,102 + 2 x 49,489), 227,687 um2
+more than in ``dsp_core``. A 1.4:1 outline of that area, about 1,165 x
+1,630 um, would leave 1,630 - 732.92 - 442.68 = 454 um between the stacks and
+about 424 um between their halos, less than the 483.84 um of the slice column.
+``dsp_core_2k`` therefore keeps the core width of ``dsp_core``, 1085.28 um, so
+its strips, channels and Metal5 direction are those of 1.4, and takes the
+height that 56% gives.
+
+With ``A`` the standard-cell area of the scan-inserted netlist at the
+floorplan (without taps and fill) and ``B(H)`` the area of the macro
+footprints and their halos inside a core of height ``H``, as placed, the
+height solves
+
+::
+
+    H = (A / 0.56 + B(H)) / 1085.28
+
+rounded up to whole rows of 3.78 um. The floorplan script solves it by
+iteration. The halos of the two stacks on the north and south edges lie partly
+outside the core, about 24,400 um2 of the 163,300 um2 that the halos would
+cover in full.
+
+========================================== ===========================================
+Item                                       Value
+========================================== ===========================================
+1024x64 macro (LEF size)                   784.48 x 336.46 um, 263,946 um2, two placed
+512x64 macro                               150,102 um2, two placed
+256x32 macro                               49,489 um2, two placed
+Six macro footprints                       927,074 um2
+Standard-cell area, scan-inserted          460,937 um2
+Placeable area (core less macros, halos)   825,217 um2
+Starting utilization                       55.86%
+Core                                       1085.28 x 1742.58 um, 1.8912 mm2
+Die                                        1100.64 x 1757.70 um, 1.9346 mm2
+Height over width                          1.606
+========================================== ===========================================
+
+The plan's estimate is a core about 1,750 um tall. The outline and the 2.0
+RTL (the ``derivative/`` RTL patch of commit ``4ccf296``) were frozen after
+the first 2.0 layout (run records r24 and r25). Placed timing at the slow
+corner was -0.538 ns with ideal clocks, 6.2% of the period, a little over the
+5% aimed at. The worst path was the recovery of the core reset into the host
+agent through a chain of placement buffers, which the repair after the tree
+closes (+1.37 ns at sign-off), and the SRAM path classes stood at -0.26 to
+-0.58 ns before their early clocks. Once the tree was built the worst slack
+was +0.101 ns. The die area of the frozen outline is a limit of the specification
+(at most 1,934,600 um2), so a later netlist that needs a larger outline fails
+sign-off. Later RTL changes need a reason from a report, a review or a failing
+test.
+
+Floorplan of ``dsp_core_2k``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The regions of ``dsp_core`` stand. The instruction stack stands face to face on
+the north edge, the data stack on the south edge, and the band between them
+holds the audio stack on the west, the 64 slices east of it, the datapath and
+the bus side in the east. Only the instruction stack and the strips beside it
+grow, and the band is lower and shorter:
+
+========================================== ========================= ===========================================
+Item                                       ``dsp_core`` 1.4          ``dsp_core_2k``
+========================================== ========================= ===========================================
+Instruction stack (two banks and channel)  442.68 um tall            732.92 um tall (2 x 336.46 + 60 um)
+Data stack                                 442.68 um tall            442.68 um tall
+Channels of the two 64-bit stacks          60 um                     60 um
+Strips beside the instruction stack        150.40 x 442.68 um        150.40 x 732.92 um
+Band between the macros                    634.20 um                 566.98 um
+Band between the halos                     604.20 um                 536.98 um
+Room beside the slice column (483.84 um)   120.36 um                 53.14 um
+Placeable area of the band                                           about 13% less than in 1.4
+========================================== ========================= ===========================================
+
+The band loses about 13% of its placeable area, and the added area lies in the
+instruction strips, now 733 um tall. A band that started above about 57% in
+1.4 would pass the 65% limit of a region. Units may therefore move from the
+band into those strips where the data flow allows, such as the bus side into
+the east strip, which lies on the east edge with the AHB-Lite port. No unit is
+fenced there in 2.0. The placer takes part of the bus side into the east strip
+by itself (5,700 um2 of ``u_bridge`` and 2,100 um2 of ``u_agent``, where 1.4
+had almost none), and the band as a whole starts at 64.5%. A fence of the
+whole bridge in the strip would put the ``fabric_clk`` flops more than 350 um
+above the data stack, out of reach of the chain 7 bound below.
+
+The starting densities below are the standard-cell area over the row area of
+each region at the first 2.0 placement, beside those of 1.4 read the same way
+(run record r24):
+
+============================================ ============ ============
+Region                                       1.4          2.0
+============================================ ============ ============
+Instruction channel                          61.2%        64.9%
+Strip west of the instruction stack          60.6%        60.7%
+Strip east of the instruction stack          57.9%        57.8%
+Data channel                                 66.0%        64.5%
+Strip west of the data stack                 56.5%        58.8%
+Strip east of the data stack                 56.4%        56.6%
+Band as a whole                              64.3%        64.5%
+Band west of the slice column                56.1%        54.7%
+Slice column                                 77.3%        78.7%
+Band east of the slice column                59.8%        59.4%
+Audio channel                                80.0%        83.5%
+============================================ ============ ============
+
+Every region starts at 65% or less except the slice column and the audio
+channel. These two hold the flops that the slice stage places by script (the
+slices and the audio capture registers), and they start above 65% in 1.4 as in
+2.0, so the limit is not met there and stays open.
+
+The pins keep their edges, order and layers, and their positions follow the
+new outline. The audio ports and the core clock and reset keep their offsets
+from the lower edge of the audio channel, which lies lower with the band. The
+power-grid sources of the IR analysis, placed at the assumed strap crossings,
+are written again for the taller die. The core scan pins, the data stack and
+the region west of it are those of 1.4, so the bounds on the chain ends
+derived under the clock tree, scan and test stand for the core chains
+(350 um), and for chain 7 (815 um) while ``fabric_clk`` flops stay within
+350 um above the data stack. The chains start and end beside their pins.
+The floorplan check of 2.0 applies the bounds of 350 um and 815 um.
+
+Spare cells of ``dsp_core_2k``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare plan of 1.4 holds absolute points for the 1.4 die, and it does not
+fit the 2.0 outline. At a core height of about 1,750 um the lower instruction
+bank spans y = 1,024.6 to 1,361.1 um, so g15 would lie inside it, beyond the
+70 um search of the spare stage, g12 and g13 would lie in its halo and
+footprint, and a decode cell at the top of the west strip would be 440 um from
+g14. The plan is therefore derived again for the 2.0 outline, with the mixes,
+the tie and flop rules and the reach of 1.4:
+
+- Points that fall inside the taller instruction stack or its halo move to its
+  channel or below it.
+- Points in the band follow the band and the audio stack, which lie lower.
+- Each instruction strip gets a second full group, so that every logic cell
+  stays within the reach of 300 um.
+
+The spare stage designs the groups in as in 1.4, and the spare check in its
+1.4 mode judges the 2.0 layout. The plan is kept in ``flow/spare_plan_2k.txt``.
+Points are in um from the die's lower left corner, on the frozen outline.
+
+===== ============= ======= ===================================================== ============== =====
+Group Planned point Mix     Region                                                Clock          Flops
+===== ============= ======= ===================================================== ============== =====
+g01   75, 230       full    strip west of the data stack                          ``core_clk``   3
+g02   550, 228      channel data channel, middle                                  ``core_clk``   0
+g03   1025, 230     full    strip east of the data stack                          ``core_clk``   0
+g04   30, 556       full    control and status registers at the west audio ports  ``core_clk``   3
+g05   300, 520      full    band, south-west                                      ``core_clk``   3
+g06   600, 478      full    band, south of the slice column                       ``core_clk``   1
+g07   900, 520      full    band, south-east                                      ``core_clk``   0
+g08   430, 733      audio   audio channel, east end                               ``core_clk``   0
+g09   760, 730      full    read multiplexers, east of the slice column           ``core_clk``   3
+g10   1045, 800     full    bridge and fabric registers at the east edge          ``fabric_clk`` 2
+g11   80, 960       full    band, north-west                                      ``core_clk``   0
+g12   420, 985      full    band, north, west of the slice column                 ``core_clk``   3
+g13   900, 985      full    band, north-east                                      ``core_clk``   3
+g14   75, 1300      full    strip west of the instruction stack, lower            ``core_clk``   3
+g15   550, 1384     channel instruction channel, middle                           ``core_clk``   0
+g16   1025, 1300    full    strip east of the instruction stack, lower            ``core_clk``   0
+g17   75, 1580      full    strip west of the instruction stack, upper            ``core_clk``   0
+g18   1025, 1580    full    strip east of the instruction stack, upper            ``core_clk``   0
+===== ============= ======= ===================================================== ============== =====
+
+========================================== ===========================================
+Item                                       Value
+========================================== ===========================================
+Groups                                     18 (15 full, two channel, one audio)
+Spare cells                                360 (336 gates, 24 flops)
+Tie cells                                  201
+Largest reach, planned points              293 um on the routed layout (r26), limit 300 um
+========================================== ===========================================
+
+Power of ``dsp_core_2k``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No power goal is set for 2.0. A read of a 1024x64 bank costs 91.8 pJ against
+68.9 pJ at the typical corner, and the fetch reads about one bundle a cycle in
+the workload window, so the workload is expected to draw about 2.6 mW more
+than the 21.95 mW of 1.4. The sign-off power check gives
+24.88 mW (run r26): the SRAMs draw 14.22 mW, 2.63 mW more than in 1.4, and
+the clock tree 2.51 mW, 0.25 mW more. The run record gives the whole
+breakdown.
+
+Verification of ``dsp_core_2k``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model and the assembler take the instruction-memory size, 1,024 or 2,048
+bundles. The locked testbench runs on ``dsp_core_2k`` with the device under
+test renamed by the test patches in all four benches that instantiate the core
+(the main testbench, the crossing testbench, the four-state reset check and
+the scan flush). Three cases of 2.0 run programs across the halves:
+
+=================== ==========================================================================
+Case                Contents
+=================== ==========================================================================
+``imem2k_random_5`` a random program of about 1,200 bundles that runs on from bundle 1023 to
+                    1024 and branches forward across that line
+``imem2k_jumps``    calls, ``JALR`` and branches across bundles 1023 and 1024 both ways,
+                    targets with ``pc`` bit 13 set and beyond the memory, the link of a
+                    ``JAL`` in bundle 2047 and a halt in the upper half
+``imem2k_wrap``     a start at bundle 1900 through ``CORE_PC``, and fetch past bundle 2047
+                    into bundle 0
+=================== ==========================================================================
+
+The host's accesses to 0x6000 to 0x7FFF are checked by the two bus runs of the
+testbench (``+test=bus``, seeds 5 and 11): every access size at both ends of
+the window, a read-back of distinct values at addresses where the two windows
+or the two banks could alias (0x0000 and 0x6000, 0x1000 and 0x7000, 0x1FF8
+and 0x7FF8), ERROR while the core runs, refused wide sizes, and ``CORE_PC``
+writes of 0x2000 and 0xFFFFFFFF (read back as 0x3FF8). The new cases join the
+case runs of seeds 2 and 3, since the testbench allows twelve runs and had
+twelve. The workload and every 1.x case give the results and cycle counts of
+1.4 on the 2.0 RTL (the workload takes 129,566 cycles), and no 1.x case meets
+a changed outcome: all of them give the same results, final ``pc`` and cycle
+counts in the model at 1,024 and at 2,048 bundles.
+
+The 2.0 configuration plants seven faults of its own, each of which the
+testbench catches:
+
+========================================== ==================================================
+Fault                                      Seen as
+========================================== ==================================================
+Bank select on ``pc[12]`` (bundle bit 9)   ``imem2k_jumps`` never halts
+Upper window refused with ERROR            the load at 0x6000 ends with ERROR
+Upper window reaching bundles 0 to 1023    ``imem2k_jumps`` halts on an illegal bundle, and
+                                           the read-back of the bus runs fails
+``CORE_PC`` bit 13 dropped                 ``CORE_PC`` reads 0x1B60 for 0x3B60
+Sequential fetch wrapping at bundle 1024   ``imem2k_jumps`` never halts
+Jump target kept to 13 bits                ``imem2k_jumps`` never halts
+``ID`` left at 0x48420103                  the ``ID`` check fails
+========================================== ==================================================
