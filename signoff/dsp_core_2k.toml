@@ -63,6 +63,27 @@ patch = "tests/faults/derivative_id_unchanged.patch"
 build = "make derivative-source"
 fails = "bench"
 
+# Faults in the logic of the mutants that survive the 2.0 draw as they survived run r20 of 1.4,
+# each caught by an assertion of the 1.4 power logic
+
+# PR-7, the SIMD operand A gate opened without an accepted operation (mutant 28)
+[[fault]]
+patch = "tests/faults/derivative_simd_operand_unaccepted.patch"
+build = "make derivative-source"
+fails = "bench"
+
+# PR-1, the SIMD M result fields loaded during a hold (mutant 99)
+[[fault]]
+patch = "tests/faults/derivative_simd_fields_in_hold.patch"
+build = "make derivative-source"
+fails = "bench"
+
+# PR-4, both banks read and no held read skipped, as if a branch were always in E (mutant 100)
+[[fault]]
+patch = "tests/faults/derivative_redirect_always_possible.patch"
+build = "make derivative-source"
+fails = "bench"
+
 # Hand-off views of 2.0
 [[rebuilt]]
 committed = "views/2.0/dsp_core_2k.lef"
