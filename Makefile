@@ -136,13 +136,15 @@ CI_DIR := build/ci
 CI_STEPS := signoff model cases crossing synth place flow equivalence early floorplan slices eco spare metal \
 	power derivative derivative-place derivative-equivalence derivative-early
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
-ECO_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+# The released 1.1 and 1.3 steps leave their mutants to the release run, which
+# runs them in full, so that the 2.0 mutants fit in CI.
+ECO_SIGNOFF_CHECKS ?= lock,design,bench
 # The 1.2 step runs the lock alone, because design and bench would repeat the 1.1
 # step on the same design description.
 SPARE_SIGNOFF_CHECKS ?= lock
 # The 1.3 step runs its own crossing testbench too, and leaves out the checks of
 # the layout, which needs the routed 1.2 layout that CI does not build.
-METAL_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+METAL_SIGNOFF_CHECKS ?= lock,design,bench
 # Release 1.4 is released: its lock, design and bench, and its crossing testbench.
 # Its placement and equivalence steps left CI for the 2.0 steps, since the
 # release run builds and checks the whole 1.4 layout.
