@@ -2082,7 +2082,7 @@ twelve. The workload and every 1.x case give the results and cycle counts of
 a changed outcome: all of them give the same results, final ``pc`` and cycle
 counts in the model at 1,024 and at 2,048 bundles.
 
-The 2.0 configuration plants seven faults of its own, each of which the
+The 2.0 configuration plants seven faults of the new logic, each of which the
 testbench catches:
 
 ========================================== ==================================================
@@ -2097,3 +2097,10 @@ Sequential fetch wrapping at bundle 1024   ``imem2k_jumps`` never halts
 Jump target kept to 13 bits                ``imem2k_jumps`` never halts
 ``ID`` left at 0x48420103                  the ``ID`` check fails
 ========================================== ==================================================
+
+Three mutants of the 2.0 draw survive in the power logic of 1.4, as they did
+in 1.4: the SIMD operand A gate opened without an accepted operation, the
+result fields loaded during a hold, and both banks read as if a branch were
+always in E. Mutants are drawn without the assertions of the power logic, so
+the 2.0 configuration plants these three as faults as well, and each fails an
+assertion of the testbench on the 2.0 RTL.

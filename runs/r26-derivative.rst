@@ -47,6 +47,10 @@ Host read, whole class         +0.507       +0.392       +0.318       +0.413
 Instruction stack advance      0.645        1.188        0.202        0.455
 ============================== ============ ============ ============ ============
 
+At the fast corner every class keeps over 5.2 ns of setup (F1 5.236, F2
+5.631, host read 5.574 and 5.326 ns in 2.0), and at the slow corner over
+1.0 ns of hold (F1 1.068 ns, the rest over 5.9 ns; whole host class 1.173 ns).
+
 The 1024x64 banks give their read data 0.911 ns later (slow, derated), and
 the advance, 0.543 ns larger, wins back most of it: F2 lost 0.151 ns and the
 host read from an instruction bank gained 0.073 ns, its path being shorter
@@ -136,6 +140,11 @@ both banks. The fetch reads on the same 23,538 edges in both releases, so
 the SRAMs' 2.63 mW more is the 1024x64 read energy (33% more a read); for
 those banks the power computed from the counts agrees with sign-off (10.570
 against 10.579 mW).
+
+After r26, the three mutants that survive the 2.0 draw in the power logic of
+1.4 were planted as faults of the 2.0 configuration (commit ``f27fae9``), as
+1.4 plants them; ``signoff run signoff/dsp_core_2k.toml --only faults``
+caught 10 of 10, each of the three by an assertion of the power logic.
 
 What got worse against 1.4, each within its limit: setup slack (+0.126 ns,
 on a data bank's read into ``u_dma.data_low_q[2]``, through an ``inv_1`` that
