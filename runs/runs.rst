@@ -62,6 +62,10 @@ r25   2.0 chain start rule       global route   +0.500     0         +0.052    2
                                                 (flow)               (flow)
 r26   release 2.0, dsp_core_2k,  whole sign-off +0.126     0         +0.048    211 (8)   0       532,407
       advance 1.13 to 1.24 ns
+r27   all six releases,          whole sign-off +0.126 to  0         +0.046 to as r09,   0 (3)   as r23 and
+      release bars                              +0.391               +0.059    r10, r12,         532,407
+                                                                               r14, r22,
+                                                                               r26
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -96,7 +100,9 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r10-eco.rst``, ``r11-release.rst``, ``r12-spare.rst``, ``r13-release.rst``, ``r14-metal.rst``,
 ``r15-release.rst``, ``r16-power-analysis.rst``, ``r17-power-baseline.rst``,
 ``r18-power-first.rst``, ``r20-power.rst``, ``r21-release.rst``,
-``r22-power.rst``, ``r23-release.rst``.
+``r22-power.rst``, ``r23-release.rst``, ``r24-derivative-floorplan.rst``,
+``r25-derivative-global-route.rst``, ``r26-derivative.rst``,
+``r27-release.rst``.
 
 (8) Tracks over the adjusted capacity at global route, all edges with free
 tracks; detailed routing of r26 ended with no violation. In r24 and r25 the
