@@ -124,6 +124,7 @@ include flow/derivative_layout.mk
 include flow/derivative_checks.mk
 include flow/release_derivative.mk
 include flow/bank_paths.mk
+include flow/settings_split.mk
 
 clean:
 	rm -rf $(BUILD)

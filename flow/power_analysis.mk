@@ -12,7 +12,7 @@ POWER_WORKLOAD = $(shell python3 -c 'import json; print(next(entry for entry in 
 # Inputs of the sign-off power check
 # The configuration and its included files, the 1.3 design description, its
 # synthesized netlist and layout, and the sources that the bench runs.
-POWER_SIGNOFF_INPUTS = $(POWER_SIGNOFF_CONFIG) signoff/dsp_core.limits.toml signoff/dsp_core_common.toml \
+POWER_SIGNOFF_INPUTS = $(POWER_SIGNOFF_CONFIG) signoff/dsp_core.limits.toml signoff/dsp_core_common.toml signoff/dsp_core_115mhz.toml \
 	signoff/power_sources.toml $(METAL_DESIGN) $(METAL_NETLIST) $(METAL_DEF) $(METAL_GDS) \
 	$(METAL_RTL_FILES) $(METAL_SOURCE)/tb/dsp_core_tb.sv $(METAL_SOURCE)/tb/dsp_core_tests.svh \
 	$(sort $(wildcard $(METAL_SOURCE)/tests/cases/*/*))

@@ -69,3 +69,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_simd_ops_per_cycle"
 min = 1.0
+
+# Outline frozen at 56% starting utilization: die 1100.64 x 1757.70 um, core 1085.28 x 1742.58 um
+[[goal]]
+figure = "die_area_um2"
+max = 1934600

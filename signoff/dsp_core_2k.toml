@@ -1,4 +1,4 @@
-include = ["signoff/dsp_core_2k.limits.toml", "signoff/dsp_core_common.toml", "signoff/$sources.toml"]
+include = ["signoff/dsp_core_2k.limits.toml", "signoff/dsp_core_common.toml", "signoff/dsp_core_115mhz.toml", "signoff/$sources.toml"]
 name = "dsp_core_2k"
 design = "build/derivative/design.json"
 
@@ -12,10 +12,7 @@ synth = "build/derivative/synth/dsp_core_2k.v"
 def = "build/derivative/layout/$layout.def"
 gds = "build/derivative/layout/$layout.gds"
 
-# Outline frozen at 56% starting utilization, core 1085.28 x 1742.58 um, die 1100.64 x 1757.70 um
-[[goal]]
-figure = "die_area_um2"
-max = 1934600
+# The die-area goal of the frozen outline stands in the limits
 
 # Instruction banks
 [[macro]]

@@ -1,4 +1,5 @@
-# Hogback-DSP core: settings shared by releases 1.0 and 1.1
+# Hogback-DSP core: settings shared by every release, with nothing that follows from the core period
+# (the modes' constraints and the bound on crossings stand in the part of each speed grade)
 
 # SRAMs
 [[macro]]
@@ -7,20 +8,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/dsp_core_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dsp_core_shift.sdc"]
-
 # Design rules and the bound on crossings
 [timing]
 max_fanout = 8
 max_slew_ns = 1.0
-max_delay_ns = 8.70
 
 # Port drivers and loads
 [[timing.port]]
