@@ -125,6 +125,10 @@ include flow/derivative_checks.mk
 include flow/release_derivative.mk
 include flow/bank_paths.mk
 include flow/settings_split.mk
+include flow/class_paths.mk
+
+# Release 1.5, the 125 MHz grade of dsp_core
+include flow/speed_source.mk
 
 clean:
 	rm -rf $(BUILD)

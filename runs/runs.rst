@@ -66,6 +66,8 @@ r27   all six releases,          whole sign-off +0.126 to  0         +0.046 to a
       release bars                              +0.391               +0.059    r10, r12,         532,407
                                                                                r14, r22,
                                                                                r26
+r28   1.4 layout of r22 timed at extraction     -0.310     -3.249    +0.059    as r22    as r22  534,551
+      8.00 ns (9)                only
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -102,9 +104,13 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r18-power-first.rst``, ``r20-power.rst``, ``r21-release.rst``,
 ``r22-power.rst``, ``r23-release.rst``, ``r24-derivative-floorplan.rst``,
 ``r25-derivative-global-route.rst``, ``r26-derivative.rst``,
-``r27-release.rst``.
+``r27-release.rst``, ``r28-speed-analysis.rst``.
 
 (8) Tracks over the adjusted capacity at global route, all edges with free
 tracks; detailed routing of r26 ended with no violation. In r24 and r25 the
 WNS is that of the F1 class at global route and of the whole design at global
 route.
+
+(9) The rebuilt r22 layout read with the 1.5 constraints at the sign-off
+extraction, each corner in a session of its own (``make class-paths``). Hold
+is that of the fast corner.

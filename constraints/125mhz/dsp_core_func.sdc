@@ -1,0 +1,35 @@
+# Functional mode, 125 MHz grade (release 1.5)
+
+# Core clock
+create_clock -name core_clk -period 8.00 [get_ports core_clk]
+set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Fabric clock
+create_clock -name fabric_clk -period 20.0 [get_ports fabric_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks fabric_clk]
+
+# Test controls
+# Scan shift is off in this mode, so the scan multiplexers pass functional data.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off, so the reset synchronizer is in use and the clock gates follow their enables.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] dsp_core_interface.sdc]
+
+# Scan chains 0 to 6 on the core clock
+# The last flop of each chain also drives its scan_out in this mode. Give the scan ports the
+# stream budget, so each chain must end near the south edge.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_arrival -max 3.5 $core_scan_inputs
+set_input_delay {*}$core_arrival -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_arrival -max 3.5 $core_scan_outputs
+set_output_delay {*}$core_arrival -min 0.0 $core_scan_outputs
+
+# Scan chain 7 on the fabric clock
+set_input_delay {*}$fabric_arrival -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric_arrival -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric_arrival -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_arrival -min 0.0 [get_ports {scan_out[7]}]

@@ -1,0 +1,62 @@
+# Release 1.5 sources
+
+# Patched copy of the sources
+# The 1.5 patches in speed/ are applied after the 1.1, 1.3 and 1.4 series, to a
+# copy of their own, and the design description takes the 125 MHz core clock.
+SPEED_BUILD := build/speed
+SPEED_SOURCE := $(SPEED_BUILD)/src
+SPEED_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard metal/*.patch)) $(sort $(wildcard power/*.patch)) \
+	$(sort $(wildcard speed/*.patch))
+SPEED_DESIGN := $(SPEED_BUILD)/design.json
+SPEED_PERIOD := 8.00
+SPEED_SDC := constraints/125mhz/$(TOP)_func.sdc
+SPEED_SDC_FILES := $(wildcard constraints/125mhz/*.sdc)
+
+.PHONY: speed-source speed-synth check-speed-crossing check-speed-crossing-125
+
+speed-source: $(SPEED_DESIGN)
+
+$(SPEED_BUILD)/stamps/source.sha: FORCE
+	@mkdir -p $(@D)
+	@{ find $(POWER_COPIED) $(SPEED_PATCHES) scripts/eco_design.py scripts/grade_design.py -type f | LC_ALL=C sort | xargs sha256sum; \
+		echo $(SPEED_PERIOD) $(SPEED_SDC); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SPEED_DESIGN): $(SPEED_BUILD)/stamps/source.sha
+	@rm -rf $(SPEED_SOURCE)
+	@mkdir -p $(SPEED_SOURCE)
+	@cp -r $(POWER_COPIED) $(SPEED_SOURCE)/
+	@for patch in $(SPEED_PATCHES); do \
+		echo "speed source: applying $$patch"; \
+		patch -s -p1 -d $(SPEED_SOURCE) < $$patch || exit 1; \
+	done
+	@python3 scripts/eco_design.py $(SPEED_SOURCE) $@
+	@python3 scripts/grade_design.py $@ $(SPEED_PERIOD) $(SPEED_SDC)
+
+# Synthesis of the patched RTL against the 125 MHz constraints
+SPEED_SYNTH_DIR := $(SPEED_BUILD)/synth
+SPEED_NETLIST := $(SPEED_SYNTH_DIR)/$(TOP).v
+SPEED_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SPEED_DESIGN)"))["files"]))' 2> /dev/null)
+
+speed-synth: $(SPEED_NETLIST)
+
+$(SPEED_BUILD)/stamps/synth.sha: $(SPEED_DESIGN) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SPEED_RTL_FILES) $(SPEED_SDC_FILES) tools/synth.tcl tools/tools.mk; echo NUM_SIMD_REGS=$(NUM_SIMD_REGS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SPEED_NETLIST): $(SPEED_BUILD)/stamps/synth.sha
+	@mkdir -p $(SPEED_SYNTH_DIR)
+	@echo "speed synth: patched RTL, log in $(SPEED_SYNTH_DIR)/synth.log"
+	@$(SYNTH_CMD) $(SPEED_SYNTH_DIR) $(NUM_SIMD_REGS) $(SPEED_SDC) $(SPEED_RTL_FILES) > $(SPEED_SYNTH_DIR)/synth.log 2>&1 || \
+		{ tail -20 $(SPEED_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SPEED_SYNTH_DIR)/summary.txt
+
+# Crossing testbenches of the patched copy, the locked one and its copy with the core at 8.00 ns
+SPEED_CROSSING_DIR ?= $(SPEED_BUILD)/crossing
+
+check-speed-crossing: $(SPEED_DESIGN)
+	$(call eco_simulation,crossing,$(SPEED_CROSSING_DIR)/crossing.log,$(SIM_CMD) --top crossing_tb $(SPEED_RTL_FILES) $(SPEED_SOURCE)/tb/crossing_tb.sv)
+
+check-speed-crossing-125: $(SPEED_DESIGN)
+	$(call eco_simulation,crossing,$(SPEED_CROSSING_DIR)/crossing_125.log,$(SIM_CMD) --top crossing_125_tb $(SPEED_RTL_FILES) $(SPEED_SOURCE)/tb/crossing_125_tb.sv)
