@@ -783,5 +783,5 @@ gives DV-1 to DV-6.
      - low
      - CI runs the early sign-off on the placed 2.0 DEF.
      - The 2.0 CI step that runs ``signoff run --early`` on the placed 2.0 DEF
-       (closed: the CI step ``derivative-early`` runs it; see the README for
-       the CI run)
+       (closed: the CI step ``derivative-early`` runs it; see the release
+       notes, section "Continuous integration", for the CI run)

@@ -1,0 +1,691 @@
+Release notes
+=============
+
+These notes hold the history of the Hogback-DSP core, newest release first.
+Releases 1.0 to 1.4 are the macro ``dsp_core``, and 2.0 is the derivative
+``dsp_core_2k``. The figures name the runs that made them, and the run
+records are in ``runs/``.
+
+Release 2.0
+-----------
+
+**Release 2.0 is a derivative macro, ``dsp_core_2k``, with two 1024x64
+instruction banks (2,048 bundles) and the function, power logic, clocks,
+modes, port budgets and timing targets of 1.4, and is signed off and
+released.** The release run r27, made from a fresh clone of commit
+``f27fae9`` with an empty build folder and the release bars, rebuilt all six
+releases and ended with SIGNOFF PASS for each configuration: 31 checks for
+1.0, 33 for 1.1, 32 for 1.2, 33 for 1.3, 33 for 1.4 and 32 for 2.0, the 2.0
+die-area goal, ten planted faults and the record of r26 among them.
+Every own check passed on all six layouts. The 1.0 to 1.4 layouts came out
+equal byte for byte to those of r23. Figures of 2.0 come from r26 and r27
+(commit ``f27fae9``).
+
+Release 2.0 is commit ``f27fae9`` (tag ``v2.0``), signed off by run r27. It is
+a second hard macro, ``dsp_core_2k``, for a chip whose firmware does not fit
+the 1,024 bundles of ``dsp_core``: the workload alone fills 920. Its top
+module, netlist, LEF macro, GDS top cell and Liberty cell are all named
+``dsp_core_2k``, ``ID`` reads 0x48420200, ``pc`` has 14 bits and ``CORE_PC``
+bits 13:3, and the host reaches bundles 1024 to 2047 at 0x6000 to 0x7FFF.
+Three outcomes of 1.4 change (a host access to that window, fetch past bundle
+1023 and jump targets with ``pc`` bit 13), which the specification, the
+interface description and the integration notes state; every other address,
+register, outcome and cycle count is that of 1.4. ``derivative/`` holds the
+RTL patch and the test patches, applied after the 1.1, 1.3 and 1.4 series to
+a copy of their own, and ``make derivative-layout`` runs the stage scripts of
+1.0 and 1.4 on the 2.0 netlist in ``build/derivative``. The outline keeps the
+core width of ``dsp_core`` and takes the height that 56% starting utilization
+gives (core 1085.28 x 1742.58 um, die 1100.64 x 1757.70 um), and it is frozen
+by a die-area goal of 1,934,600 um2. The instruction stack runs 1.188 ns ahead
+of its launching flops (slow corner, extracted), so the fetch read into the
+bundle register keeps +0.738 ns and the host's read of instruction memory
++0.714 ns, and neither fallback of the plan (a bundle register per bank, or
+the host's read taken one core cycle later) was needed (runs r24 to r26).
+
+============================= ==================== ====================
+Item                          1.4 (r23)            2.0 (r26, r27)
+============================= ==================== ====================
+Macro                         ``dsp_core``         ``dsp_core_2k``
+``ID``                        0x48420103           0x48420200
+Instruction memory            1,024 bundles        2,048 bundles
+Die                           1100.64 x 1534.68 um 1100.64 x 1757.70 um
+Power, workload window        21.95 mW             24.88 mW
+Setup, func, slow             +0.391 ns            +0.126 ns
+Hold, func, fast              +0.059 ns            +0.048 ns
+Shift setup, slow             +3.930 ns            +1.320 ns
+Static IR drop, VDD           0.061%               0.077%
+Leakage, typical corner       8.69 uW              9.41 uW
+Cell area                     534,551 um2          532,407 um2
+Core chain lengths            484 to 485           485 to 486
+Planted faults                16 of 16             10 of 10
+Pins                          151                  151, west pins 34.02 um
+                                                   lower
+Committed views               views/1.4            views/2.0
+============================= ==================== ====================
+
+Build 2.0 and its views from a clean checkout with::
+
+    make derivative-layout
+    make derivative-views
+    make check-derivative-views
+
+``make derivative-signoff`` runs the 2.0 configuration and the own checks on
+the 2.0 layout, ``make bank-paths BANK_LAYOUT=build/derivative/layout`` times
+the path classes at the instruction banks, ``make derivative-sram-slack``
+gives the SRAM read paths of 1.4 and 2.0 by class, and ``make
+derivative-power-analysis`` breaks the 2.0 power down against 1.4 with the
+SRAM accesses counted.
+
+Release 1.4
+-----------
+
+**Release 1.4 is the function of 1.3 in a new implementation on every layer,
+at 21.95 mW on the workload window against 26.99 mW, with the outline, pins,
+registers, ID and timing targets of 1.3, and is signed off and released.** The
+release run r23, made from a fresh clone of commit ``232cf66`` with an empty
+build folder and the release bars, rebuilt all five releases and ended with
+SIGNOFF PASS for each configuration: 31 checks for 1.0, 33 for 1.1, 32 for 1.2,
+33 for 1.3 and 33 for 1.4, the 1.4 power goal, its frozen check against the
+routed 1.3 layout, 16 planted faults and the record of r22 among them. Every
+own check passed on all five layouts, the 1.4 view check among them. The 1.0
+to 1.3 layouts came out equal byte for byte to those of r21. Figures of 1.4
+come from r22 and r23 (commit ``232cf66``). An earlier candidate,
+``de56594`` with run r21, was not released: its scan chains ended up to 1.2 mm
+from their pins and its view check failed on one figure.
+
+Release 1.4 is commit ``232cf66`` (tag ``v1.4``), signed off by run r23.
+It keeps the function, registers, ``ID``, outline, pins and timing targets of
+1.3 and draws 21.95 mW on the workload window against 26.99 mW (runs r22 and
+r23). It is a new implementation on every layer: the power part of the
+specification gives the analysis of 1.3 (run r16), the plan, its review and
+what was left out, ``power/`` holds the three RTL patches with the assertions
+of their power logic, and ``make power-layout`` runs the stage scripts of 1.0
+on the 1.4 netlist in ``build/power``, with the 1.4 clock tree settings, the
+spare cells of 1.2 designed in and each scan chain started and ended on the
+flops nearest its pins. The RTL changes put quiet registers behind clock
+gates, load the microphone sample register only for a sample, hold the
+multiply array's operands at zero while it is idle, skip the instruction read
+of a bundle that decode holds, and split the pipeline's memory, write-back and
+SIMD operand gates; the clock tree uses smaller buffers and fewer levels. A
+chip that takes 1.4 must run its own timing again with the 1.4 models, since
+many port arcs moved (integration notes, "Release 1.4").
+
+============================= ============ ============ ============ ============= ============
+Item                          1.0 (r23)    1.1 (r23)    1.2 (r23)    1.3 (r23)     1.4 (r23)
+============================= ============ ============ ============ ============= ============
+``ID``                        0x48420100   0x48420101   0x48420101   0x48420103    0x48420103
+Power, workload window        26.80 mW     26.83 mW     26.97 mW     26.99 mW      21.95 mW
+Setup, func, slow             +0.130 ns    +0.131 ns    +0.131 ns    +0.132 ns     +0.391 ns
+Hold, func, fast              +0.046 ns    +0.046 ns    +0.046 ns    +0.046 ns     +0.059 ns
+Shift setup, slow             +1.849 ns    +1.850 ns    +1.849 ns    +1.828 ns     +3.930 ns
+Static IR drop, VDD           0.070%       0.070%       0.070%       0.070%        0.061%
+Leakage, typical corner       8.63 uW      8.63 uW      8.73 uW      8.73 uW       8.69 uW
+Cell area                     524,262 um2  524,764 um2  531,452 um2  531,452 um2   534,551 um2
+Core chain lengths            480 to 481   480 to 481   as 1.1       481 to 482    484 to 485
+Planted faults                none         6 of 6       none         7 of 7        16 of 16
+Pins                          151          equal to 1.0 equal to 1.1 equal to 1.2  equal to 1.3
+Committed views               views/       views/1.1    views/1.2    views/1.3     views/1.4
+============================= ============ ============ ============ ============= ============
+
+Build 1.4 and its views from a clean checkout with::
+
+    make power-layout
+    make power-views
+    make check-power-views
+
+``make power-signoff`` runs the 1.4 configuration and the own checks on the
+1.4 layout, ``make power-analysis-1.4`` breaks its power down against 1.3,
+``make power-sram-slack`` gives the SRAM read-path slack of 1.3 and 1.4, and
+``make signoff`` runs all six releases, 1.0 first.
+
+Release 1.3
+-----------
+
+**Release 1.3 lets a lost stream sample raise irq, adds STREAM_IRQ_ENABLE and
+raises ID to 0x48420103, as a change in the metal layers of the routed 1.2
+layout made with its spare cells alone, and is signed off and released.** The
+release run r15, made from a fresh clone of commit ``8aee5d6`` with an empty
+build folder and the release bars, rebuilt all four releases and ended with
+SIGNOFF PASS for each configuration: 31 checks for 1.0, 33 for 1.1, 32 for 1.2
+and 33 for 1.3, the 1.3 frozen check of the base layers against the 1.2
+layout, its four cell goals at 0, seven planted faults and the record among
+them. Every own check passed on all four layouts. Figures of 1.3 come from r14
+and r15 (commit ``8aee5d6``).
+
+Release 1.3 is commit ``8aee5d6`` (tag ``v1.3``), signed off by run r15. It
+adds the stream-fault interrupt of the interface description:
+``STREAM_IRQ_ENABLE`` at 0x417C, a request register and an unreset two-flop
+synchronizer, and a level-set stream part of ``IRQ_STATUS`` bit 2. It uses 30
+of the 1.2 spare cells (25 gates, 5 flops) and moves 7 pins of existing cells,
+so only Metal1 to Metal5 and Via1 to Via4 change. The specification's part on
+changes made as an ECO gives the plan, the RTL, model and test changes are the
+patches in ``metal/``, ``flow/metal_spares.txt`` lists every used spare and
+pin, and ``make metal-layout`` runs the stage on the routed 1.2 database.
+
+============================= ================ ================ ================== ==================
+Item                          1.0 (r09, r15)   1.1 (r10, r15)   1.2 (r12, r15)     1.3 (r14, r15)
+============================= ================ ================ ================== ==================
+``ID``                        0x48420100       0x48420101       0x48420101         0x48420103
+Setup, func, slow             +0.130 ns        +0.131 ns        +0.131 ns          +0.132 ns
+Hold, func, fast and slow     +0.046 ns,       +0.046 ns,       +0.046 ns,         +0.046 ns,
+                              +0.204 ns        +0.198 ns        +0.198 ns          +0.196 ns
+Shift                         +1.849 ns        +1.850 ns        +1.849 ns          +1.828 ns
+Cells                         35,257 placed,   33 added,        497 added,         none added; 30
+                              524,262 um2      524,764 um2      531,452 um2        spares used
+Cells moved, removed, resized                  0, 0, 0          0, 0, 0            0, 0, 0
+Nets rerouted                                  300              381                93 (75 changed)
+Static IR drop, VDD           0.070%           0.070%           0.070%             0.070%
+Power, workload window        26.80 mW         26.83 mW         26.97 mW           26.99 mW
+Leakage, typical corner       8.63 uW          8.63 uW          8.73 uW            8.73 uW
+Core chain lengths            480 to 481       480 to 481       as 1.1             481 to 482
+Mutants                       28 of 30,        28 of 30,        28 of 30,          28 of 30,
+                              18 of 20         18 of 20         18 of 20           18 of 20
+Planted faults                none             6 of 6           none               7 of 7
+Pins                          151              equal to 1.0     equal to 1.1       equal to 1.2
+Committed views               ``views/``       ``views/1.1/``   ``views/1.2/``     ``views/1.3/``
+============================= ================ ================ ================== ==================
+
+Build 1.3 and its views from a clean checkout with::
+
+    make metal-layout
+    make metal-views
+    make check-metal-views
+
+``make metal-signoff`` runs the 1.3 configuration and the own checks on the
+1.3 layout, ``make check-metal-spares`` the spare check against the used-spare
+table, and ``make signoff`` runs all four releases, 1.0 first.
+
+Release 1.2
+-----------
+
+**Release 1.2 adds 16 groups of spare cells to the routed 1.1 layout, for
+fixes in the metal layers alone, changes no function, and is signed off and
+released.** The release run r13, made from a fresh clone of commit
+``6764711`` with an empty build folder and the release bars, rebuilt all three
+releases and ended with SIGNOFF PASS for each configuration: 31 checks for
+1.0, 33 for 1.1 and 32 for 1.2, the 1.2 frozen check against the 1.1 layout
+and its cell goals among them. Every own check passed on all three layouts,
+the spare check among them. Figures of 1.2 come from r12 and r13 (commit
+``6764711``).
+
+Release 1.2 is commit ``6764711`` (tag ``v1.2``), signed off by run r13. It
+adds 318 spare cells (294 gates and 24 scan flops) and 179 tie cells in 16
+groups to the routed 1.1 layout, with every 1.1 cell in its place,
+so that later functional fixes need new Metal1 to Metal5 and via masks only.
+The RTL, ``ID`` and the pins are those of 1.1. The specification's floorplan
+part gives the plan (mixes, places, ties, clocks and a reach of 300 um around
+the SRAMs), ``flow/spare_plan.txt`` holds it, and ``make spare-layout`` runs
+the spare stage on the routed 1.1 database.
+
+============================= ======================== ======================== ==========================
+Item                          Release 1.0 (r09, r13)   Release 1.1 (r10, r13)   Release 1.2 (r12, r13)
+============================= ======================== ======================== ==========================
+``ID``                        0x48420100               0x48420101               0x48420101
+Setup, func, slow             +0.130 ns                +0.131 ns                +0.131 ns
+Hold, func, fast and slow     +0.046 ns, +0.204 ns     +0.046 ns, +0.198 ns     +0.046 ns, +0.198 ns
+Shift                         +1.849 ns                +1.850 ns                +1.849 ns
+Cells                         35,257 placed,           33 added, 524,764 um2    497 added (318 spares,
+                              524,262 um2                                       179 ties), 531,452 um2
+Cells moved, removed, resized                          0, 0, 0                  0, 0, 0
+Nets rerouted                                          300                      381 (179 new, 202
+                                                                                existing)
+Static IR drop                0.070% VDD, 0.066% VSS   0.070% VDD, 0.066% VSS   0.070% VDD, 0.066% VSS
+Power, workload window        26.80 mW                 26.83 mW                 26.97 mW
+Leakage, typical corner       8.63 uW                  8.63 uW                  8.73 uW
+Spare cells, reach            none                     none                     16 groups, 288 um (plan
+                                                                                300 um)
+Core chain lengths            480 to 481               480 to 481               as 1.1
+Mutants, faults               28 of 30, 18 of 20,      28 of 30, 18 of 20,      28 of 30, 18 of 20, none
+                              none                     6 of 6                   (no function changed)
+Pins                          151                      equal to 1.0             equal to 1.1
+Committed views               ``views/``               ``views/1.1/``           ``views/1.2/``
+============================= ======================== ======================== ==========================
+
+Build 1.2 and its views from a clean checkout with::
+
+    make spare-layout
+    make spare-views
+    make check-spare-views
+
+``make spare-signoff`` runs the 1.2 configuration and the own checks on the
+spare layout, ``make check-spares`` the spare check alone, and ``make signoff``
+runs all three releases, 1.0 first.
+
+Release 1.1
+-----------
+
+**Release 1.1 adds the STREAM_STATUS core register and raises ID to
+0x48420101, as an ECO on the routed 1.0 layout, and is signed off and
+released.** The release run r11, made from a fresh clone of commit
+``935c191`` with an empty build folder and the release bars, rebuilt both
+releases and ended with SIGNOFF PASS for each configuration: 31 checks for
+1.0 and 33 for 1.1, the 1.1 frozen check against the 1.0 layout, its cell
+goals and six planted faults among them. Every own check passed on both
+layouts. Figures of 1.0 come from r09 and r11, those of 1.1 from r10 and r11
+(commit ``935c191``); ``runs/`` holds their records.
+
+Release 1.1 is commit ``935c191`` (tag ``v1.1``), signed off by run r11. It is
+one functional change, made as an ECO so that 1.0 stays buildable as
+released. The 1.0 sources stay as they are, every RTL, model and
+test change is a patch in ``eco/``, and ``make eco-layout`` runs the ECO as
+scripted stages on the routed 1.0 database. The specification's verification
+section describes the rule and the interface description the register.
+
+============================= ================================== ==================================
+Item                          Release 1.0 (r09, r11)             Release 1.1 (r10, r11)
+============================= ================================== ==================================
+``ID``                        0x48420100                         0x48420101
+``STREAM_STATUS`` (0x4178)    not present                        ``MIC_OVERRUN``, ``RCV_UNDERRUN``
+Setup, func, slow             +0.130 ns                          +0.131 ns
+Hold, func, fast and slow     +0.046 ns, +0.204 ns               +0.046 ns, +0.198 ns
+Shift                         +1.849 ns                          +1.850 ns
+Cells                         35,257 placed, 524,262 um2         33 added (0 moved, removed or
+                                                                 resized), 524,764 um2
+Static IR drop                0.070% VDD, 0.066% VSS             0.070% VDD, 0.066% VSS
+Power, workload window        26.8 mW                            26.8 mW
+Core chain lengths            480 to 481                         480 to 481 (chains 0, 1, 3 gained
+                                                                 one flop)
+Mutants, faults               28 of 30 and 18 of 20, none        28 of 30 and 18 of 20, 6 of 6
+Pins                          151                                equal to 1.0 in place, layer and
+                                                                 antenna figures
+Committed views               ``views/``                         ``views/1.1/``
+============================= ================================== ==================================
+
+Build 1.1 and its views from a clean checkout with::
+
+    make eco-layout
+    make eco-views
+    make check-eco-views
+
+``make eco-signoff`` runs the 1.1 configuration and the own checks on the ECO
+layout, and ``make signoff`` runs both releases, 1.0 first.
+
+Release 1.0
+-----------
+
+**Release 1.0 is signed off and released.** The release run r09, made from a
+fresh clone of commit ``1209211`` with an empty build folder and the release
+bars, ended with SIGNOFF PASS: 31 checks passed, both goals and the record
+among them, and frozen, levels and faults had nothing to judge.
+
+.. image:: images/layout.png
+   :width: 300
+   :alt: Routed layout of dsp_core
+
+The picture shows the routed layout after the ECO rounds (run r08, whose
+layout the release run r09 rebuilt unchanged): the
+instruction banks at the top, the data banks at the bottom, the audio buffers
+30 um off the west edge and the register-file slices east of them.
+
+=========================== ===============================================================
+Item                        Value
+=========================== ===============================================================
+Version                     1.0
+Commit                      ``1209211``
+Run                         r09, ``make signoff SIGNOFF_ARGS=--release``, SIGNOFF PASS
+Committed views             ``views/``: LEF abstract, timing models at the slow and fast
+                            corners
+Built views                 GDS, netlist, SPEF of each corner, SDC of each mode and corner
+GDS SHA-256 (r09)           ``c9484dfd505d87260517adfacaebdda8418e3282872634304f54847cc25fe41b``
+=========================== ===============================================================
+
+Build the views from a clean checkout of the release commit with::
+
+    make views
+    make check-views
+
+The first command runs synthesis and the layout, if they are not built yet,
+and writes every view into ``build/dsp_core/views``. The second checks the SDC
+views against the working constraints and the timing models against flat
+timing. The integration notes describe the views and what the chip must
+provide. The GDS and SPEF carry time stamps, so their SHA-256 changes from
+build to build. The release record gives the sums of r09 and how to compare.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The table gives release 1.0. Figures come from the sign-off command on the
+release run r09 (commit ``1209211``), whose record is in ``runs/``; "bench" is
+the top-level testbench, which sign-off runs in every whole run. The 1.1
+figures are in the table above. The IR drop at a 400 um
+strap pitch comes from the IR check run once on the layout of r08.
+
+================================= ================================== ======================================= =======
+Target                            Specification                      Measured                                Run
+================================= ================================== ======================================= =======
+Core clock setup, slow corner     8.70 ns at 1.08 V, 125 C, 5% OCV,  +0.130 ns                               r09
+                                  0.26 ns uncertainty
+Hold, every corner                0.05 ns uncertainty                +0.046 ns (fast), +0.204 ns (slow)      r09
+Fabric clock                      20 ns, 0.6 ns uncertainty          met at every corner                     r09
+Scan shift mode                   25 MHz on both clocks              +1.849 ns setup, hold as func           r09
+Audio stream ports                3.5 ns in and out                  met (port budgets from the mean clock   r09
+                                                                     arrival; sdc and slack checks pass)
+AHB-Lite and irq                  10 ns in and out                   met                                     r09
+Slew, capacitance, fanout         Liberty and 1.0 ns, fanout 8       no pin over                             r09
+Clock tree                        one per clock, fanout 8            passes, port skew within the limit      r09
+Static IR drop                    3% per rail                        0.070% (VDD), 0.066% (VSS) at the       r09
+                                                                     assumed 100 um strap crossings;
+                                                                     0.126% and 0.072% at 400 um
+Outline                           1.4:1 at 56% starting utilization  1085.28 x 1519.56 um core, 1.400,       r09
+                                                                     55.90%
+Die area                          at most 1,689,200 um2 (frozen      1100.64 x 1534.68 um, 1,689,130 um2     r09
+                                  outline)
+Standard cells                    about 33,000 placed                35,257 placed, 27,096 without           r09
+                                                                     buffers and ties
+SIMD operations per cycle         at least 1.0                       1.000 (workload window)                 bench
+Load to dependent operation       within four cycles                 three bundles, no bank conflict         bench
+Slice placement                   every scripted flop within 5 um    0.00 um (and 0.00 um for the 64 audio   r09
+                                                                     capture flops)
+DRC and LVS                       clean, no waiver                   DRC (main rules) and LVS pass; the      r09
+                                                                     extra rules passed in r08
+Antennas, routing                 clean                              clean                                   r09
+Power on the workload window      none stated                        26.8 mW at the typical corner           r09
+Layers                            signals Metal1 to Metal5, grid     routing check passes, nothing on        r09
+                                  Metal5 and TopMetal1               TopMetal2
+================================= ================================== ======================================= =======
+
+What is closed and what is open
+-------------------------------
+
+Closed:
+
+- The specification, the interface description, the review table (DR-1 to
+  DR-22, with the cases of a second review of the crossing, and ECO-1 to
+  ECO-5 for release 1.1) and the integration notes.
+- The reference model, the assembler and 17 generated test cases; the
+  self-checking bench passes all twelve runs on the RTL and on both netlists,
+  with 99% line and branch coverage and the mutant bars met (28 of 30 and 18
+  of 20 in r08 and r09).
+- A directed crossing testbench (``make check-crossing``) that watches the
+  core-alive flag, the holding registers and the core side's starts from
+  inside the core, with resets of either side at chosen phases and core
+  clocks from 8.70 to 400 ns. Each of its monitors was seen to fail on a copy
+  with the fault it looks for (run record r06 and the design review).
+- ``NUM_SIMD_REGS`` set to 12 from measured cell counts (run r01).
+- The RTL, frozen at commit ``5257a62`` and changed since only for the reasons
+  that the design review gives (DR-17, DR-19, DR-20), with the outline derived
+  again as the specification states and then frozen by the die-area limit.
+- The layout through routing, fill, three ECO rounds and the GDS, with every
+  sign-off check passing, the slice check at 0.00 um, the scan flush through
+  all eight chains and the four-state reset check.
+- The power grid as built is the one that the specification describes, with
+  its sizes derived from the block's current, and the IR check was also run at
+  a 400 um strap pitch.
+- The hand-off views (``make views``): GDS, LEF abstract, netlist, timing
+  models and SPEF at the slow and fast corners, and stand-alone SDC views of
+  each mode and corner. ``make check-views`` holds the SDC views to the
+  working constraints and the timing models to flat timing, and the LEF and
+  models are committed under ``views/`` and compared with the rebuilt ones in
+  every whole run.
+- Release 1.1: the register and ``ID`` change specified first, the RTL, model
+  and test changes as patches in ``eco/``, the ECO on the routed 1.0 layout
+  (33 cells added, none moved, removed or resized), its own sign-off
+  configuration passing in r10 with the frozen check, the cell goals and six
+  planted faults, the 1.1 views committed under ``views/1.1/``, and the own
+  checks on the ECO layout, among them a check that every net on a path from
+  an SRAM output keeps its driver and loads.
+- Release 1.2: the spare-cell plan in the specification, the spare stage
+  (497 cells added, none moved, removed or resized), the 1.2 configuration
+  passing in r12 and, with the release bars, in r13, with the frozen check and
+  the cell goals, the review rows SP-1 to SP-5, the 1.2 views under
+  ``views/1.2/``, the floorplan check's exception for tied spare flops, and the
+  spare check with its reach figure, each with planted faults that it fails
+  on. No item of 1.2 needed a pending row.
+- Release 1.3: the stream-fault interrupt specified first, the RTL, model and
+  test changes as patches in ``metal/``, the metal-only stage (30 spare cells
+  used, no cell added, moved, removed or resized, base layers and TopMetal1
+  unchanged), the 1.3 configuration passing in r14 with the frozen check, the
+  cell goals and seven planted faults and, with the release bars, in r15, the
+  review rows MO-1 to MO-4, the 1.3
+  views under ``views/1.3/`` with the pins and arcs that changed, the five
+  used spare flops on scan chains with the chains balanced, and the spare and
+  floorplan checks reading the used-spare table, each with a planted fault
+  that it fails on. No item of 1.3 needed a pending row. The 1.1 weaknesses of
+  narrow ``STREAM_STATUS`` loads and of bit 0 across a fabric reset are now
+  tested by the 1.3 bench (on the 1.3 RTL; the 1.1 bench is unchanged).
+- Release 1.4: the power analysis of 1.3 by kind, unit and cause (r16), the
+  plan in the specification and its review before the RTL (PW-1 to PW-5,
+  PV-1 to PV-8), the RTL patches in ``power/`` with 49 assertions of the power
+  logic, the 1.4 flow on the 1.0 stage scripts with the spare cells designed
+  in and their flops clocked, chained and reset from the start, the 1.4
+  configuration passing in r22 and, with the release bars, in r23, with the
+  24.0 mW goal (21.949 mW), the frozen check against the routed 1.3 layout,
+  its own crossing entry and 16 planted faults (three of them for the mutants
+  that survived r20), the 1.4 views under ``views/1.4/``, and every own check
+  on the 1.4 layout. The locked 1.3 testbench passes unchanged on the 1.4 RTL
+  and netlists, with the cycle counts of 1.3. The scan chains of 1.4 start and
+  end on the flops nearest their pins (within 134 um on the core chains), and
+  the floorplan check bounds those distances, with a planted fault that it
+  fails on (run r22). The view check that failed in r21 stood in
+  ``signoff/pending`` as a row of its own until the layout of r22 passed it.
+  The specification states what was built for the three small gated nets
+  (PV-10), and the SRAM datasheet was read for the held read data (PV-7).
+- Release 2.0: the derivative part of the specification, the interface
+  description and the integration notes, with the three changed outcomes and
+  the 1024x64 read path from the kit's Liberty; the review rows DV-1 to DV-6
+  before the RTL; the RTL patch in ``derivative/`` and the model and assembler
+  with the memory size as a parameter (the 1.x cases regenerate unchanged);
+  the 2.0 bench as test patches of the locked 1.3 bench, with three new cases
+  and host tests of both windows, passing all twelve runs on the RTL and both
+  netlists; the workload and every 1.x case with the results and cycle counts
+  of 1.4, and no 1.x case meeting a changed outcome; seven planted faults of
+  the new logic and three of the mutants that survive in the 1.4 power logic,
+  all caught; the advance window of the instruction stack
+  derived from the three path classes on the 1.4 layout
+  (``make bank-paths``); the outline derived, read for region densities and
+  frozen by a die-area goal; the 2.0 layout with the spare plan derived again
+  (18 groups, largest reach 293 um), the chains ended beside their pins, the
+  equivalence check of its placed netlist, its sign-off passing in r26 with
+  ``--record`` and, with the release bars, in r27, and every own check on the
+  2.0 layout; the 2.0 views under ``views/2.0/``.
+- A build folder brought back with new file dates reruns nothing: every layout,
+  merge and extraction rule of 1.0 to 2.0 reruns on a change of content only,
+  and a SPEF is hashed without its date. With the stage scripts changed for
+  1.4 and again for 2.0, the 1.0 to 1.4 layouts were rebuilt and came out
+  equal byte for byte.
+
+Open:
+
+- Two regions of 2.0 start above the specification's 65%: the slice column
+  (78.7%) and the audio channel (83.5%), which hold the flops that the slice
+  stage places by script. They start above 65% in 1.4 as well (77.3% and
+  80.0%, read the same way); every other region of 2.0 starts at 65% or less
+  (run record r24). The project's density reading is a report, not a check.
+- The instruction stack of 2.0 runs 1.188 ns ahead of its launching flops
+  (extracted, slow corner), 0.058 ns above the upper end of the window that
+  the specification derives from the 1.4 layout, because the tree's estimated
+  wires stood only 0.046 ns above extraction, not 0.11 ns as on 1.4. The class
+  that this end protects (F1 into the banks) keeps +0.426 ns (run r26).
+- What 2.0 gives up against 1.4, each within its limit (run r26): setup slack
+  +0.126 ns, on a data bank's read into the DMA's data register through a weak
+  inverter over about 800 um; shift setup +1.320 ns; clock slew at the
+  registers 143.0 ps against 150 ps; port skew 0.283 ns; global-route overflow
+  211 tracks (detailed routing clean); and 2.93 mW of power, 2.63 mW of it in
+  the 1024x64 reads.
+- The 2.0 mutants miss the seven of 1.4 (four of the draw over all modules,
+  three of the control draw, both bars met), and none lies in the 2.0 logic.
+  Three lie in the power logic and are planted as faults that assertions
+  catch, as in 1.4; the arbiter's wait gate and the three of 1.0 (run record
+  r08) stay unseen at the ports, and no new test was written for them in 2.0.
+  The host tests of the upper window run in the two bus runs only.
+- The 1.4 timing models' clock to output at the slow corner stands up to
+  2.6 ps above flat timing (run r22), within the view check's 3 ps by 0.4 ps.
+  The model writer's late arcs carry an almost constant excess over flat late
+  timing that builds up on the clock nets' RC (2 to 3 ps in 1.3 too, where the
+  check's linear reading between load points hid it); no setting of the views
+  stage was found that removes it (run record r22).
+- The 1.4 fetch serves a stalled bundle from the SRAM's held read data, which
+  the kit's behavioural model keeps while the enable is low. The kit's
+  datasheet calls such an edge a no-operation of the memory and draws no change
+  on the output, but states neither that the output holds nor an output hold
+  time, and the Liberty has no arc for it (PV-7).
+- Mutants cannot judge the power logic of 1.4, since they are drawn from the
+  RTL without its assertions; the planted faults judge it instead (PV-6). In
+  r20 three mutants survived in the 1.4 logic and one in the fetch's branch
+  flag, with both bars met. Faults of the same change for three of them fail
+  on the assertions, one on a new assertion that both banks are read only
+  while a branch or jump is in E, and these faults are now planted. The fourth,
+  the arbiter's wait gate blind to a DMA count left non-zero, changes nothing
+  that the bench reaches: a waiting DMA request stays up until it is granted
+  (a new assertion), so its count clears while the gate is open. Some gates
+  open on a superset of their registers' load condition, so their assertions
+  check that superset and not the exact load.
+- The sign-off power check weighs the SRAM strobe states by independent pin
+  duties. Its SRAM figures of 1.3 and 1.4 agree with the counted accesses, but
+  a design whose read strobe follows the enable would be under-counted (PV-8),
+  so idle-edge savings on the strobes were not taken.
+- Chain 7 of 1.4 starts and ends 638 and 673 um from its pins, within its
+  815 um bound: the ``fabric_clk`` flops stand north of the data stack and its
+  pins south of it.
+
+- The router rerouted 300 nets in the ECO, of which about 230 only because
+  they lay beside the changed ones (run record r10). The spare stage rerouted
+  202 existing nets, 13 of them the clock leaves that took spare flops and 185
+  signal nets beside the groups (run record r12).
+- Of the 179 spare ties, 97 are routed on Metal2 and Metal3, not on Metal1
+  and Metal2 alone: with every 1.1 wire held, those layers had no short path
+  for them (run record r12).
+- Unused spare flops are not on a scan chain. Seven of the sixteen groups have
+  no flop, because no free-running clock leaf with room lies within 100 um of
+  them, and after 1.3 no ``fabric_clk`` spare flop is left, so a later change
+  can add no bus-domain register in the metal layers alone.
+- The 1.3 stage routed three nets with a detour while every other wire was
+  held, the longest a neighbour opened over a spare pin at 84 um over its 1.2
+  length, and 7 neighbours were rerouted (run record r14).
+- The handler's race of the interface description did not show in simulation
+  for the host's own clearing write; the 1.3 bench accepts bit 2 set once more
+  and requires it clear after the window. No mutant drawn in r14 fell in the
+  new logic, which the seven planted faults judge instead.
+- Weaknesses of the 1.1 checks: the testbench ties program cycles to port
+  edges through the rise of ``mic_ready`` after ``MIC_LEVEL`` falls below 512
+  (measured in every run, so a change there fails the runs); a clear that
+  takes effect one edge early is caught by one of the five timed scenarios
+  only; narrow program loads of ``STREAM_STATUS`` are not tested; and across a
+  fabric reset bit 0 is checked only when the random traffic has set it. The
+  1.3 bench tests the last two on the 1.3 RTL.
+- Density rules are not run by the DRC check, and no layout has metal fill.
+  The release bars leave out the kit's extra DRC rules, which passed on the
+  1.0 geometry in r08, on the 1.1 geometry in r10, on the 1.2 geometry in r12,
+  on the 1.3 geometry in r14 and on the 1.4 geometry in r22 (862 rules).
+- Two mutants of the draw over all modules and two of the control draw
+  survive; both bars are met. No sequence at the ports was found that shows
+  them, and run record r08 gives what each changes and why it stays unseen.
+  Two of the new checks catch their mutants only while the forced arbitration
+  cycle falls inside the swept window (the same record).
+- The IR-drop figures rest on assumed strap crossings (see the integration
+  notes).
+- The SDC views are generated and checked in the router's timer, which picks
+  other register reference pins than the sign-off timer does. In one trial in
+  the sign-off timer, outside the project's checks, the port slacks of the
+  views and of the working constraints differed by up to 1.3 ps on the slow
+  ``core_clk`` groups. The timing models cover the ``func`` mode only, and
+  their slew axes were not compared.
+
+Files of each release
+---------------------
+
+- ``views/``: the committed LEF abstract and timing models of 1.0, of 1.1
+  under ``views/1.1/``, of 1.2 under ``views/1.2/``, of 1.3 under
+  ``views/1.3/``, of 1.4 under ``views/1.4/`` and of ``dsp_core_2k`` under
+  ``views/2.0/``.
+- ``eco/``: the patches of release 1.1; ``metal/``: those of release 1.3;
+  ``power/``: those of release 1.4; ``derivative/``: those of release 2.0.
+- ``flow/spare_plan.txt``: the spare-cell plan of release 1.2;
+  ``flow/metal_spares.txt``: the spare cells that release 1.3 uses;
+  ``flow/spare_plan_2k.txt``: the spare-cell plan of release 2.0.
+
+Continuous integration
+----------------------
+
+The test command is ``make ci``, which CI runs through ``.ci/run``.
+It runs the lock, design and bench checks of sign-off (mutants included), the
+model's tests, a regeneration check of the test cases, the crossing testbench,
+synthesis, the layout through detailed placement with the flow checks, the
+equivalence check of the placed netlist, the early sign-off on the placed DEF,
+the floorplan, scan and slice checks, the lock, design and bench checks of
+the 1.1 configuration on the patched copy, the lock check of the 1.2
+configuration, the 1.3 crossing testbench with the lock, design and bench
+checks of the 1.3 configuration on its patched copy, the 1.4 crossing
+testbench with the lock, design and bench checks of its configuration, and,
+for release 2.0, the design now being worked on, its crossing testbench, the
+lock, design, bench and mutants checks of its configuration, its layout
+through detailed placement with the floorplan check and its planted faults
+(the chain ends among them), the equivalence check of its placed netlist and
+the early sign-off on its placed DEF. To keep CI near 20 minutes with the
+2.0 steps, the 1.4 placement with its floorplan check, the 1.4 equivalence
+check and the mutants of 1.1 and 1.3 moved out of CI: those releases are
+released, and the release run builds the whole 1.4 layout and runs those
+checks, and every configuration's mutants, on it. With them, CI at commit
+``bc39ec6`` passed 19 of 19 steps in 1,895 s beside a release run; without
+them, the run at commit ``59c25e5`` (the build files of ``f27fae9``, the 2.0
+release, with the CI lists changed) passed 19 of 19 steps in 1,217 s with an
+empty ``HOME``, beside the release run r27, the 2.0 step taking 494 s.
+Coverage and the planted faults of 1.1, 1.3 and 2.0 are left to ``make
+eco-signoff``, ``make metal-signoff`` and ``make derivative-signoff``. The design and bench checks of 1.2 are left out
+because they would repeat those of 1.1 on the same design description, and
+the spare and metal-only stages need the routed layouts, which CI does not
+build.
+
+Make targets
+------------
+
+Beside ``make ci``, the Makefile has these targets.
+
+==================================== ==================================================
+Target                               What it does
+==================================== ==================================================
+``make cases``                       regenerates the test cases from the model
+``make synth``                       synthesis
+``make place``                       floorplan to detailed placement
+``make route gds``                   clock tree, routing, fill and the GDS
+``make check-crossing``              directed clock-domain crossing testbench
+``make check-scan``                  flushes every scan chain of the layout netlist
+``make check-x``                     four-state reset check of the layout netlist
+``make views``                       the hand-off views, into ``build/dsp_core/views``
+``make check-views``                 checks the SDC views and the timing models
+``make eco-source``                  applies the patches of ``eco/`` to a copy
+``make eco-layout``                  the 1.1 ECO on the routed 1.0 layout
+``make eco-views``                   the 1.1 views, into ``build/eco/views``
+``make check-eco-views``             checks the 1.1 SDC views and timing models
+``make eco-register-slack``          slack of the read paths on both layouts
+``make eco-signoff``                 the 1.1 sign-off and the own checks on its layout
+``make spare-layout``                the 1.2 spare stage on the routed 1.1 layout
+``make spare-views``                 the 1.2 views, into ``build/spare/views``
+``make check-spares``                the spare check and its two planted faults
+``make spare-register-slack``        slack into every block's registers on 1.1 and 1.2
+``make spare-signoff``               the 1.2 sign-off and the own checks on its layout
+``make metal-source``                applies the patches of ``eco/`` and ``metal/`` to a copy
+``make metal-layout``                the 1.3 metal-only stage on the routed 1.2 layout
+``make metal-views``                 the 1.3 views, into ``build/metal/views``
+``make metal-view-record``           copies them to ``views/1.3/`` with the pin table and
+                                     the pins and arcs changed against 1.2
+``make check-metal-spares``          the spare check against the used-spare table, and its
+                                     planted fault
+``make metal-mask-layers``           the layers whose wiring differs from 1.2
+``make metal-signoff``               the 1.3 sign-off and the own checks on its layout
+``make power-source``                applies the patches of ``eco/``, ``metal/`` and ``power/``
+``make power-layout``                the 1.4 layout, the 1.0 stage scripts on its netlist
+``make power-views``                 the 1.4 views, into ``build/power/views``
+``make power-view-record``           copies them to ``views/1.4/`` with the pin table and
+                                     the pins and arcs changed against 1.3
+``make power-frame``                 writes ``flow/power_frame.def`` from the 1.3 layout
+``make power-analysis``              the power breakdown of 1.3 (run r16)
+``make power-analysis-1.4``          the same breakdown of the whole 1.4 run
+``make power-sram-slack``            SRAM read-path slack by class on 1.3 and 1.4
+``make power-gated-nets``            slew and arrival of the 1.4 gated clock nets of ten
+                                     flops or fewer, at both corners
+``make power-signoff``               the 1.4 sign-off and the own checks on its layout
+``make derivative-source``           applies the patches of the 1.x series and ``derivative/``
+``make derivative-synth``            synthesis of ``dsp_core_2k``
+``make derivative-layout``           the 2.0 layout, the 1.0 and 1.4 stage scripts on its
+                                     netlist
+``make derivative-views``            the 2.0 views, into ``build/derivative/views``
+``make derivative-view-record``      copies them to ``views/2.0/`` with the pin table and
+                                     the pins and arcs changed against 1.4
+``make derivative-region-density``   starting density of each 2.0 region
+``make bank-paths``                  the path classes at the instruction banks of a layout
+``make derivative-sram-slack``       SRAM read-path slack by class on 1.4 and 2.0
+``make derivative-power-analysis``   the 2.0 power breakdown against 1.4
+``make derivative-signoff``          the 2.0 sign-off and the own checks on its layout
+``make signoff``                     rebuilds everything and runs all six sign-offs
+==================================== ==================================================
