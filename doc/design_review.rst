@@ -20,7 +20,11 @@ the derivative ``dsp_core_2k`` with two 1024x64 instruction banks, was read
 against the requirements, the locked testbench, the fetch and host-agent RTL,
 the specification, the interface description, the spare plan, the sign-off
 configurations and the kit's 512x64 and 1024x64 Liberty and LEF views, and
-gives DV-1 to DV-6.
+gives DV-1 to DV-6. The plan of release 1.5, the 125 MHz grade of
+``dsp_core``, was read against the requirements, the locked limits and
+testbench, the constraints, the common sign-off settings, the design
+description, the fetch and bank arbiter RTL, and runs r08, r20, r22 and r26,
+and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28) and
 
 .. list-table::
    :header-rows: 1
@@ -785,3 +789,122 @@ gives DV-1 to DV-6.
      - The 2.0 CI step that runs ``signoff run --early`` on the placed 2.0 DEF
        (closed: the CI step ``derivative-early`` runs it; see the release
        notes, section "Continuous integration", for the CI run)
+   * - SG-1
+     - The plan of release 1.5 summed F1 (+0.585 ns) and the fetch (+0.889
+       ns) to +0.074 ns at 8.00 ns, but the host read from an instruction bank
+       had +0.641 ns on the same layout, so the stack's real sum is -0.174 ns
+       and its window with 0.10 ns margin is empty. ``u_agent.response_q`` is
+       fed by both stacks about 1,077 um apart, so no placement of it helps,
+       and the data stack's host read (+0.507 ns) would end near -0.19 ns.
+       This reopens DV-1.
+     - high
+     - The host read of each memory is captured in a 32-bit register in its
+       channel, one cycle after the bank is read, and taken into
+       ``response_q`` one core cycle later. The interface description states
+       the extra cycle. Each stack's window is derived with its host read as a
+       class of its own.
+     - r28 (the 8.00 ns analysis of r22: -0.059 and -0.193 ns, sums -0.174 and
+       -0.295 ns), the 1.5 window derivation, sign-off slack of
+       ``dsp_core_125``, the locked bench's host reads, and the planted faults
+       of the 1.5 host read
+   * - SG-2
+     - In the 1.4 RTL the instruction bank enables depend on ``fetch_held``
+       and on the bank bit of the next sequential bundle, which
+       ``fetch_advance`` selects from the decoded stall. Deciding only the
+       skip from registers leaves the worst F1 path (bundle register to
+       ``A_MEN``, -0.115 ns at 8.00 ns) in place. Registers alone cannot
+       foresee the first cycle of a load-use stall, so a skip built from them
+       must read the bank in that cycle, and the 1.4 assertion that a held
+       fetch enables no bank then fails.
+     - medium
+     - ``A_MEN`` is formed from registers alone: the bank of ``fetch_pc_q``,
+       both banks at the last row of a bank and while a branch is in E, and
+       the bank of the start address at a start. The stall reaches only the
+       address, whose setup is -0.60 ns against 0.45 ns for the enable, so a
+       held bundle reads its row again. The held-read skip of 1.4 is given
+       up, about 926 reads of the workload or 0.33 mW at 8.00 ns, and the 1.4
+       assertion becomes one that a held fetch reads its own row again.
+     - r28, the 1.5 fetch patch with its assertions and planted faults, the
+       locked bench, and the power figure of ``dsp_core_125`` against its goal
+   * - SG-3
+     - In r20, a layout of the 1.4 RTL, the worst setup path ran from
+       ``u_core.operand_b_e_q[10]`` into a data bank's write data at +0.134
+       ns, which is -0.566 ns at 8.00 ns. A smaller advance is no way out,
+       because at 0.7 ns the data and mask pins already sit at -0.05 to +0.07
+       ns of hold before repair.
+     - medium
+     - The data stack's inputs are read on r22 (worst -0.102 ns, ``A_DIN``
+       from ``u_core.operand_a_e_q`` through the address sum and the store
+       select), and each window is also bounded by the hold at the data and
+       mask pins at both corners. SG-8 gives the change that answers the
+       store data and mask.
+     - r28, the 1.5 window derivation, and hold at both corners in the
+       sign-off of ``dsp_core_125``
+   * - SG-4
+     - Every configuration includes the common settings, which set
+       ``max_delay_ns = 8.70`` and point ``func`` at constraints with
+       ``create_clock -period 8.70`` and three ``set_max_delay 8.70`` bounds.
+       A 1.5 configuration built the same way fails the constraint check
+       against the locked 8.00 ns, and an included file cannot override
+       another.
+     - medium
+     - The common settings keep nothing that follows from the period. Each
+       grade has a part of its own (115 MHz for 1.0 to 1.4 and 2.0, 125 MHz
+       for 1.5) with its modes and the crossing bound, and 1.5 has its own
+       constraints and a design description with ``core_clk`` at 8.00 ns.
+     - ``make check-settings-split`` (the merged settings of the six released
+       configurations equal those before the split, and its fault is caught),
+       the lock check of every configuration, and the constraint checks of
+       ``dsp_core_125`` and of every released configuration in the release
+       run
+   * - SG-5
+     - 25.0 mW leaves 1.14 mW over the 23.86 mW of 1.4's energy a cycle at
+       125 MHz, and SG-2 takes 0.33 mW of it while a larger advance cost 0.25
+       mW of clock network in 2.0.
+     - low
+     - The specification derives the goal with those costs, which leaves
+       about 0.5 mW for the repair at the shorter period. The goal stays at
+       25.0 mW.
+     - The power figure of ``dsp_core_125`` and its breakdown against 1.4
+   * - SG-6
+     - The placement estimate ran 0.11 ns above the extraction on 1.4 and
+       0.046 ns on 2.0, where a stack held inside its estimated window ended
+       0.058 ns outside the extracted one. The 1.5 windows are about 0.1 to
+       0.2 ns wide.
+     - low
+     - The windows are judged on global-route parasitics and on the
+       extraction of the routed layout, and detailed routing starts only with
+       both 512x64 stacks inside their windows with margin at global route.
+     - The 1.5 run records, with each stack's advance at global route and
+       extracted against its window
+   * - SG-7
+     - The plan's +0.5 ns for the multiply array at 8.00 ns came from r08,
+       before release 1.4 put AND gates on the array's inputs.
+     - low
+     - Every class is read on r22.
+     - r28 (multiply array +0.564 ns, accumulate loop +0.637 ns, scalar
+       operands +0.040 ns at 8.00 ns)
+   * - SG-8
+     - The plan forms the store data, mask, address and enables of the data
+       banks from registers in the data channel. The address and the
+       data-memory hit come from the E-stage address sum, so forming them
+       from registers would need the sum a stage earlier, behind the bypass
+       in D, whose class keeps only +0.040 ns at 8.00 ns (r28). In r28 the
+       worst input path is not the sum itself but the store select: the
+       full sum decides ``core_bank_busy``, which selects the data and mask of
+       about 137 pins a bank through a 2.8 ns buffer tree (-0.102 ns), while
+       the address keeps +0.493 ns and the enables +0.119 ns.
+     - medium
+     - Each bank's store data and mask are selected by a term of registers
+       and the low four bits of the address sum: a valid store in E, no
+       forced cycle, and address bit 3 naming the bank. The store data itself
+       comes from the E-stage registers as in 1.4. A host or DMA write is not
+       granted a bank in a cycle in which that term claims it, which changes
+       the grant only while the core stores outside data memory (a control
+       register) with the same bit 3. The address and enables keep the 1.4
+       logic with the full sum, and the 1.5 layout places the data channel's
+       registers at the bank pins (R-2 of the 2.0 findings). If the enables or
+       address then miss the window, the sum moves to D.
+     - The 1.5 store-select patch with its assertions and planted faults, the
+       locked bench's program cycle counts against 1.4, and the data stack's
+       input classes on the 1.5 layout at global route and extracted
