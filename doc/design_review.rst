@@ -24,7 +24,7 @@ gives DV-1 to DV-6. The plan of release 1.5, the 125 MHz grade of
 ``dsp_core``, was read against the requirements, the locked limits and
 testbench, the constraints, the common sign-off settings, the design
 description, the fetch and bank arbiter RTL, and runs r08, r20, r22 and r26,
-and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28) and
+and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
 
 .. list-table::
    :header-rows: 1
