@@ -2104,3 +2104,172 @@ result fields loaded during a hold, and both banks read as if a branch were
 always in E. Mutants are drawn without the assertions of the power logic, so
 the 2.0 configuration plants these three as faults as well, and each fails an
 assertion of the testbench on the 2.0 RTL.
+
+Speed grade ``dsp_core_125`` in release 1.5
+-------------------------------------------
+
+Release 1.5 closes the function of release 1.4 at 125 MHz (8.00 ns) in the
+outline and at the pins of 1.4, so a chip that takes 1.4 can take 1.5 in the
+same place, and a chip that divides a faster source gets 8.7% more core
+cycles. The macro stays ``dsp_core`` (top module, netlist, LEF macro, GDS top
+cell and Liberty cell), since a chip holds one grade. Its sign-off
+configuration is ``dsp_core_125``.
+
+What stays
+~~~~~~~~~~
+
+Everything but the core period is that of 1.4: the function, the registers,
+``ID`` (0x48420103), every program cycle count and latency, the power logic
+except where a change below gives part of it up, the memories, the fabric
+clock at 20 ns, the shift mode at 25 MHz, the port budgets, the uncertainties
+and the 5% on-chip variation. Two outcomes differ, and the interface
+description states both:
+
+- A host read of instruction or data memory takes one more core cycle before
+  the core side acknowledges it.
+- A host or DMA write is not granted a data bank in a cycle in which the
+  program stores to an address outside data memory whose bit 3 names that
+  bank. It is granted in a later cycle, as in any other cycle in which the
+  program uses the bank.
+
+Limits and figures at 8.00 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits are those of ``dsp_core`` with the ``func`` period of
+``core_clk`` at 8.00 ns and the die-area goal of the 1.4 outline
+(1,689,200 um2). The common sign-off settings hold nothing that follows from
+the period. Each grade has a part of its own with its two modes and the bound
+on crossings, and 1.5 has its own constraints and a design description with
+``core_clk`` at 8.00 ns. Every figure that follows from the core period is
+derived again:
+
+=================================================== ============== ==============
+Figure                                              1.0 to 1.4     1.5
+=================================================== ============== ==============
+``func`` period of ``core_clk``                     8.70 ns        8.00 ns
+``set_max_delay`` on the core reset and both        8.70 ns        8.00 ns
+crossing directions (one core period)
+Sign-off bound on crossings (``max_delay_ns``)      8.70 ns        8.00 ns
+Period in the design description and the bench      8.70 ns        8.00 ns
+(``+period_ns``)
+512x64 read, clock to capture setup, no advance     1.63 ns        0.93 ns
+(period - 0.26 - 6.81)
+256x32 read, no advance (period - 0.26 - 5.45)      2.99 ns        2.29 ns
+Enables of a bank, for launch, logic and wire,      8.44 - a ns    7.29 - a ns
+advance a (period - 0.26 - 0.45)
+Every other path in the core domain                 8.44 ns        7.74 ns
+=================================================== ============== ==============
+
+The crossing bound stays one core period because the capture side waits for
+the synchronizer, so any longer wire could still reach the capture register in
+the cycle that the synchronizer's second stage reads it. The locked crossing
+testbench fixes its fastest core period at 8.7 ns, so a copy of it that runs
+the core at 8.00 ns runs beside it.
+
+SRAM cycles at 8.00 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+A stack's advance a moves time from the paths into its banks to the reads out
+of them: at the slow corner, each path in loses what a gains and each read out
+gains it. For each stack, the worst slack in plus the worst slack out, at any
+one advance, is therefore all that any advance can share out. A window with
+0.10 ns of margin at each end needs that sum to be at least +0.20 ns, and its
+ends are
+
+   a_least = a_now + 0.10 - worst out,   a_most = a_now + worst in - 0.10
+
+where a_now is the advance at which both slacks were read. Each window is also
+bounded below by the hold at the data and mask pins, which gains what the
+advance gains, at both corners. The windows are judged on global-route
+parasitics and on the extraction of the routed layout, never on placement
+estimates, which stood 0.046 to 0.11 ns off the extraction in 1.4 and 2.0.
+
+The routed 1.4 layout of r22, timed at 8.00 ns with its sign-off extraction
+(run r28), fails only in the memory classes, 37 endpoints with a worst slack
+of -0.310 ns, and neither 512x64 stack has a window:
+
+=========== ================================ ================================= ========
+Stack       Worst in (slow corner)           Worst out                         Sum
+=========== ================================ ================================= ========
+Instruction -0.115 ns, ``A_MEN`` from the    -0.059 ns, host read; fetch        -0.174
+            bundle register                  +0.189 ns
+Data        -0.102 ns, ``A_DIN`` through the -0.310 ns, DMA read; load          -0.412
+            address sum and store select     -0.304 ns; host read -0.193 ns
+=========== ================================ ================================= ========
+
+Every other class keeps at least +0.040 ns (the scalar operands), the
+multiply array with its 1.4 input gates +0.564 ns and the accumulate loop
++0.637 ns, so the changes below reach only the two stacks.
+
+Changes
+~~~~~~~
+
+Each change answers a class of r28 and keeps every program cycle count. The
+RTL changes form a patch series of their own, applied after the 1.1, 1.3 and
+1.4 series, and each has its design review row and a planted fault that the
+testbench catches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 22 20 20
+
+   * - Change
+     - Class of r28
+     - Expected gain
+     - Cost
+     - Check
+   * - Host read through a register in each channel (SG-1)
+     - Host read from an instruction bank -0.059 ns, from a data bank
+       -0.193 ns
+     - Both host classes leave the stacks' sums. The read into the channel
+       register has the load's budget over a short wire, and the register to
+       ``u_agent.response_q`` has a whole cycle.
+     - 64 flops, two flags and two clock gates; one core cycle on a host
+       memory read; no measurable power, since host reads are rare
+     - Bus runs of the testbench, assertions of the capture, planted faults,
+       the class table of the 1.5 layout
+   * - Instruction bank enables from registers alone (SG-2)
+     - ``A_MEN`` -0.115 ns
+     - The enables leave the stack's worst input; the address (+0.220 ns)
+       becomes it, and the instruction sum rises to about +0.41 ns with the
+       fetch (+0.189 ns)
+     - No cells; 926 more reads of the workload, about 0.33 mW
+     - The rewritten held-fetch assertion, planted faults, the testbench,
+       the power figure
+   * - Data bank store data and mask selected off the address sum (SG-8)
+     - ``A_DIN`` -0.102 ns
+     - The data and mask pins need only the low four bits of the sum, about
+       2 ns earlier; the full sum then drives only the address and enables
+       (+0.493 and +0.119 ns), with a smaller buffer tree
+     - About ten cells; no power
+     - Assertions of the writes, planted faults, program cycle counts
+       against 1.4
+   * - Load and DMA read registers in front of the bank pins (layout)
+     - DMA read -0.310 ns, load -0.304 ns
+     - The registers stood up to 1 mm from the pins, behind an
+       ``sg13g2_inv_2`` on 185 fF; in front of them the wire and the slow
+       capture setup fall by about 0.8 ns
+     - A data channel of 75 um instead of 60 um, which the band gives up
+     - The class table at global route and extracted, the slice check
+
+If a read class still misses, one capture register per bank beside its pins,
+with the bank mux after it, stands ready: the fetch mux at the start of D, the
+load mux at the start of W, and the DMA's.
+
+Power goal
+~~~~~~~~~~
+
+1.4 draws 21.95 mW on the workload window at 115 MHz, which is 23.86 mW at
+125 MHz for the same energy a cycle. The fetch enables give up 0.33 mW of the
+1.4 saving, and a larger advance cost about 0.25 mW of clock network in 2.0,
+which leaves about 0.5 mW of the goal of at most 25.0 mW for the repair at the
+shorter period.
+
+Taking 1.5 into a chip
+~~~~~~~~~~~~~~~~~~~~~~
+
+1.5 stands in the outline and at the pins of 1.4, and its LEF equals that of
+1.4 in both. A chip that took 1.4 must time its interface again at 8.00 ns
+with the 1.5 timing models of both modes, and its host software must allow
+the extra core cycle of a memory read, which a bus master that waits on
+``hreadyout`` does by itself.
