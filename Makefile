@@ -129,6 +129,7 @@ include flow/class_paths.mk
 
 # Release 1.5, the 125 MHz grade of dsp_core
 include flow/speed_source.mk
+include flow/speed_layout.mk
 
 clean:
 	rm -rf $(BUILD)

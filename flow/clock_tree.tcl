@@ -248,13 +248,17 @@ global_route -allow_congestion
 set ::clock_tree_built 1
 set clock_name [get_name [lindex [get_property [get_ports [$port_net getName]] clocks] 0]]
 
-# Give each stack its advance window, the instruction stack its own where the settings have one
+# Give each stack its advance window, the instruction and data stacks their own where the settings have one
 set windows {}
 dict for {stack members} $stacks {
     set window $macro_clock_advance
     if {$instruction_clock_advance ne {}
         && [regexp {u_imem_bank[01][./]} [[[lindex $members 0] getInst] getName]]} {
         set window $instruction_clock_advance
+    }
+    if {$data_clock_advance ne {}
+        && [regexp {u_dmem_bank[01][./]} [[[lindex $members 0] getInst] getName]]} {
+        set window $data_clock_advance
     }
     dict set windows $stack $window
     puts [format "clock tree: stack %d advance window %.2f to %.2f ns" $stack {*}$window]

@@ -40,6 +40,12 @@ if {$derivative_layout} {
 set macro_halo 15.0
 set instruction_channel 60.0
 set data_channel 60.0
+# Only the 1.5 rules set SPEED_RELEASE. Its data channel holds the load and DMA read registers in front of the
+# bank pins, six rows of flops that the 60 um channel of 1.4 has no room for beside its logic.
+set speed_layout [expr {[info exists ::env(SPEED_RELEASE)] && $::env(SPEED_RELEASE) eq "1"}]
+if {$speed_layout} {
+    set data_channel 75.0
+}
 set audio_channel 60.0
 set audio_corridor 30.0
 set mouth_blockage_depth 20.0
@@ -94,6 +100,7 @@ set slice_flop_pitch 16.8
 
 # Audio capture registers, in the rows of the audio channel nearest to each buffer
 set audio_capture_rows 2
+set data_capture_rows 2
 
 # Placement
 set signal_layers Metal2-Metal5
@@ -120,6 +127,8 @@ set instruction_clock_advance {}
 if {$derivative_layout} {
     set instruction_clock_advance {1.13 1.24}
 }
+# Advance of the data stack alone, where it differs from the others
+set data_clock_advance {}
 set macro_stack_reach 100.0
 set macro_clock_grid 10.0
 set macro_clock_spacing 800.0

@@ -135,5 +135,71 @@ foreach {port buffer rows} [list u_rcv {u_rcv_buffer[./]} [lrange $channel_rows 
 close $capture_table
 puts "slices: $captured audio capture flops fixed, slot table $results/audio_capture.tsv"
 
+# Fix the data stack's read registers in front of their pins, release 1.5 only
+# The load registers and the DMA data registers take a bank's read data in the
+# cycle of the read. Left to the placer, they stood up to 1 mm from the pins.
+if {$speed_layout} {
+    set lower_box [[sram {u_dmem_bank0[./]}] getBBox]
+    set upper_box [[sram {u_dmem_bank1[./]}] getBBox]
+    set halo_dbu [expr {round($macro_halo * $dbu)}]
+    set data_rows {}
+    foreach row [$block getRows] {
+        set y [lindex [$row getOrigin] 1]
+        set span [$row getBBox]
+        if {[$span xMin] <= [$lower_box xMin] && [$span xMax] >= [$lower_box xMax]
+            && $y >= [$lower_box yMax] + $halo_dbu && $y + [[$row getSite] getHeight] <= [$upper_box yMin] - $halo_dbu} {
+            lappend data_rows [list $y $row]
+        }
+    }
+    set data_rows [lsort -integer -index 0 $data_rows]
+    set groups {load_first_q 0 load_second_q 0 data_low_q 0 data_high_q 32}
+    set needed [expr {3 * $data_capture_rows}]
+    if {[llength $data_rows] < $needed} {
+        error "slices: the data channel has [llength $data_rows] free rows, $needed needed"
+    }
+    set first [expr {([llength $data_rows] - $needed) / 2}]
+    set macro [sram {u_dmem_bank0[./]}]
+    set data_table [open $results/data_capture.tsv w]
+    puts $data_table "instance\tregister\tbit\trow\tx_um\ty_um"
+    set placed 0
+    set band 0
+    foreach {register offset} $groups {
+        set module u_dma
+        if {$register in {load_first_q load_second_q}} {
+            set module u_core\[./\]u_data
+        }
+        set rows [lrange $data_rows [expr {$first + $band * $data_capture_rows}] [expr {$first + ($band + 1) * $data_capture_rows - 1}]]
+        set flops 0
+        foreach inst [$block getInsts] {
+            if {![regexp "^${module}\[./\]${register}\\\\?\\\[(\\d+)\\\\?\\\](\$|\\\$)" [$inst getName] -> bit]} {
+                continue
+            }
+            set pin_bit [expr {$bit + $offset}]
+            set pin [[$macro findITerm A_DOUT\[$pin_bit\]] getBBox]
+            lassign [lindex $rows [expr {$pin_bit % $data_capture_rows}]] y row
+            set origin_x [lindex [$row getOrigin] 0]
+            set site_dbu [[$row getSite] getWidth]
+            set center [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set x [expr {$origin_x + round(($center - [[$inst getMaster] getWidth] / 2 - $origin_x) / double($site_dbu)) * $site_dbu}]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            puts $data_table [format "%s\t%s\t%d\t%s\t%.3f\t%.3f" [$inst getName] $register $bit [$row getName] \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            incr flops
+        }
+        set expected [expr {$register in {load_first_q load_second_q} ? 64 : 32}]
+        if {$flops != $expected} {
+            error "slices: found $flops flops of $register, expected $expected"
+        }
+        incr placed $flops
+        if {$register ne "data_low_q"} {
+            incr band
+        }
+    }
+    close $data_table
+    puts "slices: $placed data read flops fixed, slot table $results/data_capture.tsv"
+}
+
 write_db $results/slices.odb
 write_def $results/slices.def

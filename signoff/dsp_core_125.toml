@@ -5,12 +5,13 @@ design = "build/speed/design.json"
 # Release 1.5: the 1.4 function closed at 125 MHz in the outline and at the pins of 1.4
 [vars]
 layout = "eco_third"
+folder = "build/speed/layout"
 sources = "power_sources"
 
 [files]
 synth = "build/speed/synth/dsp_core.v"
-def = "build/speed/layout/$layout.def"
-gds = "build/speed/layout/$layout.gds"
+def = "$folder/$layout.def"
+gds = "$folder/$layout.gds"
 
 # The routed 1.4 layout, whose ports, pins and outline the new implementation keeps
 [frozen]
