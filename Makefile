@@ -130,6 +130,8 @@ include flow/class_paths.mk
 # Release 1.5, the 125 MHz grade of dsp_core
 include flow/speed_source.mk
 include flow/speed_layout.mk
+include flow/speed_checks.mk
+include flow/release_speed.mk
 
 clean:
 	rm -rf $(BUILD)
@@ -140,7 +142,7 @@ clean:
 # its results, and the summary counts the rest.
 CI_DIR := build/ci
 CI_STEPS := signoff model cases crossing synth place flow equivalence early floorplan slices eco spare metal \
-	power derivative derivative-place derivative-equivalence derivative-early
+	power derivative speed speed-place speed-equivalence speed-early
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 # The released 1.1 and 1.3 steps leave their mutants to the release run, which
 # runs them in full, so that the 2.0 mutants fit in CI.
@@ -155,10 +157,14 @@ METAL_SIGNOFF_CHECKS ?= lock,design,bench
 # Its placement and equivalence steps left CI for the 2.0 steps, since the
 # release run builds and checks the whole 1.4 layout.
 POWER_SIGNOFF_CHECKS ?= lock,design,bench
-# Release 2.0 is the design now being worked on: its lock, design, bench and
-# mutants, its crossing testbench, and its flow through placement with the
+# Release 2.0 is released: its lock, design and bench, and its crossing
+# testbench. Its mutants, placement, equivalence and early sign-off left CI for
+# the 1.5 steps, since the release run builds and checks the whole 2.0 layout.
+DERIV_SIGNOFF_CHECKS ?= lock,design,bench
+# Release 1.5 is the design now being worked on: its lock, design, bench and
+# mutants, both crossing testbenches, and its flow through placement with the
 # floorplan check, the equivalence check and the early sign-off.
-DERIV_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SPEED_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_THREADS ?= 4
 TEST_PYTHON ?= python3
 FLOW_CHECK_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
@@ -358,6 +364,7 @@ signoff:
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory power-signoff || status=1; \
 	$(MAKE) --no-print-directory derivative-signoff || status=1; \
+	$(MAKE) --no-print-directory speed-signoff || status=1; \
 	test $$status -eq 0
 
 power-sources: $(LAYOUT_DIR)/eco_third.odb
@@ -381,3 +388,20 @@ signoff-1.0: $(LAYOUT_DIR)/eco_third.gds power-sources views
 check-slices-final: $(LAYOUT_DIR)/eco_third.odb
 	$(TEST_PYTHON) scripts/check_slices.py $(LAYOUT_DIR)/slices.tsv $(LAYOUT_DIR)/eco_third.def
 	$(TEST_PYTHON) scripts/check_slices.py $(LAYOUT_DIR)/audio_capture.tsv $(LAYOUT_DIR)/eco_third.def
+
+ci-speed:
+	$(call ci_step,speed,$(MAKE) --no-print-directory speed-source && $(MAKE) --no-print-directory check-speed-crossing && \
+		$(MAKE) --no-print-directory check-speed-crossing-125 && \
+		signoff run $(SPEED_CONFIG) -j $(SIGNOFF_THREADS) --only $(SPEED_SIGNOFF_CHECKS) --out $(CI_DIR)/speed_signoff)
+
+# The floorplan and scan rules of 1.5, chain ends among them, judged on the placed layout
+ci-speed-place:
+	$(call ci_step,speed-place,$(MAKE) --no-print-directory speed-place && \
+		$(MAKE) --no-print-directory check-speed-floorplan check-speed-floorplan-fault SPEED_LAYOUT_NAME=detail_place)
+
+ci-speed-equivalence: ci-speed-place
+	$(call ci_step,speed-equivalence,$(MAKE) --no-print-directory check-speed-equivalence)
+
+ci-speed-early: ci-speed-place
+	$(call ci_step,speed-early,signoff run $(SPEED_CONFIG) -j $(SIGNOFF_THREADS) --early $(SPEED_LAYOUT)/detail_place.def \
+		--out $(CI_DIR)/speed_early)

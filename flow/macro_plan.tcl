@@ -61,7 +61,7 @@ proc sram {pattern} {
 # Plan every SRAM for a core box in microns
 # Bank 0 of each stack lies on the core edge and bank 1 faces the band between the stacks.
 proc plan_macros {core} {
-    global instruction_channel data_channel audio_channel audio_corridor macro_halo
+    global instruction_channel data_channel audio_channel audio_corridor macro_halo audio_data_channel
     lassign $core x0 y0 x1 y1
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set grid [expr {[[ord::get_db_tech] getManufacturingGrid] / double($dbu)}]
@@ -85,6 +85,9 @@ proc plan_macros {core} {
     set rcv [sram {u_rcv_buffer[./]}]
     set audio_height [expr {2 * [[$mic getMaster] getHeight] / double($dbu) + $audio_channel}]
     set band_middle [expr {($data_top + $instruction_bottom) / 2.0}]
+    if {$audio_data_channel ne {}} {
+        set band_middle [expr {($y0 + 2 * $data_height + $audio_data_channel + $instruction_bottom) / 2.0}]
+    }
 
     # Align the audio channel's free space to the rows
     # Its lower edge falls on a row boundary, so no row between the two halos is

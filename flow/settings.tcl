@@ -43,8 +43,12 @@ set data_channel 60.0
 # Only the 1.5 rules set SPEED_RELEASE. Its data channel holds the load and DMA read registers in front of the
 # bank pins, six rows of flops that the 60 um channel of 1.4 has no room for beside its logic.
 set speed_layout [expr {[info exists ::env(SPEED_RELEASE)] && $::env(SPEED_RELEASE) eq "1"}]
+# The audio stack stays where the 60 um channel puts it, since the grid's supply pins on the west edge are cut
+# around it and the frozen pins of 1.4 hold them.
+set audio_data_channel {}
 if {$speed_layout} {
     set data_channel 75.0
+    set audio_data_channel 60.0
 }
 set audio_channel 60.0
 set audio_corridor 30.0

@@ -137,7 +137,10 @@ final-picture: $(LAYOUT_DIR)/final.odb
 VIEWS_DIR ?= $(LAYOUT_DIR)/views
 VIEW_LAYOUT := eco_third
 VIEW_MODES := func shift
+VIEW_SDC_DIR := constraints
 MODEL_MODE := func
+# Further modes with a timing model of their own (dsp_core_<mode>_<corner>.lib), none by default
+MODEL_EXTRA_MODES :=
 VIEW_CORNERS := slow_1p08V_125C:slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m40C:fast_1p32V_m55C
 VIEW_WORK := $(VIEWS_DIR)_work
 
@@ -155,7 +158,7 @@ views: $(LAYOUT_DIR)/$(VIEW_LAYOUT).gds $(call extraction,$(VIEW_LAYOUT))
 		$(view_corner); \
 		for mode in $(VIEW_MODES); do \
 			echo "views: $$mode constraints at $$corner"; \
-			env $$session VIEW_MODE=$$mode VIEW_SDC=constraints/$(TOP)_$$mode.sdc \
+			env $$session VIEW_MODE=$$mode VIEW_SDC=$(VIEW_SDC_DIR)/$(TOP)_$$mode.sdc \
 				VIEW_OUTPUT=$(VIEWS_DIR)/$(TOP)_$${mode}_$$corner.sdc VIEW_MODEL_SDC=$(VIEW_WORK)/model_$${mode}_$$corner.sdc \
 				$(PNR_CMD) scripts/sdc_view.tcl > $(VIEW_WORK)/sdc_$${mode}_$$corner.log 2>&1 || \
 				{ tail -20 $(VIEW_WORK)/sdc_$${mode}_$$corner.log; exit 1; }; \
@@ -164,6 +167,11 @@ views: $(LAYOUT_DIR)/$(VIEW_LAYOUT).gds $(call extraction,$(VIEW_LAYOUT))
 		echo "views: $$corner"; \
 		env $$session VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_WORK)/model_$(MODEL_MODE)_$$corner.sdc \
 			$(PNR_CMD) flow/views.tcl > $(VIEW_WORK)/$$corner.log 2>&1 || { tail -20 $(VIEW_WORK)/$$corner.log; exit 1; }; \
+		for mode in $(MODEL_EXTRA_MODES); do \
+			echo "views: $$mode model at $$corner"; \
+			env $$session VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_WORK)/model_$${mode}_$$corner.sdc VIEW_MODEL_MODE=$$mode \
+				$(PNR_CMD) flow/views.tcl > $(VIEW_WORK)/$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEW_WORK)/$${mode}_$$corner.log; exit 1; }; \
+		done; \
 		cp $(LAYOUT_DIR)/extraction_$(VIEW_LAYOUT)/parasitics/$$corner.spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; \
 	done
 	@cp $(LAYOUT_DIR)/$(VIEW_LAYOUT).gds $(VIEWS_DIR)/$(TOP).gds
@@ -178,8 +186,8 @@ views: $(LAYOUT_DIR)/$(VIEW_LAYOUT).gds $(call extraction,$(VIEW_LAYOUT))
 
 # Checks of the views: port slack of each SDC view on the routed netlist against the working
 # constraints on the routed database, at every mode and corner, and each corner's timing model
-# against flat timing of the routed netlist. Each check is then run
-# once on a view with a fault put in, and must fail there.
+# against flat timing of the routed netlist, the models of MODEL_EXTRA_MODES with their own
+# mode's constraints. Each check is then run once on a view with a fault put in, and must fail there.
 VIEW_CHECK := $(VIEWS_DIR)_check
 FAULT_CORNER := slow_1p08V_125C:slow_1p08V_125C:slow_1p08V_125C
 
@@ -188,7 +196,7 @@ check-views:
 	@tables=; for entry in $(VIEW_CORNERS); do \
 		$(view_corner); \
 		for mode in $(VIEW_MODES); do \
-			for source in working:constraints/$(TOP)_$$mode.sdc view:$(VIEWS_DIR)/$(TOP)_$${mode}_$$corner.sdc; do \
+			for source in working:$(VIEW_SDC_DIR)/$(TOP)_$$mode.sdc view:$(VIEWS_DIR)/$(TOP)_$${mode}_$$corner.sdc; do \
 				table=$(VIEW_CHECK)/slack_$${mode}_$${corner}_$${source%%:*}.tsv; \
 				netlist=; spef=; test $${source%%:*} = view && netlist=$(VIEWS_DIR)/$(TOP).v spef=$(VIEWS_DIR)/$(TOP)_$$corner.spef; \
 				env $$session VIEW_MODE=$$mode VIEW_SDC=$${source#*:} SLACK_TABLE=$$table \
@@ -207,6 +215,14 @@ check-views:
 			$(PNR_CMD) scripts/timing_model_figures.tcl > $${table%.tsv}.log 2>&1 || { tail -20 $${table%.tsv}.log; exit 1; }; \
 		python3 scripts/check_timing_model.py $(VIEWS_DIR)/$(TOP)_$$corner.lib $$table \
 			$(VIEW_WORK)/model_$(MODEL_MODE)_$$corner.sdc || exit 1; \
+		for mode in $(MODEL_EXTRA_MODES); do \
+			table=$(VIEW_CHECK)/model_figures_$${mode}_$$corner.tsv; \
+			env $$session VIEW_SDC=$(VIEW_WORK)/model_$${mode}_$$corner.sdc FIGURE_TABLE=$$table \
+				VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef VIEW_TOP=$(TOP) \
+				$(PNR_CMD) scripts/timing_model_figures.tcl > $${table%.tsv}.log 2>&1 || { tail -20 $${table%.tsv}.log; exit 1; }; \
+			python3 scripts/check_timing_model.py $(VIEWS_DIR)/$(TOP)_$${mode}_$$corner.lib $$table \
+				$(VIEW_WORK)/model_$${mode}_$$corner.sdc || exit 1; \
+		done; \
 	done
 	@entry=$(FAULT_CORNER); $(view_corner); \
 	fault=$(VIEW_CHECK)/fault_func_$$corner.sdc; \
@@ -227,5 +243,15 @@ check-views:
 	if python3 scripts/check_timing_model.py $$fault $(VIEW_CHECK)/model_figures_$$corner.tsv \
 		$(VIEW_WORK)/model_$(MODEL_MODE)_$$corner.sdc; then \
 		echo "views: FAIL, the timing model check passed an edited arc"; exit 1; fi; \
-	echo "views: the timing model check failed on the fault, as it must"
+	echo "views: the timing model check failed on the fault, as it must"; \
+	for mode in $(MODEL_EXTRA_MODES); do \
+		fault=$(VIEW_CHECK)/fault_$${mode}_$$corner.lib; \
+		echo "views: fault, one arc edited in the $$mode timing model at $$corner (tests/faults/timing_model_arc.sed)"; \
+		sed -f tests/faults/timing_model_arc.sed $(VIEWS_DIR)/$(TOP)_$${mode}_$$corner.lib > $$fault; \
+		diff $(VIEWS_DIR)/$(TOP)_$${mode}_$$corner.lib $$fault && { echo "views: the fault changed nothing"; exit 1; }; \
+		if python3 scripts/check_timing_model.py $$fault $(VIEW_CHECK)/model_figures_$${mode}_$$corner.tsv \
+			$(VIEW_WORK)/model_$${mode}_$$corner.sdc; then \
+			echo "views: FAIL, the timing model check passed an edited arc in the $$mode model"; exit 1; fi; \
+		echo "views: the timing model check failed on the fault in the $$mode model, as it must"; \
+	done
 	@echo "views: checks PASS"
