@@ -11,7 +11,7 @@ EQUIV_REFERENCE_CMD = gatesyn ref --top $(EQUIV_TOP) -G NUM_SIMD_REGS=$(NUM_SIMD
 equiv_comma := ,
 equiv_space := $(subst ,, )
 
-.PHONY: check-equivalence check-power-equivalence check-derivative-equivalence
+.PHONY: check-equivalence check-power-equivalence check-derivative-equivalence check-speed-equivalence
 
 # The same proof on the placed layout of release 1.4 and its RTL
 # The settings are private, so the layout that the check needs is built with its own.
@@ -20,6 +20,13 @@ check-power-equivalence: private LAYOUT_DIR = $(POWER_LAYOUT)
 check-power-equivalence: private LAYOUT_ENV = $(POWER_LAYOUT_ENV) PNR_THREADS=$(PNR_THREADS)
 check-power-equivalence: private RTL_FILES = $(POWER_RTL_FILES_14)
 check-power-equivalence: $(POWER_LAYOUT)/detail_place.odb
+
+# The same proof on the placed layout of release 1.5 and its RTL
+check-speed-equivalence: private EQUIV_DIR = $(SPEED_BUILD)/equivalence
+check-speed-equivalence: private LAYOUT_DIR = $(SPEED_LAYOUT)
+check-speed-equivalence: private LAYOUT_ENV = $(SPEED_LAYOUT_ENV) PNR_THREADS=$(PNR_THREADS)
+check-speed-equivalence: private RTL_FILES = $(SPEED_RTL_FILES)
+check-speed-equivalence: $(SPEED_LAYOUT)/detail_place.odb
 
 # The same proof on the placed layout of release 2.0, whose top and instruction banks differ
 check-derivative-equivalence: private EQUIV_DIR = $(DERIV_BUILD)/equivalence
@@ -34,7 +41,7 @@ check-derivative-equivalence: $(DERIV_LAYOUT)/detail_place.odb
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level down.
 check-equivalence: $(LAYOUT_DIR)/detail_place.odb
-check-equivalence check-power-equivalence check-derivative-equivalence:
+check-equivalence check-power-equivalence check-derivative-equivalence check-speed-equivalence:
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/inputs
 	@echo "equivalence: writing the netlist of $(LAYOUT_DIR)/detail_place.odb"
