@@ -800,7 +800,7 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
      - high
      - The host read of each memory is captured in a 32-bit register in its
        channel, one cycle after the bank is read, and taken into
-       ``response_q`` one core cycle later. The interface description states
+       ``response_q`` one core cycle later. Writes keep their timing. The interface description states
        the extra cycle. Each stack's window is derived with its host read as a
        class of its own.
      - r28 (the 8.00 ns analysis of r22: -0.059 and -0.193 ns, sums -0.174 and
@@ -823,7 +823,13 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        address, whose setup is -0.60 ns against 0.45 ns for the enable, so a
        held bundle reads its row again. The held-read skip of 1.4 is given
        up, about 926 reads of the workload or 0.33 mW at 8.00 ns, and the 1.4
-       assertion becomes one that a held fetch reads its own row again.
+       assertion becomes one that a held fetch reads its own row again. The
+       start itself also reached the enables through the full address sum:
+       a host write of ``CONTROL`` waits while the program writes a core
+       register, a term of the E-stage address. A program register write
+       implies that the core runs, when a start is ignored anyway, so the
+       start is taken from the host's request alone, and an assertion checks
+       that a deferred host write only ever meets a running core.
      - r28, the 1.5 fetch patch with its assertions and planted faults, the
        locked bench, and the power figure of ``dsp_core_125`` against its goal
    * - SG-3
@@ -901,10 +907,13 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        comes from the E-stage registers as in 1.4. A host or DMA write is not
        granted a bank in a cycle in which that term claims it, which changes
        the grant only while the core stores outside data memory (a control
-       register) with the same bit 3. The address and enables keep the 1.4
-       logic with the full sum, and the 1.5 layout places the data channel's
-       registers at the bank pins (R-2 of the 2.0 findings). If the enables or
-       address then miss the window, the sum moves to D.
+       register) with the same bit 3. The host's or the DMA's data go to a
+       bank by their own request, the host's unless the DMA alone is forced
+       on that bank, not by the grant, which the full sum decides. The address
+       and enables keep the 1.4 logic with the full sum, and the 1.5 layout
+       places the data channel's registers at the bank pins (R-2 of the 2.0
+       findings). If the enables or address then miss the window, the sum
+       moves to D.
      - The 1.5 store-select patch with its assertions and planted faults, the
        locked bench's program cycle counts against 1.4, and the data stack's
        input classes on the 1.5 layout at global route and extracted
