@@ -184,7 +184,12 @@ four-phase request and acknowledge, and ends once the acknowledge returns,
 usually in 6 to 8 fabric cycles plus 2 to 3 core cycles. It takes longer while
 a data bank is busy, by up to the bound of the arbiter below. ``core_clk`` must
 run for a core-domain access to end, unless ``core_rst_n`` is asserted, which
-ends it with ERROR.
+ends it with ERROR. In release 1.5 (the 125 MHz grade) a read of instruction or
+data memory takes one more core cycle, since the read data is captured beside
+the memory and taken into the response a cycle later. On the bus this shows
+as zero to two more ``fabric_clk`` cycles of wait, depending on the phase of
+the two clocks. Every other access and every program cycle count are those of
+1.4.
 
 The core side checks the condition of the region when it performs the access.
 If the condition does not hold, the access is not performed and ends with ERROR.
@@ -207,7 +212,10 @@ reads). Each bank is arbitrated on its own in every cycle, so two requesters at
 different banks are served in the same cycle.
 
 - The program has priority. A waiting host or DMA request is granted in a cycle
-  in which the program does not use that bank.
+  in which the program does not use that bank. In release 1.5 a host or DMA
+  write also waits while the program stores to an address outside data memory
+  whose bit 3 names that bank, since the bank's write data then follows the
+  program's store.
 - When the host and the DMA wait for the same bank, the host goes first, unless
   the DMA alone has reached the bound below.
 - The host and the DMA each count the cycles they have waited. A request that

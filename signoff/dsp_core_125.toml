@@ -28,3 +28,55 @@ max = 25.0
 scheme = "synchroniser"
 from = ["u_regs.stream_request_q"]
 reason = "the stream request register, synthesized from the 1.3 RTL as u_regs.stream_request_q, is a core-domain level taken into the bus domain through a two-flop synchronizer without reset, like the other interrupt sources"
+
+# Faults of the 1.5 changes, each a bug on top of the patched RTL that the bench must catch
+# SG-1, the response of a memory read taken in the first capture cycle, from the old word
+[[fault]]
+patch = "tests/faults/speed_response_first_cycle.patch"
+build = "make speed-source"
+fails = "bench"
+
+# SG-1, the data channel's host read register loaded on every cycle
+[[fault]]
+patch = "tests/faults/speed_dmem_read_register_open.patch"
+build = "make speed-source"
+fails = "bench"
+
+# SG-1, the other half of the bundle taken into the fetch's host read register
+[[fault]]
+patch = "tests/faults/speed_imem_read_other_half.patch"
+build = "make speed-source"
+fails = "bench"
+
+# SG-2, the last-row term dropped, so the next bank is not read at a bank boundary
+[[fault]]
+patch = "tests/faults/speed_fetch_last_row_dropped.patch"
+build = "make speed-source"
+fails = "bench"
+
+# SG-2, the stall back in the bank enables, a held bundle skipping its read as in 1.4
+[[fault]]
+patch = "tests/faults/speed_fetch_held_skips_read.patch"
+build = "make speed-source"
+fails = "bench"
+
+# SG-3 and SG-8, the store select of the data banks open during a hold
+[[fault]]
+patch = "tests/faults/speed_store_select_in_hold.patch"
+build = "make speed-source"
+fails = "bench"
+
+# SG-3 and SG-8, the host's write data left on a bank that the DMA alone is forced to write
+[[fault]]
+patch = "tests/faults/speed_host_data_over_forced_dma.patch"
+build = "make speed-source"
+fails = "bench"
+
+# Hand-off views of 1.5, the models of both modes at both corners
+[[rebuilt]]
+committed = "views/1.5/dsp_core.lef"
+built = "build/speed/views/dsp_core.lef"
+
+[[rebuilt]]
+committed = "views/1.5/dsp_core_*.lib"
+built = "build/speed/views/dsp_core_*.lib"
