@@ -111,6 +111,18 @@ proc registers {patterns} {
     return $cells
 }
 
+# Return the registers that match any of the patterns, where a layout holds only some of them
+proc registers_any {patterns} {
+    set cells {}
+    foreach pattern $patterns {
+        lappend cells {*}[get_cells -quiet $pattern]
+    }
+    if {[llength $cells] == 0} {
+        fail "no register matches any of $patterns"
+    }
+    return $cells
+}
+
 # Return the enable pins of the clock gates
 proc gate_enables {} {
     set pins {}
@@ -137,10 +149,11 @@ foreach stack {instruction data audio} {
     lappend classes "$short-out all" [list -from [dict get $bank_clocks $stack]]
 }
 lappend classes "i-out fetch" [list -from [dict get $bank_clocks instruction] -to [registers u_core.u_fetch.bundle_q*]]
-lappend classes "i-out host" [list -from [dict get $bank_clocks instruction] -to [registers u_agent.response_q*]]
+# A host read ends in the response register, or from release 1.5 on in a register in the stack's channel
+lappend classes "i-out host" [list -from [dict get $bank_clocks instruction] -to [registers_any {u_agent.response_q* u_core.u_fetch.host_rdata_q*}]]
 lappend classes "d-out load" [list -from [dict get $bank_clocks data] -to [registers {u_core.u_data.load_first_q* u_core.u_data.load_second_q*}]]
 lappend classes "d-out dma" [list -from [dict get $bank_clocks data] -to [registers u_dma.*]]
-lappend classes "d-out host" [list -from [dict get $bank_clocks data] -to [registers u_agent.response_q*]]
+lappend classes "d-out host" [list -from [dict get $bank_clocks data] -to [registers_any {u_agent.response_q* u_core.u_data.host_rdata_q*}]]
 lappend classes "simd operands" [list -to [registers {u_core.u_simd.operand_a_e_q* u_core.u_simd.operand_b_e_q* u_core.u_simd.store_e_q*}]]
 lappend classes "simd alu loop" [list -from [registers {u_core.u_simd.operand_a_e_q* u_core.u_simd.operand_b_e_q*}] \
     -to [registers {u_core.u_simd.alu_result_em_q* u_core.u_simd.operand_a_e_q* u_core.u_simd.operand_b_e_q*}]]

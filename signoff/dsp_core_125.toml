@@ -1,11 +1,12 @@
 include = ["signoff/dsp_core_125.limits.toml", "signoff/dsp_core_common.toml", "signoff/dsp_core_125mhz.toml", "signoff/$sources.toml"]
 name = "dsp_core_125"
-design = "build/speed/design.json"
+design = "$description"
 
 # Release 1.5: the 1.4 function closed at 125 MHz in the outline and at the pins of 1.4
 [vars]
 layout = "eco_third"
 folder = "build/speed/layout"
+description = "build/speed/design.json"
 sources = "power_sources"
 
 [files]
