@@ -61,15 +61,16 @@ check-speed-crossing: $(SPEED_DESIGN)
 check-speed-crossing-125: $(SPEED_DESIGN)
 	$(call eco_simulation,crossing,$(SPEED_CROSSING_DIR)/crossing_125.log,$(SIM_CMD) --top crossing_125_tb $(SPEED_RTL_FILES) $(SPEED_SOURCE)/tb/crossing_125_tb.sv)
 
-# Coverage and mutants on the bench runs that pass, standing in while a run is pending
+# Coverage, mutants and faults on the bench runs that pass, standing in while a run is pending
 # The stream run of seed 8 fails the testbench's own phase coverage at exactly
 # 8.00 ns (signoff/pending), and the coverage and mutant checks need every run to
-# pass on the unmutated RTL. The stand-in judges the other eleven runs.
+# pass on the unmutated RTL. A planted fault is caught by that run whatever it
+# breaks, so the faults are judged on the other eleven runs too.
 SPEED_STANDIN_DESIGN := $(SPEED_BUILD)/design_standin.json
 SPEED_PENDING_RUNS := "+test=streams +seed=8"
 
 .PHONY: speed-standin
 speed-standin: $(SPEED_DESIGN)
 	@python3 scripts/standin_design.py $(SPEED_DESIGN) $(SPEED_STANDIN_DESIGN) $(SPEED_PENDING_RUNS)
-	@signoff run signoff/$(TOP)_125.toml -j $(SIGNOFF_THREADS) --only coverage,mutants -D description=$(SPEED_STANDIN_DESIGN) \
+	@signoff run signoff/$(TOP)_125.toml -j $(SIGNOFF_THREADS) --only coverage,mutants,faults -D description=$(SPEED_STANDIN_DESIGN) \
 		--out $(SPEED_BUILD)/standin

@@ -73,6 +73,27 @@ patch = "tests/faults/speed_host_data_over_forced_dma.patch"
 build = "make speed-source"
 fails = "bench"
 
+# Faults in the logic of the mutants that survive in the 1.4 power logic, as in 1.4 and 2.0,
+# each caught by an assertion
+
+# PR-7, the SIMD operand A gate opened without an accepted operation (mutant 27)
+[[fault]]
+patch = "tests/faults/power_simd_operand_unaccepted.patch"
+build = "make speed-source"
+fails = "bench"
+
+# PR-1, the SIMD M result fields loaded during a hold (mutant 99)
+[[fault]]
+patch = "tests/faults/power_simd_fields_in_hold.patch"
+build = "make speed-source"
+fails = "bench"
+
+# PR-4, both banks read as if a branch were always in E (mutant 100)
+[[fault]]
+patch = "tests/faults/power_redirect_always_possible.patch"
+build = "make speed-source"
+fails = "bench"
+
 # Hand-off views of 1.5, the models of both modes at both corners
 [[rebuilt]]
 committed = "views/1.5/dsp_core.lef"
