@@ -2254,7 +2254,65 @@ testbench catches.
 
 If a read class still misses, one capture register per bank beside its pins,
 with the bank mux after it, stands ready: the fetch mux at the start of D, the
-load mux at the start of W, and the DMA's.
+load mux at the start of W, and the DMA's. The 1.5 layout did not need it.
+
+Advance windows of 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+The windows below are derived on the 1.5 layout of run r29 with the rule
+above, at global route (global-route parasitics) and on the sign-off
+extraction of the routed layout, at the slow corner. The lower end is the
+larger of the setup end and the hold end, which takes the fast-corner hold at
+the data and mask pins with 0.10 ns of margin, one to one against the
+slow-corner advance. That overstates the bound, since the fast-corner advance
+moves about a third as far.
+
+=========== ============ ======= ======= ======= ============= ============== ==========
+Stack       Parasitics   Worst   Worst   Hold,   Advance now   Window         Advance
+                         in      out     fast                                 inside by
+=========== ============ ======= ======= ======= ============= ============== ==========
+Instruction global route +0.566  +0.548  +0.228  0.791         0.663 to 1.257 0.128
+Instruction extraction   +0.774  +0.412  +0.238  0.730         0.592 to 1.404 0.138
+Data        global route +0.691  +0.669  +0.233  0.751         0.618 to 1.342 0.133
+Data        extraction   +0.165  +0.572  +0.198  0.669         0.571 to 0.734 0.065
+=========== ============ ======= ======= ======= ============= ============== ==========
+
+Both stacks lie inside their windows at global route and extracted, so the
+clock-tree stage keeps the window of 0.70 to 0.80 ns of 1.4 for every stack
+on its own estimate, and no stack needs a window of its own. The global-route
+estimate of the data stack's advance reads 0.082 ns above the extraction.
+
+Region densities
+~~~~~~~~~~~~~~~~
+
+The floorplan's rule that every region starts at 65% or less holds only for
+regions whose cells the placer places. A region that holds flops fixed by
+script (the slice column, the audio channel and, from 1.5 on, the data
+channel) takes the area of its flops from the slot plan, not from the outline,
+and the placer fills the rest with the logic between them. Such a region
+starts at 85% or less, which leaves room for the bypass and read muxes and
+the repair buffers. In 1.4 and 2.0 these regions started at 77% to 84% and
+routed without a violation. ``make speed-region-density`` reads every region
+of a placed 1.5 database:
+
+=========================== ============ ========= ==========================
+Region                      Bound        1.5 (r29) Flops fixed by script
+=========================== ============ ========= ==========================
+Instruction channel         65%          66.6%     none
+Instruction strip, west     65%          58.9%     none
+Instruction strip, east     65%          58.9%     none
+Data channel                85%          82.3%     192 load and DMA registers
+Data strip, west            65%          60.3%     none
+Data strip, east            65%          55.5%     none
+Audio channel               85%          80.4%     64 capture registers
+Band, west                  65%          56.3%     none
+Slice column                85%          77.0%     1,024 slice registers
+Band, east                  65%          60.1%     none
+=========================== ============ ========= ==========================
+
+The instruction channel starts 1.6 points above its bound in 1.5, since it
+now also holds the fetch's 32-bit host read register. It routed without a
+violation in r29.
 
 Power goal
 ~~~~~~~~~~
