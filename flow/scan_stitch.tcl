@@ -88,6 +88,7 @@ proc may_end {inst} {
 # Take from members the flop nearest to a port, one that may end a chain if asked
 # Returns the flop and the members left.
 proc take_nearest {members port for_end} {
+    global chain_end_excluded
     lassign [port_location $port] port_x port_y
     set best -1
     set best_distance 0
@@ -95,6 +96,10 @@ proc take_nearest {members port for_end} {
     foreach member $members {
         lassign $member inst x y
         set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$chain_end_excluded ne {} && [regexp $chain_end_excluded [$inst getName]]} {
+            incr index
+            continue
+        }
         if {(!$for_end || [may_end $inst]) && ($best < 0 || $distance < $best_distance)} {
             set best $index
             set best_distance $distance

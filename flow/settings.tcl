@@ -22,6 +22,11 @@ foreach master $sram_masters {
 
 # Floorplan
 set start_utilization 0.56
+# 1.5 keeps the outline of 1.4, so its start utilization follows from its netlist. The host read registers
+# add 4,200 um2 of cells, which starts it at 56.8 %, and the floorplan check holds it within 0.5 points of 57 %.
+if {[info exists ::env(SPEED_RELEASE)] && $::env(SPEED_RELEASE) eq "1"} {
+    set start_utilization 0.57
+}
 set aspect_ratio 1.4
 set core_margin_x 7.68
 set core_margin_y 7.56
@@ -94,6 +99,13 @@ set synchronizer_first_stage {[./]stage1($|\$)}
 set chain_start_may_end 0
 if {$derivative_layout} {
     set chain_start_may_end 1
+}
+# Flops that may not end a chain in 1.5
+# The stitch's quick placement puts some audio queue flops by the south-west corner, but the timed placement
+# takes them to the audio stack, 600 to 960 um north, so four chains of the first 1.5 layout ended there.
+set chain_end_excluded {}
+if {$speed_layout} {
+    set chain_end_excluded {^u_(rcv|mic)[./]}
 }
 
 # Slices
