@@ -2259,28 +2259,39 @@ load mux at the start of W, and the DMA's. The 1.5 layout did not need it.
 Advance windows of 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The windows below are derived on the 1.5 layout of run r29 with the rule
-above, at global route (global-route parasitics) and on the sign-off
-extraction of the routed layout, at the slow corner. The lower end is the
-larger of the setup end and the hold end, which takes the fast-corner hold at
-the data and mask pins with 0.10 ns of margin, one to one against the
-slow-corner advance. That overstates the bound, since the fast-corner advance
-moves about a third as far.
+The windows below are derived with the rule above on the two 1.5 layouts, at
+global route (the class table on the saved global-route database with
+estimated wires) and on the sign-off extraction of the routed layout, at the
+slow corner. The lower end is the larger of the setup end and the hold end,
+which takes the fast-corner hold at the bank inputs with 0.10 ns of margin,
+one to one against the slow-corner advance. That overstates the bound, since
+the fast-corner advance moves about a third as far. Run r30 is the released
+layout.
 
-=========== ============ ======= ======= ======= ============= ============== ==========
-Stack       Parasitics   Worst   Worst   Hold,   Advance now   Window         Advance
-                         in      out     fast                                 inside by
-=========== ============ ======= ======= ======= ============= ============== ==========
-Instruction global route +0.566  +0.548  +0.228  0.791         0.663 to 1.257 0.128
-Instruction extraction   +0.774  +0.412  +0.238  0.730         0.592 to 1.404 0.138
-Data        global route +0.691  +0.669  +0.233  0.751         0.618 to 1.342 0.133
-Data        extraction   +0.165  +0.572  +0.198  0.669         0.571 to 0.734 0.065
-=========== ============ ======= ======= ======= ============= ============== ==========
+===== =========== ============ ======= ======= ======= ======= ============== ==========
+Run   Stack       Parasitics   Worst   Worst   Hold,   Advance Window         Advance
+                               in      out     fast                           inside by
+===== =========== ============ ======= ======= ======= ======= ============== ==========
+r29   Instruction global route +0.566  +0.548  +0.228  0.791   0.663 to 1.257 0.128
+r29   Instruction extraction   +0.774  +0.412  +0.238  0.730   0.592 to 1.404 0.138
+r29   Data        global route +0.691  +0.669  +0.233  0.751   0.618 to 1.342 0.133
+r29   Data        extraction   +0.165  +0.572  +0.198  0.669   0.571 to 0.734 0.065
+r30   Instruction global route +0.635  +0.450  +0.152  0.636   0.584 to 1.171 0.052
+r30   Instruction extraction   +0.430  +0.448  +0.189  0.614   0.525 to 0.944 0.089
+r30   Data        global route -0.233  +0.583  +0.273  0.784   none           outside
+r30   Data        extraction   +0.148  +0.117  +0.223  0.638   0.621 to 0.686 0.017
+===== =========== ============ ======= ======= ======= ======= ============== ==========
 
-Both stacks lie inside their windows at global route and extracted, so the
-clock-tree stage keeps the window of 0.70 to 0.80 ns of 1.4 for every stack
-on its own estimate, and no stack needs a window of its own. The global-route
-estimate of the data stack's advance reads 0.082 ns above the extraction.
+The clock-tree stage kept the window of 0.70 to 0.80 ns of 1.4 for every stack
+on its own estimate. Both stacks of r29 and the instruction stack of r30 lie
+inside their windows at global route and extracted. The data stack of r30
+lies inside its extracted window by 0.017 ns, but had no window at global
+route: one path, from the host agent's ``phase_q`` through the host's request
+to the data select of ``A_DIN[10]``, read -0.233 ns there (+0.148 ns
+extracted), while the flow's own timer at the end of the global-route stage
+read +0.411 ns for the whole design. The global-route estimate of the data
+stack's advance stood 0.146 ns above the extraction in r30 and 0.082 ns in
+r29.
 
 Region densities
 ~~~~~~~~~~~~~~~~
@@ -2293,26 +2304,26 @@ and the placer fills the rest with the logic between them. Such a region
 starts at 85% or less, which leaves room for the bypass and read muxes and
 the repair buffers. In 1.4 and 2.0 these regions started at 77% to 84% and
 routed without a violation. ``make speed-region-density`` reads every region
-of a placed 1.5 database:
+of a placed 1.5 database (the global placement of r29 and of r30):
 
-=========================== ============ ========= ==========================
-Region                      Bound        1.5 (r29) Flops fixed by script
-=========================== ============ ========= ==========================
-Instruction channel         65%          66.6%     none
-Instruction strip, west     65%          58.9%     none
-Instruction strip, east     65%          58.9%     none
-Data channel                85%          82.3%     192 load and DMA registers
-Data strip, west            65%          60.3%     none
-Data strip, east            65%          55.5%     none
-Audio channel               85%          80.4%     64 capture registers
-Band, west                  65%          56.3%     none
-Slice column                85%          77.0%     1,024 slice registers
-Band, east                  65%          60.1%     none
-=========================== ============ ========= ==========================
+=========================== ====== ====== ====== ==========================
+Region                      Bound  r29    r30    Flops fixed by script
+=========================== ====== ====== ====== ==========================
+Instruction channel         65%    66.6%  67.9%  none
+Instruction strip, west     65%    58.9%  60.7%  none
+Instruction strip, east     65%    58.9%  56.3%  none
+Data channel                85%    82.3%  82.5%  192 load and DMA registers
+Data strip, west            65%    60.3%  58.3%  none
+Data strip, east            65%    55.5%  56.7%  none
+Audio channel               85%    80.4%  79.6%  64 capture registers
+Band, west                  65%    56.3%  55.9%  none
+Slice column                85%    77.0%  77.2%  1,024 slice registers
+Band, east                  65%    60.1%  59.9%  none
+=========================== ====== ====== ====== ==========================
 
-The instruction channel starts 1.6 points above its bound in 1.5, since it
-now also holds the fetch's 32-bit host read register. It routed without a
-violation in r29.
+The instruction channel starts 1.6 and 2.9 points above its bound in 1.5,
+since it now also holds the fetch's 32-bit host read register. Both layouts
+routed without a violation.
 
 Power goal
 ~~~~~~~~~~
