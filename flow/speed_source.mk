@@ -65,7 +65,8 @@ check-speed-crossing-125: $(SPEED_DESIGN)
 # The stream run of seed 8 fails the testbench's own phase coverage at exactly
 # 8.00 ns (signoff/pending), and the coverage and mutant checks need every run to
 # pass on the unmutated RTL. A planted fault is caught by that run whatever it
-# breaks, so the faults are judged on the other eleven runs too.
+# breaks, so the faults are judged on the other eleven runs too. The stand-in
+# itself leaves out the pending run, so the items that say so are no failure.
 SPEED_STANDIN_DESIGN := $(SPEED_BUILD)/design_standin.json
 SPEED_PENDING_RUNS := "+test=streams +seed=8"
 
@@ -73,4 +74,5 @@ SPEED_PENDING_RUNS := "+test=streams +seed=8"
 speed-standin: $(SPEED_DESIGN)
 	@python3 scripts/standin_design.py $(SPEED_DESIGN) $(SPEED_STANDIN_DESIGN) $(SPEED_PENDING_RUNS)
 	@signoff run signoff/$(TOP)_125.toml -j $(SIGNOFF_THREADS) --only coverage,mutants,faults -D description=$(SPEED_STANDIN_DESIGN) \
-		--out $(SPEED_BUILD)/standin
+		--out $(SPEED_BUILD)/standin || true
+	@$(TEST_PYTHON) scripts/standin_result.py $(SPEED_BUILD)/standin/report.json coverage mutants faults

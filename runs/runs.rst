@@ -68,6 +68,11 @@ r27   all six releases,          whole sign-off +0.126 to  0         +0.046 to a
                                                                                r26
 r28   1.4 layout of r22 timed at extraction     -0.310     -3.249    +0.059    as r22    as r22  534,551
       8.00 ns (9)                only
+r29   1.5 first layout and   whole sign-off +0.165     0         +0.046    45        0       545,303
+      sign-off, chain ends over
+      their bound
+r30   1.5 at 125 MHz, chains     whole sign-off +0.120     0         +0.042    430 (10)  0       540,900
+      ended beside their pins
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -104,7 +109,7 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r18-power-first.rst``, ``r20-power.rst``, ``r21-release.rst``,
 ``r22-power.rst``, ``r23-release.rst``, ``r24-derivative-floorplan.rst``,
 ``r25-derivative-global-route.rst``, ``r26-derivative.rst``,
-``r27-release.rst``, ``r28-speed-analysis.rst``.
+``r27-release.rst``, ``r28-speed-analysis.rst``, ``r29-speed-first.rst``, ``r30-speed.rst``.
 
 (8) Tracks over the adjusted capacity at global route, all edges with free
 tracks; detailed routing of r26 ended with no violation. In r24 and r25 the
@@ -114,3 +119,6 @@ route.
 (9) The rebuilt r22 layout read with the 1.5 constraints at the sign-off
 extraction, each corner in a session of its own (``make class-paths``). Hold
 is that of the fast corner.
+
+(10) Tracks over the adjusted capacity on 325 gcell edges, none short of
+tracks; detailed routing of r30 ended with no violation.
