@@ -68,7 +68,7 @@ r27   all six releases,          whole sign-off +0.126 to  0         +0.046 to a
                                                                                r26
 r28   1.4 layout of r22 timed at extraction     -0.310     -3.249    +0.059    as r22    as r22  534,551
       8.00 ns (9)                only
-r29   1.5 first layout and   whole sign-off +0.165     0         +0.046    45        0       545,303
+r29   1.5 first layout and       whole sign-off +0.165     0         +0.046    45        0       545,303
       sign-off, chain ends over
       their bound
 r30   1.5 at 125 MHz, chains     whole sign-off +0.120     0         +0.042    430 (10)  0       540,900
