@@ -7,7 +7,8 @@ TopMetal2 to the chip. Its outline is the one frozen in the area and outline
 section of the specification, and its ports are listed in the interface
 description. This note gives what you need to place it in the chip.
 Release 2.0 adds a second macro, ``dsp_core_2k``, with twice the instruction
-memory, described under `Release 2.0`_.
+memory, described under `Release 2.0`_. Release 1.5 is a faster grade of
+``dsp_core`` at 125 MHz in the same outline, described under `Release 1.5`_.
 
 Release 1.1
 -----------
@@ -230,6 +231,56 @@ sign-off configuration compares them with the rebuilt ones. The clock to
 output figures of the slow model stand up to 2.6 ps above flat timing, against
 the view check's 3 ps, which is on the safe side for setup at the chip and
 0.4 ps short of the check's limit for hold.
+
+Release 1.5
+-----------
+
+Release 1.5 is the 125 MHz grade of ``dsp_core``: the function of 1.4 closed
+with ``core_clk`` at 8.00 ns, in the outline and at the pins of 1.4. The
+macro keeps its name, so a chip holds 1.4 or 1.5, not both. Release 1.5 is
+not signed off: its sign-off stays open on one run of the locked testbench
+(the README gives the reason), and every other check passes. For the chip,
+1.5 differs from 1.4 as follows (run r30):
+
+=============================== ====================================================================
+Item                            Change from 1.4
+=============================== ====================================================================
+Core clock                      ``core_clk`` timed at 8.00 ns (125 MHz) at the slow corner, with the
+                                uncertainties, 5% on-chip variation and port budgets of 1.4; the
+                                fabric clock stays at 20 ns and scan shift at 25 MHz
+Timing models                   ``func`` and ``shift`` models at both corners in ``views/1.5``
+                                (1.4 had ``func`` only); 619 of 833 slow tables moved by 0.5 ps or
+                                more against 1.4 (``views/1.5/dsp_core_changes.txt``)
+Masks                           every mask is new
+Outline, pins                   outline, positions, layers and shapes of all 151 pins equal to 1.4
+                                (``make check-speed-pins``); the antenna figures of the pins changed
+Host reads                      a read of instruction or data memory takes one more core cycle, which
+                                the bus sees as zero to two more ``fabric_clk`` wait cycles
+Host and DMA writes             not granted a data bank in a cycle in which the program stores
+                                outside data memory with address bit 3 naming that bank
+Function, ``ID``                otherwise unchanged, 0x48420103, every program cycle count of 1.4
+Power on the workload window    23.99 mW at the typical corner, against 21.95 mW: SRAMs 12.82 mW,
+                                clock network 2.45 mW, registers 4.42 mW, logic 4.30 mW; the same
+                                energy a cycle as 1.4 would draw 23.86 mW at 125 MHz
+Leakage                         8.71 uW at the typical corner
+IR drop                         0.049% on ``VDD`` and 0.040% on ``VSS`` with the strap pairs every
+                                100 um of this page
+Clock insertion                 ``core_clk`` mean arrival 1.83 ns at the slow corner and 0.75 ns at
+                                the fast one
+Scan chains                     seven core chains of 494 flops and chain 7 of 138, each starting and
+                                ending within 161 um of its pins on the core chains
+=============================== ====================================================================
+
+You must time the chip's interface again at 8.00 ns with the 1.5 models of
+both modes, at both corners, before taking 1.5. A bus master that waits on
+``hreadyout`` needs no change for the longer host reads, but software that
+counts fabric cycles for a download or a read-back of memory must allow them.
+
+The 1.5 views are built by ``make speed-views`` from the 1.5 layout into
+``build/speed/views``, and ``make check-speed-views`` checks the SDC views
+and all four timing models against flat timing. The LEF abstract and the
+timing models are committed under ``views/1.5/``, with their pin table and
+the listing of pins and arcs against 1.4.
 
 Release 2.0
 -----------
