@@ -2,9 +2,71 @@ Release notes
 =============
 
 These notes hold the history of the Hogback-DSP core, newest release first.
-Releases 1.0 to 1.4 are the macro ``dsp_core``, and 2.0 is the derivative
+Releases 1.0 to 1.5 are the macro ``dsp_core``, and 2.0 is the derivative
 ``dsp_core_2k``. The figures name the runs that made them, and the run
 records are in ``runs/``.
+
+Release 1.5
+-----------
+
+**Release 1.5 is the 125 MHz grade of ``dsp_core``: the function of 1.4
+closed with ``core_clk`` at 8.00 ns in the outline and at the pins of 1.4. It
+is built and every check passes but one run of the locked testbench, so it
+is not signed off.** The figures come from run r30 (commit ``8353085``),
+whose layout the release-candidate commit ``58b1baa`` keeps; the release run
+of that commit is r31.
+
+The plan's analysis came first. ``make class-paths`` timed the routed 1.4
+layout of r22, rebuilt, at 8.00 ns with its sign-off extraction (r28): only
+the memory classes failed, 37 endpoints with a worst slack of -0.310 ns, and
+neither 512x64 stack had an advance window (sums -0.174 and -0.412 ns). The
+changes each answer a class of r28 and keep every program cycle count:
+
+========================================= ========== ================= =================
+Change                                    Review     Class, r28        Class, r30
+========================================= ========== ================= =================
+Host read through a register in each      SG-1       -0.059, -0.193 ns +0.448, +0.117 ns
+channel, a core cycle later
+Instruction bank enables from registers   SG-2       -0.115 ns         +0.430 ns
+Data bank store data and mask selected    SG-8       -0.102 ns         +0.148 ns
+off the address sum
+Load and DMA registers in front of the    R-2 of 2.0 -0.304, -0.310 ns +0.201, +0.246 ns
+bank pins, a 75 um data channel
+========================================= ========== ================= =================
+
+``speed/`` holds the RTL patches and a test patch with a copy of the crossing
+testbench at 8.00 ns, ``make speed-layout`` runs the 1.4 stage scripts on
+the 1.5 netlist in ``build/speed``, and ``signoff/dsp_core_125.toml`` holds
+the locked limits, the power goal of 25.0 mW, ten planted faults, the frozen
+ports, pins and outline of the routed 1.4 layout, and the 1.5 views.
+
+=================================== =====================
+Item                                1.5 (r30)
+=================================== =====================
+Setup, ``func``, slow, 8.00 ns      +0.120 ns
+Hold, ``func``, fast and slow       +0.042, +0.168 ns
+Setup, shift, slow                  +2.139 ns
+Power, workload window              23.985 mW (goal 25.0)
+Leakage, typical corner             8.71 uW
+Static IR drop, VDD and VSS         0.049%, 0.040%
+Register skew, port skew (slow)     0.324, 0.131 ns
+Clock slew at the registers, typ    104.4 ps
+Cells placed, cell area             37,354, 540,900 um2
+Advance extracted, instruction and  0.614 and 0.638 ns,
+data                                windows 0.525 to
+                                    0.944 and 0.621 to
+                                    0.686 ns
+Chains                              7 x 494 and 138
+DRC, LVS, antennas                  clean (862 rules)
+=================================== =====================
+
+The sign-off of r30 left four checks open on the rows of
+``signoff/pending``. The locked testbench's stream run of seed 8 fails its
+own phase coverage at exactly 8.00 ns, which the 1.4 RTL does too, so bench
+and gate-level simulation stay open on that run, and coverage and mutants
+need every run to pass. ``make speed-standin`` judges coverage, mutants and
+faults on the other eleven runs: lines 99.84%, branches 99.63%, mutants 26 of
+30 and 17 of 20, faults 10 of 10. The README lists what else is open.
 
 Release 2.0
 -----------
