@@ -806,7 +806,9 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
      - r28 (the 8.00 ns analysis of r22: -0.059 and -0.193 ns, sums -0.174 and
        -0.295 ns), the 1.5 window derivation, sign-off slack of
        ``dsp_core_125``, the locked bench's host reads, and the planted faults
-       of the 1.5 host read
+       of the 1.5 host read (closed: in r30 the host reads into the channel
+       registers keep +0.448 and +0.117 ns extracted, the bus runs pass, and
+       the three faults of the host read are caught)
    * - SG-2
      - In the 1.4 RTL the instruction bank enables depend on ``fetch_held``
        and on the bank bit of the next sequential bundle, which
@@ -832,6 +834,8 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        that a deferred host write only ever meets a running core.
      - r28, the 1.5 fetch patch with its assertions and planted faults, the
        locked bench, and the power figure of ``dsp_core_125`` against its goal
+       (closed: the enables keep +0.430 ns in r30, the workload reads 929
+       held bundles again, both faults are caught, and r30 draws 23.99 mW)
    * - SG-3
      - In r20, a layout of the 1.4 RTL, the worst setup path ran from
        ``u_core.operand_b_e_q[10]`` into a data bank's write data at +0.134
@@ -845,7 +849,10 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        mask pins at both corners. SG-8 gives the change that answers the
        store data and mask.
      - r28, the 1.5 window derivation, and hold at both corners in the
-       sign-off of ``dsp_core_125``
+       sign-off of ``dsp_core_125`` (closed on the extraction: the data
+       stack's inputs keep +0.148 ns in r30 and hold +0.042 ns at the fast
+       corner; at global route one host data path read -0.233 ns, which
+       stays open)
    * - SG-4
      - Every configuration includes the common settings, which set
        ``max_delay_ns = 8.70`` and point ``func`` at constraints with
@@ -862,7 +869,8 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        configurations equal those before the split, and its fault is caught),
        the lock check of every configuration, and the constraint checks of
        ``dsp_core_125`` and of every released configuration in the release
-       run
+       run (closed: the split check and the lock check of all seven
+       configurations pass, and the constraint checks of r30 pass)
    * - SG-5
      - 25.0 mW leaves 1.14 mW over the 23.86 mW of 1.4's energy a cycle at
        125 MHz, and SG-2 takes 0.33 mW of it while a larger advance cost 0.25
@@ -872,6 +880,7 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        about 0.5 mW for the repair at the shorter period. The goal stays at
        25.0 mW.
      - The power figure of ``dsp_core_125`` and its breakdown against 1.4
+       (closed: 23.99 mW in r30, with the breakdown in the r30 record)
    * - SG-6
      - The placement estimate ran 0.11 ns above the extraction on 1.4 and
        0.046 ns on 2.0, where a stack held inside its estimated window ended
@@ -882,14 +891,15 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        extraction of the routed layout, and detailed routing starts only with
        both 512x64 stacks inside their windows with margin at global route.
      - The 1.5 run records, with each stack's advance at global route and
-       extracted against its window
+       extracted against its window (open: both r30 stacks lie inside their
+       extracted windows, but the r30 data stack had none at global route)
    * - SG-7
      - The plan's +0.5 ns for the multiply array at 8.00 ns came from r08,
        before release 1.4 put AND gates on the array's inputs.
      - low
      - Every class is read on r22.
-     - r28 (multiply array +0.564 ns, accumulate loop +0.637 ns, scalar
-       operands +0.040 ns at 8.00 ns)
+     - r28 (closed: multiply array +0.564 ns, accumulate loop +0.637 ns,
+       scalar operands +0.040 ns at 8.00 ns)
    * - SG-8
      - The plan forms the store data, mask, address and enables of the data
        banks from registers in the data channel. The address and the
@@ -916,4 +926,7 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        moves to D.
      - The 1.5 store-select patch with its assertions and planted faults, the
        locked bench's program cycle counts against 1.4, and the data stack's
-       input classes on the 1.5 layout at global route and extracted
+       input classes on the 1.5 layout at global route and extracted (closed
+       but for one fault: the data pins keep +0.148 ns extracted in r30 and
+       no program cycle count changed, but a fault that drops the write-grant
+       term is not caught, since no run meets that case)
