@@ -156,6 +156,16 @@ overflow (211 tracks; detailed routing ended clean), utilization, leakage
 (+0.72 uW), IR drop, and power (+2.93 mW, 2.63 mW of it in the 1024x64 reads).
 The host read class lost 0.115 ns (on a data bank path, which the advance of
 the instruction stack does not touch) and the data bank's load hold 0.039 ns.
+
+Why the repair left the ``inv_1`` (added with release 1.5, read from the ECO
+settings of ``flow/settings.tcl`` and this record, not from a new run): the
+ECO rounds repair a path only below their setup margin of 0.05 ns, and a pin
+only over 85% of its slew or capacitance limit. The path met by 0.126 ns, the
+``inv_1``'s 115 fF lies under 85% of its 300 fF limit, and the electrical
+check found no slew over its limit, so no round had a reason to size it up.
+The DMA data registers stood in the east strip because the placer put them
+there; no stage placed them by the data flow, which 1.5 does by fixing them
+in front of their bank pins.
 Better: the data bank to load register setup (+0.721 ns against +0.396 ns),
 F1 hold, and the model figures.
 
