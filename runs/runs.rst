@@ -73,6 +73,8 @@ r29   1.5 first layout and       whole sign-off +0.165     0         +0.046    4
       their bound
 r30   1.5 at 125 MHz, chains     whole sign-off +0.120     0         +0.042    430 (10)  0       540,900
       ended beside their pins
+r31   release run of 58b1baa,    whole sign-off +0.126 to  0         +0.046 to as r23,   0 (3)   as r27
+      1.5 part not ended                        +0.391               +0.059    r26
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -109,7 +111,7 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r18-power-first.rst``, ``r20-power.rst``, ``r21-release.rst``,
 ``r22-power.rst``, ``r23-release.rst``, ``r24-derivative-floorplan.rst``,
 ``r25-derivative-global-route.rst``, ``r26-derivative.rst``,
-``r27-release.rst``, ``r28-speed-analysis.rst``, ``r29-speed-first.rst``, ``r30-speed.rst``.
+``r27-release.rst``, ``r28-speed-analysis.rst``, ``r29-speed-first.rst``, ``r30-speed.rst``, ``r31-release.rst``.
 
 (8) Tracks over the adjusted capacity at global route, all edges with free
 tracks; detailed routing of r26 ended with no violation. In r24 and r25 the
