@@ -22,9 +22,10 @@ configurations, each with every own check passing:
     SIGNOFF PASS dsp_core_power: 33 passed; not applicable: levels
     SIGNOFF PASS dsp_core_2k: 32 passed; not applicable: frozen, levels
 
-Each own check of 1.0 to 1.4 passed (floorplan, slices, scan flush, reset x,
-crossing, views, pins with their faults). The own checks of 2.0 were still
-running when this record was written, at 14:34.
+Each own check of 1.0 to 1.4 and 2.0 passed (floorplan, slices, scan flush,
+reset x, crossing, views, pins and spares, each with its faults caught). The
+1.5 part had reached its layout stages when this record was written, at
+14:38.
 
 Equal results
 -------------
