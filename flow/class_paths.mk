@@ -35,3 +35,26 @@ class-paths-fault:
 	@grep -v '^d-out host	' $(CLASS_OUT)/class_paths.tsv > $(CLASS_OUT)/fault/class_paths.tsv
 	@if $(TEST_PYTHON) scripts/class_table.py $(CLASS_OUT)/fault/class_paths.tsv > $(CLASS_OUT)/fault/table.txt 2>&1; then \
 		echo "class paths fault: not caught"; exit 1; else echo "class paths fault: caught ($$(tail -1 $(CLASS_OUT)/fault/table.txt))"; fi
+
+# Wire capacitance at global route against the extraction, in a stage's session and in one corner's
+# The estimates are read at the slow corner from WIRE_DB and compared with the slow
+# extraction of WIRE_EXTRACTED, the first routed database after it.
+WIRE_LAYOUT ?= $(SPEED_LAYOUT)
+WIRE_DB ?= global_route
+WIRE_EXTRACTED ?= eco
+WIRE_OUT ?= build/wire_estimates/$(subst /,_,$(patsubst build/%,%,$(WIRE_LAYOUT)))_$(WIRE_DB)
+WIRE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	RESULTS_DIR=$(WIRE_LAYOUT) WIRE_DB=$(WIRE_DB) FLOW_SDC=$(SPEED_SDC) PNR_THREADS=$(CLASS_THREADS) POWER_RELEASE=1 SPEED_RELEASE=1
+
+.PHONY: wire-estimates
+wire-estimates: PNR_THREADS := $(CLASS_THREADS)
+wire-estimates:
+	@mkdir -p $(WIRE_OUT)
+	@for session in stage corner; do \
+		echo "wire estimates: $(WIRE_LAYOUT)/$(WIRE_DB) in the $$session session, log in $(WIRE_OUT)/$$session.log"; \
+		$(WIRE_ENV) WIRE_SESSION=$$session WIRE_DUMP=$(WIRE_OUT)/$$session.txt $(PNR_CMD) scripts/wire_estimates.tcl > $(WIRE_OUT)/$$session.log 2>&1 || \
+			{ tail -20 $(WIRE_OUT)/$$session.log; exit 1; }; \
+		test -s $(WIRE_OUT)/$$session.txt || { echo "wire estimates: FAIL, no nets from the $$session session"; exit 1; }; \
+	done
+	@$(TEST_PYTHON) scripts/wire_estimates.py $(WIRE_LAYOUT)/extraction_$(WIRE_EXTRACTED)/parasitics/slow_1p08V_125C.spef \
+		stage=$(WIRE_OUT)/stage.txt corner=$(WIRE_OUT)/corner.txt | tee $(WIRE_OUT)/wire_estimates.txt
