@@ -392,6 +392,7 @@ check-slices-final: $(LAYOUT_DIR)/eco_third.odb
 ci-speed:
 	$(call ci_step,speed,$(MAKE) --no-print-directory speed-source && $(MAKE) --no-print-directory check-speed-crossing && \
 		$(MAKE) --no-print-directory check-speed-crossing-125 && \
+		$(MAKE) --no-print-directory check-speed-store-grant check-speed-store-grant-fault && \
 		signoff run $(SPEED_CONFIG) -j $(SIGNOFF_THREADS) --only $(SPEED_SIGNOFF_CHECKS) --out $(CI_DIR)/speed_signoff)
 
 # The floorplan and scan rules of 1.5, chain ends among them, judged on the placed layout

@@ -926,7 +926,11 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        moves to D.
      - The 1.5 store-select patch with its assertions and planted faults, the
        locked bench's program cycle counts against 1.4, and the data stack's
-       input classes on the 1.5 layout at global route and extracted (closed
-       but for one fault: the data pins keep +0.148 ns extracted in r30 and
-       no program cycle count changed, but a fault that drops the write-grant
-       term is not caught, since no run meets that case)
+       input classes on the 1.5 layout at global route and extracted, and
+       the write-grant testbench of the data channel (``make
+       check-speed-store-grant``) with its fault (closed: the data pins keep
+       +0.148 ns extracted in r30 and no program cycle count changed; no run
+       of the locked testbench meets a write-grant case, so a fault that drops
+       the term is caught only by the write-grant testbench, which met 1,431
+       host and 2,516 DMA cases in its run of seed 1 and failed on the fault
+       with 4,606 read mismatches)

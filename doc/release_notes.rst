@@ -668,25 +668,29 @@ the floorplan, scan and slice checks, the lock, design and bench checks of
 the 1.1 configuration on the patched copy, the lock check of the 1.2
 configuration, the 1.3 crossing testbench with the lock, design and bench
 checks of the 1.3 configuration on its patched copy, the 1.4 crossing
-testbench with the lock, design and bench checks of its configuration, and,
-for release 2.0, the design now being worked on, its crossing testbench, the
-lock, design, bench and mutants checks of its configuration, its layout
-through detailed placement with the floorplan check and its planted faults
-(the chain ends among them), the equivalence check of its placed netlist and
-the early sign-off on its placed DEF. To keep CI near 20 minutes with the
-2.0 steps, the 1.4 placement with its floorplan check, the 1.4 equivalence
-check and the mutants of 1.1 and 1.3 moved out of CI: those releases are
-released, and the release run builds the whole 1.4 layout and runs those
-checks, and every configuration's mutants, on it. With them, CI at commit
-``bc39ec6`` passed 19 of 19 steps in 1,895 s beside a release run; without
-them, the run at commit ``59c25e5`` (the build files of ``f27fae9``, the 2.0
-release, with the CI lists changed) passed 19 of 19 steps in 1,217 s with an
-empty ``HOME``, beside the release run r27, the 2.0 step taking 494 s.
-Coverage and the planted faults of 1.1, 1.3 and 2.0 are left to ``make
-eco-signoff``, ``make metal-signoff`` and ``make derivative-signoff``. The design and bench checks of 1.2 are left out
-because they would repeat those of 1.1 on the same design description, and
-the spare and metal-only stages need the routed layouts, which CI does not
-build.
+testbench with the lock, design and bench checks of its configuration, the
+2.0 crossing testbench with the lock, design and bench checks of its
+configuration, and, for release 1.5, the design now being worked on, both
+crossing testbenches on the 1.5 RTL, the write-grant testbench of the data
+channel with its fault, the lock, design, bench and mutants checks of its
+configuration, its layout through detailed placement with the floorplan
+check and its planted faults (the chain ends among them), the equivalence
+check of its placed netlist and the early sign-off on its placed DEF.
+
+The bench step of 1.5 stays open on the stream run of seed 8, which is
+pending (section "Release 1.5"), and sign-off ends such a step without a
+failure, so CI passes with it. To keep CI near 20 minutes with the 1.5 steps,
+the 2.0 mutants, placement, equivalence and early sign-off moved out of CI
+when 1.5 moved in, as the 1.4 placement and equivalence check and the mutants
+of 1.1 and 1.3 had done for 2.0: those releases are released, and the release
+run builds their whole layouts and runs those checks, and every
+configuration's mutants, on them. CI at ``8353085`` passed 20 of 20 steps in
+1,267 s with an empty ``HOME``. Coverage and the planted faults of 1.1, 1.3,
+2.0 and 1.5 are left to ``make eco-signoff``, ``make metal-signoff``, ``make
+derivative-signoff`` and ``make speed-signoff``. The design and bench checks
+of 1.2 are left out because they would repeat those of 1.1 on the same design
+description, and the spare and metal-only stages need the routed layouts,
+which CI does not build.
 
 Make targets
 ------------

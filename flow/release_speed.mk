@@ -115,7 +115,8 @@ check-speed-frame:
 # Whole sign-off of release 1.5
 # The frame check reads the routed 1.4 layout, so this part runs after the 1.4 sign-off.
 SPEED_WHOLE_DIR ?= build/signoff/$(TOP)_125
-SPEED_CHECKS ?= check-speed-frame check-speed-crossing check-speed-crossing-125 check-speed-floorplan check-speed-floorplan-fault \
+SPEED_CHECKS ?= check-speed-frame check-speed-crossing check-speed-crossing-125 check-speed-store-grant check-speed-store-grant-fault \
+	check-speed-floorplan check-speed-floorplan-fault \
 	check-speed-slices check-speed-scan check-speed-x check-speed-views check-speed-pins check-speed-spares check-speed-spares-fault \
 	speed-standin
 

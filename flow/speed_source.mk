@@ -12,7 +12,7 @@ SPEED_PERIOD := 8.00
 SPEED_SDC := constraints/125mhz/$(TOP)_func.sdc
 SPEED_SDC_FILES := $(wildcard constraints/125mhz/*.sdc)
 
-.PHONY: speed-source speed-synth check-speed-crossing check-speed-crossing-125
+.PHONY: speed-source speed-synth check-speed-crossing check-speed-crossing-125 check-speed-store-grant check-speed-store-grant-fault
 
 speed-source: $(SPEED_DESIGN)
 
@@ -60,6 +60,43 @@ check-speed-crossing: $(SPEED_DESIGN)
 
 check-speed-crossing-125: $(SPEED_DESIGN)
 	$(call eco_simulation,crossing,$(SPEED_CROSSING_DIR)/crossing_125.log,$(SIM_CMD) --top crossing_125_tb $(SPEED_RTL_FILES) $(SPEED_SOURCE)/tb/crossing_125_tb.sv)
+
+# Write-grant testbench of the data channel, on the patched copy and on a copy without the write-grant term
+# The fault run passes only if the testbench runs to its verdict and fails, by its
+# own checks or by an assertion of the RTL, which ends the run with exit status 1.
+SPEED_STORE_GRANT_DIR ?= $(SPEED_BUILD)/store_grant
+SPEED_STORE_GRANT_FAULT ?= tests/faults/speed_write_grant_dropped.patch
+SPEED_STORE_GRANT_FAULT_DIR = $(SPEED_STORE_GRANT_DIR)/fault
+SPEED_STORE_GRANT_FAULT_FILES = $(patsubst $(SPEED_SOURCE)/rtl/%,$(SPEED_STORE_GRANT_FAULT_DIR)/rtl/%,$(SPEED_RTL_FILES))
+
+check-speed-store-grant: $(SPEED_DESIGN)
+	$(call eco_simulation,store grant,$(SPEED_STORE_GRANT_DIR)/store_grant.log,$(SIM_CMD) --top store_grant_tb $(SPEED_RTL_FILES) $(SPEED_SOURCE)/tb/store_grant_tb.sv)
+
+check-speed-store-grant-fault: $(SPEED_DESIGN)
+	@rm -rf $(SPEED_STORE_GRANT_FAULT_DIR)
+	@mkdir -p $(SPEED_STORE_GRANT_FAULT_DIR)
+	@cp -r $(SPEED_SOURCE)/rtl $(SPEED_STORE_GRANT_FAULT_DIR)/
+
+	@# Apply the fault, which adds speed/95-fault.patch, and then that patch
+	@echo "store grant fault: $(SPEED_STORE_GRANT_FAULT) on a copy in $(SPEED_STORE_GRANT_FAULT_DIR)"
+	@patch -s -p1 -d $(SPEED_STORE_GRANT_FAULT_DIR) < $(SPEED_STORE_GRANT_FAULT) && \
+		patch -s -p1 -d $(SPEED_STORE_GRANT_FAULT_DIR) < $(SPEED_STORE_GRANT_FAULT_DIR)/speed/95-fault.patch || \
+		{ echo "store grant fault: FAIL, $(SPEED_STORE_GRANT_FAULT) does not apply to the 1.5 RTL"; exit 1; }
+
+	@# Run the testbench on the copy and require it to end with a failure
+	@log=$(SPEED_STORE_GRANT_FAULT_DIR)/store_grant.log; \
+	echo "store grant fault: log in $$log"; \
+	( $(SIM_CMD) --top store_grant_tb $(SPEED_STORE_GRANT_FAULT_FILES) $(SPEED_SOURCE)/tb/store_grant_tb.sv ) > $$log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep "^store grant:" $$log | tail -n 1); \
+	case "$$verdict" in \
+		"store grant: PASS" | "store grant: FAIL "*) ;; \
+		*) tail -20 $$log; echo "store grant fault: FAIL, the testbench did not reach its verdict, exit status $$status"; exit 1 ;; \
+	esac; \
+	echo "$$verdict (exit status $$status)"; \
+	test $$status -eq 0 && test "$$verdict" = "store grant: PASS" && \
+		{ echo "store grant fault: FAIL, the testbench passed without the write-grant term"; exit 1; }; \
+	echo "store grant fault: the testbench failed on the dropped write-grant term, as it must"
 
 # Coverage, mutants and faults on the bench runs that pass, standing in while a run is pending
 # The stream run of seed 8 fails the testbench's own phase coverage at exactly
