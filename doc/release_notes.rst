@@ -753,5 +753,29 @@ Target                               What it does
 ``make derivative-sram-slack``       SRAM read-path slack by class on 1.4 and 2.0
 ``make derivative-power-analysis``   the 2.0 power breakdown against 1.4
 ``make derivative-signoff``          the 2.0 sign-off and the own checks on its layout
-``make signoff``                     rebuilds everything and runs all six sign-offs
+``make speed-source``                applies the 1.5 patches of ``speed/`` after the 1.1,
+                                     1.3 and 1.4 series, with ``core_clk`` at 8.00 ns
+``make speed-synth``                 synthesis of the 1.5 RTL
+``make check-speed-crossing``        the locked crossing testbench on the 1.5 RTL
+``make check-speed-crossing-125``    its copy with the core at 8.00 ns
+``make check-speed-store-grant``     the write-grant testbench of the data channel, and
+                                     with ``-fault`` the run that must fail
+``make speed-place``                 the 1.5 layout through detailed placement
+``make speed-layout``                the whole 1.5 layout, the 1.4 stage scripts on its
+                                     netlist in the 1.4 frame
+``make check-speed-floorplan``       floorplan and chain-end check, and its faults
+``make check-speed-equivalence``     equivalence of the placed 1.5 netlist
+``make speed-views``                 the 1.5 views, both modes at both corners
+``make speed-view-record``           copies them to ``views/1.5/``
+``make class-paths``                 slack by path class of a layout at 8.00 ns, each
+                                     corner in a session of its own
+``make check-stack-windows``         each 512x64 stack's advance window on a class table,
+                                     and with ``-fault`` a table that must fail
+``make wire-estimates``              wire capacitance at global route in a stage's session
+                                     and in one corner's, against the extraction
+``make speed-standin``               coverage, mutants and faults of 1.5 on the bench runs
+                                     that pass
+``make speed-signoff``               the 1.5 sign-off, the own checks and the stand-in
+``make speed-analysis-1.5``          the 1.5 power breakdown and access counts
+``make signoff``                     rebuilds everything and runs all seven sign-offs
 ==================================== ==================================================

@@ -58,3 +58,19 @@ wire-estimates:
 	done
 	@$(TEST_PYTHON) scripts/wire_estimates.py $(WIRE_LAYOUT)/extraction_$(WIRE_EXTRACTED)/parasitics/slow_1p08V_125C.spef \
 		stage=$(WIRE_OUT)/stage.txt corner=$(WIRE_OUT)/corner.txt | tee $(WIRE_OUT)/wire_estimates.txt
+
+# Advance window of each 512x64 stack on a class table, global route or extracted
+# For 1.5: CLASS_LAYOUT=build/speed/layout with CLASS_DB=global_route and
+# CLASS_PARASITICS=global_route, or with CLASS_DB=eco_third on its extraction.
+.PHONY: check-stack-windows check-stack-windows-fault
+check-stack-windows: class-paths
+	@$(TEST_PYTHON) scripts/stack_windows.py $(CLASS_OUT)/class_paths.tsv > $(CLASS_OUT)/stack_windows.txt; \
+		status=$$?; cat $(CLASS_OUT)/stack_windows.txt; test $$status -eq 0
+
+# The window check must refuse a table whose data stack loses 1 ns on its way in
+check-stack-windows-fault:
+	@mkdir -p $(CLASS_OUT)/fault
+	@awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "d-in all" && $$2 == "setup" && $$3 ~ /^slow/ { $$4 = sprintf("%.3f", $$4 - 1.0) } { print }' \
+		$(CLASS_OUT)/class_paths.tsv > $(CLASS_OUT)/fault/class_paths.tsv
+	@if $(TEST_PYTHON) scripts/stack_windows.py $(CLASS_OUT)/fault/class_paths.tsv > $(CLASS_OUT)/fault/windows.txt 2>&1; then \
+		echo "stack windows fault: not caught"; exit 1; else echo "stack windows fault: caught ($$(tail -1 $(CLASS_OUT)/fault/windows.txt))"; fi
