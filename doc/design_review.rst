@@ -893,12 +893,13 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
      - The 1.5 run records, with each stack's advance at global route and
        extracted against its window (open: both r30 stacks lie inside their
        extracted windows, but the r30 data stack had none at global route;
-       ``make wire-estimates`` shows that a layout stage, with both scenes
-       loaded, reads the largest nets at 73% of their extracted wire
-       capacitance and the one-corner class table at 89%, so the stage's own
-       stop before detailed routing cannot hold this rule, and a check of the
-       windows on one-corner sessions between global and detailed routing is
-       still to be built)
+       ``make wire-estimates`` shows that a layout stage, whose corner wire
+       values price Metal5 at half the other layers, reads the largest nets
+       at 73% of their extracted wire capacitance and the one-corner class
+       table at 89%, so the stage's own stop before detailed routing cannot
+       hold this rule; ``make check-stack-windows`` judges the windows on a
+       class table, fails on the r30 global route and passes extracted, and
+       no stage runs it yet)
    * - SG-7
      - The plan's +0.5 ns for the multiply array at 8.00 ns came from r08,
        before release 1.4 put AND gates on the array's inputs.

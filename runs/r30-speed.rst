@@ -115,25 +115,40 @@ stage and detailed routing followed in the same make run. The path ends at
 +0.148 ns extracted. This is listed as open.
 
 The two readings differ in their wires, not in their paths. A layout stage
-loads the slow and the fast scene in one session, and the class table one
-corner alone. ``make wire-estimates`` reads the slow corner's wire
-capacitance of every net of ``global_route.odb`` in both kinds of session and
-compares it with the slow extraction of the first routed database
-(``extraction_eco``), over the 26,934 nets above 2 fF in both::
+loads the slow and the fast scene and sets each scene's wire values by layer
+(``set_layer_rc -corner``, ``flow/corner_wires.tcl``), and the class table
+loads one corner with the same values set for the session.
+``make wire-estimates`` reads the slow corner's wire capacitance of every net
+of ``global_route.odb`` in both kinds of session and compares it with the slow
+extraction of the first routed database (``extraction_eco``), over the 26,934
+nets above 2 fF in both::
 
     session     sum ratio   median     10%     90%   largest 2000
     stage           0.892    1.174   0.687   1.859          0.726
     corner          0.940    1.023   0.738   1.314          0.886
 
-With both scenes loaded, the estimate takes the 2,000 largest nets at 73% of
-their extracted capacitance, and the one-corner session at 89%. The last
-inverter but one of the -0.233 ns path, for example, drives 83 fF of wire in the
-class table, 57 fF in the stage's session and 72 fF extracted, and the path
-reads +0.583 ns in the stage's session. The flow's timer at global route is
-therefore optimistic on long nets, and the class table, which the windows are
-judged on, is the nearer reading. The stages' repairs and the stop before
-detailed routing read the same optimistic wires. This analysis was run on the
-r30 database after the release candidate was made, and no stage was changed.
+The stage's session takes the 2,000 largest nets at 73% of their extracted
+capacitance, and the one-corner session at 89%. The inverter but one of the
+-0.233 ns path, for example, drives 83 fF of wire in the class table, 57 fF
+in the stage's session and 72 fF extracted, and the path reads +0.583 ns in
+the stage's session. Sessions made by hand on the same database (not
+committed) place the cause: with both scenes and no corner values the net
+reads 76 fF at nominal values, as in one corner's session; any corner value
+set by ``set_layer_rc -corner`` makes the estimate price each layer by its own
+value, 52 fF at nominal values, and the platform gives Metal5 0.086 fF/um,
+about half of Metal2 to Metal4. With Metal5 priced as Metal4 in the corner
+values, the net reads 69 fF at the slow corner, the 2,000 largest nets 0.870
+of their extracted capacitance, and the stage's worst setup slack at global
+route -0.793 ns instead of +0.411 ns, though short nets then read high (median
+1.248).
+
+The flow's timer at global route is therefore optimistic on long nets, and
+the class table, which the windows are judged on, is the nearer reading. The
+stages' repairs and the stop before detailed routing read the same optimistic
+wires. ``make check-stack-windows`` derives the windows from a class table: on
+the r30 database it fails at global route (no data window) and passes
+extracted. Both analyses were run on the r30 database after the release
+candidate was made, and no stage was changed.
 
 Against 1.4
 -----------
