@@ -12,6 +12,8 @@ CLASS_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/
 
 .PHONY: class-paths class-paths-fault
 
+# An extraction older than its database is refused, since a layout run that ends
+# with the last ECO round leaves the extraction of the earlier layout in place.
 class-paths: PNR_THREADS := $(CLASS_THREADS)
 class-paths:
 	@mkdir -p $(CLASS_OUT)
@@ -19,9 +21,12 @@ class-paths:
 	@for entry in $(CLASS_CORNERS); do \
 		corner=$${entry%%:*}; rest=$${entry#*:}; cells=$${rest%%:*}; sram=$${rest#*:}; \
 		table=$(CLASS_OUT)/class_paths_$$corner.tsv; \
+		spef=$(CLASS_LAYOUT)/extraction_$(CLASS_DB)/parasitics/$$corner.spef; \
+		if [ $(CLASS_PARASITICS) = spef ] && [ ! $$spef -nt $(CLASS_LAYOUT)/$(CLASS_DB).odb ]; then \
+			echo "class paths: FAIL, $$spef is missing or older than $(CLASS_LAYOUT)/$(CLASS_DB).odb"; exit 1; fi; \
 		echo "class paths: $(CLASS_LAYOUT)/$(CLASS_DB) at $$corner, log in $${table%.tsv}.log"; \
 		$(CLASS_ENV) CLASS_CORNER=$$corner CLASS_CELL_CORNER=$$cells CLASS_SRAM_CORNER=$$sram \
-			CLASS_SPEF=$(CLASS_LAYOUT)/extraction_$(CLASS_DB)/parasitics/$$corner.spef CLASS_TABLE=$$table \
+			CLASS_SPEF=$$spef CLASS_TABLE=$$table \
 			$(PNR_CMD) scripts/class_paths.tcl > $${table%.tsv}.log 2>&1 || \
 			{ grep "^class paths: FAIL" $${table%.tsv}.log || tail -20 $${table%.tsv}.log; exit 1; }; \
 		test -s $$table || { echo "class paths: FAIL, $$table is empty"; exit 1; }; \
