@@ -79,3 +79,15 @@ check-stack-windows-fault:
 		$(CLASS_OUT)/class_paths.tsv > $(CLASS_OUT)/fault/class_paths.tsv
 	@if $(TEST_PYTHON) scripts/stack_windows.py $(CLASS_OUT)/fault/class_paths.tsv > $(CLASS_OUT)/fault/windows.txt 2>&1; then \
 		echo "stack windows fault: not caught"; exit 1; else echo "stack windows fault: caught ($$(tail -1 $(CLASS_OUT)/fault/windows.txt))"; fi
+
+# Capacitance of each routing layer fitted to a routed layout and its slow extraction
+# The values are nominal, the extracted ones divided by the slow corner's scale in the
+# settings; the 1.5 layer values in the settings come from the r30 layout's eco round.
+WIRE_FIT_LAYOUT ?= $(WIRE_LAYOUT)
+WIRE_FIT_DB ?= eco
+WIRE_FIT_SCALE ?= 1.10
+
+.PHONY: wire-fit
+wire-fit:
+	@$(TEST_PYTHON) scripts/wire_fit.py $(WIRE_FIT_LAYOUT)/$(WIRE_FIT_DB).def \
+		$(WIRE_FIT_LAYOUT)/extraction_$(WIRE_FIT_DB)/parasitics/slow_1p08V_125C.spef $(WIRE_FIT_SCALE)

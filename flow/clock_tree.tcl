@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_db $results/detail_place.odb
 source [file join [file dirname [info script]] timing.tcl]
+set ::platform_wire_values 1
 source [file join [file dirname [info script]] corner_wires.tcl]
 
 set block [ord::get_db_block]

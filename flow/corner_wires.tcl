@@ -6,6 +6,19 @@
 set values [open $platform_dir/setRC.tcl]
 set lines [split [read $values] \n]
 close $values
+
+# Take the layer values of the settings, except in the clock-tree stage
+# With the 1.5 values the tree stage read the registers' clock 0.34 ns later, and the
+# data stack's advance at global route fell 0.058 ns under its window (r33).
+if {$layer_capacitance ne {} && ![info exists ::platform_wire_values]} {
+    set lines [lmap line $lines {
+        if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance} $line -> layer resistance]
+            && [dict exists $layer_capacitance $layer]} {
+            set line "set_layer_rc -layer $layer -resistance $resistance -capacitance [dict get $layer_capacitance $layer]"
+        }
+        set line
+    }]
+}
 foreach {scene scale} $corner_capacitance {
     foreach line $lines {
         if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {

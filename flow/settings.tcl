@@ -128,6 +128,13 @@ foreach master $sram_masters {
     lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
 set corner_capacitance {slow 1.10 fast 0.87}
+# Nominal capacitance of each routing layer for 1.5, in pF/um, from make wire-fit on the routed r30 layout
+# The platform gives Metal5 half of what sign-off extracts and Metal3 a fifth less, so the
+# stages read long nets low: global route read +0.411 ns where the class table read -0.233 ns.
+set layer_capacitance {}
+if {[info exists ::env(SPEED_RELEASE)] && $::env(SPEED_RELEASE) eq "1"} {
+    set layer_capacitance {Metal2 1.801E-04 Metal3 2.279E-04 Metal4 1.853E-04 Metal5 1.709E-04}
+}
 
 # Clock tree
 set clock_cluster_size 8
@@ -145,6 +152,11 @@ if {$derivative_layout} {
 }
 # Advance of the data stack alone, where it differs from the others
 set data_clock_advance {}
+# With the 1.5 wire values below, the data stack's extracted advance ran 0.14 ns under the tree's
+# estimate and the hold end of its window bound it, so its tree window is 0.10 ns higher (r33).
+if {[info exists ::env(SPEED_RELEASE)] && $::env(SPEED_RELEASE) eq "1"} {
+    set data_clock_advance {0.80 0.90}
+}
 set macro_stack_reach 100.0
 set macro_clock_grid 10.0
 set macro_clock_spacing 800.0
