@@ -2265,8 +2265,9 @@ estimated wires) and on the sign-off extraction of the routed layout, at the
 slow corner. The lower end is the larger of the setup end and the hold end,
 which takes the fast-corner hold at the bank inputs with 0.10 ns of margin,
 one to one against the slow-corner advance. That overstates the bound, since
-the fast-corner advance moves about a third as far. Run r30 is the released
-layout.
+the fast-corner advance moves about a third as far. ``make
+check-stack-windows`` derives them from a class table. Run r34 is the
+released layout.
 
 ===== =========== ============ ======= ======= ======= ======= ============== ==========
 Run   Stack       Parasitics   Worst   Worst   Hold,   Advance Window         Advance
@@ -2280,6 +2281,10 @@ r30   Instruction global route +0.635  +0.450  +0.152  0.636   0.584 to 1.171 0.
 r30   Instruction extraction   +0.430  +0.448  +0.189  0.614   0.525 to 0.944 0.089
 r30   Data        global route -0.233  +0.583  +0.273  0.784   none           outside
 r30   Data        extraction   +0.148  +0.117  +0.223  0.638   0.621 to 0.686 0.017
+r34   Instruction global route +1.439  +0.392  +0.124  0.656   0.632 to 1.995 0.024
+r34   Instruction extraction   +1.626  +0.375  +0.157  0.578   0.521 to 2.104 0.057
+r34   Data        global route +1.131  +0.705  +0.109  0.845   0.836 to 1.876 0.009
+r34   Data        extraction   +1.318  +0.333  +0.102  0.745   0.743 to 1.963 0.002
 ===== =========== ============ ======= ======= ======= ======= ============== ==========
 
 The clock-tree stage kept the window of 0.70 to 0.80 ns of 1.4 for every stack
@@ -2292,6 +2297,15 @@ extracted), while the flow's own timer at the end of the global-route stage
 read +0.411 ns for the whole design. The global-route estimate of the data
 stack's advance stood 0.146 ns above the extraction in r30 and 0.082 ns in
 r29.
+
+The stages of r29 and r30 priced each routing layer by the platform's values,
+which give Metal5 half the capacitance that sign-off extracts, so they read
+long nets low (the r30 and r33 records). From r34 on, every 1.5 stage after
+the clock tree prices the layers by values fitted to the r30 extraction, and
+the data stack's tree window is 0.80 to 0.90 ns. Both stacks of r34 lie
+inside their windows at global route and extracted, each stack's sum of worst
+in and worst out grew to +1.831 and +1.836 ns at global route, and the hold at
+the data pins at the fast corner binds the data window's lower end.
 
 Region densities
 ~~~~~~~~~~~~~~~~

@@ -20,19 +20,19 @@ dsp_core_125,bench_cycles,145209
 dsp_core_125,bench_program_end_ns,824970
 dsp_core_125,bench_program_start_ns,629110
 dsp_core_125,bench_simd_ops_per_cycle,1
-dsp_core_125,cell_area_um2,540900
+dsp_core_125,cell_area_um2,550124
 dsp_core_125,core_area_um2,1.64915e+06
 dsp_core_125,die_area_um2,1.68913e+06
 dsp_core_125,excepted_endpoints,1306
 dsp_core_125,exceptions,10
-dsp_core_125,hold_slack_ns,0.042181
+dsp_core_125,hold_slack_ns,0.036836
 dsp_core_125,max_delays_ns,8
 dsp_core_125,period_ns,8
-dsp_core_125,power_mw,23.9851
-dsp_core_125,setup_slack_ns,0.120091
+dsp_core_125,power_mw,24.087
+dsp_core_125,setup_slack_ns,0.342409
 dsp_core_125,synth_cells,28712
 dsp_core_125,timed_endpoints,16987
-dsp_core_125,wire_length_um,2.94501e+06
+dsp_core_125,wire_length_um,2.96922e+06
 dsp_core_2k,bench_cycles,129566
 dsp_core_2k,bench_program_end_ns,808630
 dsp_core_2k,bench_program_start_ns,595690
