@@ -75,6 +75,13 @@ r30   1.5 at 125 MHz, chains     whole sign-off +0.120     0         +0.042    4
       ended beside their pins
 r31   release run of 58b1baa,    whole sign-off +0.126 to  0         +0.046 to as r23,   0 (3)   as r27
       1.5 part not ended                        +0.391               +0.059    r26
+r32   release run of ec8e27c,    stopped in 1.1 n/a        n/a       n/a       n/a       n/a     n/a
+      stopped for the r33
+      settings
+r33   1.5 trials of fitted wire  extraction     +0.189 and see record see       see       0       n/a
+      values (11)                               +0.413                         record
+r34   1.5 with the r33 values,   whole sign-off +0.342     0         +0.037    390 (12)  0       550,124
+      data window 0.80 to 0.90
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -111,7 +118,8 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r18-power-first.rst``, ``r20-power.rst``, ``r21-release.rst``,
 ``r22-power.rst``, ``r23-release.rst``, ``r24-derivative-floorplan.rst``,
 ``r25-derivative-global-route.rst``, ``r26-derivative.rst``,
-``r27-release.rst``, ``r28-speed-analysis.rst``, ``r29-speed-first.rst``, ``r30-speed.rst``, ``r31-release.rst``.
+``r27-release.rst``, ``r28-speed-analysis.rst``, ``r29-speed-first.rst``, ``r30-speed.rst``, ``r31-release.rst``,
+``r33-speed-wires.rst``, ``r34-speed.rst``.
 
 (8) Tracks over the adjusted capacity at global route, all edges with free
 tracks; detailed routing of r26 ended with no violation. In r24 and r25 the
@@ -124,3 +132,10 @@ is that of the fast corner.
 
 (10) Tracks over the adjusted capacity on 325 gcell edges, none short of
 tracks; detailed routing of r30 ended with no violation.
+
+(11) Trials b and c, each read by the class table on the extraction of its
+last ECO round, with no sign-off run; trial a was read at global route only.
+Trials b and c routed with no violation.
+
+(12) Tracks over the adjusted capacity on 323 gcell edges, none short of
+tracks; detailed routing of r34 ended with no violation.
