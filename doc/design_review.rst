@@ -807,8 +807,9 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        -0.295 ns), the 1.5 window derivation, sign-off slack of
        ``dsp_core_125``, the locked bench's host reads, and the planted faults
        of the 1.5 host read (closed: in r30 the host reads into the channel
-       registers keep +0.448 and +0.117 ns extracted, the bus runs pass, and
-       the three faults of the host read are caught)
+       registers keep +0.448 and +0.117 ns extracted and in r34 +0.375 and
+       +0.333 ns, the bus runs pass, and the three faults of the host read
+       are caught)
    * - SG-2
      - In the 1.4 RTL the instruction bank enables depend on ``fetch_held``
        and on the bank bit of the next sequential bundle, which
@@ -834,8 +835,9 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        that a deferred host write only ever meets a running core.
      - r28, the 1.5 fetch patch with its assertions and planted faults, the
        locked bench, and the power figure of ``dsp_core_125`` against its goal
-       (closed: the enables keep +0.430 ns in r30, the workload reads 929
-       held bundles again, both faults are caught, and r30 draws 23.99 mW)
+       (closed: the enables keep +0.430 ns in r30 and +1.627 ns in r34, the
+       workload reads 929 held bundles again, both faults are caught, and r34
+       draws 24.09 mW)
    * - SG-3
      - In r20, a layout of the 1.4 RTL, the worst setup path ran from
        ``u_core.operand_b_e_q[10]`` into a data bank's write data at +0.134
@@ -849,10 +851,10 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        mask pins at both corners. SG-8 gives the change that answers the
        store data and mask.
      - r28, the 1.5 window derivation, and hold at both corners in the
-       sign-off of ``dsp_core_125`` (closed on the extraction: the data
-       stack's inputs keep +0.148 ns in r30 and hold +0.042 ns at the fast
-       corner; at global route one host data path read -0.233 ns, which
-       stays open)
+       sign-off of ``dsp_core_125`` (closed: r30 kept +0.148 ns on the data
+       stack's inputs extracted but read -0.233 ns at global route; r34 keeps
+       +1.131 ns at global route and +1.318 ns extracted, with hold +0.102 ns
+       at the data pins at the fast corner)
    * - SG-4
      - Every configuration includes the common settings, which set
        ``max_delay_ns = 8.70`` and point ``func`` at constraints with
@@ -880,7 +882,8 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        about 0.5 mW for the repair at the shorter period. The goal stays at
        25.0 mW.
      - The power figure of ``dsp_core_125`` and its breakdown against 1.4
-       (closed: 23.99 mW in r30, with the breakdown in the r30 record)
+       (closed: 23.99 mW in r30 and 24.09 mW in r34, with the breakdowns in
+       their records)
    * - SG-6
      - The placement estimate ran 0.11 ns above the extraction on 1.4 and
        0.046 ns on 2.0, where a stack held inside its estimated window ended
@@ -891,15 +894,16 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        extraction of the routed layout, and detailed routing starts only with
        both 512x64 stacks inside their windows with margin at global route.
      - The 1.5 run records, with each stack's advance at global route and
-       extracted against its window (open: both r30 stacks lie inside their
-       extracted windows, but the r30 data stack had none at global route;
-       ``make wire-estimates`` shows that a layout stage, whose corner wire
-       values price Metal5 at half the other layers, reads the largest nets
-       at 73% of their extracted wire capacitance and the one-corner class
-       table at 89%, so the stage's own stop before detailed routing cannot
-       hold this rule; ``make check-stack-windows`` judges the windows on a
-       class table, fails on the r30 global route and passes extracted, and
-       no stage runs it yet)
+       extracted against its window (closed on r34, open in the flow: the
+       r30 data stack had no window at global route, because the stages,
+       whose corner wire values priced Metal5 at half the other layers, read
+       the largest nets at 73% of their extracted capacitance (``make
+       wire-estimates``); r34 prices the layers by values fitted to the
+       extraction, and ``make check-stack-windows`` puts both of its stacks
+       inside their windows at global route, by 0.024 and 0.009 ns, and
+       extracted, by 0.057 and 0.002 ns. The check was run on the saved
+       global-route database after the layout run, and no stage runs it
+       before detailed routing)
    * - SG-7
      - The plan's +0.5 ns for the multiply array at 8.00 ns came from r08,
        before release 1.4 put AND gates on the array's inputs.
@@ -936,7 +940,8 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        input classes on the 1.5 layout at global route and extracted, and
        the write-grant testbench of the data channel (``make
        check-speed-store-grant``) with its fault (closed: the data pins keep
-       +0.148 ns extracted in r30 and no program cycle count changed; no run
+       +0.148 ns extracted in r30 and +1.455 ns in r34, and no program cycle
+       count changed; no run
        of the locked testbench meets a write-grant case, so a fault that drops
        the term is caught only by the write-grant testbench, which met 1,431
        host and 2,516 DMA cases in its run of seed 1 and failed on the fault
