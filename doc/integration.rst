@@ -240,7 +240,7 @@ with ``core_clk`` at 8.00 ns, in the outline and at the pins of 1.4. The
 macro keeps its name, so a chip holds 1.4 or 1.5, not both. Release 1.5 is
 not signed off: its sign-off stays open on one run of the locked testbench
 (the README gives the reason), and every other check passes. For the chip,
-1.5 differs from 1.4 as follows (run r30):
+1.5 differs from 1.4 as follows (run r34):
 
 =============================== ====================================================================
 Item                            Change from 1.4
@@ -249,7 +249,7 @@ Core clock                      ``core_clk`` timed at 8.00 ns (125 MHz) at the s
                                 uncertainties, 5% on-chip variation and port budgets of 1.4; the
                                 fabric clock stays at 20 ns and scan shift at 25 MHz
 Timing models                   ``func`` and ``shift`` models at both corners in ``views/1.5``
-                                (1.4 had ``func`` only); 619 of 833 slow tables moved by 0.5 ps or
+                                (1.4 had ``func`` only); 615 of 833 slow tables moved by 0.5 ps or
                                 more against 1.4 (``views/1.5/dsp_core_changes.txt``)
 Masks                           every mask is new
 Outline, pins                   outline, positions, layers and shapes of all 151 pins equal to 1.4
@@ -259,13 +259,13 @@ Host reads                      a read of instruction or data memory takes one m
 Host and DMA writes             not granted a data bank in a cycle in which the program stores
                                 outside data memory with address bit 3 naming that bank
 Function, ``ID``                otherwise unchanged, 0x48420103, every program cycle count of 1.4
-Power on the workload window    23.99 mW at the typical corner, against 21.95 mW: SRAMs 12.82 mW,
-                                clock network 2.45 mW, registers 4.42 mW, logic 4.30 mW; the same
+Power on the workload window    24.09 mW at the typical corner, against 21.95 mW: SRAMs 12.81 mW,
+                                clock network 2.46 mW, registers 4.40 mW, logic 4.41 mW; the same
                                 energy a cycle as 1.4 would draw 23.86 mW at 125 MHz
-Leakage                         8.71 uW at the typical corner
-IR drop                         0.049% on ``VDD`` and 0.040% on ``VSS`` with the strap pairs every
+Leakage                         8.97 uW at the typical corner
+IR drop                         0.14% on ``VDD`` and 0.04% on ``VSS`` with the strap pairs every
                                 100 um of this page
-Clock insertion                 ``core_clk`` mean arrival 1.83 ns at the slow corner and 0.75 ns at
+Clock insertion                 ``core_clk`` mean arrival 1.82 ns at the slow corner and 0.74 ns at
                                 the fast one
 Scan chains                     seven core chains of 494 flops and chain 7 of 138, each starting and
                                 ending within 161 um of its pins on the core chains

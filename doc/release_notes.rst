@@ -12,9 +12,9 @@ Release 1.5
 **Release 1.5 is the 125 MHz grade of ``dsp_core``: the function of 1.4
 closed with ``core_clk`` at 8.00 ns in the outline and at the pins of 1.4. It
 is built and every check passes but one run of the locked testbench, so it
-is not signed off.** The figures come from run r30 (commit ``8353085``),
-whose layout the release-candidate commit ``58b1baa`` keeps; the release run
-of that commit is r31.
+is not signed off.** Release 1.5 is commit ``ea25174`` (tag ``v1.5``), made
+from the layout of run r34, and its release run is r35. The figures come
+from r34.
 
 The plan's analysis came first. ``make class-paths`` timed the routed 1.4
 layout of r22, rebuilt, at 8.00 ns with its sign-off extraction (r28): only
@@ -23,44 +23,54 @@ neither 512x64 stack had an advance window (sums -0.174 and -0.412 ns). The
 changes each answer a class of r28 and keep every program cycle count:
 
 ========================================= ========== ================= =================
-Change                                    Review     Class, r28        Class, r30
+Change                                    Review     Class, r28        Class, r34
 ========================================= ========== ================= =================
-Host read through a register in each      SG-1       -0.059, -0.193 ns +0.448, +0.117 ns
+Host read through a register in each      SG-1       -0.059, -0.193 ns +0.375, +0.333 ns
 channel, a core cycle later
-Instruction bank enables from registers   SG-2       -0.115 ns         +0.430 ns
-Data bank store data and mask selected    SG-8       -0.102 ns         +0.148 ns
+Instruction bank enables from registers   SG-2       -0.115 ns         +1.627 ns
+Data bank store data and mask selected    SG-8       -0.102 ns         +1.455 ns
 off the address sum
-Load and DMA registers in front of the    R-2 of 2.0 -0.304, -0.310 ns +0.201, +0.246 ns
+Load and DMA registers in front of the    R-2 of 2.0 -0.304, -0.310 ns +0.491, +0.411 ns
 bank pins, a 75 um data channel
+Routing layers priced by values fitted    SG-6       data stack -0.233 +1.131 ns at
+to the extraction, data tree window 0.80             ns at global      global route
+to 0.90 ns                                           route (r30)
 ========================================= ========== ================= =================
 
-``speed/`` holds the RTL patches and a test patch with a copy of the crossing
-testbench at 8.00 ns, ``make speed-layout`` runs the 1.4 stage scripts on
-the 1.5 netlist in ``build/speed``, and ``signoff/dsp_core_125.toml`` holds
-the locked limits, the power goal of 25.0 mW, ten planted faults, the frozen
-ports, pins and outline of the routed 1.4 layout, and the 1.5 views.
+The first 1.5 layouts (r29, r30) closed 8.00 ns on the extraction, but the
+stages priced Metal5 at half the capacitance that sign-off extracts, so the
+data stack had no window at global route in r30 (``make wire-estimates``).
+``make wire-fit`` fitted each layer's value to the r30 extraction, and r33
+tried it in three layouts; r34 is the layout with its settings.
+
+``speed/`` holds the RTL patches and two test patches (the crossing
+testbench at 8.00 ns and the write-grant testbench of the data channel),
+``make speed-layout`` runs the 1.4 stage scripts on the 1.5 netlist in
+``build/speed``, and ``signoff/dsp_core_125.toml`` holds the locked limits,
+the power goal of 25.0 mW, ten planted faults, the frozen ports, pins and
+outline of the routed 1.4 layout, and the 1.5 views.
 
 =================================== =====================
-Item                                1.5 (r30)
+Item                                1.5 (r34)
 =================================== =====================
-Setup, ``func``, slow, 8.00 ns      +0.120 ns
-Hold, ``func``, fast and slow       +0.042, +0.168 ns
-Setup, shift, slow                  +2.139 ns
-Power, workload window              23.985 mW (goal 25.0)
-Leakage, typical corner             8.71 uW
-Static IR drop, VDD and VSS         0.049%, 0.040%
-Register skew, port skew (slow)     0.324, 0.131 ns
-Clock slew at the registers, typ    104.4 ps
-Cells placed, cell area             37,354, 540,900 um2
-Advance extracted, instruction and  0.614 and 0.638 ns,
-data                                windows 0.525 to
-                                    0.944 and 0.621 to
-                                    0.686 ns
+Setup, ``func``, slow, 8.00 ns      +0.342 ns
+Hold, ``func``, fast and slow       +0.037, +0.160 ns
+Setup, shift, slow                  +2.183 ns
+Power, workload window              24.087 mW (goal 25.0)
+Leakage, typical corner             8.97 uW
+Static IR drop, VDD and VSS         0.14%, 0.04%
+Register skew, port skew (slow)     0.359, 0.156 ns
+Clock slew at the registers, typ    103.6 ps
+Cells placed, cell area             37,796, 550,124 um2
+Advance extracted, instruction and  0.578 and 0.745 ns,
+data                                windows 0.521 to
+                                    2.104 and 0.743 to
+                                    1.963 ns
 Chains                              7 x 494 and 138
-DRC, LVS, antennas                  clean (862 rules)
+DRC, LVS, antennas                  clean
 =================================== =====================
 
-The sign-off of r30 left four checks open on the rows of
+The sign-off of r34 left four checks open on the rows of
 ``signoff/pending``. The locked testbench's stream run of seed 8 fails its
 own phase coverage at exactly 8.00 ns, which the 1.4 RTL does too, so bench
 and gate-level simulation stay open on that run, and coverage and mutants

@@ -78,10 +78,12 @@ r31   release run of 58b1baa,    whole sign-off +0.126 to  0         +0.046 to a
 r32   release run of ec8e27c,    stopped in 1.1 n/a        n/a       n/a       n/a       n/a     n/a
       stopped for the r33
       settings
-r33   1.5 trials of fitted wire  extraction     +0.189 and see record see       see       0       n/a
-      values (11)                               +0.413                         record
+r33   1.5 trials of fitted wire  extraction     +0.189 and 0         +0.033,   365 and   0       n/a
+      values (11)                               +0.413               +0.045    507
 r34   1.5 with the r33 values,   whole sign-off +0.342     0         +0.037    390 (12)  0       550,124
       data window 0.80 to 0.90
+r35   release run of ea25174,    whole sign-off +0.126 to  0         +0.037 to as r27    0 (3)   as r27 and
+      all seven configurations                  +0.391               +0.059    and r34           550,124
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -119,7 +121,7 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r22-power.rst``, ``r23-release.rst``, ``r24-derivative-floorplan.rst``,
 ``r25-derivative-global-route.rst``, ``r26-derivative.rst``,
 ``r27-release.rst``, ``r28-speed-analysis.rst``, ``r29-speed-first.rst``, ``r30-speed.rst``, ``r31-release.rst``,
-``r33-speed-wires.rst``, ``r34-speed.rst``.
+``r33-speed-wires.rst``, ``r34-speed.rst``, ``r35-release.rst``.
 
 (8) Tracks over the adjusted capacity at global route, all edges with free
 tracks; detailed routing of r26 ended with no violation. In r24 and r25 the
