@@ -180,16 +180,21 @@ meaning otherwise.
 
 An ERROR response takes two cycles, both with ``hresp`` high, the first with
 ``hreadyout`` low. A core-domain access is passed to the core side by a
-four-phase request and acknowledge, and ends once the acknowledge returns,
-usually in 6 to 8 fabric cycles plus 2 to 3 core cycles. It takes longer while
-a data bank is busy, by up to the bound of the arbiter below. ``core_clk`` must
-run for a core-domain access to end, unless ``core_rst_n`` is asserted, which
-ends it with ERROR. In release 1.5 (the 125 MHz grade) a read of instruction or
-data memory takes one more core cycle, since the read data is captured beside
-the memory and taken into the response a cycle later. On the bus this shows
-as zero to two more ``fabric_clk`` cycles of wait, depending on the phase of
-the two clocks. Every other access and every program cycle count are those of
-1.4.
+four-phase request and acknowledge, and ends once the acknowledge returns. An
+isolated access that ends with OKAY, with no data bank busy, has a data phase
+of 6 fabric cycles plus the whole fabric cycles in 4 to 5 core cycles (7 or 8
+at 8.70 ns). A transfer right behind another first waits for the handshake of
+that one to end. An access takes longer while a data bank is busy, by up to
+the bound of the arbiter below. ``core_clk`` must run for a core-domain access
+to end, unless ``core_rst_n`` is asserted, which ends it with ERROR.
+
+In release 1.5 (the 125 MHz grade) a read of instruction or data memory takes
+one more core cycle, since the read data is captured beside the memory and
+taken into the response a cycle later. On the bus this shows as zero to two
+more ``fabric_clk`` cycles of wait, depending on the phase of the two clocks.
+Every other access and every program cycle count are those of 1.4, except for
+the hold of a write that reaches the 256-cycle bound while the program stores
+outside data memory.
 
 The core side checks the condition of the region when it performs the access.
 If the condition does not hold, the access is not performed and ends with ERROR.

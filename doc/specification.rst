@@ -78,7 +78,8 @@ registers, version 2.1) with these exceptions and additions:
 
 - A register specifier above 15 is an illegal instruction.
 - ``FENCE`` and ``FENCE.I`` (MISC-MEM with funct3 000 or 001) are NOPs. Their
-  other fields are not checked.
+  other fields are not checked. MISC-MEM words with any other funct3 are
+  illegal.
 - ``EBREAK`` (exactly ``0x00100073``) halts the core after the bundle that
   holds it. Any other SYSTEM encoding is illegal. ``ECALL`` is an
   illegal instruction. There are no CSR instructions and no other system
@@ -275,10 +276,14 @@ Offset Name                  Access Contents
 0x4144 ``CORDIC_DEN``        W      divisor, unsigned 32 bits; the store starts a division
 0x4148 ``CORDIC_SQRT``       W      radicand, unsigned 32 bits; the store starts a square root
 0x414C ``CORDIC_RESULT``     R      bits 15:0 the partial result, bits 20:16 iterations done
-0x4160 ``MIC_DMA_ADDR``      RW     data-memory byte address of the next microphone word
-0x4164 ``MIC_DMA_COUNT``     RW     64-bit words still to move; a store starts the channel
-0x4168 ``RCV_DMA_ADDR``      RW     data-memory byte address of the next receiver word
-0x416C ``RCV_DMA_COUNT``     RW     64-bit words still to move; a store starts the channel
+0x4160 ``MIC_DMA_ADDR``      RW     data-memory byte address of the next microphone word,
+                                    reads as ``0x2000 + 8w`` for word ``w``
+0x4164 ``MIC_DMA_COUNT``     RW     bits 15:0, 64-bit words still to move; a store or host
+                                    write starts the channel
+0x4168 ``RCV_DMA_ADDR``      RW     data-memory byte address of the next receiver word,
+                                    reads as ``0x2000 + 8w`` for word ``w``
+0x416C ``RCV_DMA_COUNT``     RW     bits 15:0, 64-bit words still to move; a store or host
+                                    write starts the channel
 0x4170 ``MIC_LEVEL``         R      samples waiting in the microphone buffer, 0 to 512
 0x4174 ``RCV_LEVEL``         R      samples waiting in the receiver buffer, 0 to 512
 0x4178 ``STREAM_STATUS``     R/W1C  bit 0 ``MIC_OVERRUN``, bit 1 ``RCV_UNDERRUN`` (release 1.1;
@@ -287,7 +292,8 @@ Offset Name                  Access Contents
                                     stream fault (release 1.3; see the interface description)
 ====== ===================== ====== ========================================================
 
-Reserved bits read as zero. Offsets not listed read as zero and ignore writes.
+Reserved bits read as zero. Write-only registers read as zero. Offsets not
+listed read as zero and ignore writes.
 ``CORE_CTRL`` writes from the program are ignored.
 
 ``STREAM_STATUS`` records samples that the audio neighbours lose, because
@@ -323,7 +329,9 @@ The core then fetches from ``pc`` until one of these events halts it:
 
 A halt clears the running bit and sets the bit of its cause. ``START`` clears
 the cause bits and resumes from ``pc``. ``START`` while running and ``HALT``
-while halted are ignored. ``CORE_PC`` writes while running are ignored.
+while halted are ignored. A write with both bits set acts as ``START`` while
+the core is halted and as ``HALT`` while it runs. ``CORE_PC`` writes while
+running are ignored.
 
 CORDIC unit
 -----------
@@ -333,9 +341,11 @@ and the digit-recurrence form for the square root. It produces one result bit
 per iteration, most significant first, and runs 16 iterations.
 
 A division starts with the store to ``CORDIC_DEN`` and uses the last value
-stored to ``CORDIC_NUM`` before it, which the unit copies at the start. The result is the unsigned Q0.16 quotient
-``floor(N * 2^16 / D)``. When ``N >= D``, including ``D = 0``, the result is
-``0xFFFF`` from the start, and the iteration count still advances.
+stored to ``CORDIC_NUM`` before it, also one stored before a core reset. The
+unit copies that value at the start. It is undefined after power-up. The
+result is the unsigned Q0.16 quotient ``floor(N * 2^16 / D)``. When
+``N >= D``, including ``D = 0``, the result is ``0xFFFF`` from the start, and
+the iteration count still advances.
 
 A square root starts with the store to ``CORDIC_SQRT`` and gives the 16-bit
 ``floor(sqrt(X))``.
@@ -416,11 +426,12 @@ Subword ALU                              bypass        bypass or register file
 ======================================== ============= ===========================================
 
 Only the youngest older bundle that writes a register decides whether a bundle
-stalls. A stalled bundle waits in D, and a bubble goes to E. A ``VST`` reads its
-stored register like any other operand. A taken branch or jump is resolved in E
-and costs two bundles, which are discarded. ``VLD`` data and a SIMD result of
-the younger bundle can write one register in the same cycle: the SIMD result
-wins, and every bypass follows the same order.
+stalls. A bundle whose destination is ``x0`` writes no register. A stalled
+bundle waits in D, and a bubble goes to E. A ``VST`` reads its stored register
+like any other operand. A taken branch or jump is resolved in E and costs two
+bundles, which are discarded. ``VLD`` data and a SIMD result of the younger
+bundle can write one register in the same cycle: the SIMD result wins, and
+every bypass follows the same order.
 
 The program counter, both register files and the accumulators change only at
 the end of the stage named above, so a program that runs into no stall sees the
@@ -440,7 +451,8 @@ other than the NOP that leaves execute while the bit is set. With the enabling
 store in bundle ``s`` and the disabling store in bundle ``t``, both counters
 therefore cover bundles ``s + 1`` to ``t``, and the counters hold their values
 afterwards. With no stall in that window and a SIMD operation in every bundle,
-``SIMD_COUNT`` equals ``CYCLE_COUNT``.
+``SIMD_COUNT`` equals ``CYCLE_COUNT``. A load of either counter returns its
+value before the load's own execute cycle.
 
 Interrupts
 ----------
@@ -2119,11 +2131,12 @@ What stays
 ~~~~~~~~~~
 
 Everything but the core period is that of 1.4: the function, the registers,
-``ID`` (0x48420103), every program cycle count and latency, the power logic
-except where a change below gives part of it up, the memories, the fabric
-clock at 20 ns, the shift mode at 25 MHz, the port budgets, the uncertainties
-and the 5% on-chip variation. Two outcomes differ, and the interface
-description states both:
+``ID`` (0x48420103), every program cycle count and latency except for the
+hold of a write that reaches the 256-cycle bound while the program stores
+outside data memory, the power logic except where a change below gives part
+of it up, the memories, the fabric clock at 20 ns, the shift mode at 25 MHz,
+the port budgets, the uncertainties and the 5% on-chip variation. Two
+outcomes differ, and the interface description states both:
 
 - A host read of instruction or data memory takes one more core cycle before
   the core side acknowledges it.
@@ -2204,10 +2217,10 @@ multiply array with its 1.4 input gates +0.564 ns and the accumulate loop
 Changes
 ~~~~~~~
 
-Each change answers a class of r28 and keeps every program cycle count. The
-RTL changes form a patch series of their own, applied after the 1.1, 1.3 and
-1.4 series, and each has its design review row and a planted fault that the
-testbench catches.
+Each change answers a class of r28 and keeps every program cycle count but
+the hold named under `What stays`_. The RTL changes form a patch series of
+their own, applied after the 1.1, 1.3 and 1.4 series, and each has its design
+review row and a planted fault that the testbench catches.
 
 .. list-table::
    :header-rows: 1
