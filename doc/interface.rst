@@ -143,7 +143,10 @@ rises again after the core domain has left reset, as described under
 `Resets`_.
 
 A status bit is set by the rising edge of its condition in the core domain, at
-most four ``fabric_clk`` cycles after the condition rises there. Bit 2 is also
+most four ``fabric_clk`` cycles after the condition rises there. Every rising
+edge counts, however briefly the condition is high or low. An edge less than
+one ``fabric_clk`` cycle before ``core_rst_n`` falls, or one while ``BRIDGE``
+bit 0 is 0, may not be recorded, and a core reset sets no status bit. Bit 2 is also
 set, as a level, while an enabled stream fault is pending (see `Stream
 interrupt`_). Writing 1 to a status bit clears it. When a set and a clearing
 write meet on one bit in the same cycle, the bit is set. ``irq`` is a flop,
@@ -270,10 +273,12 @@ Registers
        ``core_clk`` cycle
      - The program's store takes effect first, and the host's access follows
        in the next cycle without a program store.
-   * - A store and the channel's own step meet on ``*_DMA_ADDR`` or
-       ``*_DMA_COUNT`` in the same cycle
-     - The store wins, and a word already being moved completes at its old
-       address.
+   * - A store to ``*_DMA_ADDR`` or ``*_DMA_COUNT`` while the channel moves
+       a word, from the edge at which the word starts to the cycle in which
+       it completes
+     - The store wins. The word being moved completes at its old address and
+       does not step the stored value, so the next word goes to the stored
+       address, and a stored count is the number of words that follow.
    * - Host ``HALT`` and an ``EBREAK`` or illegal instruction in the same cycle
      - The core halts once, as for the ``EBREAK`` or the illegal instruction,
        and only that cause bit is set.
@@ -570,7 +575,9 @@ has finished with it.
 
 When ``fabric_rst_n`` is asserted while a core-domain access is pending, the
 access is performed at most once and gets no response, since the master is reset
-too. The first core-domain access after the release waits until the acknowledge
+too. An access that was due to be passed to the core domain in the cycle in
+which ``fabric_rst_n`` asserts is passed at the next ``fabric_clk`` edge, with
+the write data on ``hwdata`` at that edge. The first core-domain access after the release waits until the acknowledge
 of the earlier one has fallen, and then proceeds normally.
 
 Derivative ``dsp_core_2k`` (release 2.0)

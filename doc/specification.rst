@@ -385,9 +385,13 @@ address to ``*_DMA_ADDR`` and the word count to ``*_DMA_COUNT``. The microphone
 channel moves one word from the buffer to data memory once four samples are
 waiting. The receiver channel moves one word from data memory to the buffer
 once four places are free. After each word the address steps by 8, wrapping
-from 0x3FF8 to 0x2000, and the count steps down. The channel is idle when the
-count reads zero, and the program polls the count to wait for it. The address
-bits 2:0 and those outside data memory are ignored.
+from 0x3FF8 to 0x2000, and the count steps down. A store to ``*_DMA_ADDR`` or
+``*_DMA_COUNT`` made while the channel moves a word, from the edge at which
+the word starts on, is not stepped by that word: the word completes at its old
+address, the next word goes to the stored address, and a stored count is the
+number of words that follow. The channel is idle when the count reads zero,
+and the program polls the count to wait for it. The address bits 2:0 and those
+outside data memory are ignored.
 
 At each buffer the stream has priority over the DMA. At each data bank the core
 has priority, and the DMA takes free cycles within the bound described in the
@@ -534,7 +538,14 @@ data, size, write flag and region), its request flop and its acknowledge
 synchronizer are not reset, to keep the crossing aligned. The request falls
 only when the acknowledge arrives or the core domain is in reset, so an access
 that was pending at a bus reset completes its handshake, and the next one waits
-for it. The fabric reset clears ``IRQ_STATUS`` and
+for it. The request flop and the clock gate of the holding registers sample
+one decision, which is formed only from flops that the bus reset does not
+clear between edges (a copy of the crossing phase as of the last edge, and the
+flag that marks the request as the data phase's own). Both therefore load at
+the same edge or neither does, even when the bus reset falls inside the setup
+window of that edge. An access that was due to be passed on in the cycle in
+which the bus reset asserts is passed on at the next edge, once, with the
+write data on ``hwdata`` at that edge. The fabric reset clears ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` and returns the bus interface to idle. The program, the audio
 streams and the DMA continue.
 
@@ -546,8 +557,11 @@ registers and passed to the core side by a four-phase handshake. The request
 level ``bridge_request`` and the acknowledge level ``agent_ack`` each pass a
 two-flop synchronizer. The address and data are qualified by the handshake and
 are stable while the request is high. The core side performs the access, holds
-the response (32 bits of read data and an error bit) in core-domain registers,
-and keeps it stable while the acknowledge is high.
+the response (32 bits of read data and an error bit) in core-domain registers
+that have no reset, and keeps it stable from before the acknowledge rises until
+the next access, through a core reset too. The bridge may still take a
+response whose acknowledge crossed just before a core reset, and it then gets
+the response as the core side formed it.
 
 The handshake stays aligned through a reset of either side alone because of
 these rules:
@@ -583,10 +597,18 @@ for a cycle or two, and the core side may go on working on the access that the
 bridge has ended. The busy level keeps the next request down until the core
 side has seen the withdrawal, so no late acknowledge can meet a new request,
 however slow ``core_clk`` runs.
-The three interrupt sources of the core domain (halted by ``EBREAK``, halted by an
-illegal instruction, ``PROG_IRQ`` bit 0) each pass a two-flop synchronizer into
-the fabric domain. From release 1.3 the stream request passes a fourth, which
-has no reset either.
+Each rising edge of the three interrupt conditions of the core domain (halted by
+``EBREAK``, halted by an illegal instruction, ``PROG_IRQ`` bit 0) steps a
+two-bit Gray count of its own, and each count bit passes a two-flop
+synchronizer into the fabric domain. The fabric side sets the status bit at any
+change of the count while the core-alive flag is high. One bit changes for each
+edge, and the edges of one condition are at least two ``core_clk`` cycles
+apart, so fewer than four fall between two ``fabric_clk`` edges and no edge is
+lost, however briefly the condition is high or low. A core reset clears the
+counts. That change reaches the fabric side no earlier than the fall of the
+core-alive flag, which masks it, so a core reset sets no status bit. From
+release 1.3 the stream request passes a synchronizer of its own, which has no
+reset either.
 
 Timing budgets
 --------------
