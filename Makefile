@@ -133,6 +133,10 @@ include flow/speed_layout.mk
 include flow/speed_checks.mk
 include flow/release_speed.mk
 
+# Releases 1.4.1, 2.0.1 and 1.5.1, the port fixes
+include flow/fix_release.mk
+include flow/request_cone.mk
+
 clean:
 	rm -rf $(BUILD)
 
@@ -141,17 +145,13 @@ clean:
 # make of their own with -k, so a failed step stops only the steps that need
 # its results, and the summary counts the rest.
 CI_DIR := build/ci
-CI_STEPS := signoff model cases crossing synth place flow equivalence early floorplan slices eco spare metal \
-	power derivative speed speed-place speed-equivalence speed-early
+CI_STEPS := signoff model cases crossing synth place flow equivalence early floorplan slices \
+	power derivative speed fix derivative-fix speed-fix speed-fix-place speed-fix-equivalence speed-fix-early
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
-# The released 1.1 and 1.3 steps leave their mutants to the release run, which
-# runs them in full, so that the 2.0 mutants fit in CI.
+# The steps of the ECO releases 1.1 to 1.3 stay as targets (ci-eco, ci-spare and
+# ci-metal) but are not in CI_STEPS: CI runs them at the release commits.
 ECO_SIGNOFF_CHECKS ?= lock,design,bench
-# The 1.2 step runs the lock alone, because design and bench would repeat the 1.1
-# step on the same design description.
 SPARE_SIGNOFF_CHECKS ?= lock
-# The 1.3 step runs its own crossing testbench too, and leaves out the checks of
-# the layout, which needs the routed 1.2 layout that CI does not build.
 METAL_SIGNOFF_CHECKS ?= lock,design,bench
 # Release 1.4 is released: its lock, design and bench, and its crossing testbench.
 # Its placement and equivalence steps left CI for the 2.0 steps, since the
@@ -161,10 +161,13 @@ POWER_SIGNOFF_CHECKS ?= lock,design,bench
 # testbench. Its mutants, placement, equivalence and early sign-off left CI for
 # the 1.5 steps, since the release run builds and checks the whole 2.0 layout.
 DERIV_SIGNOFF_CHECKS ?= lock,design,bench
-# Release 1.5 is the design now being worked on: its lock, design, bench and
-# mutants, both crossing testbenches, and its flow through placement with the
-# floorplan check, the equivalence check and the early sign-off.
+# Release 1.5: its lock, design, bench and mutants, and both crossing testbenches.
 SPEED_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+# Releases 1.4.1, 2.0.1 and 1.5.1 carry the port fixes: their lock, design and bench, the
+# locked crossing testbench, the port rules testbench on the fixed and on the base
+# release, and the request check on both synthesized netlists. The flow of 1.5.1 runs
+# through placement with the floorplan check, the equivalence check and the early sign-off.
+FIX_SIGNOFF_CHECKS ?= lock,design,bench
 SIGNOFF_THREADS ?= 4
 TEST_PYTHON ?= python3
 FLOW_CHECK_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
@@ -345,12 +348,11 @@ check-x: $(GATE_NETLIST)
 		{ echo "reset x: FAILED, simulator exit $$status"; exit 1; }
 
 # Whole sign-off
-# Rebuilds every stage from the sources, writes the supply feed points for the
-# routed grid, runs the sign-off command and then the project's own checks.
-# Release 1.0 comes first, then the ECO of release 1.1 on its layout, then the
-# spare cells of release 1.2 on that, the metal-only change of release 1.3 on
-# that, and the new implementation of release 1.4 last. A failure of one still
-# lets the next run.
+# Rebuilds the current releases from the sources, each with the routed layout of the
+# release that it fixes, runs the sign-off command and then the project's own checks:
+# 1.4.1, 2.0.1 and 1.5.1, in that order. A failure of one still lets the next run.
+# The earlier releases, and the ECO, spare-cell and metal-only stages of 1.1 to 1.3,
+# are signed off by make signoff at their own release commits.
 SIGNOFF_DIR ?= build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
 
@@ -358,13 +360,9 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory spare-signoff || status=1; \
-	$(MAKE) --no-print-directory metal-signoff || status=1; \
-	$(MAKE) --no-print-directory power-signoff || status=1; \
-	$(MAKE) --no-print-directory derivative-signoff || status=1; \
-	$(MAKE) --no-print-directory speed-signoff || status=1; \
+	$(MAKE) --no-print-directory fix-signoff || status=1; \
+	$(MAKE) --no-print-directory derivative-fix-signoff || status=1; \
+	$(MAKE) --no-print-directory speed-fix-signoff || status=1; \
 	test $$status -eq 0
 
 power-sources: $(LAYOUT_DIR)/eco_third.odb
@@ -395,14 +393,33 @@ ci-speed:
 		$(MAKE) --no-print-directory check-speed-store-grant check-speed-store-grant-fault && \
 		signoff run $(SPEED_CONFIG) -j $(SIGNOFF_THREADS) --only $(SPEED_SIGNOFF_CHECKS) --out $(CI_DIR)/speed_signoff)
 
-# The floorplan and scan rules of 1.5, chain ends among them, judged on the placed layout
-ci-speed-place:
-	$(call ci_step,speed-place,$(MAKE) --no-print-directory speed-place && \
-		$(MAKE) --no-print-directory check-speed-floorplan check-speed-floorplan-fault SPEED_LAYOUT_NAME=detail_place)
+# The floorplan and scan rules of 1.5.1, chain ends among them, judged on the placed layout
+ci-speed-fix-place:
+	$(call ci_step,speed-fix-place,$(MAKE) --no-print-directory speed-fix-place && \
+		$(MAKE) --no-print-directory check-speed-fix-floorplan check-speed-fix-floorplan-fault SPEED_LAYOUT_NAME=detail_place)
 
-ci-speed-equivalence: ci-speed-place
-	$(call ci_step,speed-equivalence,$(MAKE) --no-print-directory check-speed-equivalence)
+ci-speed-fix-equivalence: ci-speed-fix-place
+	$(call ci_step,speed-fix-equivalence,$(MAKE) --no-print-directory check-speed-fix-equivalence)
 
-ci-speed-early: ci-speed-place
-	$(call ci_step,speed-early,signoff run $(SPEED_CONFIG) -j $(SIGNOFF_THREADS) --early $(SPEED_LAYOUT)/detail_place.def \
-		--out $(CI_DIR)/speed_early)
+ci-speed-fix-early: ci-speed-fix-place
+	$(call ci_step,speed-fix-early,signoff run $(SPEED_FIX_CONFIG) -j $(SIGNOFF_THREADS) --early $(SPEED_FIX_BUILD)/layout/detail_place.def \
+		--out $(CI_DIR)/speed_fix_early)
+
+ci-fix:
+	$(call ci_step,fix,$(MAKE) --no-print-directory fix-source && $(MAKE) --no-print-directory check-fix-power-crossing && \
+		$(MAKE) --no-print-directory check-fix-rules check-fix-rules-before check-fix-request-cone check-fix-request-cone-before && \
+		signoff run $(FIX_CONFIG) -j $(SIGNOFF_THREADS) --only $(FIX_SIGNOFF_CHECKS) --out $(CI_DIR)/fix_signoff)
+
+ci-derivative-fix:
+	$(call ci_step,derivative-fix,$(MAKE) --no-print-directory derivative-fix-source && \
+		$(MAKE) --no-print-directory check-derivative-fix-crossing && \
+		$(MAKE) --no-print-directory check-derivative-fix-rules check-derivative-fix-rules-before \
+			check-derivative-fix-request-cone check-derivative-fix-request-cone-before && \
+		signoff run $(DERIV_FIX_CONFIG) -j $(SIGNOFF_THREADS) --only $(FIX_SIGNOFF_CHECKS) --out $(CI_DIR)/derivative_fix_signoff)
+
+ci-speed-fix:
+	$(call ci_step,speed-fix,$(MAKE) --no-print-directory speed-fix-source && \
+		$(MAKE) --no-print-directory check-speed-fix-crossing check-speed-fix-crossing-125 && \
+		$(MAKE) --no-print-directory check-speed-fix-rules check-speed-fix-rules-before \
+			check-speed-fix-request-cone check-speed-fix-request-cone-before && \
+		signoff run $(SPEED_FIX_CONFIG) -j $(SIGNOFF_THREADS) --only $(FIX_SIGNOFF_CHECKS) --out $(CI_DIR)/speed_fix_signoff)

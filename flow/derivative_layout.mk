@@ -4,10 +4,12 @@ DERIV_LAYOUT := $(DERIV_BUILD)/layout
 DERIV_CONFIG ?= signoff/$(DERIV_TOP).toml
 DERIV_PLAN := flow/spare_plan_2k.txt
 DERIV_PINS := flow/power_frame.def
+# A later implementation of 2.0 keeps its outline, which DERIV_OUTLINE then names
+DERIV_OUTLINE ?=
 DERIV_LAYOUT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
 	RESULTS_DIR=$(DERIV_LAYOUT) NETLIST=$(DERIV_NETLIST) FLOW_SDC=$(LAYOUT_SDC) DESIGNED_SPARES=$(DERIV_PLAN) \
-	PINS_FROM=$(DERIV_PINS) POWER_RELEASE=1 DERIVATIVE_LAYOUT=1
+	PINS_FROM=$(DERIV_PINS) POWER_RELEASE=1 DERIVATIVE_LAYOUT=1$(if $(DERIV_OUTLINE), FLOORPLAN_OUTLINE=$(DERIV_OUTLINE))
 DERIV_STAMPS := $(DERIV_LAYOUT)/stamps
 
 # Rewrite a stamp only when its list of hashes changes, so a stage reruns on a change of content alone
@@ -19,7 +21,7 @@ endef
 
 # Inputs of each stage, the previous stage's database among them
 deriv_extraction = $(DERIV_LAYOUT)/extraction_$(1)/parasitics/slow_1p08V_125C.spef $(DERIV_LAYOUT)/extraction_$(1)/parasitics/fast_1p32V_m40C.spef
-deriv_floorplan_INPUTS := $(DERIV_NETLIST) flow/scan_swap.tcl flow/macro_plan.tcl
+deriv_floorplan_INPUTS := $(DERIV_NETLIST) flow/scan_swap.tcl flow/macro_plan.tcl $(DERIV_OUTLINE)
 deriv_macros_INPUTS := $(DERIV_LAYOUT)/floorplan.odb flow/macro_plan.tcl
 deriv_pins_INPUTS := $(DERIV_LAYOUT)/macros.odb $(DERIV_PINS) flow/macro_plan.tcl
 deriv_power_grid_INPUTS := $(DERIV_LAYOUT)/pins.odb
@@ -35,8 +37,9 @@ deriv_final_INPUTS := $(DERIV_LAYOUT)/detail_route.odb $(ROUTE_COMMON)
 deriv_eco_INPUTS := $(DERIV_LAYOUT)/final.odb $(call deriv_extraction,final) $(ROUTE_COMMON)
 deriv_eco_second_INPUTS := $(DERIV_LAYOUT)/eco.odb $(call deriv_extraction,eco) flow/eco.tcl $(ROUTE_COMMON)
 deriv_eco_third_INPUTS := $(DERIV_LAYOUT)/eco_second.odb $(call deriv_extraction,eco_second) flow/eco.tcl $(ROUTE_COMMON)
+deriv_eco_clock_INPUTS := $(DERIV_LAYOUT)/eco_third.odb $(call deriv_extraction,eco_third) $(ROUTE_COMMON)
 DERIV_STAGES := floorplan macros pins power_grid slices scan_stitch global_place detail_place \
-	clock_tree post_tree global_route detail_route final eco eco_second eco_third
+	clock_tree post_tree global_route detail_route final eco eco_second eco_third eco_clock
 
 # Run a stage script of the flow in the 2.0 folder
 # The stamp holds the stage's inputs and the settings that reach the script, but not the thread count.
@@ -48,7 +51,7 @@ $(DERIV_LAYOUT)/$(1).odb: $(DERIV_STAMPS)/$(1).sha
 	@echo "derivative layout: $(1), log in $(DERIV_LAYOUT)/$(1).log"
 	@$(DERIV_LAYOUT_ENV) PNR_THREADS=$(PNR_THREADS) $(PNR_CMD) flow/$(1).tcl > $(DERIV_LAYOUT)/$(1).log 2>&1 || \
 		(tail -30 $(DERIV_LAYOUT)/$(1).log; exit 1)
-	@grep -h "^$(1):\|^spare: [0-9]\|^scan stitch: chain\|^slices:\|^macros:\|^floorplan:\|^pins:\|^worst slack\|^tns\|^Design area\|^post tree\|^eco: .*corner" \
+	@grep -h "^$(1):\|^spare: [0-9]\|^scan stitch: chain\|^slices:\|^macros:\|^floorplan:\|^pins:\|^worst slack\|^tns\|^Design area\|^post tree\|^eco: .*corner\|^eco clock:" \
 		$(DERIV_LAYOUT)/$(1).log || true
 endef
 $(foreach stage,$(DERIV_STAGES),$(eval $(call deriv_stage,$(stage))))
@@ -80,12 +83,15 @@ $(DERIV_LAYOUT)/extraction_%/parasitics/slow_1p08V_125C.spef $(DERIV_LAYOUT)/ext
 	@test -s $(DERIV_LAYOUT)/extraction_$*/parasitics/fast_1p32V_m40C.spef
 
 # Keep the merged layouts and the extractions of the ECO rounds
-.SECONDARY: $(foreach name,final eco eco_second eco_third,$(DERIV_LAYOUT)/$(name).gds $(call deriv_extraction,$(name)))
+.SECONDARY: $(foreach name,final eco eco_second eco_third eco_clock,$(DERIV_LAYOUT)/$(name).gds $(call deriv_extraction,$(name)))
 
 # Name the stamps of the merges and extractions, so make keeps them
-$(foreach name,final eco eco_second eco_third,$(DERIV_STAMPS)/$(name).gds.sha $(DERIV_STAMPS)/extraction_$(name).sha):
+$(foreach name,final eco eco_second eco_third eco_clock,$(DERIV_STAMPS)/$(name).gds.sha $(DERIV_STAMPS)/extraction_$(name).sha):
 
 derivative-place: $(DERIV_LAYOUT)/detail_place.odb
 derivative-route: $(DERIV_LAYOUT)/final.odb
+# The last stage of the layout, for a release whose layout ends after the third ECO round
+DERIV_FINAL ?= eco_third
+
 derivative-eco: $(DERIV_LAYOUT)/eco_third.odb
-derivative-layout: $(DERIV_LAYOUT)/eco_third.gds
+derivative-layout: $(DERIV_LAYOUT)/$(DERIV_FINAL).gds

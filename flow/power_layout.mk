@@ -41,8 +41,9 @@ power_final_INPUTS := $(POWER_LAYOUT)/detail_route.odb $(ROUTE_COMMON)
 power_eco_INPUTS := $(POWER_LAYOUT)/final.odb $(call power_extraction,final) $(ROUTE_COMMON)
 power_eco_second_INPUTS := $(POWER_LAYOUT)/eco.odb $(call power_extraction,eco) flow/eco.tcl $(ROUTE_COMMON)
 power_eco_third_INPUTS := $(POWER_LAYOUT)/eco_second.odb $(call power_extraction,eco_second) flow/eco.tcl $(ROUTE_COMMON)
+power_eco_clock_INPUTS := $(POWER_LAYOUT)/eco_third.odb $(call power_extraction,eco_third) $(ROUTE_COMMON)
 POWER_STAGES := floorplan macros pins power_grid slices scan_stitch global_place detail_place \
-	clock_tree post_tree global_route detail_route final eco eco_second eco_third
+	clock_tree post_tree global_route detail_route final eco eco_second eco_third eco_clock
 
 # Run a stage script of the flow in the 1.4 folder
 # The stamp holds the stage's inputs and the settings that reach the script, but not the thread count.
@@ -54,7 +55,7 @@ $(POWER_LAYOUT)/$(1).odb: $(POWER_STAMPS)/$(1).sha
 	@echo "power layout: $(1), log in $(POWER_LAYOUT)/$(1).log"
 	@$(POWER_LAYOUT_ENV) PNR_THREADS=$(PNR_THREADS) $(PNR_CMD) flow/$(1).tcl > $(POWER_LAYOUT)/$(1).log 2>&1 || \
 		(tail -30 $(POWER_LAYOUT)/$(1).log; exit 1)
-	@grep -h "^$(1):\|^spare: [0-9]\|^scan stitch: chain\|^slices:\|^macros:\|^floorplan:\|^worst slack\|^tns\|^Design area\|^post tree\|^eco: .*corner" \
+	@grep -h "^$(1):\|^spare: [0-9]\|^scan stitch: chain\|^slices:\|^macros:\|^floorplan:\|^worst slack\|^tns\|^Design area\|^post tree\|^eco: .*corner\|^eco clock:" \
 		$(POWER_LAYOUT)/$(1).log || true
 endef
 $(foreach stage,$(POWER_STAGES),$(eval $(call power_stage,$(stage))))
@@ -86,15 +87,18 @@ $(POWER_LAYOUT)/extraction_%/parasitics/slow_1p08V_125C.spef $(POWER_LAYOUT)/ext
 	@test -s $(POWER_LAYOUT)/extraction_$*/parasitics/fast_1p32V_m40C.spef
 
 # Keep the merged layouts and the extractions of the ECO rounds
-.SECONDARY: $(foreach name,final eco eco_second eco_third,$(POWER_LAYOUT)/$(name).gds $(call power_extraction,$(name)))
+.SECONDARY: $(foreach name,final eco eco_second eco_third eco_clock,$(POWER_LAYOUT)/$(name).gds $(call power_extraction,$(name)))
 
 # Name the stamps of the merges and extractions
 # Make takes a stamp that only a pattern names for an intermediate file, which
 # it removes at the end and whose remaking it counts as a change, so the merge
 # or the extraction would run again with nothing changed.
-$(foreach name,final eco eco_second eco_third,$(POWER_STAMPS)/$(name).gds.sha $(POWER_STAMPS)/extraction_$(name).sha):
+$(foreach name,final eco eco_second eco_third eco_clock,$(POWER_STAMPS)/$(name).gds.sha $(POWER_STAMPS)/extraction_$(name).sha):
 
 power-place: $(POWER_LAYOUT)/detail_place.odb
 power-route: $(POWER_LAYOUT)/final.odb
+# The last stage of the layout, for a release whose layout ends after the third ECO round
+POWER_FINAL ?= eco_third
+
 power-eco: $(POWER_LAYOUT)/eco_third.odb
-power-layout: $(POWER_LAYOUT)/eco_third.gds
+power-layout: $(POWER_LAYOUT)/$(POWER_FINAL).gds

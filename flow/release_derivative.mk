@@ -132,6 +132,7 @@ check-derivative-views:
 # Committed views of release 2.0, with their pin table and what changed against 1.4
 # The 2.0 outline is taller than that of 1.4, so pins that move are listed, not failed.
 DERIV_VIEWS_RECORD := views/2.0
+DERIV_VIEWS_BASE := views/1.4/$(TOP)
 
 .PHONY: derivative-view-record
 
@@ -142,12 +143,12 @@ derivative-view-record:
 		$(DERIV_VIEWS_RECORD)/
 	@python3 scripts/lef_pins.py $(DERIV_VIEWS_RECORD)/$(DERIV_TOP).lef > $(DERIV_VIEWS_RECORD)/$(DERIV_TOP)_pins.txt
 	@{ echo "# Written by make derivative-view-record with scripts/compare_pins.py and scripts/compare_arcs.py,"; \
-		echo "# from views/1.4 and $(DERIV_VIEWS_RECORD). Do not edit."; \
-		echo; echo "## Pins against views/1.4/$(TOP).lef"; \
-		$(TEST_PYTHON) scripts/compare_pins.py views/1.4/$(TOP).lef $(DERIV_VIEWS_RECORD)/$(DERIV_TOP).lef; \
+		echo "# from $(dir $(DERIV_VIEWS_BASE)) and $(DERIV_VIEWS_RECORD). Do not edit."; \
+		echo; echo "## Pins against $(DERIV_VIEWS_BASE).lef"; \
+		$(TEST_PYTHON) scripts/compare_pins.py $(DERIV_VIEWS_BASE).lef $(DERIV_VIEWS_RECORD)/$(DERIV_TOP).lef; \
 		for corner in $(POWER_VIEW_CORNERS); do \
-			echo; echo "## Arcs at $$corner against views/1.4"; \
-			python3 scripts/compare_arcs.py views/1.4/$(TOP)_$$corner.lib $(DERIV_VIEWS_RECORD)/$(DERIV_TOP)_$$corner.lib || exit 1; \
+			echo; echo "## Arcs at $$corner against $(dir $(DERIV_VIEWS_BASE))"; \
+			python3 scripts/compare_arcs.py $(DERIV_VIEWS_BASE)_$$corner.lib $(DERIV_VIEWS_RECORD)/$(DERIV_TOP)_$$corner.lib || exit 1; \
 		done; } > $(DERIV_VIEWS_RECORD)/$(DERIV_TOP)_changes.txt
 	@grep -q "^compare pins: PASS\|^compare pins: FAILED" $(DERIV_VIEWS_RECORD)/$(DERIV_TOP)_changes.txt || \
 		{ echo "derivative view record: the pin comparison gave no result"; exit 1; }

@@ -150,6 +150,7 @@ power-analysis-1.4: $(POWER_DESIGN)
 
 # Committed views of release 1.4, with their pin table and what changed against 1.3
 POWER_VIEWS_RECORD := views/1.4
+POWER_VIEWS_BASE := views/1.3/$(TOP)
 POWER_VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
 .PHONY: power-view-record
@@ -160,12 +161,12 @@ power-view-record:
 	@cp $(POWER_VIEWS_DIR)/$(TOP).lef $(addprefix $(POWER_VIEWS_DIR)/$(TOP)_,$(addsuffix .lib,$(POWER_VIEW_CORNERS))) $(POWER_VIEWS_RECORD)/
 	@python3 scripts/lef_pins.py $(POWER_VIEWS_RECORD)/$(TOP).lef > $(POWER_VIEWS_RECORD)/$(TOP)_pins.txt
 	@{ echo "# Written by make power-view-record with scripts/compare_pins.py and scripts/compare_arcs.py,"; \
-		echo "# from views/1.3 and views/1.4. Do not edit."; \
-		echo; echo "## Pins against views/1.3/$(TOP).lef"; \
-		$(TEST_PYTHON) scripts/compare_pins.py views/1.3/$(TOP).lef $(POWER_VIEWS_RECORD)/$(TOP).lef || exit 1; \
+		echo "# from $(dir $(POWER_VIEWS_BASE)) and $(POWER_VIEWS_RECORD). Do not edit."; \
+		echo; echo "## Pins against $(POWER_VIEWS_BASE).lef"; \
+		$(TEST_PYTHON) scripts/compare_pins.py $(POWER_VIEWS_BASE).lef $(POWER_VIEWS_RECORD)/$(TOP).lef || exit 1; \
 		for corner in $(POWER_VIEW_CORNERS); do \
-			echo; echo "## Arcs at $$corner against views/1.3"; \
-			python3 scripts/compare_arcs.py views/1.3/$(TOP)_$$corner.lib $(POWER_VIEWS_RECORD)/$(TOP)_$$corner.lib || exit 1; \
+			echo; echo "## Arcs at $$corner against $(dir $(POWER_VIEWS_BASE))"; \
+			python3 scripts/compare_arcs.py $(POWER_VIEWS_BASE)_$$corner.lib $(POWER_VIEWS_RECORD)/$(TOP)_$$corner.lib || exit 1; \
 		done; } > $(POWER_VIEWS_RECORD)/$(TOP)_changes.txt
 	@grep "PASS\|tables moved" $(POWER_VIEWS_RECORD)/$(TOP)_changes.txt
 

@@ -181,6 +181,7 @@ speed-analysis-1.5: $(SPEED_DESIGN)
 # Committed views of release 1.5, with their pin table and what changed against 1.4
 # The shift models are new in 1.5 and have nothing in views/1.4 to compare with.
 SPEED_VIEWS_RECORD ?= views/1.5
+SPEED_VIEWS_BASE ?= views/1.4/$(TOP)
 
 .PHONY: speed-view-record
 
@@ -193,12 +194,12 @@ speed-view-record:
 	@python3 scripts/lef_pins.py $(SPEED_VIEWS_RECORD)/$(TOP).lef > $(SPEED_VIEWS_RECORD)/$(TOP)_pins.txt
 	@status=0; \
 	{ echo "# Written by make speed-view-record with scripts/compare_pins.py and scripts/compare_arcs.py,"; \
-		echo "# from views/1.4 and $(SPEED_VIEWS_RECORD). Do not edit."; \
+		echo "# from $(dir $(SPEED_VIEWS_BASE)) and $(SPEED_VIEWS_RECORD). Do not edit."; \
 		echo; echo "## Pins against $(SPEED_PINS_REFERENCE)"; \
 		$(TEST_PYTHON) scripts/compare_pins.py $(SPEED_PINS_REFERENCE) $(SPEED_VIEWS_RECORD)/$(TOP).lef || status=1; \
 		for corner in $(SPEED_VIEW_CORNERS); do \
-			echo; echo "## Arcs of the func model at $$corner against views/1.4"; \
-			python3 scripts/compare_arcs.py views/1.4/$(TOP)_$$corner.lib $(SPEED_VIEWS_RECORD)/$(TOP)_$$corner.lib || status=1; \
+			echo; echo "## Arcs of the func model at $$corner against $(dir $(SPEED_VIEWS_BASE))"; \
+			python3 scripts/compare_arcs.py $(SPEED_VIEWS_BASE)_$$corner.lib $(SPEED_VIEWS_RECORD)/$(TOP)_$$corner.lib || status=1; \
 		done; \
 		echo; echo "## Models of the shift mode, new in 1.5"; \
 		for corner in $(SPEED_VIEW_CORNERS); do echo "$(TOP)_shift_$$corner.lib"; done; } > $(SPEED_VIEWS_RECORD)/$(TOP)_changes.txt; \

@@ -121,6 +121,17 @@ set data_capture_rows 2
 # Placement
 set signal_layers Metal2-Metal5
 set place_density 0.62
+# Regions that hold groups of flops during global placement alone: name, pattern and box in um
+# The first 1.5.1 placement put the receiver queue at the north-west corner and the scalar register file at
+# the south-west, the other way round from 1.5, so the queue's data from the data banks crowded the corridor
+# beside the audio stack. Only the 1.5.1 rules set PLACEMENT_REGIONS, which puts both back where 1.5 has them.
+set placement_regions {}
+if {[info exists ::env(PLACEMENT_REGIONS)] && $::env(PLACEMENT_REGIONS) eq "1"} {
+    set placement_regions {
+        receiver_queue {u_rcv.g_entry*} {7.68 7.56 143.08 230.00}
+        register_file {u_core.u_regfile.*} {7.68 1084.44 143.08 1527.12}
+    }
+}
 
 # Corners
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
@@ -198,6 +209,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO on the routed database
 set eco_slew_margin 15
+# Clock slew ECO of the fixed releases, on the flops' clock pins at the slow corner
+# Sign-off bounds that slew at 150 ps at the typical corner, and the first 1.4.1 layout read
+# 222.6 ps slow where sign-off read 163.8 ps typical, so 0.20 ns slow keeps under the bound.
+set eco_clock_slew 0.20
+set eco_clock_flops {sg13g2_*df*}
+set eco_clock_buffer sg13g2_buf_4
 set eco_cap_margin 15
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02

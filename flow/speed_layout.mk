@@ -7,7 +7,7 @@ SPEED_OUTLINE := flow/power_frame.def
 SPEED_LAYOUT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
 	RESULTS_DIR=$(SPEED_LAYOUT) NETLIST=$(SPEED_NETLIST) FLOW_SDC=$(SPEED_SDC) DESIGNED_SPARES=$(SPEED_PLAN) \
-	FLOORPLAN_OUTLINE=$(SPEED_OUTLINE) PINS_FROM=$(SPEED_OUTLINE) POWER_RELEASE=1 SPEED_RELEASE=1
+	FLOORPLAN_OUTLINE=$(SPEED_OUTLINE) PINS_FROM=$(SPEED_OUTLINE) POWER_RELEASE=1 SPEED_RELEASE=1$(if $(SPEED_REGIONS), PLACEMENT_REGIONS=1)
 SPEED_STAMPS := $(SPEED_LAYOUT)/stamps
 SPEED_ROUTE_COMMON := flow/corners.tcl flow/corner_wires.tcl flow/timing.tcl $(SPEED_SDC_FILES)
 
@@ -42,8 +42,9 @@ speed_final_INPUTS := $(SPEED_LAYOUT)/detail_route.odb $(SPEED_ROUTE_COMMON)
 speed_eco_INPUTS := $(SPEED_LAYOUT)/final.odb $(call speed_extraction,final) $(SPEED_ROUTE_COMMON)
 speed_eco_second_INPUTS := $(SPEED_LAYOUT)/eco.odb $(call speed_extraction,eco) flow/eco.tcl $(SPEED_ROUTE_COMMON)
 speed_eco_third_INPUTS := $(SPEED_LAYOUT)/eco_second.odb $(call speed_extraction,eco_second) flow/eco.tcl $(SPEED_ROUTE_COMMON)
+speed_eco_clock_INPUTS := $(SPEED_LAYOUT)/eco_third.odb $(call speed_extraction,eco_third) $(SPEED_ROUTE_COMMON)
 SPEED_STAGES := floorplan macros pins power_grid slices scan_stitch global_place detail_place \
-	clock_tree post_tree global_route detail_route final eco eco_second eco_third
+	clock_tree post_tree global_route detail_route final eco eco_second eco_third eco_clock
 
 # Run a stage script of the flow in the 1.4 folder
 # The stamp holds the stage's inputs and the settings that reach the script, but not the thread count.
@@ -55,7 +56,7 @@ $(SPEED_LAYOUT)/$(1).odb: $(SPEED_STAMPS)/$(1).sha
 	@echo "speed layout: $(1), log in $(SPEED_LAYOUT)/$(1).log"
 	@$(SPEED_LAYOUT_ENV) PNR_THREADS=$(PNR_THREADS) $(PNR_CMD) flow/$(1).tcl > $(SPEED_LAYOUT)/$(1).log 2>&1 || \
 		(tail -30 $(SPEED_LAYOUT)/$(1).log; exit 1)
-	@grep -h "^$(1):\|^spare: [0-9]\|^scan stitch: chain\|^slices:\|^macros:\|^floorplan:\|^worst slack\|^tns\|^Design area\|^post tree\|^eco: .*corner" \
+	@grep -h "^$(1):\|^spare: [0-9]\|^scan stitch: chain\|^slices:\|^macros:\|^floorplan:\|^worst slack\|^tns\|^Design area\|^post tree\|^eco: .*corner\|^eco clock:" \
 		$(SPEED_LAYOUT)/$(1).log || true
 endef
 $(foreach stage,$(SPEED_STAGES),$(eval $(call speed_stage,$(stage))))
@@ -87,18 +88,21 @@ $(SPEED_LAYOUT)/extraction_%/parasitics/slow_1p08V_125C.spef $(SPEED_LAYOUT)/ext
 	@test -s $(SPEED_LAYOUT)/extraction_$*/parasitics/fast_1p32V_m40C.spef
 
 # Keep the merged layouts and the extractions of the ECO rounds
-.SECONDARY: $(foreach name,final eco eco_second eco_third,$(SPEED_LAYOUT)/$(name).gds $(call speed_extraction,$(name)))
+.SECONDARY: $(foreach name,final eco eco_second eco_third eco_clock,$(SPEED_LAYOUT)/$(name).gds $(call speed_extraction,$(name)))
 
 # Name the stamps of the merges and extractions
 # Make takes a stamp that only a pattern names for an intermediate file, which
 # it removes at the end and whose remaking it counts as a change, so the merge
 # or the extraction would run again with nothing changed.
-$(foreach name,final eco eco_second eco_third,$(SPEED_STAMPS)/$(name).gds.sha $(SPEED_STAMPS)/extraction_$(name).sha):
+$(foreach name,final eco eco_second eco_third eco_clock,$(SPEED_STAMPS)/$(name).gds.sha $(SPEED_STAMPS)/extraction_$(name).sha):
 
 speed-place: $(SPEED_LAYOUT)/detail_place.odb
 speed-route: $(SPEED_LAYOUT)/final.odb
+# The last stage of the layout, for a release whose layout ends after the third ECO round
+SPEED_FINAL ?= eco_third
+
 speed-eco: $(SPEED_LAYOUT)/eco_third.odb
-speed-layout: $(SPEED_LAYOUT)/eco_third.gds
+speed-layout: $(SPEED_LAYOUT)/$(SPEED_FINAL).gds
 
 # Density of each floorplan region, a report
 .PHONY: speed-region-density

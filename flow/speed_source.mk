@@ -110,6 +110,6 @@ SPEED_PENDING_RUNS := "+test=streams +seed=8"
 .PHONY: speed-standin
 speed-standin: $(SPEED_DESIGN)
 	@python3 scripts/standin_design.py $(SPEED_DESIGN) $(SPEED_STANDIN_DESIGN) $(SPEED_PENDING_RUNS)
-	@signoff run signoff/$(TOP)_125.toml -j $(SIGNOFF_THREADS) --only coverage,mutants,faults -D description=$(SPEED_STANDIN_DESIGN) \
+	@signoff run $(SPEED_CONFIG) -j $(SIGNOFF_THREADS) --only coverage,mutants,faults -D description=$(SPEED_STANDIN_DESIGN) \
 		--out $(SPEED_BUILD)/standin || true
 	@$(TEST_PYTHON) scripts/standin_result.py $(SPEED_BUILD)/standin/report.json coverage mutants faults

@@ -1,4 +1,4 @@
-include = ["signoff/dsp_core_125.limits.toml", "signoff/dsp_core_common.toml", "signoff/dsp_core_125mhz.toml", "signoff/$sources.toml"]
+include = ["signoff/dsp_core_125.limits.toml", "signoff/dsp_core_common.toml", "signoff/dsp_core_crossings.toml", "signoff/dsp_core_125mhz.toml", "signoff/$sources.toml"]
 name = "dsp_core_125"
 design = "$description"
 

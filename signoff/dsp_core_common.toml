@@ -119,17 +119,6 @@ scheme = "qualified"
 from = ["u_bridge.hold_address_q", "u_bridge.hold_wdata_q", "u_bridge.hold_write_q", "u_bridge.hold_size_q", "u_bridge.hold_region_q"]
 reason = "held by the bus side from before the request rises until the acknowledge returns, and loaded by the core side on the synchronized request"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_agent.response_q", "u_agent.error_q"]
-reason = "held by the core side while the acknowledge is high, and loaded by the bus side on the synchronized acknowledge"
-
-# Interrupt sources
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.halt_ebreak_q", "u_regs.halt_illegal_q", "u_regs.program_irq_q"]
-reason = "core-domain interrupt levels, each through a two-flop synchronizer into the bus domain"
-
 # Power
 [power]
 mode = "func"

@@ -1,4 +1,4 @@
-include = ["signoff/dsp_core.limits.toml", "signoff/dsp_core_common.toml", "signoff/dsp_core_115mhz.toml", "signoff/$sources.toml"]
+include = ["signoff/dsp_core.limits.toml", "signoff/dsp_core_common.toml", "signoff/dsp_core_crossings.toml", "signoff/dsp_core_115mhz.toml", "signoff/$sources.toml"]
 name = "dsp_core_eco"
 design = "build/eco/design.json"
 
