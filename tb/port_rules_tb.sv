@@ -19,6 +19,7 @@ module port_rules_tb;
   localparam logic [15:0] RCV_DMA_COUNT = 16'h416C;
   localparam logic [15:0] MIC_LEVEL     = 16'h4170;
   localparam logic [15:0] STREAM_STATUS = 16'h4178;
+  localparam logic [15:0] STREAM_IRQ_ENABLE = 16'h417C;
   localparam logic [15:0] XREG_BASE     = 16'h4200;
 
   // Instruction words
@@ -1360,11 +1361,317 @@ module port_rules_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // irq_reset_rules
+  // ---------------------------------------------------------------------------
+
+  localparam int      ECALL_HALT_BUNDLE  = 56;
+  localparam int      EBREAK_HALT_BUNDLE = 58;
+  localparam int      EDGE_PATTERNS      = 6;
+  localparam int      SETTLE_CYCLES      = 10;
+  localparam int      QUIET_CYCLES       = 20;
+  localparam realtime FALL_STEP          = 2.0;
+  localparam realtime FALL_START         = 0.5;
+
+  // Edges of one source before a core reset in a given pattern. Each count is
+  // left one, two or three Gray steps from zero, so that the reset clears
+  // bit 0, both bits or bit 1 of it.
+  function automatic int pattern_edges(input int pattern, input int source);
+    if (pattern < 3)
+      return 1 + (pattern + source) % 3;
+    return pattern - 2;
+  endfunction
+
+  // Make rising edges of the three sources: EBREAK halts, illegal halts, PROG_IRQ writes
+  task automatic make_edges(input int ebreak_edges, input int illegal_edges, input int program_edges,
+                            input bit program_high);
+    logic [31:0] value;
+    for (int count = 0; count < ebreak_edges; count++) begin
+      start_at(EBREAK_HALT_BUNDLE);
+      wait_halt(value);
+      if (value !== 32'h2)
+        fail($sformatf("CORE_STATUS 0x%08h after the EBREAK halt, expected 0x2", value));
+    end
+    for (int count = 0; count < illegal_edges; count++) begin
+      start_at(ECALL_HALT_BUNDLE);
+      wait_halt(value);
+      if (value !== 32'h4)
+        fail($sformatf("CORE_STATUS 0x%08h after the ECALL halt, expected 0x4", value));
+    end
+    for (int count = 0; count < program_edges; count++) begin
+      if (count > 0)
+        write_reg(PROG_IRQ, 32'h0);
+      write_reg(PROG_IRQ, 32'h1);
+    end
+    if (!program_high)
+      write_reg(PROG_IRQ, 32'h0);
+  endtask
+
+  // Clear IRQ_STATUS, which must then read 0 with irq low
+  task automatic clear_status(input string label);
+    logic [31:0] value;
+    write_reg(IRQ_STATUS, 32'h7);
+    read_reg(IRQ_STATUS, value);
+    if (value !== 32'h0)
+      fail($sformatf("%s: IRQ_STATUS 0x%08h after its clear", label, value));
+    wait_fabric(1);
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq %b after the clear of IRQ_STATUS", label, irq));
+  endtask
+
+  // Pull core_rst_n low at an offset after a fabric edge, then wait for BRIDGE bit 0.
+  // BRIDGE is polled only once the fall has passed the bridge's synchronizers,
+  // so that a 1 read there is the rise after the reset.
+  task automatic pulse_core_reset(input realtime offset, input realtime length);
+    @(posedge fabric_clk);
+    #(offset);
+    core_rst_n = 1'b0;
+    #(length);
+    core_rst_n = 1'b1;
+    wait_fabric(3);
+    wait_alive();
+  endtask
+
+  // Check IRQ_STATUS and irq after a core reset that must set no bit
+  task automatic check_no_status(input string label);
+    logic [31:0] value;
+    logic [31:0] stream_enable;
+    logic [31:0] stream_status;
+    read_reg(IRQ_STATUS, value);
+    if (value !== 32'h0) begin
+      read_reg(STREAM_IRQ_ENABLE, stream_enable);
+      read_reg(STREAM_STATUS, stream_status);
+      fail($sformatf("%s: IRQ_STATUS 0x%08h, expected 0 (STREAM_IRQ_ENABLE 0x%0h, STREAM_STATUS 0x%0h)", label,
+                     value, stream_enable, stream_status));
+    end
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq %b with IRQ_ENABLE 0x7 and no edge since the clear", label, irq));
+    read_reg(BRIDGE, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("%s: BRIDGE 0x%08h at the end, after its bit 0 had risen", label, value));
+  endtask
+
+  // Core resets of three lengths, falling at every step across a fabric period
+  task automatic core_reset_sweep(input realtime period, inout int pattern, output int points, output int bad);
+    realtime lengths [3];
+    realtime last_offset;
+    logic [31:0] value;
+    int errors_before;
+    int edges [3];
+    bit program_high;
+    string label;
+
+    set_core_period(period);
+    core_reset();
+    lengths[0] = period + 2.0;
+    lengths[1] = 3.0 * period;
+    lengths[2] = 10.0 * period;
+    points = 0;
+    bad = 0;
+    foreach (lengths[i])
+      for (realtime offset = FALL_START; offset < FABRIC_PERIOD; offset += FALL_STEP) begin
+        errors_before = test_errors;
+        last_offset = offset;
+        for (int source = 0; source < 3; source++)
+          edges[source] = pattern_edges(pattern, source);
+        program_high = (points % 2) == 0;
+        label = $sformatf("%0.2f ns, reset of %0.1f ns at %0.1f ns after a fabric edge, edges %0d/%0d/%0d",
+                          period, lengths[i], offset, edges[0], edges[1], edges[2]);
+
+        // Make the edges and see them recorded
+        make_edges(edges[0], edges[1], edges[2], program_high);
+        wait_fabric(5);
+        read_reg(IRQ_STATUS, value);
+        if (value !== 32'h7)
+          fail($sformatf("%s: IRQ_STATUS 0x%08h after the edges, expected 0x7", label, value));
+        clear_status(label);
+
+        // Reset the core domain, then look for a status bit
+        pulse_core_reset(offset, lengths[i]);
+        wait_fabric(SETTLE_CYCLES);
+        check_no_status(label);
+
+        points++;
+        if (test_errors > errors_before)
+          bad++;
+        pattern = (pattern + 1) % EDGE_PATTERNS;
+      end
+    note($sformatf("%0.2f ns: %0d core resets %0.1f, %0.1f and %0.1f ns long, falling %0.1f to %0.1f ns %s: %0d %s",
+                   period, points, lengths[0], lengths[1], lengths[2], FALL_START, last_offset,
+                   "after a fabric edge", bad, "set a status bit"));
+  endtask
+
+  // Bus reset after edges: IRQ_STATUS stays clear until a new edge after the release
+  task automatic bus_reset_point(input realtime period, input bit edge_last, input int cycles, output bit bad);
+    logic [31:0] value;
+    realtime release_time;
+    int reads;
+    int errors_before;
+    string label;
+
+    errors_before = test_errors;
+    label = $sformatf("%0.2f ns, bus reset of %0d cycles %s", period, cycles,
+                      edge_last ? "right after a PROG_IRQ edge" : "after recorded edges");
+    core_reset();
+    write_reg(IRQ_ENABLE, 32'h7);
+    clear_status(label);
+
+    // Make edges before the bus reset
+    if (edge_last) begin
+      write_reg(PROG_IRQ, 32'h1);
+    end else begin
+      make_edges(1, 1, 1, 1'b1);
+      wait_fabric(5);
+      read_reg(IRQ_STATUS, value);
+      if (value !== 32'h7)
+        fail($sformatf("%s: IRQ_STATUS 0x%08h after the edges, expected 0x7", label, value));
+    end
+
+    // Pull fabric_rst_n low, then read IRQ_STATUS for QUIET_CYCLES
+    @(posedge fabric_clk);
+    #(DRIVE_DELAY);
+    fabric_rst_n = 1'b0;
+    wait_fabric(cycles);
+    #(DRIVE_DELAY);
+    fabric_rst_n = 1'b1;
+    release_time = $realtime;
+    write_reg(IRQ_ENABLE, 32'h7);
+    reads = 0;
+    do begin
+      read_reg(IRQ_STATUS, value);
+      reads++;
+      if (value !== 32'h0)
+        fail($sformatf("%s: IRQ_STATUS 0x%08h %0.0f ns after the release, with no edge since", label, value,
+                       bus_end_time - release_time));
+    end while (bus_end_time - release_time < QUIET_CYCLES * FABRIC_PERIOD);
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq %b with no edge since the release", label, irq));
+
+    // Raise PROG_IRQ again, which must set bit 2 alone
+    write_reg(PROG_IRQ, 32'h0);
+    write_reg(PROG_IRQ, 32'h1);
+    wait_fabric(5);
+    read_reg(IRQ_STATUS, value);
+    if (value !== 32'h4)
+      fail($sformatf("%s: IRQ_STATUS 0x%08h after a PROG_IRQ edge behind the release, expected 0x4", label, value));
+    if (irq !== 1'b1)
+      fail($sformatf("%s: irq %b with bit 2 recorded and enabled", label, irq));
+    clear_status(label);
+    write_reg(PROG_IRQ, 32'h0);
+    note($sformatf("%s: %0d reads of IRQ_STATUS in %0d cycles after the release, then a new edge", label, reads,
+                   QUIET_CYCLES));
+    bad = test_errors > errors_before;
+  endtask
+
+  // PROG_IRQ edge four fabric cycles before a core reset, which must be recorded
+  task automatic edge_before_reset(input realtime period, input realtime offset, output bit bad);
+    logic [31:0] value;
+    int errors_before;
+    string label;
+
+    errors_before = test_errors;
+    label = $sformatf("%0.2f ns, PROG_IRQ edge 4 cycles before a reset at %0.1f ns after a fabric edge", period,
+                      offset);
+    write_reg(PROG_IRQ, 32'h0);
+    clear_status(label);
+    write_reg(PROG_IRQ, 32'h1);
+    wait_fabric(3);
+    pulse_core_reset(offset, 3.0 * period);
+    wait_fabric(SETTLE_CYCLES);
+    read_reg(IRQ_STATUS, value);
+    if (value !== 32'h4)
+      fail($sformatf("%s: IRQ_STATUS 0x%08h, expected 0x4", label, value));
+    if (irq !== 1'b1)
+      fail($sformatf("%s: irq %b with bit 2 recorded and enabled", label, irq));
+    clear_status(label);
+    bad = test_errors > errors_before;
+  endtask
+
+  task automatic test_irq_reset_rules();
+    realtime periods [3];
+    int pattern;
+    int points [3];
+    int bad [3];
+    int bus_bad;
+    int bus_points;
+    int early_bad;
+    int early_points;
+    int period_bad;
+    int period_points;
+    bit point_bad;
+    logic [31:0] value;
+    string counts;
+
+    periods[0] = 8.00;
+    periods[1] = 8.70;
+    periods[2] = 12.0;
+    mic_mode = 0;
+    mic_valid = 1'b0;
+    rcv_take = 1'b0;
+    set_core_period(period_ns);
+    core_reset();
+    put_bundle(ECALL_HALT_BUNDLE, ECALL);
+    put_bundle(EBREAK_HALT_BUNDLE, EBREAK);
+
+    // Keep the stream part of bit 2 off
+    write_reg(STREAM_IRQ_ENABLE, 32'h0);
+    write_reg(STREAM_STATUS, 32'h3);
+    read_reg(STREAM_IRQ_ENABLE, value);
+    if (value !== 32'h0)
+      fail($sformatf("STREAM_IRQ_ENABLE 0x%08h after its clear", value));
+    read_reg(STREAM_STATUS, value);
+    if (value !== 32'h0)
+      fail($sformatf("STREAM_STATUS 0x%08h after its clear", value));
+    write_reg(IRQ_ENABLE, 32'h7);
+
+    pattern = 0;
+    bus_bad = 0;
+    bus_points = 0;
+    early_bad = 0;
+    early_points = 0;
+    counts = "";
+    for (int i = 0; i < 3; i++) begin
+      core_reset_sweep(periods[i], pattern, points[i], bad[i]);
+      counts = {counts, $sformatf(" %0d of %0d at %0.2f ns;", bad[i], points[i], periods[i])};
+
+      // Bus resets, after recorded edges and right after an edge
+      bus_reset_point(periods[i], 1'b0, 3, point_bad);
+      bus_points++;
+      bus_bad += point_bad;
+      bus_reset_point(periods[i], 1'b1, 2, point_bad);
+      bus_points++;
+      bus_bad += point_bad;
+
+      // Edges well before a core reset
+      period_points = 0;
+      period_bad = 0;
+      for (realtime offset = FALL_START; offset < FABRIC_PERIOD; offset += 2.0 * FALL_STEP) begin
+        edge_before_reset(periods[i], offset, point_bad);
+        period_points++;
+        period_bad += point_bad;
+      end
+      early_points += period_points;
+      early_bad += period_bad;
+      note($sformatf("%0.2f ns: %0d PROG_IRQ edges 4 cycles before a core reset, %0d lost", periods[i],
+                     period_points, period_bad));
+    end
+
+    set_core_period(period_ns);
+    core_reset();
+    write_reg(PROG_IRQ, 32'h0);
+    write_reg(IRQ_STATUS, 32'h7);
+    write_reg(IRQ_ENABLE, 32'h0);
+    if (test_errors > 0)
+      test_reason = $sformatf({"core reset set a status bit in%s bus reset points wrong: %0d of %0d, ",
+                               "edges before a core reset lost: %0d of %0d"}, counts, bus_bad, bus_points, early_bad,
+                              early_points);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
 
   localparam string ALL_TESTS = {"irq_halt_restart,irq_program_pulse,irq_program_repeat,dma_address_store,",
-                                 "mic_ready_511,reset_during_read"};
+                                 "mic_ready_511,reset_during_read,irq_reset_rules"};
 
   string   selected [$];
   int      failed_tests = 0;
@@ -1378,6 +1685,7 @@ module port_rules_tb;
       "mic_ready_511":      test_mic_ready_511();
       "dma_address_store":  test_dma_address_store();
       "reset_during_read":  test_reset_during_read();
+      "irq_reset_rules":    test_irq_reset_rules();
       default: begin
         fail("no such test");
         test_reason = "no such test";
