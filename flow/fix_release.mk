@@ -5,16 +5,19 @@
 # on the routed database (flow/eco_clock.tcl). Its targets run those of the base release
 # in a make of their own that names the folder, the patches, the configuration and
 # the checks, so fix-layout builds 1.4.1 as power-layout builds 1.4.
-# The tops' own lines stand in fix/dsp_core and fix/dsp_core_2k.
+# The tops' own lines stand in fix/dsp_core and fix/dsp_core_2k. The series are listed
+# from the folders here, not from the base releases' variables, because the builds of
+# sign-off's planted faults run in a make that inherits the fixed release's overrides.
 FIX_PATCHES := $(sort $(wildcard fix/*.patch)) $(sort $(wildcard fix/$(TOP)/*.patch))
 DERIV_FIX_PATCHES := $(sort $(wildcard fix/*.patch)) $(sort $(wildcard fix/$(DERIV_TOP)/*.patch))
+FIX_BASE_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard metal/*.patch)) $(sort $(wildcard power/*.patch))
 
 # Release 1.4.1
 FIX_BUILD := build/fix
 FIX_CONFIG := signoff/$(TOP)_fix.toml
 FIX_CHECKS := check-power-crossing check-power-floorplan check-power-floorplan-fault check-power-slices check-power-scan \
 	check-power-x check-power-views check-power-pins check-power-spares check-power-spares-fault
-FIX_ARGS = POWER_BUILD=$(FIX_BUILD) POWER_PATCHES="$(POWER_PATCHES) $(FIX_PATCHES)" POWER_CONFIG=$(FIX_CONFIG) \
+FIX_ARGS = POWER_BUILD=$(FIX_BUILD) POWER_PATCHES="$(FIX_BASE_PATCHES) $(FIX_PATCHES)" POWER_CONFIG=$(FIX_CONFIG) \
 	POWER_FINAL=eco_clock POWER_LAYOUT_NAME=eco_clock \
 	POWER_WHOLE_DIR=build/signoff/$(TOP)_fix POWER_PINS_REFERENCE=views/1.4/$(TOP).lef \
 	POWER_VIEW_HEADER="release 1.4.1, written by make fix-views from the 1.4.1 layout. Do not edit." \
@@ -25,7 +28,7 @@ FIX_ARGS = POWER_BUILD=$(FIX_BUILD) POWER_PATCHES="$(POWER_PATCHES) $(FIX_PATCHE
 DERIV_FIX_BUILD := build/derivative_fix
 DERIV_FRAME := flow/derivative_frame.def
 DERIV_FIX_CONFIG := signoff/$(DERIV_TOP)_fix.toml
-DERIV_FIX_ARGS = DERIV_BUILD=$(DERIV_FIX_BUILD) DERIV_PATCHES="$(DERIV_PATCHES) $(DERIV_FIX_PATCHES)" DERIV_CONFIG=$(DERIV_FIX_CONFIG) \
+DERIV_FIX_ARGS = DERIV_BUILD=$(DERIV_FIX_BUILD) DERIV_PATCHES="$(FIX_BASE_PATCHES) $(sort $(wildcard derivative/*.patch)) $(DERIV_FIX_PATCHES)" DERIV_CONFIG=$(DERIV_FIX_CONFIG) \
 	DERIV_FINAL=eco_clock DERIV_LAYOUT_NAME=eco_clock DERIV_VIEW_LAYOUT=eco_clock \
 	DERIV_OUTLINE=$(DERIV_FRAME) DERIV_WHOLE_DIR=build/signoff/$(DERIV_TOP)_fix \
 	DERIV_VIEW_HEADER="release 2.0.1, written by make derivative-fix-views from the 2.0.1 layout. Do not edit." \
@@ -38,7 +41,7 @@ SPEED_FIX_CHECKS := check-speed-crossing check-speed-crossing-125 check-speed-st
 	check-speed-floorplan check-speed-floorplan-fault check-speed-slices check-speed-scan check-speed-x check-speed-views \
 	check-speed-pins check-speed-spares check-speed-spares-fault speed-standin
 SPEED_FIX_CONFIG := signoff/$(TOP)_125_fix.toml
-SPEED_FIX_ARGS = SPEED_BUILD=$(SPEED_FIX_BUILD) SPEED_PATCHES="$(SPEED_PATCHES) $(FIX_PATCHES)" SPEED_CONFIG=$(SPEED_FIX_CONFIG) \
+SPEED_FIX_ARGS = SPEED_BUILD=$(SPEED_FIX_BUILD) SPEED_PATCHES="$(FIX_BASE_PATCHES) $(sort $(wildcard speed/*.patch)) $(FIX_PATCHES)" SPEED_CONFIG=$(SPEED_FIX_CONFIG) \
 	SPEED_FINAL=eco_clock SPEED_LAYOUT_NAME=eco_clock \
 	SPEED_REGIONS=1 SPEED_WHOLE_DIR=build/signoff/$(TOP)_125_fix SPEED_CHECKS="$(SPEED_FIX_CHECKS)" SPEED_PINS_REFERENCE=views/1.5/$(TOP).lef \
 	SPEED_VIEW_HEADER="release 1.5.1, written by make speed-fix-views from the 1.5.1 layout. Do not edit." \
