@@ -50,6 +50,23 @@ dsp_core_2k,setup_slack_ns,0.126065
 dsp_core_2k,synth_cells,28765
 dsp_core_2k,timed_endpoints,16743
 dsp_core_2k,wire_length_um,2.98067e+06
+dsp_core_2k_fix,bench_cycles,129566
+dsp_core_2k_fix,bench_program_end_ns,808630
+dsp_core_2k_fix,bench_program_start_ns,595690
+dsp_core_2k_fix,bench_simd_ops_per_cycle,1
+dsp_core_2k_fix,cell_area_um2,541954
+dsp_core_2k_fix,core_area_um2,1.89119e+06
+dsp_core_2k_fix,die_area_um2,1.93459e+06
+dsp_core_2k_fix,excepted_endpoints,1276
+dsp_core_2k_fix,exceptions,10
+dsp_core_2k_fix,hold_slack_ns,0.051054
+dsp_core_2k_fix,max_delays_ns,8.7
+dsp_core_2k_fix,period_ns,8.7
+dsp_core_2k_fix,power_mw,25.0267
+dsp_core_2k_fix,setup_slack_ns,0.333208
+dsp_core_2k_fix,synth_cells,28808
+dsp_core_2k_fix,timed_endpoints,16769
+dsp_core_2k_fix,wire_length_um,2.9941e+06
 dsp_core_eco,bench_cycles,129566
 dsp_core_eco,bench_program_end_ns,808630
 dsp_core_eco,bench_program_start_ns,595690
@@ -67,6 +84,23 @@ dsp_core_eco,setup_slack_ns,0.130776
 dsp_core_eco,synth_cells,28407
 dsp_core_eco,timed_endpoints,16553
 dsp_core_eco,wire_length_um,2.89576e+06
+dsp_core_fix,bench_cycles,129566
+dsp_core_fix,bench_program_end_ns,808630
+dsp_core_fix,bench_program_start_ns,595690
+dsp_core_fix,bench_simd_ops_per_cycle,1
+dsp_core_fix,cell_area_um2,535047
+dsp_core_fix,core_area_um2,1.64915e+06
+dsp_core_fix,die_area_um2,1.68913e+06
+dsp_core_fix,excepted_endpoints,1270
+dsp_core_fix,exceptions,10
+dsp_core_fix,hold_slack_ns,0.051688
+dsp_core_fix,max_delays_ns,8.7
+dsp_core_fix,period_ns,8.7
+dsp_core_fix,power_mw,22.1412
+dsp_core_fix,setup_slack_ns,0.085472
+dsp_core_fix,synth_cells,28669
+dsp_core_fix,timed_endpoints,16735
+dsp_core_fix,wire_length_um,2.93035e+06
 dsp_core_metal,bench_cycles,129566
 dsp_core_metal,bench_program_end_ns,808630
 dsp_core_metal,bench_program_start_ns,595690
