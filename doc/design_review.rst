@@ -25,6 +25,9 @@ gives DV-1 to DV-6. The plan of release 1.5, the 125 MHz grade of
 testbench, the constraints, the common sign-off settings, the design
 description, the fetch and bank arbiter RTL, and runs r08, r20, r22 and r26,
 and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
+PD-1 to PD-5 are defects at the ports of 1.4, 2.0 and 1.5, four of them seen
+in simulation at the ports and one read from the RTL, which releases 1.4.1,
+2.0.1 and 1.5.1 mend.
 
 .. list-table::
    :header-rows: 1
@@ -946,3 +949,57 @@ and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
        the term is caught only by the write-grant testbench, which met 1,431
        host and 2,516 DMA cases in its run of seed 1 and failed on the fault
        with 4,606 read mismatches)
+   * - PD-1
+     - A restart into a bundle that halts at once, a ``PROG_IRQ`` pulse of one
+       bundle, or ``PROG_IRQ`` lowered and raised in consecutive bundles. The
+       condition is low or high for less than a ``fabric_clk`` period, and the
+       level that crossed to the bus side was never sampled there, so
+       ``IRQ_STATUS`` missed the edge (6 of 24 restarts at 8.70 ns, 16 of 16
+       pulses at 10.0 ns).
+     - high
+     - Each rising edge steps a two-bit Gray count in the core domain, and the
+       bus side sets the bit at any change of the synchronized count while the
+       core-alive flag is high, which masks the clear of a core reset.
+     - ``irq_halt_restart``, ``irq_program_pulse`` and ``irq_program_repeat``
+       of the port rules testbench, and ``irq_reset_rules`` for the rules kept
+       (closed in r36: fail on 1.4, 2.0 and 1.5, pass on the fixed releases)
+   * - PD-2
+     - A store of ``MIC_DMA_ADDR`` while a word is moved: the word completes at
+       its old address and then steps the stored address, so the next word
+       goes one word past it; a stored count is stepped down the same way,
+       unless the store lands in the cycle of the step.
+     - high
+     - A register stored after the word in flight started, the start edge
+       included, is not stepped by that word.
+     - ``dma_address_store``, a sweep of the store over every cycle of a word
+       on both channels, for address and count (closed in r36)
+   * - PD-3
+     - 511 samples in the microphone buffer and ``mic_valid`` low: the next
+       state of ``mic_ready`` counted a sample at every edge at which it was
+       high, taken or not, so it fell in every other cycle and a sample that
+       fit was dropped.
+     - high
+     - ``mic_ready`` counts only a sample taken at the edge; both sums are
+       formed ahead of the edge, and ``mic_valid`` only selects between them.
+     - ``mic_ready_511`` (closed in r36)
+   * - PD-4
+     - ``core_rst_n`` falls as the acknowledge of a host read crosses back. The
+       core reset cleared the response and error registers, and the bridge
+       still took the response, so the read ended OKAY with zero data, and a
+       refused access could end OKAY.
+     - high
+     - The response data and error flag of the core side have no reset.
+     - ``reset_during_read``, a sweep of the reset's fall in 2 ns steps across
+       the data phase at four core periods (closed in r36)
+   * - PD-5
+     - ``fabric_rst_n`` falls inside the setup window of the edge that ends the
+       cycle in which a request is raised. The request flop and the holding
+       registers' clock gate sample ``raise`` as separate cells, and the
+       reset cleared its terms between edges, so the request could go out with
+       the previous access's address and data.
+     - high
+     - ``raise`` is formed only from flops that the bus reset does not clear
+       between edges: a copy of the crossing phase as of the last edge and the
+       ownership flag without reset.
+     - ``make check-fix-request-cone``, a structural check of the synthesized
+       netlist that fails on 1.4, 2.0 and 1.5 (closed in r36)

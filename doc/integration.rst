@@ -9,6 +9,59 @@ description. This note gives what you need to place it in the chip.
 Release 2.0 adds a second macro, ``dsp_core_2k``, with twice the instruction
 memory, described under `Release 2.0`_. Release 1.5 is a faster grade of
 ``dsp_core`` at 125 MHz in the same outline, described under `Release 1.5`_.
+Releases 1.4.1, 2.0.1 and 1.5.1 mend five defects at the ports of 1.4, 2.0 and
+1.5 in the same outlines and at the same pins, as described under `Releases
+1.4.1, 2.0.1 and 1.5.1`_. Take 1.4.1 and 2.0.1 in place of 1.4 and 2.0. 1.5.1,
+like 1.5, is not signed off.
+
+Releases 1.4.1, 2.0.1 and 1.5.1
+-------------------------------
+
+Each of these releases is a new layout of its base release (1.4, 2.0 and 1.5)
+with the fixes of the release notes, in the outline and at the pins of the
+base release, so it drops into the base release's place in the chip. The
+macro names stay ``dsp_core`` and ``dsp_core_2k``, and ``ID`` is unchanged.
+For the chip, each differs from its base release as follows (run r36):
+
+=============================== ====================================================================
+Item                            Change from the base release
+=============================== ====================================================================
+Outline, pins                   outline, positions, layers and shapes of all 151 pins equal to the
+                                base release (``make check-fix-power-pins``, ``check-speed-fix-pins``
+                                and the 2.0 frame check); the antenna figures of the pins changed
+Masks                           every mask is new
+Timing models                   new at both corners; against the base release 547 (1.4.1), 725
+                                (2.0.1) and 709 (1.5.1) of 833 slow tables moved by 0.5 ps
+                                or more, the most on the scan outputs and on ``rcv_valid`` and
+                                ``rcv_data`` (``views/*/dsp_core*_changes.txt``)
+Interrupts                      every rising edge of a condition sets its ``IRQ_STATUS`` bit,
+                                however briefly the condition is high or low
+DMA                             a store to a channel register while a word moves takes effect for
+                                the next word
+``mic_ready``                   stays high with 511 samples in the buffer
+Host accesses around a core     a read that ends with OKAY returns the data read, and a refused
+reset                           access ends with ERROR
+Bus reset                       an access that was due to cross at the edge after ``fabric_rst_n``
+                                asserts crosses once, with ``hwdata`` of that edge
+Power on the workload window    1.4.1 22.14 mW, 2.0.1 25.03 mW, 1.5.1 24.72 mW at the
+                                typical corner (1.4 21.95, 2.0 24.88, 1.5 24.09 mW)
+Leakage                         8.63, 9.60 and 9.34 uW at the typical corner
+IR drop on ``VDD``              0.090%, 0.105% and 0.050% with the strap pairs every 100 um
+Clock insertion                 ``core_clk`` mean arrival 2.35, 2.12 and 1.94 ns at the
+                                slow corner and 0.95, 0.86 and 0.78 ns at the fast one
+Scan chains                     1.4.1: seven core chains of 485 to 486 flops and chain 7 of 148;
+                                2.0.1: 486 to 487 and 149; 1.5.1: 495 to 496 and 148
+=============================== ====================================================================
+
+You must time the chip again with the new models, at both corners, before
+taking one of these releases. The fixes need no change of software that
+follows the interface description.
+
+The views are built by ``make fix-views``, ``make derivative-fix-views`` and
+``make speed-fix-views`` into ``build/fix/views``, ``build/derivative_fix/views``
+and ``build/speed_fix/views``, and committed under ``views/1.4.1/``,
+``views/2.0.1/`` and ``views/1.5.1/`` with their pin tables and the listings
+of pins and arcs against the base release.
 
 Release 1.1
 -----------

@@ -33,6 +33,23 @@ dsp_core_125,setup_slack_ns,0.342409
 dsp_core_125,synth_cells,28712
 dsp_core_125,timed_endpoints,16987
 dsp_core_125,wire_length_um,2.96922e+06
+dsp_core_125_fix,bench_cycles,145209
+dsp_core_125_fix,bench_program_end_ns,824970
+dsp_core_125_fix,bench_program_start_ns,629110
+dsp_core_125_fix,bench_simd_ops_per_cycle,1
+dsp_core_125_fix,cell_area_um2,568553
+dsp_core_125_fix,core_area_um2,1.64915e+06
+dsp_core_125_fix,die_area_um2,1.68913e+06
+dsp_core_125_fix,excepted_endpoints,1276
+dsp_core_125_fix,exceptions,10
+dsp_core_125_fix,hold_slack_ns,0.05393
+dsp_core_125_fix,max_delays_ns,8
+dsp_core_125_fix,period_ns,8
+dsp_core_125_fix,power_mw,24.7184
+dsp_core_125_fix,setup_slack_ns,0.335503
+dsp_core_125_fix,synth_cells,28747
+dsp_core_125_fix,timed_endpoints,17013
+dsp_core_125_fix,wire_length_um,3.19211e+06
 dsp_core_2k,bench_cycles,129566
 dsp_core_2k,bench_program_end_ns,808630
 dsp_core_2k,bench_program_start_ns,595690
