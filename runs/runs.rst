@@ -84,6 +84,18 @@ r34   1.5 with the r33 values,   whole sign-off +0.342     0         +0.037    3
       data window 0.80 to 0.90
 r35   release run of ea25174,    whole sign-off +0.126 to  0         +0.037 to as r27    0 (3)   as r27 and
       all seven configurations                  +0.391               +0.059    and r34           550,124
+r36   1.4.1, first layout        whole sign-off -          -         -         62 (13)   0       535,047
+      (clock slew 163.8 ps)
+r36   1.4.1 with the clock ECO   whole sign-off +0.085     0         +0.052    62 (13)   0       535,047
+r36   2.0.1, first layout        global route   +0.474     -         -         -         -       -
+      (outline 7.56 um taller)                  (flow)
+r36   2.0.1 in the 2.0 frame     whole sign-off +0.333     0         +0.051    120 (13)  0       541,954
+r36   1.5.1, first layout        global route   -0.640     -13.935   +0.050    3670 (13) -       -
+      (regions swapped)
+r36   1.5.1 with two placement   whole sign-off +0.336     0         +0.054    110 (13)  0       568,553
+      regions                                   (8.00 ns)
+r37   release run of c2f34c8,    whole sign-off +0.085 to  0         +0.051 to as r36    0 (3)   as r36
+      1.4.1, 2.0.1 and 1.5.1                    +0.336               +0.054
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -121,7 +133,8 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r22-power.rst``, ``r23-release.rst``, ``r24-derivative-floorplan.rst``,
 ``r25-derivative-global-route.rst``, ``r26-derivative.rst``,
 ``r27-release.rst``, ``r28-speed-analysis.rst``, ``r29-speed-first.rst``, ``r30-speed.rst``, ``r31-release.rst``,
-``r33-speed-wires.rst``, ``r34-speed.rst``, ``r35-release.rst``.
+``r33-speed-wires.rst``, ``r34-speed.rst``, ``r35-release.rst``,
+``r36-fixes.rst``, ``r37-release.rst``.
 
 (8) Tracks over the adjusted capacity at global route, all edges with free
 tracks; detailed routing of r26 ended with no violation. In r24 and r25 the
@@ -141,3 +154,9 @@ Trials b and c routed with no violation.
 
 (12) Tracks over the adjusted capacity on 323 gcell edges, none short of
 tracks; detailed routing of r34 ended with no violation.
+
+(13) The overflow that the global-route stage's log gives last, in tracks;
+detailed routing of each r36 layout that was routed ended with no violation.
+The first 1.4.1 layout and the one with the clock ECO share their routes up to
+the third ECO round. The first 1.5.1 layout stopped at global route, whose
+incremental routes left the overflow given.
