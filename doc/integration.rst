@@ -39,8 +39,8 @@ Interrupts                      every rising edge of a condition sets its ``IRQ_
 DMA                             a store to a channel register while a word moves takes effect for
                                 the next word
 ``mic_ready``                   stays high with 511 samples in the buffer
-Host accesses around a core     a read that ends with OKAY returns the data read, and a refused
-reset                           access ends with ERROR
+Host access, core reset         a read that ends with OKAY returns the data read, and a refused
+                                access ends with ERROR
 Bus reset                       an access that was due to cross at the edge after ``fabric_rst_n``
                                 asserts crosses once, with ``hwdata`` of that edge
 Power on the workload window    1.4.1 22.14 mW, 2.0.1 25.03 mW, 1.5.1 24.72 mW at the

@@ -42,9 +42,10 @@ Port                   Dir   Clock     Edge   Function
 ``scan_out[7:0]``      out   both      south  scan chain outputs
 ====================== ===== ========= ====== ===============================================
 
-Every output is driven by a flop next to its pin. The table below gives, for each
-group of ports, the cell assumed to drive each input, the load on each output,
-and the part of the clock period taken outside the block. Delays are given as
+Every output comes straight from a flop, with buffers alone between them. The
+table below gives, for each group of ports, the cell assumed to drive each
+input, the load on each output, and the part of the clock period taken outside
+the block. Delays are given as
 minimum and maximum, against the mean arrival of the named clock at the block's
 registers. What remains inside the block is derived in the specification.
 

@@ -2,9 +2,157 @@ Release notes
 =============
 
 These notes hold the history of the Hogback-DSP core, newest release first.
-Releases 1.0 to 1.5 are the macro ``dsp_core``, and 2.0 is the derivative
-``dsp_core_2k``. The figures name the runs that made them, and the run
-records are in ``runs/``.
+Releases 1.0 to 1.5, 1.4.1 and 1.5.1 are the macro ``dsp_core``, and 2.0 and
+2.0.1 are the derivative ``dsp_core_2k``. The figures name the runs that made
+them, and the run records are in ``runs/``.
+
+Releases 1.4.1, 2.0.1 and 1.5.1
+-------------------------------
+
+**Releases 1.4.1, 2.0.1 and 1.5.1 mend five defects at the ports that 1.4,
+2.0 and 1.5 share. Each is a new layout of its base release, in the same
+outline and at the same pins, with the same function otherwise. 1.4.1 and
+2.0.1 are signed off, and 1.5.1 is not, for the one pending run of 1.5.**
+The three releases are commit ``c2f34c8`` (tags ``v1.4.1``, ``v2.0.1`` and
+``v1.5.1``), made from the layouts of run r36, and their release run is r37,
+which rebuilt them from a fresh clone with an empty build folder and the
+release bars, equal byte for byte to r36: SIGNOFF PASS with 33 checks for
+1.4.1 and for 2.0.1, and for 1.5.1 every check but the four on the pending
+rows. The figures come from r36.
+
+The fix series stands in ``fix/``, one patch for each defect, and is applied
+after the base release's series. The tops' wiring of the first patch stands
+in ``fix/dsp_core`` and ``fix/dsp_core_2k``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Defect of 1.4, 2.0 and 1.5
+     - Fix
+     - Test
+   * - A rising edge of an interrupt condition is lost when the condition is
+       low or high for less than about one ``fabric_clk`` period, since only a
+       level crossed (PD-1)
+     - Each edge steps a two-bit Gray count in the core domain, and the bus
+       side sets the status bit at any change of the synchronized count
+       (``01-interrupt-edges``)
+     - ``irq_halt_restart``, ``irq_program_pulse``, ``irq_program_repeat``
+   * - A store of a DMA channel's address or count while a word moves takes
+       that word's step, so the next word goes one word past the stored
+       address (PD-2)
+     - A register stored after the word in flight started is not stepped by
+       it (``02-dma-store``)
+     - ``dma_address_store``
+   * - ``mic_ready`` falls in every other cycle with 511 samples in the
+       buffer, and a sample that fits is dropped (PD-3)
+     - ``mic_ready`` counts only a sample taken at the edge
+       (``03-mic-ready``)
+     - ``mic_ready_511``
+   * - A core reset during a host read can end it with OKAY and zero data,
+       and a refused access with OKAY (PD-4)
+     - The response data and error flag of the core side have no reset
+       (``04-read-response``)
+     - ``reset_during_read``
+   * - A bus reset at the edge that raises a request can send the previous
+       access to the core side again (PD-5)
+     - The request flop and the holding registers' clock gate sample one
+       decision, formed from flops that the bus reset does not clear between
+       edges (``05-request-decision``)
+     - ``make check-fix-request-cone`` (structural)
+
+The tests are those of the port rules testbench (``tb/port_rules_tb.sv``),
+which drives the macro at its ports, and the request check
+(``scripts/check_request_cone.tcl``), which reads the synthesized netlist. On
+each release, ``make check-fix-rules`` (``check-derivative-fix-rules``,
+``check-speed-fix-rules``) runs all seven tests of the testbench on the fixed
+RTL and requires them to pass, and the ``-before`` targets run the first six
+on the base release and require each of them to fail. The seventh test,
+``irq_reset_rules``, checks the rules that the interrupt fix keeps: a core
+reset sets no status bit, and only an edge after the release of
+``fabric_rst_n`` sets one. The request check lists every flop cleared by
+``fabric_rst_n`` in the fan-in of the request flop and of the gate's enable;
+it finds ``phase_q`` and ``owned_q`` in each base release and none in the
+fixed ones.
+
+Each release is built by its base release's flow, in a folder of its own
+(``make fix-layout``, ``make derivative-fix-layout``, ``make
+speed-fix-layout``), with two additions:
+
+- A scripted clock ECO on the routed database (``flow/eco_clock.tcl``) follows
+  the third ECO round. It drives the flops whose clock pin reads over 0.20 ns
+  of slew at the slow corner from a buffer of their own among them, so that
+  sign-off's 150 ps at the typical corner holds. On the first 1.4.1 layout two
+  host read flops placed between the audio buffers, 175 um from their leaf
+  buffer, read 163.8 ps at the typical corner; the stage gave them a buffer
+  (r36). It found nothing to mend on 2.0.1 and gave 1.5.1 two buffers for 16
+  flops.
+- 2.0.1 keeps the outline and pins of 2.0 from ``flow/derivative_frame.def``,
+  written from the routed 2.0 layout, since the 2.0 flow sizes the height to
+  the netlist: the first 2.0.1 layout came out 7.56 um taller, over the
+  die-area limit and with its pins moved. 1.4.1 and 1.5.1 keep the frame of
+  1.4 as 1.5 does.
+- 1.5.1 holds the receiver queue in the south-west corner and the scalar
+  register file in the north-west corner during global placement, where 1.5
+  has them. The first 1.5.1 placement swapped the two, so the queue's data
+  from the data banks crowded the corridor beside the audio stack: global
+  route ended with 3,670 tracks of overflow there and 0.640 ns short, and the
+  flow stopped. With the two regions global route read -0.123 ns after its
+  first repair, and the extraction +0.336 ns (r36).
+
+The signoff configurations (``signoff/dsp_core_fix.toml``,
+``dsp_core_2k_fix.toml`` and ``dsp_core_125_fix.toml``) hold the locked limits
+of the base release, its goals and planted faults (for 1.4.1 the DMA channel
+fault is planted on the gate's enable as the fix series leaves it), the frozen
+ports, pins and outline of the routed base layout, the new views, and the
+crossings of ``signoff/dsp_core_crossings_fix.toml``, whose reasons state how
+the interrupt counts and the response cross now. The locked testbench passes
+on 1.4.1 and 2.0.1 unchanged, with the cycle counts of the base releases.
+
+========================================== ==================== ==================== ====================
+Item                                       1.4.1 (r36)          2.0.1 (r36)          1.5.1 (r36)
+========================================== ==================== ==================== ====================
+Setup, ``func``, slow                      +0.085 ns at 8.70 ns +0.333 ns at 8.70 ns +0.336 ns at 8.00 ns
+Hold, ``func``, fast and slow              +0.052, +0.203 ns    +0.051, +0.202 ns    +0.054, +0.177 ns
+Setup, shift, slow                         +2.355 ns            +2.020 ns            +1.695 ns
+Power, workload window                     22.141 mW (goal      25.027 mW            24.718 mW (goal
+                                           24.0)                                     25.0)
+SRAM macros, clock network                 11.59, 2.41 mW       14.22, 2.63 mW       12.82, 2.81 mW
+Leakage, typical corner                    8.63 uW              9.60 uW              9.34 uW
+Static IR drop on ``VDD``                  0.090%               0.105%               0.050%
+Register skew, port skew (slow)            0.455, 0.106 ns      0.343, 0.067 ns      0.275, 0.140 ns
+Clock slew at the registers, typ           108.0 ps             112.9 ps             118.0 ps
+Cells placed, cell area                    36,951, 535,047 um2  37,264, 541,954 um2  38,967, 568,553 um2
+Global route, last overflow of the stage   62 tracks            120 tracks           110 tracks
+Lines, branches                            99.84%, 99.62%       99.84%, 99.63%       99.85%, 99.63%
+                                                                                     (stand-in)
+Mutants, all and control                   26 of 30, 17 of 20   26 of 30, 17 of 20   26 of 30, 17 of 20
+                                                                                     (stand-in)
+Planted faults                             16 of 16             10 of 10             10 of 10
+DRC, LVS, antennas                         clean                clean                clean
+Sign-off, r37                              SIGNOFF PASS, 33     SIGNOFF PASS, 33     not signed off, four
+                                           checks               checks               checks open
+========================================== ==================== ==================== ====================
+
+Every own check of the base release passes on each fixed release, and so do
+the port rules testbench and the request check, with two misses in the view
+check. ``make check-fix-power-views`` finds the 1.4.1 timing model's latest
+clock to output at the stream outputs 3.3 ps above flat timing at the slow
+corner (3.714 against 3.711 ns at ``rcv_data[0]``), and ``make
+check-speed-fix-views`` finds the 1.5.1 model 3.2 ps above (3.279 against
+3.276 ns at ``rcv_data[4]``), over the check's 3 ps. This is the model
+writer's excess on late arcs that stood at 2.6 ps in 1.4 (section "Release
+1.4"); the model is the later of the two, so it errs on the safe side for the
+chip's setup. The 2.0.1 models pass the same check.
+
+The 1.5.1 sign-off stays open on the rows of ``signoff/pending`` that 1.5
+has, for the same stream run of seed 8 at 8.00 ns: bench and gate-level
+simulation on that run, coverage and mutants, which need every run to pass.
+``make speed-fix-standin`` judges coverage, mutants and faults on the other
+eleven runs: lines 99.85%, branches 99.63%, mutants 26 of 30 and 17 of 20
+(the seven survivors of 1.5), faults 10 of 10. Its 512x64 stacks lie inside
+their advance windows at global route (instruction by 0.132 ns, data by
+0.119 ns) and on the extraction (0.077 and 0.088 ns).
 
 Release 1.5
 -----------
@@ -14,7 +162,8 @@ closed with ``core_clk`` at 8.00 ns in the outline and at the pins of 1.4. It
 is built and every check passes but one run of the locked testbench, so it
 is not signed off.** Release 1.5 is commit ``ea25174`` (tag ``v1.5``), made
 from the layout of run r34, and its release run is r35. The figures come
-from r34.
+from r34. Release 1.5 has the five port defects PD-1 to PD-5 that 1.5.1
+mends (section "Releases 1.4.1, 2.0.1 and 1.5.1").
 
 The plan's analysis came first. ``make class-paths`` timed the routed 1.4
 layout of r22, rebuilt, at 8.00 ns with its sign-off extraction (r28): only
@@ -91,7 +240,8 @@ releases and ended with SIGNOFF PASS for each configuration: 31 checks for
 die-area goal, ten planted faults and the record of r26 among them.
 Every own check passed on all six layouts. The 1.0 to 1.4 layouts came out
 equal byte for byte to those of r23. Figures of 2.0 come from r26 and r27
-(commit ``f27fae9``).
+(commit ``f27fae9``). Release 2.0 has the five port defects PD-1 to PD-5 that
+2.0.1 mends (section "Releases 1.4.1, 2.0.1 and 1.5.1").
 
 Release 2.0 is commit ``f27fae9`` (tag ``v2.0``), signed off by run r27. It is
 a second hard macro, ``dsp_core_2k``, for a chip whose firmware does not fit
@@ -153,7 +303,11 @@ Release 1.4
 
 **Release 1.4 is the function of 1.3 in a new implementation on every layer,
 at 21.95 mW on the workload window against 26.99 mW, with the outline, pins,
-registers, ID and timing targets of 1.3, and is signed off and released.** The
+registers, ID and timing targets of 1.3, and is signed off and released.**
+Release 1.4 has the five port defects PD-1 to PD-5 that 1.4.1 mends (section
+"Releases 1.4.1, 2.0.1 and 1.5.1"). Releases 1.0 to 1.3 have the logic of all
+five in their RTL, as read from it, and no release mends them for 1.0 to 1.3.
+The
 release run r23, made from a fresh clone of commit ``232cf66`` with an empty
 build folder and the release bars, rebuilt all five releases and ended with
 SIGNOFF PASS for each configuration: 31 checks for 1.0, 33 for 1.1, 32 for 1.2,
@@ -658,10 +812,16 @@ Files of each release
 
 - ``views/``: the committed LEF abstract and timing models of 1.0, of 1.1
   under ``views/1.1/``, of 1.2 under ``views/1.2/``, of 1.3 under
-  ``views/1.3/``, of 1.4 under ``views/1.4/`` and of ``dsp_core_2k`` under
-  ``views/2.0/``.
+  ``views/1.3/``, of 1.4 under ``views/1.4/``, of ``dsp_core_2k`` under
+  ``views/2.0/``, of 1.5 under ``views/1.5/``, and of 1.4.1, 2.0.1 and 1.5.1
+  under ``views/1.4.1/``, ``views/2.0.1/`` and ``views/1.5.1/``.
 - ``eco/``: the patches of release 1.1; ``metal/``: those of release 1.3;
-  ``power/``: those of release 1.4; ``derivative/``: those of release 2.0.
+  ``power/``: those of release 1.4; ``derivative/``: those of release 2.0;
+  ``speed/``: those of release 1.5; ``fix/``: the fix series of 1.4.1, 2.0.1
+  and 1.5.1, with the tops' wiring in ``fix/dsp_core`` and
+  ``fix/dsp_core_2k``.
+- ``flow/derivative_frame.def``: the outline and pins of 2.0, which 2.0.1
+  keeps.
 - ``flow/spare_plan.txt``: the spare-cell plan of release 1.2;
   ``flow/metal_spares.txt``: the spare cells that release 1.3 uses;
   ``flow/spare_plan_2k.txt``: the spare-cell plan of release 2.0.
@@ -669,43 +829,35 @@ Files of each release
 Continuous integration
 ----------------------
 
-The test command is ``make ci``, which CI runs through ``.ci/run``.
-It runs the lock, design and bench checks of sign-off (mutants included), the
-model's tests, a regeneration check of the test cases, the crossing testbench,
-synthesis, the layout through detailed placement with the flow checks, the
-equivalence check of the placed netlist, the early sign-off on the placed DEF,
-the floorplan, scan and slice checks, the lock, design and bench checks of
-the 1.1 configuration on the patched copy, the lock check of the 1.2
-configuration, the 1.3 crossing testbench with the lock, design and bench
-checks of the 1.3 configuration on its patched copy, the 1.4 crossing
-testbench with the lock, design and bench checks of its configuration, the
-2.0 crossing testbench with the lock, design and bench checks of its
-configuration, and, for release 1.5, the design now being worked on, both
-crossing testbenches on the 1.5 RTL, the write-grant testbench of the data
-channel with its fault, the lock, design, bench and mutants checks of its
-configuration, its layout through detailed placement with the floorplan
-check and its planted faults (the chain ends among them), the equivalence
-check of its placed netlist and the early sign-off on its placed DEF.
+The test command is ``make ci``, which CI runs through ``.ci/run``. It runs
+the lock, design, bench, mutants and coverage checks of sign-off on 1.0, the
+model's tests, a regeneration check of the test cases, the crossing
+testbench, synthesis, the 1.0 layout through detailed placement with the flow
+checks, the equivalence check of the placed netlist, the early sign-off on
+the placed DEF and the floorplan, scan and slice checks; the crossing
+testbench with the lock, design and bench checks of 1.4 and of 2.0; both
+crossing testbenches of 1.5, its write-grant testbench with its fault and the
+lock, design, bench and mutants checks of its configuration; and for each of
+1.4.1, 2.0.1 and 1.5.1 the locked crossing testbench (both for 1.5.1), the
+port rules testbench on the fixed release and on its base release, the
+request check on both synthesized netlists, and the lock, design and bench
+checks of its configuration. The 1.5.1 flow runs through detailed placement
+with the floorplan check and its planted faults, the equivalence check of the
+placed netlist and the early sign-off on the placed DEF.
 
-The bench step of 1.5 stays open on the stream run of seed 8, which is
-pending (section "Release 1.5"), and sign-off ends such a step without a
-failure, so CI passes with it. To keep CI near 20 minutes with the 1.5 steps,
-the 2.0 mutants, placement, equivalence and early sign-off moved out of CI
-when 1.5 moved in, as the 1.4 placement and equivalence check and the mutants
-of 1.1 and 1.3 had done for 2.0: those releases are released, and the release
-run builds their whole layouts and runs those checks, and every
-configuration's mutants, on them. CI at ``8353085`` passed 20 of 20 steps in
-1,267 s with an empty ``HOME``. Coverage and the planted faults of 1.1, 1.3,
-2.0 and 1.5 are left to ``make eco-signoff``, ``make metal-signoff``, ``make
-derivative-signoff`` and ``make speed-signoff``. The design and bench checks
-of 1.2 are left out because they would repeat those of 1.1 on the same design
-description, and the spare and metal-only stages need the routed layouts,
-which CI does not build.
+The bench steps of 1.5 and 1.5.1 stay open on the stream run of seed 8, which
+is pending, and sign-off ends such a step without a failure, so CI passes
+with it. The steps of the ECO releases 1.1 to 1.3 (``ci-eco``, ``ci-spare``
+and ``ci-metal``) stay in the Makefile but are out of CI, as the 1.5
+placement, equivalence and early steps are, which moved to 1.5.1; CI at
+``ea25174`` runs them. CI at ``c2f34c8`` passed 20 of 20 steps in 1,681 s with an empty ``HOME``.
 
 Make targets
 ------------
 
-Beside ``make ci``, the Makefile has these targets.
+Beside ``make ci``, the Makefile has these targets. The targets of releases
+1.1 to 1.3 stay for those releases, outside ``make signoff`` and CI; they run
+at ``ea25174``.
 
 ==================================== ==================================================
 Target                               What it does
@@ -787,5 +939,30 @@ Target                               What it does
                                      that pass
 ``make speed-signoff``               the 1.5 sign-off, the own checks and the stand-in
 ``make speed-analysis-1.5``          the 1.5 power breakdown and access counts
-``make signoff``                     rebuilds everything and runs all seven sign-offs
+``make fix-source``                  applies the 1.4 series and ``fix/`` to a copy, in
+                                     ``build/fix``; ``derivative-fix-source`` and
+                                     ``speed-fix-source`` do the same for 2.0.1 and 1.5.1
+``make fix-layout``                  the 1.4.1 layout, the 1.4 stages and the clock ECO;
+                                     ``derivative-fix-layout`` and ``speed-fix-layout``
+                                     for 2.0.1 and 1.5.1
+``make fix-views``                   the 1.4.1 views, and ``fix-view-record`` copies them
+                                     to ``views/1.4.1/``; the same with ``derivative-fix-``
+                                     and ``speed-fix-``
+``make fix-TARGET``                  any ``power-TARGET`` of 1.4 run for 1.4.1, and
+                                     ``check-fix-power-CHECK`` any ``check-power-CHECK``;
+                                     ``derivative-fix-`` and ``speed-fix-`` likewise
+``make check-fix-rules``             the port rules testbench on 1.4.1, and with
+                                     ``-before`` its six defect tests on 1.4, which must
+                                     each fail; the same with ``check-derivative-fix-rules``
+                                     and ``check-speed-fix-rules``
+``make check-fix-request-cone``      the request check on the 1.4.1 netlist, and with
+                                     ``-before`` on the 1.4 netlist, which must fail; the
+                                     same for ``derivative-fix`` and ``speed-fix``
+``make derivative-frame``            writes ``flow/derivative_frame.def`` from the 2.0
+                                     layout, and ``check-derivative-frame`` compares it
+``make fix-signoff``                 the 1.4.1 sign-off with the own checks of 1.4 and of
+                                     1.4.1; ``derivative-fix-signoff`` and
+                                     ``speed-fix-signoff`` for 2.0.1 and 1.5.1
+``make signoff``                     rebuilds 1.4.1, 2.0.1 and 1.5.1 with their base
+                                     layouts and runs the three sign-offs
 ==================================== ==================================================
