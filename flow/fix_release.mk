@@ -2,9 +2,11 @@
 
 # Each fixed release is its base release built again with the fix series in fix/
 # applied last, in a folder of its own, and its layout ends with the clock slew ECO
-# on the routed database (flow/eco_clock.tcl). Its targets run those of the base release
-# in a make of their own that names the folder, the patches, the configuration and
-# the checks, so fix-layout builds 1.4.1 as power-layout builds 1.4.
+# on the routed database (flow/eco_clock.tcl); 1.4.1 and 1.5.1 also fix their stream
+# output registers in front of the pins (output_registers in flow/settings.tcl). Its
+# targets run those of the base release in a make of their own that names the folder,
+# the patches, the configuration and the checks, so fix-layout builds 1.4.1 as
+# power-layout builds 1.4.
 # The tops' own lines stand in fix/dsp_core and fix/dsp_core_2k. The series are listed
 # from the folders here, not from the base releases' variables, because the builds of
 # sign-off's planted faults run in a make that inherits the fixed release's overrides.
@@ -18,7 +20,7 @@ FIX_CONFIG := signoff/$(TOP)_fix.toml
 FIX_CHECKS := check-power-crossing check-power-floorplan check-power-floorplan-fault check-power-slices check-power-scan \
 	check-power-x check-power-views check-power-pins check-power-spares check-power-spares-fault
 FIX_ARGS = POWER_BUILD=$(FIX_BUILD) POWER_PATCHES="$(FIX_BASE_PATCHES) $(FIX_PATCHES)" POWER_CONFIG=$(FIX_CONFIG) \
-	POWER_FINAL=eco_clock POWER_LAYOUT_NAME=eco_clock \
+	POWER_FINAL=eco_clock POWER_LAYOUT_NAME=eco_clock POWER_OUTPUT_REGISTERS=1 \
 	POWER_WHOLE_DIR=build/signoff/$(TOP)_fix POWER_PINS_REFERENCE=views/1.4/$(TOP).lef \
 	POWER_VIEW_HEADER="release 1.4.1, written by make fix-views from the 1.4.1 layout. Do not edit." \
 	POWER_CHECKS="$(FIX_CHECKS)" POWER_VIEWS_RECORD=views/1.4.1 POWER_VIEWS_BASE=views/1.4/$(TOP)
@@ -42,7 +44,7 @@ SPEED_FIX_CHECKS := check-speed-crossing check-speed-crossing-125 check-speed-st
 	check-speed-pins check-speed-spares check-speed-spares-fault speed-standin
 SPEED_FIX_CONFIG := signoff/$(TOP)_125_fix.toml
 SPEED_FIX_ARGS = SPEED_BUILD=$(SPEED_FIX_BUILD) SPEED_PATCHES="$(FIX_BASE_PATCHES) $(sort $(wildcard speed/*.patch)) $(FIX_PATCHES)" SPEED_CONFIG=$(SPEED_FIX_CONFIG) \
-	SPEED_FINAL=eco_clock SPEED_LAYOUT_NAME=eco_clock \
+	SPEED_FINAL=eco_clock SPEED_LAYOUT_NAME=eco_clock SPEED_OUTPUT_REGISTERS=1 \
 	SPEED_REGIONS=1 SPEED_WHOLE_DIR=build/signoff/$(TOP)_125_fix SPEED_CHECKS="$(SPEED_FIX_CHECKS)" SPEED_PINS_REFERENCE=views/1.5/$(TOP).lef \
 	SPEED_VIEW_HEADER="release 1.5.1, written by make speed-fix-views from the 1.5.1 layout. Do not edit." \
 	SPEED_VIEWS_RECORD=views/1.5.1 SPEED_VIEWS_BASE=views/1.5/$(TOP)

@@ -118,6 +118,19 @@ set slice_flop_pitch 16.8
 set audio_capture_rows 2
 set data_capture_rows 2
 
+# Stream output registers, in the audio channel in front of their pins, releases 1.4.1 and 1.5.1 only
+# Left to the placer, they stood some 500 um from their pins behind long buffered wires, and the
+# timing model's latest clock to output of those ports stood over 3 ps above flat timing.
+# The first column keeps room at the edge for the port buffers; the columns stand one pitch apart.
+# Three rows of the channel lie between the capture rows, so six columns hold the eighteen registers.
+set output_registers [expr {[info exists ::env(OUTPUT_REGISTERS)] && $::env(OUTPUT_REGISTERS) eq "1"}]
+# Patterns of string match, with the brackets of a bus escaped; the count guards them.
+set output_register_ports {mic_ready rcv_valid {rcv_data\[*\]}}
+set output_register_count 18
+set output_register_edge 10.0
+set output_register_pitch 19.2
+set output_register_columns 6
+
 # Placement
 set signal_layers Metal2-Metal5
 set place_density 0.62

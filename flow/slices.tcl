@@ -135,6 +135,81 @@ foreach {port buffer rows} [list u_rcv {u_rcv_buffer[./]} [lrange $channel_rows 
 close $capture_table
 puts "slices: $captured audio capture flops fixed, slot table $results/audio_capture.tsv"
 
+# Fix each stream output register in the audio channel in front of its pin, releases 1.4.1 and 1.5.1 only
+# The rows between the capture rows are taken nearest the pin first, and in a row the column nearest the edge.
+if {$output_registers} {
+    set free_rows [lrange $channel_rows $audio_capture_rows end-$audio_capture_rows]
+    set core_x_dbu [$core xMin]
+    set pitch_dbu [expr {round($output_register_pitch * $dbu)}]
+    set edge_dbu [expr {round($output_register_edge * $dbu)}]
+    set wanted {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set listed 0
+        foreach pattern $output_register_ports {
+            if {[string match $pattern $name]} {
+                set listed 1
+            }
+        }
+        if {!$listed} {
+            continue
+        }
+        set flop ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set flop [$iterm getInst]
+            }
+        }
+        if {$flop eq "" || [$flop findITerm SCD] eq "NULL"} {
+            error "slices: output $name is not driven by a scan register"
+        }
+        set box [$bterm getBBox]
+        lappend wanted [list [expr {([$box yMin] + [$box yMax]) / 2}] $name $flop]
+    }
+    if {[llength $wanted] != $output_register_count} {
+        error "slices: [llength $wanted] ports match $output_register_ports, expected $output_register_count"
+    }
+    set taken {}
+    set output_table [open $results/output_registers.tsv w]
+    puts $output_table "instance\tport\tpin_y_um\tx_um\ty_um"
+    foreach entry [lsort -integer -index 0 $wanted] {
+        lassign $entry pin_y name flop
+        set ranked {}
+        foreach row $free_rows {
+            lassign $row y dbrow
+            set middle [expr {$y + [[$dbrow getSite] getHeight] / 2}]
+            lappend ranked [list [expr {abs($middle - $pin_y)}] $y $dbrow]
+        }
+        set placed 0
+        foreach row [lsort -integer -index 0 $ranked] {
+            lassign $row -> y dbrow
+            set site_dbu [[$dbrow getSite] getWidth]
+            set origin_x [lindex [$dbrow getOrigin] 0]
+            for {set column 0} {$column < $output_register_columns && !$placed} {incr column} {
+                if {[dict exists $taken $y,$column]} {
+                    continue
+                }
+                set x [expr {$origin_x + int(ceil(($core_x_dbu + $edge_dbu + $column * $pitch_dbu - $origin_x) / double($site_dbu))) * $site_dbu}]
+                dict set taken $y,$column 1
+                $flop setOrient [$dbrow getOrient]
+                $flop setLocation $x $y
+                $flop setPlacementStatus FIRM
+                puts $output_table [format "%s\t%s\t%.3f\t%.3f\t%.3f" [$flop getName] $name [expr {$pin_y / double($dbu)}] \
+                    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+                set placed 1
+            }
+            if {$placed} {
+                break
+            }
+        }
+        if {!$placed} {
+            error "slices: no free slot for the register of $name"
+        }
+    }
+    close $output_table
+    puts "slices: [llength $wanted] stream output registers fixed in front of their pins, slot table $results/output_registers.tsv"
+}
+
 # Fix the data stack's read registers in front of their pins, release 1.5 only
 # The load registers and the DMA data registers take a bank's read data in the
 # cycle of the read. Left to the placer, they stood up to 1 mm from the pins.
