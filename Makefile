@@ -133,7 +133,7 @@ include flow/speed_layout.mk
 include flow/speed_checks.mk
 include flow/release_speed.mk
 
-# Releases 1.4.1, 2.0.1 and 1.5.1, the port fixes
+# Releases 1.4.2, 2.0.1 and 1.5.2, the port fixes
 include flow/fix_release.mk
 include flow/request_cone.mk
 
@@ -163,9 +163,9 @@ POWER_SIGNOFF_CHECKS ?= lock,design,bench
 DERIV_SIGNOFF_CHECKS ?= lock,design,bench
 # Release 1.5: its lock, design, bench and mutants, and both crossing testbenches.
 SPEED_SIGNOFF_CHECKS ?= lock,design,bench,mutants
-# Releases 1.4.1, 2.0.1 and 1.5.1 carry the port fixes: their lock, design and bench, the
+# Releases 1.4.2, 2.0.1 and 1.5.2 carry the port fixes: their lock, design and bench, the
 # locked crossing testbench, the port rules testbench on the fixed and on the base
-# release, and the request check on both synthesized netlists. The flow of 1.5.1 runs
+# release, and the request check on both synthesized netlists. The flow of 1.5.2 runs
 # through placement with the floorplan check, the equivalence check and the early sign-off.
 FIX_SIGNOFF_CHECKS ?= lock,design,bench
 SIGNOFF_THREADS ?= 4
@@ -350,7 +350,7 @@ check-x: $(GATE_NETLIST)
 # Whole sign-off
 # Rebuilds the current releases from the sources, each with the routed layout of the
 # release that it fixes, runs the sign-off command and then the project's own checks:
-# 1.4.1, 2.0.1 and 1.5.1, in that order. A failure of one still lets the next run.
+# 1.4.2, 2.0.1 and 1.5.2, in that order. A failure of one still lets the next run.
 # The earlier releases, and the ECO, spare-cell and metal-only stages of 1.1 to 1.3,
 # are signed off by make signoff at their own release commits.
 SIGNOFF_DIR ?= build/signoff/$(TOP)
@@ -393,7 +393,7 @@ ci-speed:
 		$(MAKE) --no-print-directory check-speed-store-grant check-speed-store-grant-fault && \
 		signoff run $(SPEED_CONFIG) -j $(SIGNOFF_THREADS) --only $(SPEED_SIGNOFF_CHECKS) --out $(CI_DIR)/speed_signoff)
 
-# The floorplan and scan rules of 1.5.1, chain ends among them, judged on the placed layout
+# The floorplan and scan rules of 1.5.2, chain ends among them, judged on the placed layout
 ci-speed-fix-place:
 	$(call ci_step,speed-fix-place,$(MAKE) --no-print-directory speed-fix-place && \
 		$(MAKE) --no-print-directory check-speed-fix-floorplan check-speed-fix-floorplan-fault SPEED_LAYOUT_NAME=detail_place)

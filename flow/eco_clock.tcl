@@ -15,11 +15,19 @@ read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
 
 # Collect the flop clock pins over the bound, by the clock net that drives them
 # Clock gates are left out: the bound is sign-off's, which holds it at the registers.
+# Flops named by eco_clock_keep (the spare flops) stay on their leaf, which the spare
+# rules ask for, and a leaf that holds one gives its far flops to a buffer beside it on
+# the net above, so that it stays a leaf; the far flops that leave lighten it.
 set far_pins [dict create]
 set far_flops [dict create]
+set kept_nets {}
 foreach pin [get_pins -hierarchical */CLK] {
     set cell [get_cells -of_objects $pin]
     if {![string match $eco_clock_flops [get_property $cell ref_name]]} {
+        continue
+    }
+    if {[string match $eco_clock_keep [get_full_name $cell]]} {
+        lappend kept_nets [get_full_name [get_nets -of_objects $pin]]
         continue
     }
     set slew [get_property $pin slew_max_rise]
@@ -55,6 +63,24 @@ if {[dict size $far_pins] > 0} {
         set buffer [insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins -location [list $x $y] \
             -buffer_name eco_clock_buffer_$count -net_name eco_clock_net_$count]
         set inst [$block findInst [get_full_name $buffer]]
+        if {$net in $kept_nets} {
+            set leaf_driver ""
+            foreach iterm [[$block findNet $net] getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getInst] ne $inst} {
+                    set leaf_driver [$iterm getInst]
+                }
+            }
+            if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
+                error "eco clock: $net, which keeps a spare flop, has no buffer driving it"
+            }
+            set parent [[$leaf_driver findITerm A] getNet]
+            set input [$inst findITerm A]
+            $input disconnect
+            $input connect $parent
+            lappend touched [$block findNet $net]
+            puts [format "eco clock: %s keeps its spare flops, so %s hangs on %s beside %s" $net [$inst getName] \
+                [$parent getName] [$leaf_driver getName]]
+        }
         foreach iterm [$inst getITerms] {
             set buffer_net [$iterm getNet]
             if {$buffer_net ne "NULL" && ![$buffer_net isSpecial]} {

@@ -1,11 +1,11 @@
-# Releases 1.4.1, 2.0.1 and 1.5.1, the port fixes of 1.4, 2.0 and 1.5
+# Releases 1.4.2, 2.0.1 and 1.5.2, the port fixes of 1.4, 2.0 and 1.5
 
 # Each fixed release is its base release built again with the fix series in fix/
 # applied last, in a folder of its own, and its layout ends with the clock slew ECO
-# on the routed database (flow/eco_clock.tcl); 1.4.1 and 1.5.1 also fix their stream
+# on the routed database (flow/eco_clock.tcl); 1.4.2 and 1.5.2 also fix their stream
 # output registers in front of the pins (output_registers in flow/settings.tcl). Its
 # targets run those of the base release in a make of their own that names the folder,
-# the patches, the configuration and the checks, so fix-layout builds 1.4.1 as
+# the patches, the configuration and the checks, so fix-layout builds 1.4.2 as
 # power-layout builds 1.4.
 # The tops' own lines stand in fix/dsp_core and fix/dsp_core_2k. The series are listed
 # from the folders here, not from the base releases' variables, because the builds of
@@ -14,7 +14,7 @@ FIX_PATCHES := $(sort $(wildcard fix/*.patch)) $(sort $(wildcard fix/$(TOP)/*.pa
 DERIV_FIX_PATCHES := $(sort $(wildcard fix/*.patch)) $(sort $(wildcard fix/$(DERIV_TOP)/*.patch))
 FIX_BASE_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard metal/*.patch)) $(sort $(wildcard power/*.patch))
 
-# Release 1.4.1
+# Release 1.4.2 (1.4.1 laid out again)
 FIX_BUILD := build/fix
 FIX_CONFIG := signoff/$(TOP)_fix.toml
 FIX_CHECKS := check-power-crossing check-power-floorplan check-power-floorplan-fault check-power-slices check-power-scan \
@@ -22,8 +22,8 @@ FIX_CHECKS := check-power-crossing check-power-floorplan check-power-floorplan-f
 FIX_ARGS = POWER_BUILD=$(FIX_BUILD) POWER_PATCHES="$(FIX_BASE_PATCHES) $(FIX_PATCHES)" POWER_CONFIG=$(FIX_CONFIG) \
 	POWER_FINAL=eco_clock POWER_LAYOUT_NAME=eco_clock POWER_OUTPUT_REGISTERS=1 \
 	POWER_WHOLE_DIR=build/signoff/$(TOP)_fix POWER_PINS_REFERENCE=views/1.4/$(TOP).lef \
-	POWER_VIEW_HEADER="release 1.4.1, written by make fix-views from the 1.4.1 layout. Do not edit." \
-	POWER_CHECKS="$(FIX_CHECKS)" POWER_VIEWS_RECORD=views/1.4.1 POWER_VIEWS_BASE=views/1.4/$(TOP)
+	POWER_VIEW_HEADER="release 1.4.2, written by make fix-views from the 1.4.2 layout. Do not edit." \
+	POWER_CHECKS="$(FIX_CHECKS)" POWER_VIEWS_RECORD=views/1.4.2 POWER_VIEWS_BASE=views/1.4.1/$(TOP)
 
 # Release 2.0.1
 # It keeps the outline and pins of 2.0, which flow/derivative_frame.def holds, where 2.0 sized its height to its netlist.
@@ -36,8 +36,8 @@ DERIV_FIX_ARGS = DERIV_BUILD=$(DERIV_FIX_BUILD) DERIV_PATCHES="$(FIX_BASE_PATCHE
 	DERIV_VIEW_HEADER="release 2.0.1, written by make derivative-fix-views from the 2.0.1 layout. Do not edit." \
 	DERIV_VIEWS_RECORD=views/2.0.1 DERIV_VIEWS_BASE=views/2.0/$(DERIV_TOP)
 
-# Release 1.5.1
-# The frame check of 1.5 reads the routed 1.4 layout; 1.5.1 keeps the committed frame as 1.5 does.
+# Release 1.5.2 (1.5.1 laid out again)
+# The frame check of 1.5 reads the routed 1.4 layout; 1.5.2 keeps the committed frame as 1.5 does.
 SPEED_FIX_BUILD := build/speed_fix
 SPEED_FIX_CHECKS := check-speed-crossing check-speed-crossing-125 check-speed-store-grant check-speed-store-grant-fault \
 	check-speed-floorplan check-speed-floorplan-fault check-speed-slices check-speed-scan check-speed-x check-speed-views \
@@ -46,8 +46,8 @@ SPEED_FIX_CONFIG := signoff/$(TOP)_125_fix.toml
 SPEED_FIX_ARGS = SPEED_BUILD=$(SPEED_FIX_BUILD) SPEED_PATCHES="$(FIX_BASE_PATCHES) $(sort $(wildcard speed/*.patch)) $(FIX_PATCHES)" SPEED_CONFIG=$(SPEED_FIX_CONFIG) \
 	SPEED_FINAL=eco_clock SPEED_LAYOUT_NAME=eco_clock SPEED_OUTPUT_REGISTERS=1 \
 	SPEED_REGIONS=1 SPEED_WHOLE_DIR=build/signoff/$(TOP)_125_fix SPEED_CHECKS="$(SPEED_FIX_CHECKS)" SPEED_PINS_REFERENCE=views/1.5/$(TOP).lef \
-	SPEED_VIEW_HEADER="release 1.5.1, written by make speed-fix-views from the 1.5.1 layout. Do not edit." \
-	SPEED_VIEWS_RECORD=views/1.5.1 SPEED_VIEWS_BASE=views/1.5/$(TOP)
+	SPEED_VIEW_HEADER="release 1.5.2, written by make speed-fix-views from the 1.5.2 layout. Do not edit." \
+	SPEED_VIEWS_RECORD=views/1.5.2 SPEED_VIEWS_BASE=views/1.5.1/$(TOP)
 
 # Run a target of the base release for the fixed one
 .PHONY: fix-% check-fix-power-% derivative-fix-% check-derivative-fix-% speed-fix-% check-speed-fix-%

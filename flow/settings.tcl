@@ -118,7 +118,7 @@ set slice_flop_pitch 16.8
 set audio_capture_rows 2
 set data_capture_rows 2
 
-# Stream output registers, in the audio channel in front of their pins, releases 1.4.1 and 1.5.1 only
+# Stream output registers, in the audio channel in front of their pins, releases 1.4.2 and 1.5.2 only
 # Left to the placer, they stood some 500 um from their pins behind long buffered wires, and the
 # timing model's latest clock to output of those ports stood over 3 ps above flat timing.
 # The first column keeps room at the edge for the port buffers; the columns stand one pitch apart.
@@ -228,6 +228,7 @@ set eco_slew_margin 15
 set eco_clock_slew 0.20
 set eco_clock_flops {sg13g2_*df*}
 set eco_clock_buffer sg13g2_buf_4
+set eco_clock_keep {spare_*}
 set eco_cap_margin 15
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02

@@ -135,7 +135,7 @@ foreach {port buffer rows} [list u_rcv {u_rcv_buffer[./]} [lrange $channel_rows 
 close $capture_table
 puts "slices: $captured audio capture flops fixed, slot table $results/audio_capture.tsv"
 
-# Fix each stream output register in the audio channel in front of its pin, releases 1.4.1 and 1.5.1 only
+# Fix each stream output register in the audio channel in front of its pin, releases 1.4.2 and 1.5.2 only
 # The rows between the capture rows are taken nearest the pin first, and in a row the column nearest the edge.
 if {$output_registers} {
     set free_rows [lrange $channel_rows $audio_capture_rows end-$audio_capture_rows]

@@ -2,7 +2,7 @@ include = ["signoff/dsp_core_125.limits.toml", "signoff/dsp_core_common.toml", "
 name = "dsp_core_125_fix"
 design = "$description"
 
-# Release 1.5.1: release 1.5 with the port fixes, as a new implementation in the outline and at the pins of 1.4
+# Release 1.5.2: release 1.5 with the port fixes (1.5.1) laid out again, as a new implementation in the outline and at the pins of 1.4
 [vars]
 layout = "eco_clock"
 folder = "build/speed_fix/layout"
@@ -94,11 +94,11 @@ patch = "tests/faults/power_redirect_always_possible.patch"
 build = "make speed-fix-source"
 fails = "bench"
 
-# Hand-off views of 1.5.1, the models of both modes at both corners
+# Hand-off views of 1.5.2, the models of both modes at both corners
 [[rebuilt]]
-committed = "views/1.5.1/dsp_core.lef"
+committed = "views/1.5.2/dsp_core.lef"
 built = "build/speed_fix/views/dsp_core.lef"
 
 [[rebuilt]]
-committed = "views/1.5.1/dsp_core_*.lib"
+committed = "views/1.5.2/dsp_core_*.lib"
 built = "build/speed_fix/views/dsp_core_*.lib"

@@ -1,4 +1,4 @@
-# Crossings of the response and the interrupt sources in releases 1.4.1, 2.0.1 and 1.5.1
+# Crossings of the response and the interrupt sources in the fixed releases 1.4.1, 1.4.2, 2.0.1, 1.5.1 and 1.5.2
 
 # Bus handshake
 [[crossing]]

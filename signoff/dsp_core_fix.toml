@@ -2,7 +2,7 @@ include = ["signoff/dsp_core.limits.toml", "signoff/dsp_core_common.toml", "sign
 name = "dsp_core_fix"
 design = "build/fix/design.json"
 
-# Release 1.4.1: release 1.4 with the port fixes, as a new implementation in the outline and at the pins of 1.4
+# Release 1.4.2: release 1.4 with the port fixes (1.4.1) laid out again, as a new implementation in the outline and at the pins of 1.4
 [vars]
 layout = "eco_clock"
 sources = "power_sources"
@@ -22,7 +22,7 @@ keep = ["ports", "pins", "pin_order", "outline"]
 figure = "power_mw"
 max = 24.0
 
-# Faults of the 1.4 changes, which 1.4.1 keeps, each a bug on top of the patched RTL
+# Faults of the 1.4 changes, which 1.4.2 keeps, each a bug on top of the patched RTL
 # that the bench must catch through a result or an assertion
 
 # PR-1, the scalar host read data gate left open
@@ -129,11 +129,11 @@ scheme = "synchroniser"
 from = ["u_regs.stream_request_q"]
 reason = "the stream request register, synthesized from the 1.3 RTL as u_regs.stream_request_q, is a core-domain level taken into the bus domain through a two-flop synchronizer without reset, like the other interrupt sources"
 
-# Hand-off views of 1.4.1
+# Hand-off views of 1.4.2
 [[rebuilt]]
-committed = "views/1.4.1/dsp_core.lef"
+committed = "views/1.4.2/dsp_core.lef"
 built = "build/fix/views/dsp_core.lef"
 
 [[rebuilt]]
-committed = "views/1.4.1/dsp_core_*.lib"
+committed = "views/1.4.2/dsp_core_*.lib"
 built = "build/fix/views/dsp_core_*.lib"
