@@ -61,6 +61,7 @@ check-power-floorplan-fault: $(POWER_ODB)
 check-power-slices: $(POWER_ODB)
 	$(TEST_PYTHON) scripts/check_slices.py $(POWER_LAYOUT)/slices.tsv $(POWER_DEF)
 	$(TEST_PYTHON) scripts/check_slices.py $(POWER_LAYOUT)/audio_capture.tsv $(POWER_DEF)
+	$(if $(POWER_OUTPUT_REGISTERS),$(TEST_PYTHON) scripts/check_slices.py $(POWER_LAYOUT)/output_registers.tsv $(POWER_DEF))
 
 $(POWER_GATE_DIR)/netlist.sha: $(POWER_ODB) power_inputs
 	$(call power_stamp,$(POWER_ODB) scripts/write_netlist.tcl,)

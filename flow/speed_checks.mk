@@ -61,6 +61,7 @@ check-speed-floorplan-fault: $(SPEED_ODB)
 check-speed-slices: $(SPEED_ODB)
 	$(TEST_PYTHON) scripts/check_slices.py $(SPEED_LAYOUT)/slices.tsv $(SPEED_DEF)
 	$(TEST_PYTHON) scripts/check_slices.py $(SPEED_LAYOUT)/audio_capture.tsv $(SPEED_DEF)
+	$(if $(SPEED_OUTPUT_REGISTERS),$(TEST_PYTHON) scripts/check_slices.py $(SPEED_LAYOUT)/output_registers.tsv $(SPEED_DEF))
 	$(TEST_PYTHON) scripts/check_slices.py $(SPEED_LAYOUT)/data_capture.tsv $(SPEED_DEF)
 
 $(SPEED_GATE_DIR)/netlist.sha: $(SPEED_ODB) speed_inputs

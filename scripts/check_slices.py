@@ -24,6 +24,11 @@ with open(slots_file) as table:
     header = table.readline().rstrip("\n").split("\t")
     for line in table:
         row = dict(zip(header, line.rstrip("\n").split("\t")))
+        if "port" in row:
+            # A register in front of its output pin: the table names the port, not a bit
+            slots[plain(row["instance"])] = (row["port"], 0, f"pin at y {row['pin_y_um']}",
+                                             float(row["x_um"]), float(row["y_um"]))
+            continue
         place = f"slice {row['slice']}" if "slice" in row else f"row {row['row']}"
         slots[plain(row["instance"])] = (row["register"], int(row["bit"]), place,
                                          float(row["x_um"]), float(row["y_um"]))
