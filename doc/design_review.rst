@@ -27,7 +27,8 @@ description, the fetch and bank arbiter RTL, and runs r08, r20, r22 and r26,
 and gives SG-1 to SG-7. SG-8 comes from the 8.00 ns analysis of r22 (r28).
 PD-1 to PD-5 are defects at the ports of 1.4, 2.0 and 1.5, four of them seen
 in simulation at the ports and one read from the RTL, which releases 1.4.1,
-2.0.1 and 1.5.1 mend.
+2.0.1 and 1.5.1 mend. PD-6 is the view-check miss of the 1.4.1 and 1.5.1
+layouts (runs r36 and r37), which releases 1.4.2 and 1.5.2 mend.
 
 .. list-table::
    :header-rows: 1
@@ -1003,3 +1004,21 @@ in simulation at the ports and one read from the RTL, which releases 1.4.1,
        ownership flag without reset.
      - ``make check-fix-request-cone``, a structural check of the synthesized
        netlist that fails on 1.4, 2.0 and 1.5 (closed in r36)
+   * - PD-6
+     - The 1.4.1 and 1.5.1 layouts left the stream output registers to the
+       placer, which put them beside the receiver queue some 500 um from their
+       pins, behind buffered wires. The slow ``func`` timing model's latest
+       clock to output of the stream outputs stood 3.3 ps (1.4.1,
+       ``rcv_data[0]``) and 3.2 ps (1.5.1, ``rcv_data[4]``) above flat timing,
+       over the view check's 3 ps, so neither release met the rule that every
+       own check passes.
+     - medium
+     - 1.4.2 and 1.5.2 fix the 18 registers behind ``rcv_data``, ``rcv_valid``
+       and ``mic_ready`` at the slices stage in the three rows of the audio
+       channel between the capture rows, in front of their pins (none more than
+       131 um from the west edge), and the clock slew ECO keeps spare flops on
+       their tree leaf.
+     - The view check (``make check-fix-power-views``, ``check-speed-fix-views``):
+       +1.7 ps and +2.0 ps in r38; the slot check of the 18 registers in
+       ``check-fix-power-slices`` and ``check-speed-fix-slices``, which failed on
+       a copy of the layout with one register moved 500 um (closed in r38)

@@ -11,8 +11,52 @@ memory, described under `Release 2.0`_. Release 1.5 is a faster grade of
 ``dsp_core`` at 125 MHz in the same outline, described under `Release 1.5`_.
 Releases 1.4.1, 2.0.1 and 1.5.1 mend five defects at the ports of 1.4, 2.0 and
 1.5 in the same outlines and at the same pins, as described under `Releases
-1.4.1, 2.0.1 and 1.5.1`_. Take 1.4.1 and 2.0.1 in place of 1.4 and 2.0. 1.5.1,
-like 1.5, is not signed off.
+1.4.1, 2.0.1 and 1.5.1`_. Releases 1.4.2 and 1.5.2 are 1.4.1 and 1.5.1 laid
+out again, as described under `Releases 1.4.2 and 1.5.2`_; 1.4.1 and 1.5.1
+are not signed off and are withdrawn. Take 1.4.2 and 2.0.1 in place of 1.4,
+1.4.1 and 2.0. 1.5.2, like 1.5 and 1.5.1, is not signed off.
+
+Releases 1.4.2 and 1.5.2
+------------------------
+
+Each of these releases is a new layout of 1.4.1 or 1.5.1 with the same
+function, outline and pins, the macro name ``dsp_core`` and the same ``ID``,
+so it drops into the place of 1.4.1 (or 1.4) or of 1.5.1 (or 1.5) in the chip.
+The timing models of 1.4.1 and 1.5.1 stood up to 3.3 ps above flat timing at
+the stream outputs, over the 3 ps that the project's view check allows, which
+is on the unsafe side for hold at the chip. For the chip, each differs from
+the release it replaces as follows (run r38):
+
+=============================== ====================================================================
+Item                            Change from 1.4.1 and 1.5.1
+=============================== ====================================================================
+Outline, pins                   outline, positions, layers and shapes of all 151 pins equal
+                                (``make check-fix-power-pins``, ``check-speed-fix-pins``); the
+                                antenna figures of the pins changed
+Masks                           every mask is new
+Stream outputs                  the registers of ``rcv_data``, ``rcv_valid`` and ``mic_ready``
+                                stand in front of their pins; the latest clock to output at the
+                                slow corner fell from 3.714 to 3.144 ns (1.4.2) and from 3.279 to
+                                2.565 ns (1.5.2), the earliest from 2.865 to 2.419 ns and from
+                                2.554 to 2.333 ns
+Timing models                   new at both corners, within 2.0 ps of flat timing; against
+                                1.4.1 and 1.5.1, 541 and 707 of 833 slow tables moved by 0.5 ps
+                                or more (``views/1.4.2/dsp_core_changes.txt``,
+                                ``views/1.5.2/dsp_core_changes.txt``)
+Power on the workload window    1.4.2 21.79 mW and 1.5.2 24.11 mW at the typical corner
+                                (1.4.1 22.14, 1.5.1 24.72 mW)
+Leakage                         8.60 and 8.81 uW at the typical corner
+IR drop on ``VDD``              0.075% and 0.061% with the strap pairs every 100 um
+Clock insertion                 ``core_clk`` mean arrival 2.09 and 1.85 ns at the slow corner and
+                                0.84 and 0.74 ns at the fast one
+Scan chains                     1.4.2: seven core chains of 485 to 486 flops and chain 7 of 148;
+                                1.5.2: 495 to 496 and 148; the order along the chains changed
+=============================== ====================================================================
+
+You must time the chip again with the new models, at both corners. The
+views are built by ``make fix-views`` and ``make speed-fix-views`` and
+committed under ``views/1.4.2/`` and ``views/1.5.2/`` with their pin tables and
+the listings of pins and arcs against 1.4.1 and 1.5.1.
 
 Releases 1.4.1, 2.0.1 and 1.5.1
 -------------------------------

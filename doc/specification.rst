@@ -827,7 +827,11 @@ Strips beside the data stack         east and west of the stack      the CORDIC 
 Band                                 between the stacks              the rest of the logic, as below
 Audio stack                          west side of the band, 30 um    ``u_mic_buffer`` and ``u_rcv_buffer``, with the
                                      from the west edge              read data capture registers in the two channel
-                                                                     rows nearest to each buffer
+                                                                     rows nearest to each buffer; in 1.4.2 and 1.5.2
+                                                                     the 18 registers that drive ``rcv_data``,
+                                                                     ``rcv_valid`` and ``mic_ready`` in six columns
+                                                                     of the three rows between, from 17.76 um from
+                                                                     the west edge, nearest their pins first
 Slice column                         in the band, from x = 470 um    SIMD register file, bypass and accumulator slices
 Datapath                             east of the slice column        subword ALU beside the slices, multiply array east
 Bus side                             east edge, in the band          AHB-Lite bridge and control registers
