@@ -96,6 +96,13 @@ r36   1.5.1 with two placement   whole sign-off +0.336     0         +0.054    1
       regions                                   (8.00 ns)
 r37   release run of c2f34c8,    whole sign-off +0.085 to  0         +0.051 to as r36    0 (3)   as r36
       1.4.1, 2.0.1 and 1.5.1                    +0.336               +0.054
+r38   1.4.2, stream output       whole sign-off +0.562     0         +0.047    114 (14)  0       530,852
+      registers at their pins
+r38   1.5.2, first layout        own checks     -          -         -         405 (14)  -       -
+      (spare flops off their
+      leaf)
+r38   1.5.2 with the spare rule  whole sign-off +0.131     0         +0.058    405 (14)  0       543,654
+      in the clock ECO                          (8.00 ns)
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -134,7 +141,7 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r25-derivative-global-route.rst``, ``r26-derivative.rst``,
 ``r27-release.rst``, ``r28-speed-analysis.rst``, ``r29-speed-first.rst``, ``r30-speed.rst``, ``r31-release.rst``,
 ``r33-speed-wires.rst``, ``r34-speed.rst``, ``r35-release.rst``,
-``r36-fixes.rst``, ``r37-release.rst``.
+``r36-fixes.rst``, ``r37-release.rst``, ``r38-output-registers.rst``.
 
 (8) Tracks over the adjusted capacity at global route, all edges with free
 tracks; detailed routing of r26 ended with no violation. In r24 and r25 the
@@ -160,3 +167,7 @@ detailed routing of each r36 layout that was routed ended with no violation.
 The first 1.4.1 layout and the one with the clock ECO share their routes up to
 the third ECO round. The first 1.5.1 layout stopped at global route, whose
 incremental routes left the overflow given.
+
+(14) The overflow that the global-route stage's log gives last, in tracks (22
+and 34 edges short of tracks); detailed routing of both r38 layouts ended with
+no violation. The two 1.5.2 layouts share their routes up to the clock ECO.

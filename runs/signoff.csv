@@ -37,19 +37,19 @@ dsp_core_125_fix,bench_cycles,145209
 dsp_core_125_fix,bench_program_end_ns,824970
 dsp_core_125_fix,bench_program_start_ns,629110
 dsp_core_125_fix,bench_simd_ops_per_cycle,1
-dsp_core_125_fix,cell_area_um2,568553
+dsp_core_125_fix,cell_area_um2,543654
 dsp_core_125_fix,core_area_um2,1.64915e+06
 dsp_core_125_fix,die_area_um2,1.68913e+06
 dsp_core_125_fix,excepted_endpoints,1276
 dsp_core_125_fix,exceptions,10
-dsp_core_125_fix,hold_slack_ns,0.05393
+dsp_core_125_fix,hold_slack_ns,0.058131
 dsp_core_125_fix,max_delays_ns,8
 dsp_core_125_fix,period_ns,8
-dsp_core_125_fix,power_mw,24.7184
-dsp_core_125_fix,setup_slack_ns,0.335503
+dsp_core_125_fix,power_mw,24.1076
+dsp_core_125_fix,setup_slack_ns,0.13096
 dsp_core_125_fix,synth_cells,28747
 dsp_core_125_fix,timed_endpoints,17013
-dsp_core_125_fix,wire_length_um,3.19211e+06
+dsp_core_125_fix,wire_length_um,3.16415e+06
 dsp_core_2k,bench_cycles,129566
 dsp_core_2k,bench_program_end_ns,808630
 dsp_core_2k,bench_program_start_ns,595690
@@ -105,19 +105,19 @@ dsp_core_fix,bench_cycles,129566
 dsp_core_fix,bench_program_end_ns,808630
 dsp_core_fix,bench_program_start_ns,595690
 dsp_core_fix,bench_simd_ops_per_cycle,1
-dsp_core_fix,cell_area_um2,535047
+dsp_core_fix,cell_area_um2,530852
 dsp_core_fix,core_area_um2,1.64915e+06
 dsp_core_fix,die_area_um2,1.68913e+06
 dsp_core_fix,excepted_endpoints,1270
 dsp_core_fix,exceptions,10
-dsp_core_fix,hold_slack_ns,0.051688
+dsp_core_fix,hold_slack_ns,0.04713
 dsp_core_fix,max_delays_ns,8.7
 dsp_core_fix,period_ns,8.7
-dsp_core_fix,power_mw,22.1412
-dsp_core_fix,setup_slack_ns,0.085472
+dsp_core_fix,power_mw,21.7941
+dsp_core_fix,setup_slack_ns,0.561936
 dsp_core_fix,synth_cells,28669
 dsp_core_fix,timed_endpoints,16735
-dsp_core_fix,wire_length_um,2.93035e+06
+dsp_core_fix,wire_length_um,2.87949e+06
 dsp_core_metal,bench_cycles,129566
 dsp_core_metal,bench_program_end_ns,808630
 dsp_core_metal,bench_program_start_ns,595690
