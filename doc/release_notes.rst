@@ -2,23 +2,93 @@ Release notes
 =============
 
 These notes hold the history of the Hogback-DSP core, newest release first.
-Releases 1.0 to 1.5, 1.4.1 and 1.5.1 are the macro ``dsp_core``, and 2.0 and
-2.0.1 are the derivative ``dsp_core_2k``. The figures name the runs that made
-them, and the run records are in ``runs/``.
+Releases 1.0 to 1.5, 1.4.1, 1.4.2, 1.5.1 and 1.5.2 are the macro
+``dsp_core``, and 2.0 and 2.0.1 are the derivative ``dsp_core_2k``. The
+figures name the runs that made them, and the run records are in ``runs/``.
+
+Releases 1.4.2 and 1.5.2
+------------------------
+
+**Releases 1.4.2 and 1.5.2 are 1.4.1 and 1.5.1 laid out again, with the
+registers that drive the stream outputs in front of their pins, so that their
+timing models pass the view check. Function, outline and pins are those of
+1.4.1 and 1.5.1. 1.4.2 passed its sign-off and every own check in r38; 1.5.2
+is not signed off, for the one pending run of 1.5.** The releases are commit
+``f3f6035`` (tags ``v1.4.2`` and ``v1.5.2``), made from the layouts of run
+r38. Their release run r39 had not ended when these notes were written. The
+figures come from r38. Release 2.0.1 passed its view check and is unchanged:
+r38 rebuilt its layout byte for byte with the changed flow.
+
+The 1.4.1 and 1.5.1 layouts left the 18 registers behind ``rcv_data``,
+``rcv_valid`` and ``mic_ready`` to the placer, which put them beside the
+receiver queue, 240 to 720 um from their pins, and the slow timing model's
+latest clock to output at the stream outputs stood 3.3 and 3.2 ps above flat
+timing (design review PD-6). Where in the model writer that excess arises was
+not found (the run record lists what was ruled out); in 1.4 the same excess
+had failed the check on a scan chain that ended far from its pin, and it
+passed once the chain ends stood next to their pins. Two changes of the flow
+make 1.4.2 and 1.5.2:
+
+- The slices stage fixes the 18 registers in six columns of the three rows of
+  the audio channel between the capture rows, nearest their pins first
+  (``output_registers`` in ``flow/settings.tcl``, set by the fixed releases'
+  make), and writes their slots to ``output_registers.tsv``, which the slices
+  check compares with the routed layout (5 um).
+- The clock slew ECO keeps spare flops on their tree leaf, as the spare rules
+  ask, and for a leaf that holds one it hangs the new buffer beside the leaf
+  buffer on the net above. The first 1.5.2 layout gave two spare flops a
+  buffer of their own, which the spare check failed. On 1.4.2 and 2.0.1 the
+  stage makes the same layout as before.
+
+========================================== ==================== ====================
+Item                                       1.4.2 (r38)          1.5.2 (r38)
+========================================== ==================== ====================
+View check, stream outputs, slow ``func``  +1.7 ps (1.4.1 +3.3) +2.0 ps (1.5.1 +3.2)
+Latest stream clock to output, slow        3.144 ns (1.4.1      2.565 ns (1.5.1
+                                           3.714)               3.279)
+Setup, ``func``, slow                      +0.562 ns at 8.70 ns +0.131 ns at 8.00 ns
+Hold, ``func``, fast and slow              +0.047, +0.191 ns    +0.058, +0.214 ns
+Setup, shift, slow                         +3.614 ns            +2.816 ns
+Power, workload window                     21.794 mW (goal      24.108 mW (goal
+                                           24.0)                25.0)
+SRAM macros, clock network                 11.59, 2.16 mW       12.82, 2.61 mW
+Leakage, typical corner                    8.60 uW              8.81 uW
+Static IR drop on ``VDD``                  0.075%               0.061%
+Register skew, port skew (slow)            0.412, 0.166 ns      0.268, 0.110 ns
+Clock slew at the registers, typ           120.6 ps             120.0 ps
+Cells placed, cell area                    36,059, 530,852 um2  37,249, 543,654 um2
+Global route, last overflow of the stage   114 tracks           405 tracks
+Lines, branches                            99.84%, 99.62%       99.85%, 99.63%
+                                                                (stand-in)
+Mutants, all and control                   26 of 30, 17 of 20   26 of 30, 17 of 20
+                                                                (stand-in)
+Planted faults                             16 of 16             10 of 10
+DRC, LVS, antennas                         clean                clean
+Sign-off                                   SIGNOFF PASS, 32     OPEN, four pending
+========================================== ==================== ====================
+
+Every own check of the base release passes on both, the view check and the
+slot check of the 18 registers among them, and so do the port rules testbench
+and the request check. The 1.5.2 sign-off stays open on the four rows of
+``signoff/pending`` that 1.5 and 1.5.1 have, for the stream run of seed 8 at
+8.00 ns. 1.5.2 gives up 0.205 ns of setup slack against 1.5.1 and keeps
+0.131 ns, on a host read from a data bank into ``host_rdata_q``.
 
 Releases 1.4.1, 2.0.1 and 1.5.1
 -------------------------------
 
 **Releases 1.4.1, 2.0.1 and 1.5.1 mend five defects at the ports that 1.4,
 2.0 and 1.5 share. Each is a new layout of its base release, in the same
-outline and at the same pins, with the same function otherwise. 1.4.1 and
-2.0.1 are signed off, and 1.5.1 is not, for the one pending run of 1.5.**
-The three releases are commit ``c2f34c8`` (tags ``v1.4.1``, ``v2.0.1`` and
-``v1.5.1``), made from the layouts of run r36, and their release run is r37,
-which rebuilt them from a fresh clone with an empty build folder and the
-release bars, equal byte for byte to r36: SIGNOFF PASS with 33 checks for
-1.4.1 and for 2.0.1, and for 1.5.1 every check but the four on the pending
-rows. The figures come from r36.
+outline and at the same pins, with the same function otherwise. 2.0.1 is
+signed off. 1.4.1 and 1.5.1 are not signed off, since their view check fails
+(1.5.1 also for the one pending run of 1.5), and they are withdrawn in favour
+of 1.4.2 and 1.5.2.** The three releases are commit ``c2f34c8`` (tags
+``v1.4.1``, ``v2.0.1`` and ``v1.5.1``), made from the layouts of run r36, and
+their release run is r37, which rebuilt them from a fresh clone with an empty
+build folder and the release bars, equal byte for byte to r36: SIGNOFF PASS
+with 33 checks for 1.4.1 and for 2.0.1, and for 1.5.1 every check but the four
+on the pending rows; the view checks of 1.4.1 and 1.5.1 failed, so ``make
+signoff`` ended with an error. The figures come from r36.
 
 The fix series stands in ``fix/``, one patch for each defect, and is applied
 after the base release's series. The tops' wiring of the first patch stands
@@ -140,10 +210,10 @@ check. ``make check-fix-power-views`` finds the 1.4.1 timing model's latest
 clock to output at the stream outputs 3.3 ps above flat timing at the slow
 corner (3.714 against 3.711 ns at ``rcv_data[0]``), and ``make
 check-speed-fix-views`` finds the 1.5.1 model 3.2 ps above (3.279 against
-3.276 ns at ``rcv_data[4]``), over the check's 3 ps. This is the model
-writer's excess on late arcs that stood at 2.6 ps in 1.4 (section "Release
-1.4"); the model is the later of the two, so it errs on the safe side for the
-chip's setup. The 2.0.1 models pass the same check.
+3.276 ns at ``rcv_data[4]``), over the check's 3 ps, so neither release is
+signed off. A model that stands above flat timing errs on the safe side for
+the chip's setup and on the unsafe side for its hold. The 2.0.1 models pass
+the same check. Releases 1.4.2 and 1.5.2 mend the miss.
 
 The 1.5.1 sign-off stays open on the rows of ``signoff/pending`` that 1.5
 has, for the same stream run of seed 8 at 8.00 ns: bench and gate-level
@@ -813,13 +883,14 @@ Files of each release
 - ``views/``: the committed LEF abstract and timing models of 1.0, of 1.1
   under ``views/1.1/``, of 1.2 under ``views/1.2/``, of 1.3 under
   ``views/1.3/``, of 1.4 under ``views/1.4/``, of ``dsp_core_2k`` under
-  ``views/2.0/``, of 1.5 under ``views/1.5/``, and of 1.4.1, 2.0.1 and 1.5.1
-  under ``views/1.4.1/``, ``views/2.0.1/`` and ``views/1.5.1/``.
+  ``views/2.0/``, of 1.5 under ``views/1.5/``, of 1.4.1, 2.0.1 and 1.5.1
+  under ``views/1.4.1/``, ``views/2.0.1/`` and ``views/1.5.1/``, and of 1.4.2
+  and 1.5.2 under ``views/1.4.2/`` and ``views/1.5.2/``.
 - ``eco/``: the patches of release 1.1; ``metal/``: those of release 1.3;
   ``power/``: those of release 1.4; ``derivative/``: those of release 2.0;
   ``speed/``: those of release 1.5; ``fix/``: the fix series of 1.4.1, 2.0.1
-  and 1.5.1, with the tops' wiring in ``fix/dsp_core`` and
-  ``fix/dsp_core_2k``.
+  and 1.5.1, which 1.4.2 and 1.5.2 keep, with the tops' wiring in
+  ``fix/dsp_core`` and ``fix/dsp_core_2k``.
 - ``flow/derivative_frame.def``: the outline and pins of 2.0, which 2.0.1
   keeps.
 - ``flow/spare_plan.txt``: the spare-cell plan of release 1.2;
@@ -838,19 +909,21 @@ the placed DEF and the floorplan, scan and slice checks; the crossing
 testbench with the lock, design and bench checks of 1.4 and of 2.0; both
 crossing testbenches of 1.5, its write-grant testbench with its fault and the
 lock, design, bench and mutants checks of its configuration; and for each of
-1.4.1, 2.0.1 and 1.5.1 the locked crossing testbench (both for 1.5.1), the
+1.4.2, 2.0.1 and 1.5.2 the locked crossing testbench (both for 1.5.2), the
 port rules testbench on the fixed release and on its base release, the
 request check on both synthesized netlists, and the lock, design and bench
-checks of its configuration. The 1.5.1 flow runs through detailed placement
+checks of its configuration. The 1.5.2 flow runs through detailed placement
 with the floorplan check and its planted faults, the equivalence check of the
 placed netlist and the early sign-off on the placed DEF.
 
-The bench steps of 1.5 and 1.5.1 stay open on the stream run of seed 8, which
+The bench steps of 1.5 and 1.5.2 stay open on the stream run of seed 8, which
 is pending, and sign-off ends such a step without a failure, so CI passes
 with it. The steps of the ECO releases 1.1 to 1.3 (``ci-eco``, ``ci-spare``
 and ``ci-metal``) stay in the Makefile but are out of CI, as the 1.5
-placement, equivalence and early steps are, which moved to 1.5.1; CI at
-``ea25174`` runs them. CI at ``c2f34c8`` passed 20 of 20 steps in 1,681 s with an empty ``HOME``.
+placement, equivalence and early steps are, which moved to the fixed 1.5
+releases; CI at ``ea25174`` runs them. CI at ``c2f34c8`` passed 20 of 20 steps
+in 1,681 s with an empty ``HOME``, and CI at ``264d370`` (the 1.4.2 and 1.5.2
+flow) 20 of 20 in 1,562 s.
 
 Make targets
 ------------
@@ -941,28 +1014,29 @@ Target                               What it does
 ``make speed-analysis-1.5``          the 1.5 power breakdown and access counts
 ``make fix-source``                  applies the 1.4 series and ``fix/`` to a copy, in
                                      ``build/fix``; ``derivative-fix-source`` and
-                                     ``speed-fix-source`` do the same for 2.0.1 and 1.5.1
-``make fix-layout``                  the 1.4.1 layout, the 1.4 stages and the clock ECO;
+                                     ``speed-fix-source`` do the same for 2.0.1 and 1.5.2
+``make fix-layout``                  the 1.4.2 layout, the 1.4 stages with the stream
+                                     output registers fixed, and the clock ECO;
                                      ``derivative-fix-layout`` and ``speed-fix-layout``
-                                     for 2.0.1 and 1.5.1
-``make fix-views``                   the 1.4.1 views, and ``fix-view-record`` copies them
-                                     to ``views/1.4.1/``; the same with ``derivative-fix-``
-                                     and ``speed-fix-``
-``make fix-TARGET``                  any ``power-TARGET`` of 1.4 run for 1.4.1, and
+                                     for 2.0.1 and 1.5.2
+``make fix-views``                   the 1.4.2 views, and ``fix-view-record`` copies them
+                                     to ``views/1.4.2/``; the same with ``derivative-fix-``
+                                     (``views/2.0.1/``) and ``speed-fix-`` (``views/1.5.2/``)
+``make fix-TARGET``                  any ``power-TARGET`` of 1.4 run for 1.4.2, and
                                      ``check-fix-power-CHECK`` any ``check-power-CHECK``;
                                      ``derivative-fix-`` and ``speed-fix-`` likewise
-``make check-fix-rules``             the port rules testbench on 1.4.1, and with
+``make check-fix-rules``             the port rules testbench on 1.4.2, and with
                                      ``-before`` its six defect tests on 1.4, which must
                                      each fail; the same with ``check-derivative-fix-rules``
                                      and ``check-speed-fix-rules``
-``make check-fix-request-cone``      the request check on the 1.4.1 netlist, and with
+``make check-fix-request-cone``      the request check on the 1.4.2 netlist, and with
                                      ``-before`` on the 1.4 netlist, which must fail; the
                                      same for ``derivative-fix`` and ``speed-fix``
 ``make derivative-frame``            writes ``flow/derivative_frame.def`` from the 2.0
                                      layout, and ``check-derivative-frame`` compares it
-``make fix-signoff``                 the 1.4.1 sign-off with the own checks of 1.4 and of
-                                     1.4.1; ``derivative-fix-signoff`` and
-                                     ``speed-fix-signoff`` for 2.0.1 and 1.5.1
-``make signoff``                     rebuilds 1.4.1, 2.0.1 and 1.5.1 with their base
+``make fix-signoff``                 the 1.4.2 sign-off with the own checks of 1.4 and of
+                                     1.4.2; ``derivative-fix-signoff`` and
+                                     ``speed-fix-signoff`` for 2.0.1 and 1.5.2
+``make signoff``                     rebuilds 1.4.2, 2.0.1 and 1.5.2 with their base
                                      layouts and runs the three sign-offs
 ==================================== ==================================================
