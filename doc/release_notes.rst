@@ -12,12 +12,15 @@ Releases 1.4.2 and 1.5.2
 **Releases 1.4.2 and 1.5.2 are 1.4.1 and 1.5.1 laid out again, with the
 registers that drive the stream outputs in front of their pins, so that their
 timing models pass the view check. Function, outline and pins are those of
-1.4.1 and 1.5.1. 1.4.2 passed its sign-off and every own check in r38; 1.5.2
-is not signed off, for the one pending run of 1.5.** The releases are commit
-``f3f6035`` (tags ``v1.4.2`` and ``v1.5.2``), made from the layouts of run
-r38. Their release run r39 had not ended when these notes were written. The
-figures come from r38. Release 2.0.1 passed its view check and is unchanged:
-r38 rebuilt its layout byte for byte with the changed flow.
+1.4.1 and 1.5.1. 1.4.2 is signed off, and 1.5.2 is not, for the one pending
+run of 1.5.** The releases are commit ``f3f6035`` (tags ``v1.4.2`` and
+``v1.5.2``), made from the layouts of run r38. Their release run is r39, which
+rebuilt them and 2.0.1 from a fresh clone with an empty build folder and the
+release bars, equal byte for byte to r38: SIGNOFF PASS with 33 checks and
+every own check passing for 1.4.2 and for 2.0.1, and for 1.5.2 every check but
+the four on the pending rows. The figures come from r38. Release 2.0.1 passed
+its view check and is unchanged: r38 rebuilt its layout byte for byte with the
+changed flow.
 
 The 1.4.1 and 1.5.1 layouts left the 18 registers behind ``rcv_data``,
 ``rcv_valid`` and ``mic_ready`` to the placer, which put them beside the
@@ -64,7 +67,8 @@ Mutants, all and control                   26 of 30, 17 of 20   26 of 30, 17 of 
                                                                 (stand-in)
 Planted faults                             16 of 16             10 of 10
 DRC, LVS, antennas                         clean                clean
-Sign-off                                   SIGNOFF PASS, 32     OPEN, four pending
+Sign-off                                   SIGNOFF PASS, 33     not signed off, four
+                                           (r39)                checks open (r39)
 ========================================== ==================== ====================
 
 Every own check of the base release passes on both, the view check and the

@@ -103,6 +103,8 @@ r38   1.5.2, first layout        own checks     -          -         -         4
       leaf)
 r38   1.5.2 with the spare rule  whole sign-off +0.131     0         +0.058    405 (14)  0       543,654
       in the clock ECO                          (8.00 ns)
+r39   release run of f3f6035,    whole sign-off +0.131 to  0         +0.047 to as r38    0 (3)   as r38
+      1.4.2, 2.0.1 and 1.5.2                    +0.562               +0.058    and r36
 ===== ========================== ============== ========== ========= ========= ========= ======= ===========
 
 (1) Tracks over the adjusted capacity (145 gcell edges in r05); every edge still
@@ -141,7 +143,8 @@ Records: ``r01-register-count.rst``, ``r02-first-route.rst``,
 ``r25-derivative-global-route.rst``, ``r26-derivative.rst``,
 ``r27-release.rst``, ``r28-speed-analysis.rst``, ``r29-speed-first.rst``, ``r30-speed.rst``, ``r31-release.rst``,
 ``r33-speed-wires.rst``, ``r34-speed.rst``, ``r35-release.rst``,
-``r36-fixes.rst``, ``r37-release.rst``, ``r38-output-registers.rst``.
+``r36-fixes.rst``, ``r37-release.rst``, ``r38-output-registers.rst``,
+``r39-release.rst``.
 
 (8) Tracks over the adjusted capacity at global route, all edges with free
 tracks; detailed routing of r26 ended with no violation. In r24 and r25 the
